@@ -1,0 +1,23 @@
+# Bisoke-ADM pipe partition: limits from the block specification
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
