@@ -605,11 +605,11 @@ ports by name.
      - in
      - this pipe's return: ``{egress_admit, pool_admit}``
    * - ``xbar_adj_valid``, ``xbar_adj_data``
-     - 1 + 25
+     - 1 + 26
      - out
      - adjustment (format below)
    * - ``xbar_eadj_valid``, ``xbar_eadj_data``
-     - 4 + 4 x 25
+     - 4 + 4 x 26
      - in
      - the adjustments for this pipe's egress accounts, slot ``i`` from pipe ``i``
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
@@ -648,7 +648,7 @@ cells and ``dropped`` picks the counter.
      - out
      - returns by source pipe
    * - ``xbar_adj_valid``, ``xbar_adj_data``
-     - 4 + 4 x 25
+     - 4 + 4 x 26
      - in
      - adjustments by source pipe
    * - ``depart_valid``, ``depart_data``

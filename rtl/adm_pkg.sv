@@ -26,7 +26,7 @@ package adm_pkg;
   localparam int REQ_BITS = 15;
   localparam int RES_BITS = 34;
   localparam int RET_BITS = 2;
-  localparam int ADJ_BITS = 25;
+  localparam int ADJ_BITS = 26;
   localparam int POOL_DEPART_BITS = 12;
   localparam int CFG_ADDR_BITS = 14;
 

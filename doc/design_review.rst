@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each row
+below is a case that failed on the plan as first written, with its fix and
+the test or run that covers it. Rows D1 to D14 come from the first review of
+the plan, rows S1 to S5 from a second review, and rows R1 to R4 from the
+review made while the interface was written.
+
+Test names refer to runs of the top-level testbench (``+test=NAME``, see
+``doc/verification.rst``) or to the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The single-port ledger was used at two stages, so an SOP's write and
+       another packet's EOP read met in one cycle, and an EOP entering one
+       cycle after its SOP read the slot before the SOP wrote it.
+     - serious
+     - SOP write and EOP read both at the end of cycle 3.
+     - ``directed_a`` (ledger cases), ``workload``
+   * - D2
+     - After reset, training one way of a predictor word made the other way
+       of the word readable with its raw contents.
+     - serious
+     - One valid flop per way, 512 per pipe.
+     - ``directed_a`` (predictor after reset), gate simulation from random
+       starts, ``core_reset``
+   * - D3
+     - Credit returns could not be split between a guaranteed and a shared
+       counter, so an account stuck at its guarantee or leaked shared cells.
+     - serious
+     - One cell total per account. Guaranteed and shared use are derived at
+       the check.
+     - ``directed_a`` (guarantee fill and refill)
+   * - D4
+     - Read-modify-write on a 1R1W bank lost the first of two updates of one
+       word in consecutive cycles.
+     - serious
+     - Every 1R1W wrapper returns the written data to a read of the same
+       word at the same edge, which closes both read-modify-write loops.
+     - ``directed_a`` (consecutive credits, consecutive statistics updates)
+   * - D5
+     - Five or six egress classes overflow the 128-word statistics banks.
+     - serious
+     - The RTL accepts 2 to 4 classes and stops elaboration otherwise.
+     - ``make check-classes``
+   * - D6
+     - A core reset alone in mid-traffic, followed by late credits and
+       departures, left accounts wrong for good.
+     - serious
+     - Verdicts carry an epoch that inverts at each core reset, and
+       releases with the old epoch are discarded. Balances stay signed (see
+       S1).
+     - ``core_reset``
+   * - D7
+     - An AHB reset alone left the core half of the bridge in mid-transfer,
+       and a toggle handshake made a spurious write.
+     - serious
+     - The synchronized AHB reset resets the core half and aborts a waiting
+       counter read. The handshake is four-phase.
+     - ``ahb_reset``
+   * - D8
+     - Top registers hung on the taps sat 200 to 290 ps from the partition
+       flops and cost about 7,000 hold buffers.
+     - serious
+     - One tap-to-sink latency for every leaf. The top's branches are padded
+       to it, and skew is split as 30 ps tap spread, 40 ps leaf mismatch and
+       30 ps local.
+     - first clock tree at each level, the project's skew and hold-buffer
+       scripts
+   * - D9
+     - The ingress bypass covered one commit, but two were unseen by the
+       bank read.
+     - moderate
+     - The bank forwards the commit written at the edge of the read, and the
+       check bypasses the one written after it.
+     - ``directed_a`` (SOP, EOP, SOP and SOP, SOP on one account)
+   * - D10
+     - Dropped cells were counted from the SOP's predicted count.
+     - moderate
+     - Every statistics update is posted at the EOP with the actual count.
+     - ``directed_b`` (mispredicted jumbo dropped by the pool)
+   * - D11
+     - A reset synchronizer made the first served cycle after reset vary by
+       one.
+     - moderate
+     - Both resets are synchronous with a fixed register pipeline, and the
+       first accepted cycle is specified.
+     - ``core_reset``, ``ahb_reset``
+   * - D12
+     - A configuration write lands 2 or 3 core cycles after its data phase,
+       so the bench could not predict it.
+     - moderate
+     - A landing window is specified. The bench checks verdicts exactly
+       outside it and by invariants inside it.
+     - ``directed_b`` (threshold change under traffic)
+   * - D13
+     - The outline left a 17 um plain channel on the east side, and 80 um
+       is not a multiple of the 8.64 um mirror quantum.
+     - moderate
+     - A top region on the east side holds the credit and departure
+       registers, and partition heights are multiples of 8.64 um.
+     - the project's floorplan check
+   * - D14
+     - The IR split rested on an unstated bump pitch.
+     - moderate
+     - 2.2% for the top and 0.8% for each partition, with one VDD and one
+       VSS bump in every 40 x 40 um tile.
+     - signoff ir at each level and the project's IR sum
+   * - S1
+     - A departure that overtakes its packet's EOP adjustment was lost by
+       saturation at zero, leaving 4 phantom cells for a 6-cell packet
+       predicted at 2.
+     - serious
+     - Balances are signed. Only the value used in a check is clamped, and
+       releases from before a core reset are discarded by epoch (D6).
+     - ``directed_b`` (departure before the EOP adjustment)
+   * - S2
+     - A credit write and an SOP read of one released-bank word at one edge
+       could return undefined data, which a rebase then made permanent.
+     - serious
+     - Every 1R1W wrapper forwards the written data on a same-edge read, in
+       the predictor by way. There is no rebase.
+     - ``directed_b`` (credit and SOP read at one edge), predictor same-edge
+       case
+   * - S3
+     - A one-cycle core reset during a waiting counter read was forgotten by
+       the pool, and the AHB side waited for ever.
+     - serious
+     - A core-reset flag is held until the AHB side acknowledges it. Any
+       waiting access then ends with ERROR.
+     - ``core_reset`` (one-cycle reset during a counter read)
+   * - S4
+     - After a core reset, the EOP of an earlier packet read a cleared
+       ledger word and added its cells to the dropped counter of queue 0.
+     - serious
+     - An EOP without a live ledger entry is an orphan. It gets its verdict
+       and changes nothing else.
+     - ``core_reset`` (orphan EOPs and counter read)
+   * - S5
+     - Delayed training put one flow's tag in two ways with different
+       counts, and an AND-OR way select returned their OR.
+     - moderate
+     - The lowest-numbered matching way supplies the count and is recorded
+       as the hit way.
+     - ``directed_b`` (two ways with one tag)
+   * - R1
+     - The packet totals of the ingress banks could never be released,
+       because a credit return carried no packet boundary, so an account
+       stopped at its packet limit.
+     - serious
+     - Each credit carries a ``last`` bit that returns one packet.
+     - ``workload``
+   * - R2
+     - Training needs the set and partial tag at the EOP, and the 28-bit
+       ledger word cannot hold the 7-bit set beside the 25 bits the SOP must
+       record.
+     - moderate
+     - The EOP carries the flow hash again. The ledger keeps the ingress
+       port, which completes the tag.
+     - ``workload``, ``directed_b``
+   * - R3
+     - A duplicated EOP would reconcile a packet twice.
+     - moderate
+     - The EOP clears the ledger entry's live flag, so a second EOP is an
+       orphan.
+     - ``directed_a`` (orphan EOP)
+   * - R4
+     - The epoch bit is undefined after power-on if it only inverts at each
+       core reset.
+     - moderate
+     - A core reset that overlaps an AHB reset sets the epoch to 0.
+     - four-state simulation after reset
