@@ -1,0 +1,34 @@
+include = "signoff/adm_top.limits.toml"
+design = "designs/adm_top.json"
+patience = 4
+
+[files]
+synth = "build/adm_top/results/asap7/adm_top/base/1_2_yosys.v"
+odb = "build/adm_top/results/asap7/adm_top/base/6_final.odb"
+gds = "build/adm_top/results/asap7/adm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adm_top.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/adm_top.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/macros/fakeregfile_128x64_slow.lib", typical = "build/macros/fakeregfile_128x64_typical.lib", fast = "build/macros/fakeregfile_128x64_fast.lib" }
+model = ["macros/model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "build/macros/fakeregfile_32x46_slow.lib", typical = "build/macros/fakeregfile_32x46_typical.lib", fast = "build/macros/fakeregfile_32x46_fast.lib" }
+model = ["macros/model/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { slow = "build/macros/fakeram7_64x28_slow.lib", typical = "build/macros/fakeram7_64x28_typical.lib", fast = "build/macros/fakeram7_64x28_fast.lib" }
+model = ["macros/model/fakeram7_64x28.v"]
