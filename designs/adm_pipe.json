@@ -49,7 +49,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tight +seed=2",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=directed_a",
+      "+test=directed_b",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_pipe0"

@@ -7,6 +7,34 @@ synth = "build/adm_pipe/results/asap7/adm_pipe/base/1_2_yosys.v"
 odb = "build/adm_pipe/results/asap7/adm_pipe/base/6_final.odb"
 gds = "build/adm_pipe/results/asap7/adm_pipe/base/6_final.gds"
 
+# Port budgets, derived in doc/budgets.rst
+[[timing.port]]
+name = "core_clk"
+modes = ["func", "scan_shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["desc*", "verdict*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/adm_pipe.func.sdc"]

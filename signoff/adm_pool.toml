@@ -7,6 +7,28 @@ synth = "build/adm_pool/results/asap7/adm_pool/base/1_2_yosys.v"
 odb = "build/adm_pool/results/asap7/adm_pool/base/6_final.odb"
 gds = "build/adm_pool/results/asap7/adm_pool/base/6_final.gds"
 
+# Port budgets, derived in doc/budgets.rst
+[[timing.port]]
+name = "core_clk"
+modes = ["func", "scan_shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/adm_pool.func.sdc"]
@@ -20,3 +42,12 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "build/macros/fakeregfile_128x64_slow.lib", typical = "build/macros/fakeregfile_128x64_typical.lib", fast = "build/macros/fakeregfile_128x64_fast.lib" }
 model = ["macros/model/fakeregfile_128x64.v"]
+
+# Memories of the pipes, which the bench simulates around the pool
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/model/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/model/fakeram7_64x28.v"]

@@ -1,0 +1,85 @@
+Partition port budgets
+======================
+
+Each partition is timed alone, so every port carries an external delay that
+stands for the part of the path outside it. The budgets below split each
+top-level path between the top and the partition. They are written in
+``constraints/adm_pipe.func.sdc`` and ``constraints/adm_pool.func.sdc`` (and the
+``scan_shift`` files) as delays counted from the mean clock arrival at the
+partition's registers, so you can compare them directly with the top's port
+budgets.
+
+All figures are at the slow corner with ``core_clk`` at 1176 ps and 35 ps of
+setup uncertainty, which leaves 1141 ps for a register-to-register path.
+
+Functional mode
+---------------
+
+Two kinds of partition port exist. A port of the first kind is wired straight
+to a top-level port. The descriptor and verdict ports of a pipe are the only
+ones. The top's budget for them is 530 ps, and the top's wire between its port
+and the pipe's north edge is short, because the pipe stands along the die edge
+that carries those ports. It is allowed 70 ps (a port buffer and about
+100 um of buffered M7). The pipe therefore sees 600 ps outside, and keeps
+541 ps for its own pin-to-register or register-to-pin path.
+
+A port of the second kind meets a top register: the crossbar, credit,
+departure, configuration and reset ports, and the pool status. The path runs
+from a register in one to a register in the other, and the 1141 ps are split
+between them. The top takes 700 ps, because its crossbar wires run from the
+east edge of a pipe to the pool or across to another pipe, a few hundred
+microns of buffered wire. The partition keeps 441 ps. That is ample, since
+every such port of a partition is registered next to its pin, with at most a
+clock-to-output, a buffer chain and a setup inside.
+
+The scan ports have no top budget in functional mode. ``scan_en`` and
+``scan_mode`` are left free there, so their paths are timed at speed, and they
+get the register budget of 700 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Other end in the top
+     - Top share (ps)
+     - Partition delay (ps)
+     - Partition share (ps)
+   * - ``desc_*``, ``verdict_*`` (pipe)
+     - top port, budget 530 ps
+     - 530 + 70 of wire
+     - 600
+     - 541
+   * - ``credit_*``, ``depart_*``, ``cfg_*``, ``core_rst_n``
+     - top register
+     - 700
+     - 700
+     - 441
+   * - ``xbar_*``, ``xbar_status`` (pool)
+     - top register
+     - 700
+     - 700
+     - 441
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - top port or scan logic
+     - 700
+     - 700
+     - 441
+
+Every input has a minimum delay of 0 ps, which is the worst case for hold at
+the partition's input registers.
+
+Scan shift mode
+---------------
+
+In ``scan_shift`` every clock runs at 10 ns, and ``scan_en`` and ``scan_mode``
+are held at 1 by case analysis. The top's budget for its scan ports is 40% of
+the period (4000 ps). Every other partition port gets 4500 ps, which allows
+500 ps for the top's wire and leaves 5465 ps inside the partition.
+
+Drivers and loads
+-----------------
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and the clock by
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, as at the top's ports.
+The clock has 35 ps of setup and 8 ps of hold uncertainty, and cells and nets
+are derated by 5% early and late.

@@ -1,0 +1,354 @@
+Bisoke-ADM verification
+=======================
+
+The top-level testbench ``tb/adm_tb.sv`` drives ``adm_top`` at its ports and
+compares every verdict, every ``pool_status`` cycle and every counter or
+``POOL_OCC`` read with the reference model in ``model/adm_model.sv``. The model
+is written from ``doc/interface.rst`` and the cycle numbers of
+``doc/plan.rst``. It never looks at the RTL.
+
+Reference model
+---------------
+
+The model is the class ``admission_model`` in the package ``adm_model``. You
+feed it the port values of one core cycle and call ``step()``. It returns the
+verdict that each pipe must show in that cycle and the expected
+``pool_status``. It keeps every balance as a signed 23-bit value and applies
+each change at the edge where the specification makes it visible:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Acts at the end of cycle
+     - Seen by
+   * - ingress commit of an SOP from cycle ``s``
+     - ``s``
+     - later SOPs of the pipe
+   * - credit from cycle ``t``
+     - ``t + 2``
+     - ingress checks
+   * - ingress correction from cycle ``e``
+     - ``e + 13``
+     - ingress checks
+   * - egress commit of batch ``b``
+     - ``b + 7``
+     - egress checks, which read the accounts at the end of ``s + 5``
+   * - pool commit of batch ``b``
+     - ``b + 11``
+     - pool checks (end of ``s + 9``), ``POOL_OCC``, ``pool_status``
+   * - departure from cycle ``t``
+     - ``t + 2``
+     - egress and pool checks, ``POOL_OCC``, ``pool_status``
+   * - egress and pool adjustment from cycle ``e``
+     - ``e + 17``
+     - egress and pool checks, ``POOL_OCC``, ``pool_status``
+   * - statistics update from cycle ``e``
+     - ``e + 18``
+     - counter reads
+   * - predictor training from cycle ``e``
+     - ``e + 13``
+     - lookups
+
+Within one batch the egress and pool checks run in batch order, from pipe
+``(s - s0) mod 4`` upwards. ``s0`` is taken as the first accepted cycle after
+the last core reset, which is the fourth cycle after ``core_rst_n`` was last
+low.
+
+A core reset acts at the end of the third cycle after each low cycle of the
+pin. It clears every balance, the ledger, the predictor valid bits, the
+counters and the configuration, and drops every descriptor that has not shown
+its verdict. The epoch inverts at the first accepted cycle, or becomes 0 when
+``ahb_rst_n`` was low at any time between the first low cycle of the pin and
+the reset's last action.
+
+How the bench checks
+--------------------
+
+The bench records all port values of every core cycle. The model runs 24
+cycles behind the design, so that it already knows each descriptor's verdict
+when it checks that descriptor. It uses this knowledge only inside a
+configuration landing window. Outside one, every verdict must equal the
+model's exactly and must appear in exactly the predicted cycle.
+
+A configuration write is known to the model from the start of its AHB data
+phase. For a descriptor that enters from 16 cycles before the data phase until
+it ends, the model works out each check (predicted count, ingress, egress,
+pool) with both the old and the new configuration. When the two differ, it
+takes the outcome that the design reported, or records an error if the design
+reported neither. The model then carries on from the design's choice, so that
+the exact checks resume right after the window. ``pool_status`` may show
+either value until four cycles after the data phase.
+
+A ``POOL_OCC`` or counter read must return a value that the model held in one
+of the core cycles between the start and the end of the read's data phase.
+
+The bench itself acts as the buffer manager. It copies the epoch from each
+SOP verdict and returns the actual cells of every admitted packet through
+credits and departures, split into one to three parts and with random delays.
+A quarter of the packets release their cells as soon as the SOP verdict is
+seen, which is often before the EOP adjustment. At the end of each traffic
+phase every open packet is ended and every cell is returned, and all four
+``POOL_OCC`` registers must read zero.
+
+Directed cases also check chosen verdict fields against values worked out by
+hand, so that an error shared by the model and the design still shows.
+
+Each run prints its progress, a line for each directed case, a summary of the
+model's counts and ``FIGURE sop_latency_cycles``, and ends with ``BENCH PASS``
+or ``BENCH FAIL``. A watchdog stops a run that goes past its cycle limit.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review findings
+   * - ``+test=workload``
+     - A descriptor on every pipe in every cycle for 3,000 cycles with the
+       reset configuration, SOPs and EOPs mixed, up to 56 tags open on each
+       pipe, stray EOPs, jumbo frames and early releases. Prints
+       ``FIGURE descriptors_per_pipe_cycle``.
+     - D1, R1, R2, S1
+   * - ``+test=tight +seed=2``
+     - The same generator with small guarantees, limits, packet limits,
+       egress limits and pools, mixed alpha codes and port defaults from 1 to
+       4, so that every drop reason, guaranteed packets and predictor
+       training happen often.
+     - D3, R1, R2, S1
+   * - ``+test=core_reset``
+     - A four-cycle core reset in mid-traffic with cells buffered, releases
+       with the old epoch afterwards, a descriptor, credit and departure in
+       the cycle before the first accepted cycle and in it, orphan EOPs of
+       packets from before the reset, then every limit in turn (ingress cells,
+       ingress packets, egress, pool). Then a one-cycle core reset while a
+       counter read waits for a busy bank, which must end with ERROR. Last,
+       accesses that start during a core reset and just after it, which may
+       end with ERROR but must then have no effect.
+     - D6, D11, S3, S4
+   * - ``+test=ahb_reset``
+     - An AHB reset in mid-traffic while a counter read waits, then a read and
+       a write (and, after a second AHB reset, a write and a read) starting in
+       the first ``ahb_clk`` cycle after ``ahb_rst_n`` rises. Traffic verdicts
+       are checked throughout.
+     - D7, D11
+   * - ``+test=directed_a``
+     - Cases ``predictor_after_reset``, ``ledger`` (EOP in the cycle after
+       its SOP, EOP two cycles after an unrelated SOP, orphan EOPs, tag reuse),
+       ``guarantee_refill``, ``credit_pair``, ``stat_pair``,
+       ``stat_read_under_updates``, ``ingress_bypass`` and ``batch_order``
+       (four batches, one for each starting pipe, on one egress account and
+       on one pool).
+     - D1, D2, D3, D4, D9, R3
+   * - ``+test=directed_b``
+     - Cases ``jumbo_pool_drop``, ``departure_overtakes_adjustment``,
+       ``credit_sop_same_edge``, ``predictor_two_ways``,
+       ``predictor_same_edge`` and ``threshold_landing`` (six threshold writes
+       under full traffic).
+     - D10, D12, S1, S2, S5
+   * - ``+test=registers``
+     - Reset value of every register and counter, write and read-back of every
+       configuration register, ERROR for a bad ``HSIZE``, unmapped addresses
+       and writes to read-only registers with no effect, zero-wait OKAY for
+       IDLE and BUSY, then counter and ``POOL_OCC`` reads under traffic with
+       one pool at the largest size and alpha 8.
+     -
+
+Every run adds ``+period_ns=1.176``. ``ahb_clk`` runs at 2.0 ns with its first
+edge at 0.37 ns, so that its edges never meet those of ``core_clk``.
+
+Running the bench
+-----------------
+
+The signoff bench check builds and runs every entry. To run one by hand,
+build from the project root with the kit's model of the clock gate cell:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+     --x-initial unique --x-assign unique --top-module adm_tb -Mdir build/bench \
+     rtl/adm_pkg.sv $(ls rtl/*.sv | grep -v adm_pkg) macros/model/*.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     model/adm_model.sv tb/adm_tb.sv
+   build/bench/Vadm_tb +test=directed_a +period_ns=1.176
+
+A run prints the first 40 errors and counts the rest. Add ``+print=N`` to see
+more. ``+verilator+rand+reset+2`` starts the design from random values, as the
+gate-level runs do.
+
+Icarus Verilog 13 cannot build the model, because it does not support queues
+inside classes, queues of class handles or class methods with output
+arguments.
+
+What is not checked
+-------------------
+
+- Scan. ``scan_en`` and ``scan_mode`` are held at 0.
+- The value of ``pool_status`` from the first core cycle in which a core reset
+  acts until the sixth cycle after the pin rises, which the specification
+  leaves open.
+- The outcome of an access that starts while the core is in reset or within
+  12 ``ahb_clk`` cycles after ``core_rst_n`` rises. The bench starts no
+  access in that time.
+- Descriptors that break the sender rules (a tag reused before its EOP, two
+  SOPs with one tag).
+- A change of ``PORT_DEFAULT`` between an SOP and its EOP. The model compares
+  the actual count with the SOP's own predicted count when a miss trains.
+- Two configuration writes whose landing windows overlap.
+
+Own checks
+----------
+
+Three short checks cover what sign-off does not measure: the range of
+``EGRESS_CLASSES``, unknown outputs after reset, and the partition floorplans.
+Each prints its progress, ends with a ``PASS`` or ``FAIL`` line and exits
+non-zero when it fails. A check that cannot run (a missing database or tool,
+an elaboration error, a testbench that gives no result) fails as well. Their
+scratch files go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it checks
+   * - ``make check-classes``
+     - ``tests/check_classes.sh``
+     - ``adm_top`` elaborates with 2, 3 and 4 classes and stops with 1 and 5
+   * - ``make check-four-state``
+     - ``tests/four_state/run.sh``
+     - no control output of ``adm_top`` is X or Z after reset
+   * - ``make check-floorplan``
+     - ``tests/check_floorplan.tcl``
+     - the placed ``adm_pipe`` and ``adm_pool`` against their floorplan and scan targets
+   * - ``make check-own-faults``
+     - ``tests/check_own_faults.sh``
+     - each check fails on its bad input in ``tests/cases/``
+
+Class range
+~~~~~~~~~~~
+
+The script copies ``rtl/`` once for each class count from 1 to 5, rewrites
+``EGRESS_CLASSES`` in the copy of ``adm_pkg.sv`` and elaborates ``adm_top``
+with ``read_slang``. The memories and the clock gate are read as black boxes.
+Counts 2, 3 and 4 must elaborate without error. Counts 1 and 5 must stop with
+the message ``EGRESS_CLASSES must be ...``, and a stop for any other reason
+fails the check.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Icarus cannot read the named assignment patterns of the RTL, so the script
+elaborates ``adm_top`` with Yosys (``read_slang``, ``proc``, ``bwmuxmap``)
+and writes a Verilog netlist. Icarus simulates it with the memory models of
+``macros/model/`` and the kit's ``ICGx1_ASAP7_75t_R``, which is extracted
+from the kit's sequential cell model into ``build/checks/four_state/`` on
+every run. Every flop and memory word starts at X.
+
+The testbench ``tests/four_state/four_state_tb.v`` drives every input to a
+known value from time 0 and holds both resets low for 10 cycles of their own
+clocks. It then sends six SOPs and six EOPs on each pipe, three credits and
+three departures on each pipe, an AHB write and two reads, and idles.
+From the fourth core cycle after ``core_rst_n`` rises, these outputs must
+never be X or Z:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Sampled
+   * - ``verdictN_valid``, ``pool_status``
+     - every core cycle
+   * - ``verdictN_data``
+     - every core cycle with ``verdictN_valid`` high
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - every ``ahb_clk`` cycle
+   * - ``ahb_hrdata``
+     - at the end of each read data phase
+
+The run also fails unless every descriptor gets a verdict and both reads
+complete.
+
+Floorplan
+~~~~~~~~~
+
+The script reads a placed database and compares it with the expectations
+of its level, which are a table at the top of the script. You select the
+level with ``LEVEL`` and can name another database with ``ODB``:
+
+.. code-block:: sh
+
+   LEVEL=adm_pipe openroad -no_init -exit tests/check_floorplan.tcl
+
+Without ``ODB`` it reads ``3_place.odb`` of the level. The items are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Utilization
+     - Cells, taps and memories over the core area within 2 points of 54%,
+       and the flow sizes the die for 54%. The die is sized on the free area
+       and rounded to whole quanta, so the plain ratio moves by that much.
+   * - Die
+     - Width a multiple of 1.728 um, height a multiple of 8.64 um
+   * - Memories
+     - Inside the core, within 0.048 um of an allowed core edge, in the
+       orientation given for the master, with the signal pins on the side
+       away from that edge
+   * - Keep-outs
+     - No standard cell within 0.81 um of a memory (the 1.08 um row cut less
+       one row for snapping), and either the rows are cut or a halo or full
+       blockage covers the ring
+   * - Pins
+     - Every signal port on the edge and stretch given for it, on M4 at the
+       east and west edges and on M5 at the north and south edges
+   * - M6 corridors
+     - Two M6 routing blockages across the full width, together a third of
+       the height within two tracks, symmetric about the horizontal centre
+       line and centred a quarter of the height from the edges
+   * - Routing layers
+     - ``MAX_ROUTING_LAYER`` of the flow and of the database at most M6
+   * - Scan
+     - Every flop and latch is an ``SDFH`` cell, except instances listed as
+       kept off the chains (none today)
+
+The pin and memory expectations of ``adm_pipe`` follow
+``doc/floorplan.rst``. Those of ``adm_pool`` follow its flow scripts. Bank
+``N`` stands in the corner that faces pipe ``N``, against the west or east
+edge, and slot ``N`` of ``xbar_req``, ``xbar_res``, ``xbar_adj`` and
+``depart`` lies on the half of that edge next to the bank. The status,
+configuration, clock, reset and scan pins are on the north edge. To check
+another level, add its entry to the table.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-own-faults`` runs each check on a fault from ``tests/cases/``
+and passes only when the check fails with the expected message. A case that
+no longer applies (a patch that changes nothing) makes the check stop with
+``PATCH UNUSED``, which counts as a missed fault. The floorplan cases change
+the database in memory only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Expected failure
+   * - ``classes_no_guard.sed``
+     - Deletes the range stops from every RTL file of the copies
+     - ``EGRESS_CLASSES = 5 elaborates``
+   * - ``four_state_phase_reset.sed``
+     - Removes the AHB reset from the slave's transfer phase in the netlist
+     - ``ahb_hreadyout unknown``
+   * - ``floorplan_pin_moved.tcl``
+     - Moves ``desc_valid`` of ``adm_pipe`` to the east edge
+     - ``desc_valid is on the east edge, expected north``
+   * - ``floorplan_macro_moved.tcl``
+     - Moves the ledger of ``adm_pipe`` 5 um off the west edge
+     - ``u_ledger/u_ledger/u_macro stands against none``

@@ -1,0 +1,47 @@
+# adm_pipe macro placement
+
+source flow/common/floorplan.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set top [ord::dbu_to_microns [$core yMax]]
+set gap 2.16
+set pin_band 4.32
+
+# Stand the predictor banks and then the ledger down the west edge, pins east
+set y $top
+foreach inst [concat [macros_of fakeregfile_128x64] [macros_of fakeram7_64x28]] {
+  set y [expr {$y - [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
+  set y [expr {$y - $gap}]
+}
+set tall [lindex [macros_of fakeregfile_128x64] 0]
+set column_east [ord::dbu_to_microns [[$tall getMaster] getWidth]]
+
+# Lay the ingress banks along the north edge, pins south
+# place_macro neither snaps a quarter-turned macro nor checks its turned
+# outline, so these are placed here, with the pins moved onto M5 tracks.
+set m5 [[ord::get_db_tech] findLayer M5]
+set track_offset [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 0]
+set track_pitch [$m5 getPitchX]
+set x [ord::microns_to_dbu [expr {$column_east + $pin_band + $gap}]]
+foreach inst [macros_of fakeregfile_32x46] {
+  $inst setOrient R90
+  $inst setLocation $x [expr {[$core yMax] - [[$inst getMaster] getWidth]}]
+  set pin [[$inst findITerm raddr_in\[0\]] getBBox]
+  set off_track [expr {([$pin xCenter] - $track_offset) % $track_pitch}]
+  $inst setLocation [expr {$x - $off_track}] [expr {[$core yMax] - [[$inst getMaster] getWidth]}]
+  set x [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu $gap]}]
+}
+
+# Fix the memories and keep a half-empty band in front of their pins
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    add_pin_keep_out $inst $pin_band 50
+    puts "floorplan: [$inst getName] at [$inst getOrient], pins [pin_side $inst]"
+  }
+}
+
+# Leave a third of the M6 tracks to the top
+add_m6_corridors [expr {1.0 / 3}]

@@ -1,0 +1,36 @@
+# adm_pool macro placement
+
+source flow/common/floorplan.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set right [ord::dbu_to_microns [$core xMax]]
+set top [ord::dbu_to_microns [$core yMax]]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set pin_band 4.32
+
+# Put bank N in the corner that faces pipe N
+# Pipes 0 and 2 stand west of the pool, 1 and 3 east, and 0 and 1 north.
+# Banks face the logic, so the west ones are mirrored.
+set bank 0
+foreach inst [macros_of fakeregfile_128x64] {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set x [expr {$bank % 2 == 0 ? 0 : $right - $width}]
+  set y [expr {$bank < 2 ? $top - $height : $bottom}]
+  set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  incr bank
+}
+
+# Fix the banks and keep a half-empty band in front of their pins
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    add_pin_keep_out $inst $pin_band 50
+    puts "floorplan: [$inst getName] at [$inst getOrient], pins [pin_side $inst]"
+  }
+}
+
+# Leave a third of the M6 tracks to the top
+add_m6_corridors [expr {1.0 / 3}]

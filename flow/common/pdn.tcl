@@ -1,0 +1,28 @@
+# Partition power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, M5 stripes and the M6 straps that are the supply pins
+# The straps stop at the M6 corridors, which are blocked for the top's wires.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Memories standing upright, M4 supply pins crossed by the M5 stripes
+define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_connect -grid upright_macros -layers {M4 M5}
+
+# Memories turned on their side, M4 supply pins crossed by the M6 straps
+define_pdn_grid -name turned_macros -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
+  -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_connect -grid turned_macros -layers {M4 M6}

@@ -1,0 +1,1891 @@
+// Admission resolver testbench
+
+`timescale 1ns / 1ps
+
+module adm_tb;
+  import adm_model::*;
+
+  localparam int LAG = 24;
+  localparam int TRACE = 64;
+  localparam real AHB_PERIOD_NS = 2.0;
+  localparam real AHB_PHASE_NS = 0.37;
+  localparam int POWER_ON_CYCLES = 10;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  int cycle_limit = 20000;
+  int print_limit = 40;
+
+  // Clocks and resets
+  logic core_clk = 1'b1;
+  logic ahb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ahb_rst_n = 1'b0;
+
+  // Core ports
+  logic desc_valid [4];
+  logic [47:0] desc_data [4];
+  logic credit_valid [4];
+  logic [15:0] credit_data [4];
+  logic depart_valid [4];
+  logic [15:0] depart_data [4];
+  logic verdict_valid [4];
+  logic [23:0] verdict_data [4];
+  logic [31:0] pool_status;
+
+  // AHB ports
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // Scan held off
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [6:0] scan_in = '0;
+  logic [6:0] scan_out;
+
+  // The only slave drives the bus ready.
+  assign ahb_hready = ahb_hreadyout !== 1'b0;
+
+  adm_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ahb_clk(ahb_clk),
+    .ahb_rst_n(ahb_rst_n),
+    .desc0_valid(desc_valid[0]),
+    .desc0_data(desc_data[0]),
+    .desc1_valid(desc_valid[1]),
+    .desc1_data(desc_data[1]),
+    .desc2_valid(desc_valid[2]),
+    .desc2_data(desc_data[2]),
+    .desc3_valid(desc_valid[3]),
+    .desc3_data(desc_data[3]),
+    .verdict0_valid(verdict_valid[0]),
+    .verdict0_data(verdict_data[0]),
+    .verdict1_valid(verdict_valid[1]),
+    .verdict1_data(verdict_data[1]),
+    .verdict2_valid(verdict_valid[2]),
+    .verdict2_data(verdict_data[2]),
+    .verdict3_valid(verdict_valid[3]),
+    .verdict3_data(verdict_data[3]),
+    .credit0_valid(credit_valid[0]),
+    .credit0_data(credit_data[0]),
+    .credit1_valid(credit_valid[1]),
+    .credit1_data(credit_data[1]),
+    .credit2_valid(credit_valid[2]),
+    .credit2_data(credit_data[2]),
+    .credit3_valid(credit_valid[3]),
+    .credit3_data(credit_data[3]),
+    .depart0_valid(depart_valid[0]),
+    .depart0_data(depart_data[0]),
+    .depart1_valid(depart_valid[1]),
+    .depart1_data(depart_data[1]),
+    .depart2_valid(depart_valid[2]),
+    .depart2_data(depart_data[2]),
+    .depart3_valid(depart_valid[3]),
+    .depart3_data(depart_data[3]),
+    .pool_status(pool_status),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  admission_model model;
+  int cycle = 0;
+  int errors = 0;
+  int reported = 0;
+  bit finished = 0;
+
+  // Record of one packet as the buffer manager sees it
+  class bench_packet;
+    int pipe;
+    int tag;
+    int in_port;
+    int group;
+    int out_port;
+    int klass;
+    bit len_valid;
+    int length;
+    int flow;
+    int sop_cycle;
+    bit verdict_seen;
+    bit admitted;
+    bit epoch;
+    bit released;
+    function new();
+      verdict_seen = 0;
+      admitted = 0;
+      epoch = 0;
+      released = 0;
+    endfunction
+  endclass
+
+  // Descriptor waiting for its verdict
+  class sent_descriptor;
+    int cycle;
+    bit eop;
+    int tag;
+    string label;
+    bench_packet packet;
+  endclass
+
+  // Input posted for one cycle by a directed case
+  class scripted_input;
+    int cycle;
+    int kind;
+    int port;
+    bit [47:0] data;
+    string label;
+    bench_packet packet;
+  endclass
+
+  // Credit or departure waiting for its port
+  class release_item;
+    int not_before;
+    bit [15:0] data;
+  endclass
+
+  // AHB transfer
+  class ahb_transfer;
+    int id;
+    bit write;
+    bit [31:0] addr;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    bit abandoned;
+    bit protocol_error;
+    bit error_seen;
+    int start_cycle;
+    int start_ahb;
+    int end_cycle;
+    int wait_states;
+    int config_index;
+    function new();
+      done = 0;
+      abandoned = 0;
+      protocol_error = 0;
+      error_seen = 0;
+      error = 0;
+      rdata = 0;
+      wait_states = 0;
+      start_cycle = -1;
+      end_cycle = -1;
+      config_index = -1;
+      trans = 2'b10;
+      size = 3'b010;
+    endfunction
+  endclass
+
+  localparam int KIND_DESC = 0;
+  localparam int KIND_CREDIT = 1;
+  localparam int KIND_DEPART = 2;
+
+  scripted_input script[$];
+  sent_descriptor pending[4][$];
+  bit [23:0] labeled[string];
+  release_item credit_queue[4][$];
+  release_item depart_queue[4][$];
+
+  // Reset schedule
+  int reset_from[$];
+  int reset_to[$];
+  bit rst_history[TRACE];
+  int first_accepted = POWER_ON_CYCLES + 3;
+  int last_reset_act = -1;
+
+  // Trace of every cycle for the model, which runs LAG cycles behind
+  bit trace_rst_n [TRACE];
+  bit trace_ahb_rst_n [TRACE];
+  bit trace_desc_valid [TRACE][4];
+  bit [47:0] trace_desc_data [TRACE][4];
+  bit trace_credit_valid [TRACE][4];
+  bit [15:0] trace_credit_data [TRACE][4];
+  bit trace_depart_valid [TRACE][4];
+  bit [15:0] trace_depart_data [TRACE][4];
+  logic trace_verdict_valid [TRACE][4];
+  logic [23:0] trace_verdict_data [TRACE][4];
+  logic [31:0] trace_status [TRACE];
+
+  // Measurements
+  int max_sop_latency = 0;
+  int verdict_count = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_verdicts = 0;
+  int orphan_verdicts = 0;
+  int checked_verdicts = 0;
+  int checked_status = 0;
+  int loose_checked = 0;
+
+  // Traffic generator and buffer manager
+  bit traffic_on = 0;
+  bit draining = 0;
+  bit manager_on = 0;
+  int target_open = 32;
+  int sop_percent = 55;
+  int early_percent = 25;
+  int jumbo_percent = 4;
+  int flow_sets = 128;
+  int generator_tags = 56;
+  bench_packet open_packets[4][$];
+  bit tag_busy[4][64];
+  int flow_hash[4][64];
+  int flow_in_port[4][64];
+  int flow_group[4][64];
+  int flow_out_port[4][64];
+  int flow_class[4][64];
+  int flow_cells[4][64];
+  int flow_header[4][64];
+
+  // AHB engine state
+  ahb_transfer ahb_queue[$];
+  ahb_transfer ahb_address;
+  ahb_transfer ahb_data;
+  int ahb_next_id = 1;
+  int ahb_reset_cycles = 6;
+  int ahb_cycle = 0;
+  int ahb_last_rise = 0;
+  int core_rise_cycle = 0;
+
+  // Random numbers
+
+  bit [31:0] rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rand_next();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand_next() % (high - low + 1));
+  endfunction
+
+  // Reporting
+
+  function automatic void error(string text);
+    errors++;
+    if (reported < print_limit)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    else if (reported == print_limit)
+      $display("ERROR: further errors are counted, not printed");
+    reported++;
+  endfunction
+
+  function automatic string decode(bit [23:0] word);
+    return $sformatf("%06h (epoch %0d eop %0d tag %0d admit %0d reason %0d flag %0d pred %0d hit %0d cells %0d port %0d)",
+                     word, word[23], word[22], word[21:16], word[15], word[14:13], word[12], word[11],
+                     word[10], word[9:3], word[2:0]);
+  endfunction
+
+  // Field packing
+
+  function automatic bit [47:0] sop_word(int tag, int in_port, int group, int out_port, int klass,
+                                         bit len_valid, int length, int flow);
+    return {1'b0, 6'(tag), 3'(in_port), 2'(group), 5'(out_port), 2'(klass), len_valid, 14'(length), 14'(flow)};
+  endfunction
+
+  function automatic bit [47:0] eop_word(int tag, int length, int flow);
+    return {1'b1, 6'(tag), 3'd0, 2'd0, 5'd0, 2'd0, 1'b0, 14'(length), 14'(flow)};
+  endfunction
+
+  function automatic bit [15:0] credit_word(bit epoch, bit last, int in_port, int group, int cells);
+    return {epoch, last, 3'(in_port), 2'(group), 9'(cells)};
+  endfunction
+
+  function automatic bit [15:0] depart_word(bit epoch, int out_port, int klass, int cells);
+    return {epoch, 3'(out_port & 7), 2'(klass), 10'(cells)};
+  endfunction
+
+  function automatic bit [31:0] stat_address(int pipe, int queue, bit dropped);
+    return 32'h1000 + 32'h400 * pipe + 8 * queue + (dropped ? 4 : 0);
+  endfunction
+
+  // Scripted inputs
+
+  function automatic void post(int at, int kind, int port, bit [47:0] data, string label,
+                               bench_packet packet);
+    scripted_input item;
+    item = new;
+    item.cycle = at;
+    item.kind = kind;
+    item.port = port;
+    item.data = data;
+    item.label = label;
+    item.packet = packet;
+    script.push_back(item);
+  endfunction
+
+  function automatic void post_sop(int at, int pipe, int tag, int in_port, int group, int out_port,
+                                   int klass, bit len_valid, int length, int flow, string label);
+    post(at, KIND_DESC, pipe, sop_word(tag, in_port, group, out_port, klass, len_valid, length, flow),
+         label, null);
+  endfunction
+
+  function automatic void post_eop(int at, int pipe, int tag, int length, int flow, string label);
+    post(at, KIND_DESC, pipe, eop_word(tag, length, flow), label, null);
+  endfunction
+
+  function automatic void post_credit(int at, int pipe, bit epoch, bit last, int in_port, int group,
+                                      int cells);
+    post(at, KIND_CREDIT, pipe, 48'(credit_word(epoch, last, in_port, group, cells)), "", null);
+  endfunction
+
+  function automatic void post_depart(int at, int pipe, bit epoch, int out_port, int klass, int cells);
+    post(at, KIND_DEPART, pipe, 48'(depart_word(epoch, out_port, klass, cells)), "", null);
+  endfunction
+
+  function automatic void core_reset(int from, int length);
+    reset_from.push_back(from);
+    reset_to.push_back(from + length - 1);
+  endfunction
+
+  function automatic bit reset_pin(int n);
+    for (int i = 0; i < reset_from.size(); i++)
+      if (n >= reset_from[i] && n <= reset_to[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit accepted(int n);
+    if (n < 3)
+      return 0;
+    return rst_history[(n - 3) % TRACE];
+  endfunction
+
+  // Flows of the traffic generator
+
+  function automatic void make_flows();
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < 64; f++) begin
+        flow_hash[p][f] = (rand_range(0, 127) << 7) | rand_range(0, flow_sets - 1);
+        flow_in_port[p][f] = f % 8;
+        flow_group[p][f] = (f / 8) % 4;
+        flow_out_port[p][f] = ((2 * f + p) % 128) / 4;
+        flow_class[p][f] = (2 * f + p) % 4;
+        flow_cells[p][f] = rand_range(0, 99) < 70 ? rand_range(1, 6) : rand_range(7, 40);
+        flow_header[p][f] = rand_range(0, 99) < 30;
+      end
+  endfunction
+
+  function automatic int packet_length(int pipe, int f);
+    int cells;
+    int roll;
+    roll = rand_range(0, 99);
+    if (roll < jumbo_percent)
+      return rand_range(40 * 256, 16383);
+    if (roll < 80)
+      cells = flow_cells[pipe][f];
+    else
+      cells = rand_range(1, 12);
+    return (cells - 1) * 256 + rand_range(1, 256);
+  endfunction
+
+  // One descriptor of the traffic generator
+  function automatic void generate_descriptor(int pipe, int n);
+    bench_packet packet;
+    int index;
+    int tag;
+    int f;
+    int eligible;
+    bit want_sop;
+    int free_tags;
+
+    free_tags = 0;
+    for (int t = 0; t < generator_tags; t++)
+      if (!tag_busy[pipe][t])
+        free_tags++;
+    eligible = 0;
+    for (int i = 0; i < open_packets[pipe].size(); i++)
+      if (open_packets[pipe][i].sop_cycle < n)
+        eligible++;
+
+    // choose between SOP, EOP and a stray EOP
+    if (draining)
+      want_sop = 0;
+    else if (open_packets[pipe].size() < target_open)
+      want_sop = rand_range(0, 99) < sop_percent;
+    else
+      want_sop = rand_range(0, 99) < 10;
+    if (free_tags == 0)
+      want_sop = 0;
+    if (eligible == 0 && !draining && free_tags > 0)
+      want_sop = 1;
+
+    // now and then an EOP on a free tag
+    if (!draining && free_tags > 0 && rand_range(0, 99) == 0) begin
+      tag = rand_range(0, generator_tags - 1);
+      while (tag_busy[pipe][tag])
+        tag = (tag + 1) % generator_tags;
+      drive_descriptor(pipe, n, eop_word(tag, rand_range(0, 2000), rand_range(0, 16383)), "", null);
+      return;
+    end
+
+    if (want_sop) begin
+      tag = rand_range(0, generator_tags - 1);
+      while (tag_busy[pipe][tag])
+        tag = (tag + 1) % generator_tags;
+      f = rand_range(0, 63);
+      packet = new;
+      packet.pipe = pipe;
+      packet.tag = tag;
+      packet.in_port = flow_in_port[pipe][f];
+      packet.group = flow_group[pipe][f];
+      packet.out_port = rand_range(0, 9) < 7 ? flow_out_port[pipe][f] : rand_range(0, 31);
+      packet.klass = flow_class[pipe][f];
+      packet.flow = flow_hash[pipe][f];
+      packet.len_valid = flow_header[pipe][f] ? rand_range(0, 9) < 8 : rand_range(0, 9) < 1;
+      packet.length = packet_length(pipe, f);
+      packet.sop_cycle = n;
+      tag_busy[pipe][tag] = 1;
+      open_packets[pipe].push_back(packet);
+      drive_descriptor(pipe, n, sop_word(tag, packet.in_port, packet.group, packet.out_port,
+                                         packet.klass, packet.len_valid, packet.length, packet.flow),
+                       "", packet);
+      return;
+    end
+
+    if (eligible > 0) begin
+      index = rand_range(0, open_packets[pipe].size() - 1);
+      while (open_packets[pipe][index].sop_cycle >= n)
+        index = (index + 1) % open_packets[pipe].size();
+      packet = open_packets[pipe][index];
+      open_packets[pipe].delete(index);
+      tag_busy[pipe][packet.tag] = 0;
+      drive_descriptor(pipe, n, eop_word(packet.tag, packet.length, packet.flow), "", packet);
+      return;
+    end
+
+    if (draining)
+      return;
+
+    // no packet can end here, so send an EOP on a free tag
+    tag = rand_range(0, generator_tags - 1);
+    while (tag_busy[pipe][tag])
+      tag = (tag + 1) % generator_tags;
+    drive_descriptor(pipe, n, eop_word(tag, rand_range(0, 2000), rand_range(0, 16383)), "", null);
+  endfunction
+
+  function automatic int open_total();
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += open_packets[p].size();
+    return total;
+  endfunction
+
+  // Put a descriptor on its port and remember it for its verdict
+  function automatic void drive_descriptor(int pipe, int n, bit [47:0] data, string label,
+                                           bench_packet packet);
+    sent_descriptor item;
+    desc_valid[pipe] = 1'b1;
+    desc_data[pipe] = data;
+    if (!accepted(n))
+      return;
+    item = new;
+    item.cycle = n;
+    item.eop = data[47];
+    item.tag = int'(data[46:41]);
+    item.label = label;
+    item.packet = packet;
+    pending[pipe].push_back(item);
+  endfunction
+
+  // Buffer manager releases
+
+  function automatic void queue_releases(bench_packet packet, int cells, int n);
+    release_item item;
+    int left;
+    int part;
+    int pieces;
+    int delay;
+    if (packet.released)
+      return;
+    packet.released = 1;
+    delay = rand_range(0, 12);
+
+    // credits, last one returns the packet
+    left = cells;
+    pieces = rand_range(1, 3);
+    for (int i = 0; i < pieces; i++) begin
+      part = i == pieces - 1 ? left : rand_range(0, left);
+      left -= part;
+      item = new;
+      item.not_before = n + delay;
+      item.data = credit_word(packet.epoch, i == pieces - 1, packet.in_port, packet.group, part);
+      credit_queue[packet.pipe].push_back(item);
+    end
+
+    // departures from the egress queue
+    left = cells;
+    pieces = rand_range(1, 2);
+    for (int i = 0; i < pieces && left > 0; i++) begin
+      part = i == pieces - 1 ? left : rand_range(1, left);
+      left -= part;
+      item = new;
+      item.not_before = n + rand_range(0, 12);
+      item.data = depart_word(packet.epoch, packet.out_port, packet.klass, part);
+      depart_queue[packet.out_port >> 3].push_back(item);
+    end
+  endfunction
+
+  function automatic int releases_waiting();
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += credit_queue[p].size() + depart_queue[p].size();
+    return total;
+  endfunction
+
+  // Drive the inputs of cycle n
+
+  function automatic void drive_cycle(int n);
+    scripted_input item;
+    for (int p = 0; p < 4; p++) begin
+      desc_valid[p] = 1'b0;
+      desc_data[p] = '0;
+      credit_valid[p] = 1'b0;
+      credit_data[p] = '0;
+      depart_valid[p] = 1'b0;
+      depart_data[p] = '0;
+    end
+    core_rst_n = reset_pin(n);
+    rst_history[n % TRACE] = core_rst_n;
+    if (!core_rst_n) begin
+      first_accepted = n + 4;
+      core_rise_cycle = n + 1;
+    end
+
+    // directed inputs
+    for (int i = script.size() - 1; i >= 0; i--) begin
+      item = script[i];
+      if (item.cycle < n) begin
+        error($sformatf("scripted input for cycle %0d missed", item.cycle));
+        script.delete(i);
+      end else if (item.cycle == n) begin
+        case (item.kind)
+          KIND_DESC:
+            drive_descriptor(item.port, n, item.data, item.label, item.packet);
+          KIND_CREDIT: begin
+            credit_valid[item.port] = 1'b1;
+            credit_data[item.port] = item.data[15:0];
+          end
+          default: begin
+            depart_valid[item.port] = 1'b1;
+            depart_data[item.port] = item.data[15:0];
+          end
+        endcase
+        script.delete(i);
+      end
+    end
+
+    // generated traffic
+    if (traffic_on || draining)
+      for (int p = 0; p < 4; p++)
+        if (!desc_valid[p])
+          generate_descriptor(p, n);
+
+    // releases
+    if (manager_on)
+      for (int p = 0; p < 4; p++) begin
+        if (!credit_valid[p] && credit_queue[p].size() > 0 && credit_queue[p][0].not_before <= n) begin
+          credit_valid[p] = 1'b1;
+          credit_data[p] = credit_queue[p][0].data;
+          void'(credit_queue[p].pop_front());
+        end
+        if (!depart_valid[p] && depart_queue[p].size() > 0 && depart_queue[p][0].not_before <= n) begin
+          depart_valid[p] = 1'b1;
+          depart_data[p] = depart_queue[p][0].data;
+          void'(depart_queue[p].pop_front());
+        end
+      end
+  endfunction
+
+  // Sample cycle n and pair verdicts with descriptors
+
+  function automatic void monitor_cycle(int n);
+    sent_descriptor item;
+    int slot;
+    slot = n % TRACE;
+    trace_rst_n[slot] = core_rst_n;
+    trace_ahb_rst_n[slot] = ahb_rst_n;
+    for (int p = 0; p < 4; p++) begin
+      trace_desc_valid[slot][p] = desc_valid[p];
+      trace_desc_data[slot][p] = desc_data[p];
+      trace_credit_valid[slot][p] = credit_valid[p];
+      trace_credit_data[slot][p] = credit_data[p];
+      trace_depart_valid[slot][p] = depart_valid[p];
+      trace_depart_data[slot][p] = depart_data[p];
+      trace_verdict_valid[slot][p] = verdict_valid[p];
+      trace_verdict_data[slot][p] = verdict_data[p];
+    end
+    trace_status[slot] = pool_status;
+
+    // descriptors lost to a reset that acted at the last edge
+    if (n >= 4 && !rst_history[(n - 4) % TRACE]) begin
+      last_reset_act = n - 1;
+      for (int p = 0; p < 4; p++)
+        while (pending[p].size() > 0 && pending[p][0].cycle <= n - 1)
+          void'(pending[p].pop_front());
+    end
+    if (last_reset_act < 0)
+      return;
+
+    for (int p = 0; p < 4; p++) begin
+      if (verdict_valid[p] !== 1'b1)
+        continue;
+      if (pending[p].size() == 0) begin
+        error($sformatf("pipe %0d verdict %s with no descriptor waiting", p, decode(verdict_data[p])));
+        continue;
+      end
+      item = pending[p].pop_front();
+      verdict_count++;
+      if (item.cycle >= window_start && window_start >= 0 && (window_end < 0 || item.cycle < window_end))
+        window_verdicts++;
+      if (!item.eop && n - item.cycle > max_sop_latency)
+        max_sop_latency = n - item.cycle;
+      if (verdict_data[p][22] && verdict_data[p][12])
+        orphan_verdicts++;
+      if (item.label != "") begin
+        labeled[item.label] = verdict_data[p];
+      end
+      if (item.packet == null)
+        continue;
+
+      // buffer manager
+      if (!item.eop) begin
+        item.packet.verdict_seen = 1;
+        item.packet.admitted = verdict_data[p][15];
+        item.packet.epoch = verdict_data[p][23];
+        if (item.packet.admitted && rand_range(0, 99) < early_percent)
+          queue_releases(item.packet, cells_of(item.packet.length), n);
+      end else if (item.packet.verdict_seen && item.packet.admitted && !verdict_data[p][12]) begin
+        queue_releases(item.packet, int'(verdict_data[p][9:3]), n);
+      end
+    end
+  endfunction
+
+  // Step the model over cycle m and compare
+
+  function automatic void check_cycle(int m);
+    int slot;
+    int ahead;
+    bit [23:0] expected;
+    slot = m % TRACE;
+    ahead = (m + LATENCY) % TRACE;
+    model.in_rst_n = trace_rst_n[slot];
+    model.in_ahb_rst_n = trace_ahb_rst_n[slot];
+    for (int p = 0; p < 4; p++) begin
+      model.in_desc_valid[p] = trace_desc_valid[slot][p];
+      model.in_desc_data[p] = trace_desc_data[slot][p];
+      model.in_credit_valid[p] = trace_credit_valid[slot][p];
+      model.in_credit_data[p] = trace_credit_data[slot][p];
+      model.in_depart_valid[p] = trace_depart_valid[slot][p];
+      model.in_depart_data[p] = trace_depart_data[slot][p];
+      model.in_hint_valid[p] = trace_verdict_valid[ahead][p] === 1'b1;
+      model.in_hint_data[p] = trace_verdict_data[ahead][p];
+    end
+    model.step(m);
+
+    if (model.judge_verdict)
+      for (int p = 0; p < 4; p++) begin
+        expected = model.verdict_data[p];
+        if (model.verdict_valid[p]) begin
+          checked_verdicts++;
+          if (model.verdict_loose[p])
+            loose_checked++;
+          if (trace_verdict_valid[slot][p] !== 1'b1)
+            error($sformatf("pipe %0d cycle %0d: missing verdict, expected %s", p, m, decode(expected)));
+          else if (trace_verdict_data[slot][p] !== expected)
+            error($sformatf("pipe %0d cycle %0d: verdict %s, expected %s%s", p, m,
+                            decode(trace_verdict_data[slot][p]), decode(expected),
+                            model.verdict_loose[p] ? " (landing window)" : ""));
+        end else if (trace_verdict_valid[slot][p] !== 1'b0) begin
+          error($sformatf("pipe %0d cycle %0d: unexpected verdict %s", p, m,
+                          decode(trace_verdict_data[slot][p])));
+        end
+      end
+
+    if (model.judge_status) begin
+      checked_status++;
+      if (trace_status[slot] !== model.status && trace_status[slot] !== model.status_other)
+        error($sformatf("cycle %0d: pool_status %08h, expected %08h", m, trace_status[slot], model.status));
+    end
+  endfunction
+
+  // AHB engine
+
+  function automatic void ahb_start(ahb_transfer item);
+    int index;
+    item.start_cycle = cycle;
+    item.start_ahb = ahb_cycle;
+    if (item.trans[1] == 1'b0)
+      return;
+    index = config_index(item.addr);
+    if (item.write && item.size == 3'b010 && register_kind(item.addr) == REG_CONFIG) begin
+      item.config_index = index;
+      model.write_begin(item.id, index, int'(item.wdata), cycle);
+    end
+    if (!item.write && item.size == 3'b010 &&
+        (register_kind(item.addr) == REG_POOL_OCC || register_kind(item.addr) == REG_STAT))
+      model.watch_begin(item.id, item.addr, cycle);
+  endfunction
+
+  function automatic void ahb_finish(ahb_transfer item);
+    item.end_cycle = cycle;
+    item.done = 1;
+    if (item.config_index >= 0) begin
+      model.write_end(item.id, cycle, !item.error);
+    end
+    if (!item.write)
+      model.watch_end(item.id, cycle, item.rdata, !item.error);
+  endfunction
+
+  function automatic void ahb_abandon(ahb_transfer item);
+    if (item == null)
+      return;
+    item.abandoned = 1;
+    item.done = 1;
+    if (item.config_index >= 0)
+      model.write_end(item.id, cycle, 0);
+    if (!item.write)
+      model.watch_end(item.id, cycle, 0, 0);
+  endfunction
+
+  task automatic ahb_engine();
+    bit ready;
+    bit response;
+    logic [31:0] data;
+    forever begin
+      @(negedge ahb_clk);
+      ready = ahb_hreadyout === 1'b1;
+      response = ahb_hresp === 1'b1;
+      data = ahb_hrdata;
+
+      @(posedge ahb_clk);
+      ahb_cycle++;
+      if (!ahb_rst_n) begin
+        ahb_abandon(ahb_data);
+        ahb_abandon(ahb_address);
+        ahb_data = null;
+        ahb_address = null;
+      end else begin
+
+        // data phase
+        if (ahb_data != null) begin
+          if (response && !ready) begin
+            if (ahb_data.error_seen)
+              ahb_data.protocol_error = 1;
+            ahb_data.error_seen = 1;
+          end else if (ready) begin
+            if (response != ahb_data.error_seen)
+              ahb_data.protocol_error = 1;
+            ahb_data.error = response;
+            ahb_data.rdata = data;
+            ahb_finish(ahb_data);
+            ahb_data = null;
+          end else begin
+            if (ahb_data.error_seen)
+              ahb_data.protocol_error = 1;
+            ahb_data.wait_states++;
+          end
+        end
+
+        // address phase
+        if (ahb_data == null && ready && ahb_address != null) begin
+          ahb_data = ahb_address;
+          ahb_address = null;
+          ahb_start(ahb_data);
+        end
+      end
+
+      #(AHB_PERIOD_NS / 8.0);
+      if (ahb_reset_cycles > 0) begin
+        ahb_rst_n = 1'b0;
+        ahb_reset_cycles--;
+      end else begin
+        if (!ahb_rst_n)
+          ahb_last_rise = ahb_cycle;
+        ahb_rst_n = 1'b1;
+      end
+      if (ahb_address == null && ahb_rst_n && ahb_queue.size() > 0)
+        ahb_address = ahb_queue.pop_front();
+      ahb_hsel = ahb_address != null;
+      ahb_htrans = ahb_address != null ? ahb_address.trans : 2'b00;
+      if (ahb_address != null) begin
+        ahb_haddr = ahb_address.addr;
+        ahb_hwrite = ahb_address.write;
+        ahb_hsize = ahb_address.size;
+      end
+      if (ahb_data != null && ahb_data.write)
+        ahb_hwdata = ahb_data.wdata;
+    end
+  endtask
+
+  function automatic ahb_transfer ahb_post(bit write, bit [31:0] addr, bit [31:0] wdata,
+                                          bit [2:0] size = 3'b010, bit [1:0] trans = 2'b10);
+    ahb_transfer item;
+    item = new;
+    item.id = ahb_next_id++;
+    item.write = write;
+    item.addr = addr;
+    item.wdata = wdata;
+    item.size = size;
+    item.trans = trans;
+    ahb_queue.push_back(item);
+    return item;
+  endfunction
+
+  task automatic ahb_wait(ahb_transfer item);
+    int limit;
+    limit = cycle + 2000;
+    while (!item.done) begin
+      @(posedge ahb_clk);
+      if (cycle > limit) begin
+        error($sformatf("AHB transfer to %08h never finished", item.addr));
+        return;
+      end
+    end
+    #(AHB_PERIOD_NS / 4.0);
+    if (item.protocol_error)
+      error($sformatf("AHB %s of %08h broke the two-cycle ERROR or OKAY form", item.write ? "write" : "read",
+                      item.addr));
+  endtask
+
+  // Access that must be served
+  task automatic ahb_write(bit [31:0] addr, bit [31:0] data);
+    ahb_transfer item;
+    item = ahb_post(1, addr, data);
+    ahb_wait(item);
+    if (item.error || item.abandoned)
+      error($sformatf("AHB write of %08h to %08h failed", data, addr));
+  endtask
+
+  task automatic ahb_read(bit [31:0] addr, output bit [31:0] data);
+    ahb_transfer item;
+    item = ahb_post(0, addr, 0);
+    ahb_wait(item);
+    data = item.rdata;
+    if (item.error || item.abandoned)
+      error($sformatf("AHB read of %08h failed", addr));
+  endtask
+
+  task automatic ahb_expect(bit [31:0] addr, bit [31:0] value);
+    bit [31:0] data;
+    ahb_read(addr, data);
+    if (data !== value)
+      error($sformatf("read of %08h returned %08h, expected %08h", addr, data, value));
+  endtask
+
+  // Access that must end with ERROR and change nothing
+  task automatic ahb_refused(bit write, bit [31:0] addr, bit [2:0] size, string what);
+    ahb_transfer item;
+    item = ahb_post(write, addr, 32'hffff_ffff, size);
+    ahb_wait(item);
+    if (!item.error)
+      error($sformatf("%s: %s of %08h size %0d was not refused", what, write ? "write" : "read", addr, size));
+    else
+      $display("  %s: %s of %08h size %0d refused with ERROR", what, write ? "write" : "read", addr, size);
+  endtask
+
+  task automatic write_config(int index, int value);
+    ahb_write(config_address(index), value);
+  endtask
+
+  // Waiting in core cycles
+
+  task automatic wait_cycle(int n);
+    while (cycle < n)
+      @(negedge core_clk);
+  endtask
+
+  task automatic idle(int count);
+    wait_cycle(cycle + count);
+  endtask
+
+  // Wait until the AHB side may reach the core again after a core reset.
+  task automatic settle_after_reset();
+    int target;
+    wait_cycle(core_rise_cycle + 1);
+    target = ahb_cycle + 14;
+    while (ahb_cycle < target)
+      @(posedge ahb_clk);
+    idle(2);
+  endtask
+
+  task automatic wait_label(string label, output bit [23:0] word);
+    int limit;
+    limit = cycle + 400;
+    while (!labeled.exists(label) && cycle < limit)
+      @(negedge core_clk);
+    if (!labeled.exists(label)) begin
+      error($sformatf("no verdict for %s", label));
+      word = '0;
+    end else begin
+      word = labeled[label];
+    end
+  endtask
+
+  // Check chosen fields of a labelled verdict, -1 for any
+  task automatic expect_verdict(string label, int admit, int reason, int flag, int predicted, int hit,
+                                int cells);
+    bit [23:0] word;
+    wait_label(label, word);
+    if ((admit >= 0 && word[15] != admit[0]) || (reason >= 0 && word[14:13] != reason[1:0]) ||
+        (flag >= 0 && word[12] != flag[0]) || (predicted >= 0 && word[11] != predicted[0]) ||
+        (hit >= 0 && word[10] != hit[0]) || (cells >= 0 && word[9:3] != cells[6:0]))
+      error($sformatf("%s: verdict %s, expected admit %0d reason %0d flag %0d predicted %0d hit %0d cells %0d",
+                      label, decode(word), admit, reason, flag, predicted, hit, cells));
+  endtask
+
+  function automatic bit label_epoch(string label);
+    return labeled.exists(label) ? labeled[label][23] : 1'b0;
+  endfunction
+
+  function automatic void case_begin(string name);
+    $display("CASE %s at cycle %0d", name, cycle);
+  endfunction
+
+  task automatic case_end(string name, int errors_before);
+    $display("CASE %s %s", name, errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Counters and pool balances through the bus
+
+  task automatic expect_stat(int pipe, int queue, bit dropped, bit [31:0] value, string what);
+    bit [31:0] data;
+    ahb_read(stat_address(pipe, queue, dropped), data);
+    if (data !== value)
+      error($sformatf("%s: STAT_%s[%0d][%0d] = %0d, expected %0d", what, dropped ? "DROPPED" : "ADMITTED",
+                      pipe, queue, data, value));
+    else
+      $display("  %s: STAT_%s[%0d][%0d] = %0d", what, dropped ? "DROPPED" : "ADMITTED", pipe, queue, data);
+  endtask
+
+  task automatic expect_pool(int pool, int value, string what);
+    bit [31:0] data;
+    ahb_read(32'h0300 + 4 * pool, data);
+    if (data !== 32'(value))
+      error($sformatf("%s: POOL_OCC[%0d] = %0d, expected %0d", what, pool, $signed(data), value));
+    else
+      $display("  %s: POOL_OCC[%0d] = %0d", what, pool, $signed(data));
+  endtask
+
+  // Traffic phases
+
+  task automatic traffic_start();
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 64; t++)
+        tag_busy[p][t] = 0;
+    make_flows();
+    manager_on = 1;
+    traffic_on = 1;
+  endtask
+
+  // End open packets, then return every buffered cell.
+  task automatic traffic_drain();
+    int limit;
+    traffic_on = 0;
+    draining = 1;
+    limit = cycle + 2000;
+    while (open_total() > 0 && cycle < limit)
+      @(negedge core_clk);
+    draining = 0;
+    idle(LATENCY + 4);
+    while (releases_waiting() > 0 && cycle < limit)
+      @(negedge core_clk);
+    if (cycle >= limit)
+      error("traffic did not drain");
+    idle(24);
+  endtask
+
+  task automatic expect_pools_empty(string what);
+    for (int p = 0; p < 4; p++)
+      expect_pool(p, 0, what);
+  endtask
+
+  // Runs
+
+  task automatic run_workload(bit tight);
+    int length;
+    if (tight) begin
+      $display("configuring tight thresholds");
+      for (int g = 0; g < 4; g++) begin
+        write_config(CFG_GUARANTEE + g, 2 + 2 * g);
+        write_config(CFG_LIMIT + g, 32 + 16 * g);
+        write_config(CFG_PACKETS + g, 2 + g);
+      end
+      for (int c = 0; c < 4; c++) begin
+        write_config(CFG_EGR_LIMIT + c, 20 + 8 * c);
+        write_config(CFG_POOL_SIZE + c, 120 + 40 * c);
+      end
+      write_config(CFG_ALPHA, {3'd5, 3'd4, 3'd3, 3'd2});
+      for (int n = 0; n < 32; n++)
+        write_config(CFG_PORT_DEFAULT + n, 1 + (n % 4));
+      flow_sets = 16;
+      jumbo_percent = 8;
+      early_percent = 30;
+      length = 2500;
+    end else begin
+      for (int n = 0; n < 32; n++)
+        write_config(CFG_PORT_DEFAULT + n, n % 8 == 7 ? 127 : 1 << (n % 8));
+      flow_sets = 64;
+      length = 3000;
+    end
+    idle(20);
+    $display("traffic on every pipe in every cycle for %0d cycles", length);
+    traffic_start();
+    window_start = cycle + 1;
+    for (int k = 0; k < length / 500; k++) begin
+      idle(500);
+      $display("  cycle %0d: %0d verdicts, %0d checked, %0d errors", cycle, verdict_count, checked_verdicts,
+               errors);
+    end
+    window_end = cycle + 1;
+    $display("draining");
+    traffic_drain();
+    expect_pools_empty("after drain");
+    $display("FIGURE descriptors_per_pipe_cycle %0.3f",
+             real'(window_verdicts) / (4.0 * real'(window_end - window_start)));
+  endtask
+
+  task automatic run_core_reset();
+    int start;
+    int errors_before;
+    int rise;
+    bit [31:0] data;
+    bit epoch_old;
+    bit epoch_new;
+    ahb_transfer read;
+    ahb_transfer id_read;
+    ahb_transfer limit_write;
+    ahb_transfer stat_read;
+    ahb_transfer late_read;
+
+    case_begin("core_reset_mid_traffic");
+    errors_before = errors;
+    write_config(CFG_EGR_LIMIT + 1, 600);
+    traffic_start();
+    early_percent = 0;
+    idle(400);
+
+    // hold back releases so that cells stay buffered over the reset
+    manager_on = 0;
+    start = cycle + 2;
+    post_sop(start, 0, 60, 1, 1, 1, 1, 1, 256, 1, "before_reset");
+    wait_cycle(start + 40);
+    epoch_old = label_epoch("before_reset");
+    start = cycle + 2;
+    core_reset(start, 4);
+    $display("  core reset in cycles %0d to %0d with %0d releases held back", start, start + 3,
+             releases_waiting());
+    rise = start + 4;
+
+    // one descriptor, credit and departure just before and in the first accepted cycle
+    post_sop(rise + 2, 0, 61, 0, 0, 0, 0, 1, 256, 1, "before_first");
+    post_credit(rise + 2, 0, ~epoch_old, 1, 0, 0, 1);
+    post_depart(rise + 2, 0, ~epoch_old, 0, 0, 1);
+    post_sop(rise + 3, 1, 61, 0, 0, 0, 0, 1, 2 * 256, 2, "first_accepted");
+    post_credit(rise + 3, 1, ~epoch_old, 1, 0, 0, 2);
+    post_depart(rise + 3, 1, ~epoch_old, 0, 0, 2);
+    post_eop(rise + 5, 1, 61, 2 * 256, 2, "first_accepted_eop");
+    wait_cycle(rise + 4);
+    manager_on = 1;
+    expect_verdict("first_accepted", 1, 0, 1, 0, 0, 2);
+    if (labeled.exists("before_first"))
+      error("descriptor before the first accepted cycle got a verdict");
+    epoch_new = label_epoch("first_accepted");
+    if (epoch_new == epoch_old)
+      error("epoch did not invert at the core reset");
+    $display("  epoch %0d before the reset, %0d after", epoch_old, epoch_new);
+    idle(300);
+    traffic_drain();
+    $display("  %0d stale releases discarded, %0d orphan verdicts", model.count_stale, orphan_verdicts);
+    if (model.count_stale == 0 || orphan_verdicts == 0)
+      error("the reset left no stale release or orphan EOP to check");
+    settle_after_reset();
+    expect_pools_empty("after drain");
+    for (int q = 0; q < 128; q += 9)
+      for (int p = 0; p < 4; p++) begin
+        ahb_read(stat_address(p, q, 0), data);
+        ahb_read(stat_address(p, q, 1), data);
+      end
+    ahb_expect(config_address(CFG_EGR_LIMIT + 1), 2048);
+    case_end("core_reset_mid_traffic", errors_before);
+
+    // limits after the reset, with no releases
+    case_begin("core_reset_limits");
+    errors_before = errors;
+    manager_on = 0;
+    write_config(CFG_ALPHA, 32'h924 | (3'd7 << 3));
+    idle(20);
+    start = cycle + 2;
+
+    // fill ING_LIMIT[0] = 1024 with 16 packets of 64 cells
+    for (int i = 0; i < 17; i++) begin
+      post_sop(start + i, 0, i, 5, 0, 2, 0, 1, 16383, 7, $sformatf("ingress_%0d", i));
+      post_eop(start + 20 + i, 0, i, 16383, 7, "");
+    end
+
+    // end 64 one-cell packets without credits, then send one more
+    for (int i = 0; i < 64; i++) begin
+      post_sop(start + i, 1, i, 6, 1, 3, 0, 1, 100, 7, $sformatf("packets_%0d", i));
+      post_eop(start + 64 + i, 1, i, 100, 7, "");
+    end
+    post_sop(start + 130, 1, 0, 6, 1, 3, 0, 1, 100, 7, "packets_over");
+    post_eop(start + 131, 1, 0, 100, 7, "");
+
+    // send 33 x 64 cells to one queue, two cycles apart so each sees the last
+    for (int i = 0; i < 33; i++) begin
+      post_sop(start + 2 * i, 2, i, i / 12, 2, 20, 0, 1, 16383, 7, $sformatf("egress_%0d", i));
+      post_eop(start + 70 + i, 2, i, 16383, 7, "");
+    end
+    wait_cycle(start + 150);
+    for (int i = 0; i < 16; i++)
+      expect_verdict($sformatf("ingress_%0d", i), 1, 0, 0, 0, 0, 64);
+    expect_verdict("ingress_16", 0, 1, 0, 0, 0, 64);
+    expect_verdict("packets_63", 1, 0, 0, 0, 0, 1);
+    expect_verdict("packets_over", 0, 1, 0, 0, 0, 1);
+    expect_verdict("egress_31", 1, 0, 0, 0, 0, 64);
+    expect_verdict("egress_32", 0, 2, 0, 0, 0, 64);
+
+    // fill POOL_SIZE[1] = 8192 at alpha 8 in batches of four
+    start = cycle + 2;
+    for (int i = 0; i < 129; i++) begin
+      post_sop(start + 2 * (i / 4), i % 4, i / 4, (i / 4) / 16, 3, i % 32, 1, 1, 16383, 7,
+               $sformatf("pool_%0d", i));
+      post_eop(start + 80 + i / 4, i % 4, i / 4, 16383, 7, "");
+    end
+    wait_cycle(start + 140);
+    expect_verdict("pool_127", 1, 0, 0, 0, 0, 64);
+    expect_verdict("pool_128", 0, 3, 0, 0, 0, 64);
+    expect_pool(1, 8192, "pool filled");
+    case_end("core_reset_limits", errors_before);
+
+    // a one-cycle reset while a counter read waits for a busy bank
+    case_begin("core_reset_during_counter_read");
+    errors_before = errors;
+    idle(20);
+    start = cycle + 2;
+    for (int t = 0; t < 64; t++)
+      post_sop(start + t, 0, t, t % 8, 2, 5, 2, 1, 300, 11, "");
+    for (int t = 0; t < 64; t++)
+      post_eop(start + 64 + t, 0, t, 300, 11, "");
+    wait_cycle(start + 64 + 10);
+    read = ahb_post(0, stat_address(0, 5 * 4 + 2, 0), 0);
+    while (read.start_cycle < 0)
+      @(negedge core_clk);
+    wait_cycle(read.start_cycle + 2);
+    start = cycle + 1;
+    core_reset(start, 1);
+    wait_cycle(start + 4);
+    $display("  read started in cycle %0d, reset in cycle %0d acted at the end of cycle %0d", read.start_cycle,
+             start, start + 3);
+    ahb_wait(read);
+    if (read.end_cycle <= start + 3 && !read.error)
+      error("the counter read was served before the reset acted, so the case did not run");
+    else if (!read.error)
+      error("counter read waiting at the core reset ended without ERROR");
+    else
+      $display("  waiting read ended with ERROR in cycle %0d", read.end_cycle);
+    settle_after_reset();
+    ahb_expect(32'h0000, ID_VALUE);
+    expect_stat(0, 5 * 4 + 2, 0, 0, "cleared by the reset");
+    expect_pools_empty("after the one-cycle reset");
+    ahb_expect(config_address(CFG_ALPHA), 32'h924);
+    case_end("core_reset_during_counter_read", errors_before);
+
+    // accesses that start while the core is in reset and just after it
+    case_begin("access_during_core_reset");
+    errors_before = errors;
+    start = cycle + 2;
+    core_reset(start, 40);
+    wait_cycle(start + 4);
+    id_read = ahb_post(0, 32'h0000, 0);
+    limit_write = ahb_post(1, config_address(CFG_EGR_LIMIT + 3), 1234);
+    stat_read = ahb_post(0, stat_address(2, 50, 0), 0);
+    ahb_wait(id_read);
+    ahb_wait(limit_write);
+    ahb_wait(stat_read);
+    wait_cycle(start + 41);
+    late_read = ahb_post(0, config_address(CFG_PACKETS + 2), 0);
+    ahb_wait(late_read);
+    $display("  during the reset: ID read %s, write %s, counter read %s; after it: read %s",
+             id_read.error ? "ERROR" : "OKAY", limit_write.error ? "ERROR" : "OKAY",
+             stat_read.error ? "ERROR" : "OKAY", late_read.error ? "ERROR" : "OKAY");
+    if (!id_read.error && id_read.rdata !== ID_VALUE)
+      error($sformatf("ID read during the core reset returned %08h", id_read.rdata));
+    if (!late_read.error && late_read.rdata !== 32'd64)
+      error($sformatf("read just after the core reset returned %08h", late_read.rdata));
+    settle_after_reset();
+    ahb_read(config_address(CFG_EGR_LIMIT + 3), data);
+    if (limit_write.error && data !== 32'd2048)
+      error($sformatf("refused write during the core reset took effect (%0d)", data));
+    write_config(CFG_EGR_LIMIT + 3, 2048);
+    ahb_expect(32'h0000, ID_VALUE);
+    case_end("access_during_core_reset", errors_before);
+  endtask
+
+  task automatic run_ahb_reset();
+    int errors_before;
+    ahb_transfer read;
+    ahb_transfer first;
+    ahb_transfer second;
+
+    case_begin("ahb_reset_mid_traffic");
+    errors_before = errors;
+    write_config(CFG_GUARANTEE + 3, 8);
+    traffic_start();
+    idle(300);
+    read = ahb_post(0, stat_address(1, 17, 0), 0);
+    while (read.start_cycle < 0)
+      @(negedge core_clk);
+    @(posedge ahb_clk);
+
+    // reset the AHB side, then a read and a write from its first cycle
+    first = ahb_post(0, config_address(CFG_GUARANTEE + 3), 0);
+    second = ahb_post(1, config_address(CFG_EGR_LIMIT + 2), 500);
+    ahb_reset_cycles = 3;
+    ahb_wait(read);
+    if (!read.abandoned)
+      error("the counter read finished before the AHB reset, so the case did not run");
+    ahb_wait(first);
+    ahb_wait(second);
+    $display("  ahb_rst_n rose after AHB edge %0d, read accepted at edge %0d, write at edge %0d", ahb_last_rise,
+             first.start_ahb, second.start_ahb);
+    if (first.start_ahb != ahb_last_rise + 1)
+      error("the read after the AHB reset did not start in the first cycle");
+    if (first.error || first.rdata !== 32'd8)
+      error($sformatf("read in the first cycle after the AHB reset returned %08h (error %0d)", first.rdata,
+                      first.error));
+    if (second.error)
+      error("write just after the AHB reset was refused");
+    ahb_expect(config_address(CFG_EGR_LIMIT + 2), 500);
+    idle(200);
+
+    // again with the write first
+    ahb_reset_cycles = 2;
+    first = ahb_post(1, config_address(CFG_POOL_SIZE + 1), 3000);
+    second = ahb_post(0, stat_address(2, 33, 1), 0);
+    ahb_wait(first);
+    ahb_wait(second);
+    $display("  ahb_rst_n rose after AHB edge %0d, write accepted at edge %0d", ahb_last_rise, first.start_ahb);
+    if (first.start_ahb != ahb_last_rise + 1)
+      error("the write after the AHB reset did not start in the first cycle");
+    if (first.error)
+      error("write in the first cycle after the AHB reset was refused");
+    if (second.error)
+      error("counter read after the AHB reset was refused");
+    ahb_expect(config_address(CFG_POOL_SIZE + 1), 3000);
+    idle(200);
+    traffic_drain();
+    expect_pools_empty("after drain");
+    case_end("ahb_reset_mid_traffic", errors_before);
+  endtask
+
+  task automatic run_directed_a();
+    int start;
+    int errors_before;
+    bit epoch;
+    int order;
+    int base;
+    int total;
+    int reads;
+    bit [31:0] data;
+
+    // predictor ways after a core reset
+    case_begin("predictor_after_reset");
+    errors_before = errors;
+    start = cycle + 2;
+    for (int w = 0; w < 4; w++) begin
+      post_sop(start + 16 * w, 2, w, 1, 0, 4, 0, 0, 0, (w << 7) | 9, "");
+      post_eop(start + 16 * w + 1, 2, w, (3 + w) * 256, (w << 7) | 9, "");
+    end
+    start += 70;
+    for (int w = 0; w < 4; w++) begin
+      post_sop(start + 2 * w, 2, 10 + w, 1, 0, 4, 0, 0, 0, (w << 7) | 9, $sformatf("trained_way_%0d", w));
+      post_eop(start + 2 * w + 1, 2, 10 + w, (3 + w) * 256, (w << 7) | 9, "");
+    end
+    wait_cycle(start + 30);
+    for (int w = 0; w < 4; w++)
+      expect_verdict($sformatf("trained_way_%0d", w), 1, 0, -1, 1, 1, 3 + w);
+    start = cycle + 2;
+    core_reset(start, 2);
+    start += 6;
+    post_sop(start, 2, 20, 1, 0, 4, 0, 0, 0, (5 << 7) | 9, "new_flow");
+    post_eop(start + 1, 2, 20, 7 * 256, (5 << 7) | 9, "");
+    for (int w = 0; w < 4; w++) begin
+      post_sop(start + 20 + 2 * w, 2, 21 + w, 1, 0, 4, 0, 0, 0, (w << 7) | 9, $sformatf("old_way_%0d", w));
+      post_eop(start + 21 + 2 * w, 2, 21 + w, 100, (w << 7) | 9, "");
+    end
+    post_sop(start + 30, 2, 30, 1, 0, 4, 0, 0, 0, (5 << 7) | 9, "new_flow_again");
+    wait_cycle(start + 50);
+    expect_verdict("new_flow", 1, 0, 1, 1, 0, 1);
+    for (int w = 0; w < 4; w++)
+      expect_verdict($sformatf("old_way_%0d", w), 1, 0, -1, 1, 0, 1);
+    expect_verdict("new_flow_again", 1, 0, -1, 1, 1, 7);
+    case_end("predictor_after_reset", errors_before);
+    settle_after_reset();
+
+    // ledger entries, orphans and tag reuse
+    case_begin("ledger");
+    errors_before = errors;
+    start = cycle + 2;
+    post_sop(start, 0, 1, 3, 1, 12, 2, 1, 3 * 256, 5, "sop_a");
+    post_eop(start + 1, 0, 1, 5 * 256, 5, "eop_a_next_cycle");
+    post_sop(start + 2, 0, 2, 4, 0, 13, 1, 1, 2 * 256, 6, "sop_b");
+    post_sop(start + 3, 0, 3, 6, 2, 14, 0, 1, 4 * 256, 7, "sop_c");
+    post_sop(start + 4, 0, 4, 7, 1, 14, 1, 1, 2 * 256, 7, "sop_d");
+    post_eop(start + 5, 0, 2, 2 * 256, 6, "eop_b_after_other_sop");
+    post_eop(start + 6, 0, 3, 1 * 256, 7, "eop_c");
+    post_eop(start + 7, 0, 1, 5 * 256, 5, "eop_a_again");
+    post_eop(start + 8, 0, 40, 9 * 256, 5, "eop_never_used");
+    post_sop(start + 9, 0, 1, 2, 3, 15, 3, 1, 256, 8, "sop_a_reused");
+    post_eop(start + 10, 0, 1, 256, 8, "eop_a_reused");
+    post_eop(start + 11, 0, 4, 2 * 256, 7, "eop_d");
+    wait_cycle(start + 30);
+    expect_verdict("eop_a_next_cycle", 1, 0, 0, 0, 0, 5);
+    expect_verdict("eop_b_after_other_sop", 1, 0, 0, 0, 0, 2);
+    expect_verdict("eop_c", 1, 0, 0, 0, 0, 1);
+    expect_verdict("eop_a_again", 0, 0, 1, 0, 0, 5);
+    expect_verdict("eop_never_used", 0, 0, 1, 0, 0, 9);
+    expect_verdict("eop_a_reused", 1, 0, 0, 0, 0, 1);
+    expect_verdict("eop_d", 1, 0, 0, 0, 0, 2);
+    if (labeled["eop_b_after_other_sop"][2:0] != 3'd4 || labeled["eop_a_next_cycle"][2:0] != 3'd3)
+      error("EOP verdict does not carry its SOP's ingress port");
+    idle(10);
+    expect_stat(0, 12 * 4 + 2, 0, 5, "ledger");
+    expect_stat(0, 15 * 4 + 3, 0, 1, "ledger");
+    case_end("ledger", errors_before);
+
+    // fill past the guarantee, return credits in order, refill to the limit
+    case_begin("guarantee_refill");
+    errors_before = errors;
+    write_config(CFG_LIMIT + 1, 40);
+    idle(20);
+    for (int round = 0; round < 2; round++) begin
+      start = cycle + 2;
+      for (int i = 0; i < 7; i++)
+        post_sop(start + i, 1, i, 3, 1, 16 + i, 0, 1, 6 * 256, 20 + i, $sformatf("fill_%0d_%0d", round, i));
+      for (int i = 0; i < 7; i++)
+        post_eop(start + 8 + i, 1, i, 6 * 256, 20 + i, "");
+      wait_cycle(start + 25);
+      for (int i = 0; i < 7; i++)
+        expect_verdict($sformatf("fill_%0d_%0d", round, i), i < 6, i < 6 ? 0 : 1, i < 2, 0, 0, 6);
+      epoch = label_epoch($sformatf("fill_%0d_0", round));
+      start = cycle + 2;
+      for (int i = 0; i < 6; i++) begin
+        post_credit(start + 2 * i, 1, epoch, 0, 3, 1, 2);
+        post_credit(start + 2 * i + 1, 1, epoch, 1, 3, 1, 4);
+        post_depart(start + i, (16 + i) >> 3, epoch, 16 + i, 0, 6);
+      end
+      wait_cycle(start + 20);
+    end
+    case_end("guarantee_refill", errors_before);
+
+    // two credits to one account in consecutive cycles
+    case_begin("credit_pair");
+    errors_before = errors;
+    write_config(CFG_LIMIT + 0, 40);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 2, 5, 5, 0, 26, 3, 1, 20 * 256, 3, "pair_fill_a");
+    post_sop(start + 1, 2, 6, 5, 0, 26, 3, 1, 20 * 256, 3, "pair_fill_b");
+    wait_cycle(start + 20);
+    epoch = label_epoch("pair_fill_a");
+    start = cycle + 2;
+    post_credit(start, 2, epoch, 0, 5, 0, 10);
+    post_credit(start + 1, 2, epoch, 0, 5, 0, 10);
+    post_sop(start + 3, 2, 7, 5, 0, 27, 3, 1, 20 * 256, 3, "pair_check");
+    post_sop(start + 4, 2, 8, 5, 0, 27, 3, 1, 256, 3, "pair_full");
+    wait_cycle(start + 25);
+    expect_verdict("pair_check", 1, 0, 0, 0, 0, 20);
+    expect_verdict("pair_full", 0, 1, 0, 0, 0, 1);
+    case_end("credit_pair", errors_before);
+
+    // two statistics updates of one queue from one pipe in consecutive cycles
+    case_begin("stat_pair");
+    errors_before = errors;
+    write_config(CFG_PACKETS + 3, 0);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 3, 10, 1, 0, 6, 2, 1, 3 * 256, 4, "");
+    post_sop(start + 1, 3, 11, 2, 0, 6, 2, 1, 5 * 256, 4, "");
+    post_sop(start + 2, 3, 12, 1, 3, 6, 2, 1, 7 * 256, 4, "stat_dropped_sop");
+    post_sop(start + 3, 3, 13, 2, 3, 6, 2, 1, 9 * 256, 4, "");
+    post_eop(start + 4, 3, 10, 3 * 256, 4, "");
+    post_eop(start + 5, 3, 11, 5 * 256, 4, "");
+    post_eop(start + 6, 3, 12, 7 * 256, 4, "");
+    post_eop(start + 7, 3, 13, 9 * 256, 4, "");
+    wait_cycle(start + 40);
+    expect_verdict("stat_dropped_sop", 0, 1, -1, 0, 0, 7);
+    expect_stat(3, 6 * 4 + 2, 0, 8, "stat_pair");
+    expect_stat(3, 6 * 4 + 2, 1, 16, "stat_pair");
+    case_end("stat_pair", errors_before);
+
+    // counter reads back to back while the counter is updated every five cycles
+    case_begin("stat_read_under_updates");
+    errors_before = errors;
+    total = 0;
+    reads = 0;
+    start = cycle + 2;
+    for (int t = 0; t < 48; t++) begin
+      post_sop(start + t, 1, t, t % 8, 2, 9, 1, 1, (1 + t % 9) * 256 - 7, 13, "");
+      post_eop(start + 60 + 5 * t, 1, t, (1 + t % 9) * 256 - 7, 13, "");
+      total += 1 + t % 9;
+    end
+    wait_cycle(start + 60);
+    while (cycle < start + 60 + 5 * 48 + 20) begin
+      ahb_read(stat_address(1, 9 * 4 + 1, 0), data);
+      reads++;
+    end
+    $display("  %0d reads while the counter moved", reads);
+    expect_stat(1, 9 * 4 + 1, 0, total, "stat_read_under_updates");
+    case_end("stat_read_under_updates", errors_before);
+
+    // SOP, EOP, SOP and SOP, SOP on one ingress account
+    case_begin("ingress_bypass");
+    errors_before = errors;
+    write_config(CFG_LIMIT + 2, 30);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 0, 20, 2, 2, 1, 1, 1, 4 * 256, 9, "bypass_p");
+    post_sop(start + 20, 0, 21, 2, 2, 1, 1, 1, 12 * 256, 9, "bypass_a");
+    post_eop(start + 21, 0, 20, 4 * 256, 9, "");
+    post_sop(start + 22, 0, 22, 2, 2, 1, 1, 1, 15 * 256, 9, "bypass_b");
+    post_sop(start + 23, 0, 23, 2, 2, 1, 1, 1, 14 * 256, 9, "bypass_c");
+    post_sop(start + 24, 0, 24, 2, 2, 1, 1, 1, 1 * 256, 9, "bypass_d");
+    wait_cycle(start + 45);
+    expect_verdict("bypass_a", 1, 0, 1, 0, 0, 12);
+    expect_verdict("bypass_b", 0, 1, 0, 0, 0, 15);
+    expect_verdict("bypass_c", 1, 0, 0, 0, 0, 14);
+    expect_verdict("bypass_d", 0, 1, 0, 0, 0, 1);
+    case_end("ingress_bypass", errors_before);
+
+    // batch order on one egress account and on one pool
+    case_begin("batch_order");
+    errors_before = errors;
+    write_config(CFG_EGR_LIMIT + 1, 100);
+    write_config(CFG_POOL_SIZE + 2, 100);
+    write_config(CFG_ALPHA, 32'h924 | (3'd7 << 6));
+    idle(20);
+    for (int k = 0; k < 4; k++) begin
+      start = cycle + 2;
+      order = (start - first_accepted) & 3;
+      base = 30 + 2 * k;
+      for (int p = 0; p < 4; p++) begin
+        post_sop(start, p, base, p, 0, 24 + k, 1, 1, 40 * 256, 12, $sformatf("egress_batch_%0d_%0d", k, p));
+        post_eop(start + 2, p, base, 0, 12, "");
+        post_sop(start + 20, p, base + 1, p, 1, 8 * p + k, 2, 1, 40 * 256, 12,
+                 $sformatf("pool_batch_%0d_%0d", k, p));
+        post_eop(start + 22, p, base + 1, 0, 12, "");
+      end
+      wait_cycle(start + 45);
+      for (int p = 0; p < 4; p++) begin
+        expect_verdict($sformatf("egress_batch_%0d_%0d", k, p), ((p - order) & 3) < 2,
+                       ((p - order) & 3) < 2 ? 0 : 2, 0, 0, 0, 40);
+        expect_verdict($sformatf("pool_batch_%0d_%0d", k, p), ((p - order) & 3) < 2,
+                       ((p - order) & 3) < 2 ? 0 : 3, 0, 0, 0, 40);
+      end
+      $display("  batch in cycle %0d starts at pipe %0d", start, order);
+      idle(10);
+    end
+    case_end("batch_order", errors_before);
+  endtask
+
+  task automatic run_directed_b();
+    int start;
+    int errors_before;
+    bit epoch;
+    int port;
+    bit [31:0] held[4];
+
+    // mispredicted jumbo frame dropped by the pool
+    case_begin("jumbo_pool_drop");
+    errors_before = errors;
+    write_config(CFG_POOL_SIZE + 3, 64);
+    write_config(CFG_GUARANTEE + 1, 0);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 0, 1, 0, 0, 21, 3, 1, 16383, 1, "pool_filler");
+    post_sop(start + 3, 1, 1, 4, 1, 20, 3, 0, 0, 14'h1a2b, "jumbo_sop");
+    post_eop(start + 5, 1, 1, 36 * 256 - 100, 14'h1a2b, "jumbo_eop");
+    wait_cycle(start + 30);
+    expect_verdict("pool_filler", 1, 0, 0, 0, 0, 64);
+    expect_verdict("jumbo_sop", 0, 3, 0, 1, 0, 1);
+    expect_verdict("jumbo_eop", 0, 3, 0, 1, 0, 36);
+    idle(10);
+    expect_stat(1, 20 * 4 + 3, 1, 36, "jumbo_pool_drop");
+    expect_stat(1, 20 * 4 + 3, 0, 0, "jumbo_pool_drop");
+    expect_pool(3, 64, "jumbo_pool_drop");
+    case_end("jumbo_pool_drop", errors_before);
+
+    // a departure that overtakes the EOP adjustment
+    case_begin("departure_overtakes_adjustment");
+    errors_before = errors;
+    port = 8 * 2 + 3;
+    write_config(CFG_PORT_DEFAULT + 8 * 2 + 6, 2);
+    write_config(CFG_EGR_LIMIT + 0, 10);
+    write_config(CFG_GUARANTEE + 2, 0);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 2, 9, 6, 2, port, 0, 0, 0, 14'h0777, "overtaken_sop");
+    post_eop(start + 60, 2, 9, 6 * 256, 14'h0777, "overtaken_eop");
+    wait_cycle(start + 16);
+    expect_verdict("overtaken_sop", 1, 0, 0, 1, 0, 2);
+    epoch = label_epoch("overtaken_sop");
+    post_depart(cycle + 1, 2, epoch, port, 0, 6);
+    post_credit(cycle + 1, 2, epoch, 1, 6, 2, 6);
+    idle(4);
+    expect_pool(0, -4, "departure before the adjustment");
+    wait_cycle(start + 100);
+    expect_verdict("overtaken_eop", 1, 0, 0, 1, 0, 6);
+    expect_pool(0, 0, "after the adjustment");
+    start = cycle + 2;
+    post_sop(start, 3, 9, 1, 2, port, 0, 1, 10 * 256, 3, "refill_to_limit");
+    post_sop(start + 2, 3, 10, 1, 2, port, 0, 1, 256, 3, "over_limit");
+    wait_cycle(start + 20);
+    expect_verdict("refill_to_limit", 1, 0, 0, 0, 0, 10);
+    expect_verdict("over_limit", 0, 2, 0, 0, 0, 1);
+    case_end("departure_overtakes_adjustment", errors_before);
+
+    // credit and SOP on one released-bank word at one edge
+    case_begin("credit_sop_same_edge");
+    errors_before = errors;
+    write_config(CFG_LIMIT + 3, 20);
+    idle(20);
+    start = cycle + 2;
+    post_sop(start, 3, 20, 1, 3, 30, 1, 1, 20 * 256, 2, "edge_fill");
+    wait_cycle(start + 18);
+    epoch = label_epoch("edge_fill");
+    start = cycle + 2;
+    post_credit(start, 3, epoch, 0, 1, 3, 5);
+    post_sop(start + 1, 3, 21, 1, 3, 30, 1, 1, 256, 2, "edge_before");
+    post_sop(start + 2, 3, 22, 1, 3, 30, 1, 1, 5 * 256, 2, "edge_same");
+    wait_cycle(start + 20);
+    expect_verdict("edge_before", 0, 1, 0, 0, 0, 1);
+    expect_verdict("edge_same", 1, 0, 0, 0, 0, 5);
+    case_end("credit_sop_same_edge", errors_before);
+
+    // two ways of one set trained with one tag
+    case_begin("predictor_two_ways");
+    errors_before = errors;
+    start = cycle + 2;
+    post_sop(start, 1, 30, 0, 2, 4, 2, 0, 0, 14'h0045, "");
+    post_sop(start + 1, 1, 31, 1, 2, 4, 2, 0, 0, 14'h00c5, "");
+    post_eop(start + 2, 1, 30, 3 * 256, 14'h0045, "");
+    post_sop(start + 20, 1, 32, 1, 2, 4, 2, 0, 0, 14'h00c5, "second_miss");
+    post_eop(start + 21, 1, 31, 9 * 256, 14'h00c5, "");
+    post_eop(start + 22, 1, 32, 4 * 256, 14'h00c5, "");
+    post_sop(start + 40, 1, 33, 1, 2, 4, 2, 0, 0, 14'h00c5, "lower_way");
+    post_sop(start + 41, 1, 34, 0, 2, 4, 2, 0, 0, 14'h0045, "replaced_flow");
+    wait_cycle(start + 60);
+    expect_verdict("second_miss", 1, 0, -1, 1, 0, 1);
+    expect_verdict("lower_way", 1, 0, -1, 1, 1, 9);
+    expect_verdict("replaced_flow", 1, 0, -1, 1, 0, 1);
+    case_end("predictor_two_ways", errors_before);
+
+    // training write and lookup of one set at one edge
+    case_begin("predictor_same_edge");
+    errors_before = errors;
+    start = cycle + 2;
+    post_sop(start, 0, 40, 5, 1, 2, 0, 0, 0, 14'h2233, "");
+    post_eop(start + 1, 0, 40, 11 * 256, 14'h2233, "");
+    post_sop(start + 13, 0, 41, 5, 1, 2, 0, 0, 0, 14'h2233, "lookup_before_write");
+    post_sop(start + 14, 0, 42, 5, 1, 2, 0, 0, 0, 14'h2233, "lookup_at_write");
+    wait_cycle(start + 35);
+    expect_verdict("lookup_before_write", -1, -1, -1, 1, 0, 1);
+    expect_verdict("lookup_at_write", -1, -1, -1, 1, 1, 11);
+    case_end("predictor_same_edge", errors_before);
+
+    // threshold changes under full traffic
+    case_begin("threshold_landing");
+    errors_before = errors;
+    for (int c = 0; c < 4; c++)
+      write_config(CFG_POOL_SIZE + c, 8192);
+    write_config(CFG_GUARANTEE + 1, 16);
+    write_config(CFG_GUARANTEE + 2, 16);
+    write_config(CFG_EGR_LIMIT + 0, 2048);
+    write_config(CFG_LIMIT + 3, 1024);
+    idle(30);
+    for (int p = 0; p < 4; p++)
+      ahb_read(32'h0300 + 4 * p, held[p]);
+    traffic_start();
+    idle(300);
+    write_config(CFG_EGR_LIMIT + 1, 20);
+    idle(150);
+    write_config(CFG_LIMIT + 2, 12);
+    idle(150);
+    write_config(CFG_POOL_SIZE + 3, 150);
+    idle(150);
+    write_config(CFG_EGR_LIMIT + 1, 2048);
+    idle(150);
+    write_config(CFG_LIMIT + 2, 1024);
+    idle(150);
+    write_config(CFG_POOL_SIZE + 3, 8192);
+    idle(150);
+    traffic_drain();
+    for (int p = 0; p < 4; p++)
+      expect_pool(p, int'(held[p]), "back to the level before traffic");
+    $display("  %0d descriptors fell in landing windows, %0d checks differed between the configurations",
+             model.loose_verdicts, model.loose_choices);
+    if (model.loose_choices == 0)
+      error("no landing window changed an outcome");
+    case_end("threshold_landing", errors_before);
+  endtask
+
+  task automatic run_registers();
+    int errors_before;
+    bit [31:0] data;
+    bit [31:0] unmapped[10];
+    ahb_transfer item;
+    unmapped = '{32'h0004, 32'h0154, 32'h01fc, 32'h0280, 32'h0310, 32'h0ffc, 32'h2000, 32'h8000,
+                 32'h0001_0000, 32'h8000_0100};
+
+    case_begin("register_reset_values");
+    errors_before = errors;
+    ahb_expect(32'h0000, ID_VALUE);
+    for (int i = 0; i < CFG_WORDS; i++)
+      if (config_used(i))
+        ahb_expect(config_address(i), config_reset(i));
+    for (int p = 0; p < 4; p++)
+      ahb_expect(32'h0300 + 4 * p, 0);
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 128; q++) begin
+        ahb_expect(stat_address(p, q, 0), 0);
+        ahb_expect(stat_address(p, q, 1), 0);
+      end
+    case_end("register_reset_values", errors_before);
+
+    case_begin("register_read_back");
+    errors_before = errors;
+    for (int i = 0; i < CFG_WORDS; i++)
+      if (config_used(i)) begin
+        write_config(i, 32'hffff_ffff);
+        ahb_expect(config_address(i), config_mask(i));
+        write_config(i, 32'ha5a5_5a5a ^ (i * 32'h0101_0101));
+        ahb_expect(config_address(i), (32'ha5a5_5a5a ^ (i * 32'h0101_0101)) & config_mask(i));
+        write_config(i, config_reset(i));
+      end
+    case_end("register_read_back", errors_before);
+
+    case_begin("ahb_errors");
+    errors_before = errors;
+    ahb_refused(1, config_address(CFG_LIMIT + 1), 3'b000, "byte write");
+    ahb_refused(1, config_address(CFG_LIMIT + 1), 3'b001, "halfword write");
+    ahb_refused(1, config_address(CFG_LIMIT + 1), 3'b011, "doubleword write");
+    ahb_refused(0, config_address(CFG_LIMIT + 1), 3'b000, "byte read");
+    ahb_refused(0, 32'h0300, 3'b001, "halfword read");
+    foreach (unmapped[k]) begin
+      ahb_refused(0, unmapped[k], 3'b010, "unmapped read");
+      ahb_refused(1, unmapped[k], 3'b010, "unmapped write");
+    end
+    ahb_refused(1, 32'h0000, 3'b010, "write to ID");
+    ahb_refused(1, 32'h0304, 3'b010, "write to POOL_OCC");
+    ahb_refused(1, stat_address(2, 77, 0), 3'b010, "write to STAT_ADMITTED");
+    ahb_refused(1, stat_address(3, 5, 1), 3'b010, "write to STAT_DROPPED");
+
+    // nothing changed
+    ahb_expect(32'h0000, ID_VALUE);
+    for (int i = 0; i < CFG_WORDS; i++)
+      if (config_used(i))
+        ahb_expect(config_address(i), config_reset(i));
+    ahb_expect(stat_address(2, 77, 0), 0);
+    ahb_expect(stat_address(3, 5, 1), 0);
+    ahb_expect(32'h0304, 0);
+
+    // IDLE and BUSY are answered at once
+    for (int k = 0; k < 2; k++) begin
+      item = ahb_post(0, 32'h0110, 0, 3'b010, k == 0 ? 2'b00 : 2'b01);
+      ahb_wait(item);
+      if (item.error || item.wait_states > 0)
+        error($sformatf("%s transfer got %s", k == 0 ? "IDLE" : "BUSY", item.error ? "ERROR" : "wait states"));
+    end
+    case_end("ahb_errors", errors_before);
+
+    // counters and pool balances read under traffic
+    case_begin("registers_under_traffic");
+    errors_before = errors;
+    write_config(CFG_POOL_SIZE + 2, 32'hf_ffff);
+    write_config(CFG_EGR_LIMIT + 2, 32'hf_ffff);
+    write_config(CFG_ALPHA, 32'h924 | (3'd7 << 6));
+    idle(20);
+    traffic_start();
+    idle(200);
+    for (int k = 0; k < 24; k++) begin
+      ahb_read(32'h0300 + 4 * (k % 4), data);
+      ahb_read(stat_address(k % 4, (k * 37) % 128, k % 2), data);
+    end
+    traffic_drain();
+    expect_pools_empty("after drain");
+    case_end("registers_under_traffic", errors_before);
+  endtask
+
+  // Processes
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("print=%d", print_limit));
+    rng_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
+    if (rng_state == 0)
+      rng_state = 1;
+    for (int p = 0; p < 4; p++) begin
+      desc_valid[p] = 1'b0;
+      desc_data[p] = '0;
+      credit_valid[p] = 1'b0;
+      credit_data[p] = '0;
+      depart_valid[p] = 1'b0;
+      depart_data[p] = '0;
+      for (int t = 0; t < 64; t++)
+        tag_busy[p][t] = 0;
+    end
+    for (int i = 0; i < TRACE; i++)
+      rst_history[i] = 0;
+    core_reset(0, POWER_ON_CYCLES);
+    model = new;
+  end
+
+  // core clock
+  initial begin
+    #(period_ns / 2.0);
+    forever begin
+      core_clk = ~core_clk;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // AHB clock, offset from the core clock
+  initial begin
+    #(AHB_PHASE_NS);
+    forever begin
+      ahb_clk = ~ahb_clk;
+      #(AHB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // inputs of each core cycle
+  initial begin
+    #(period_ns / 8.0);
+    drive_cycle(0);
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(period_ns / 4.0);
+      drive_cycle(cycle);
+    end
+  end
+
+  // outputs of each core cycle, checked LAG cycles later
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      monitor_cycle(cycle);
+      if (cycle >= LAG)
+        check_cycle(cycle - LAG);
+      if (cycle > cycle_limit && !finished) begin
+        error($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  initial
+    ahb_engine();
+
+  function automatic void finish_run();
+    finished = 1;
+    $display("model: %0d SOPs, %0d EOPs (%0d orphans), reasons %0d/%0d/%0d/%0d, %0d guaranteed, %0d predicted, %0d hits, %0d trainings",
+             model.count_sop, model.count_eop, model.count_orphan, model.count_reason[0], model.count_reason[1],
+             model.count_reason[2], model.count_reason[3], model.count_guaranteed, model.count_predicted,
+             model.count_hit, model.count_train);
+    $display("checked %0d verdicts (%0d in landing windows), %0d status cycles, %0d register reads",
+             checked_verdicts, loose_checked, checked_status, model.watches_checked);
+    if (max_sop_latency > 0)
+      $display("FIGURE sop_latency_cycles %0d", max_sop_latency);
+    if (model.errors > 0)
+      $display("model reported %0d errors", model.errors);
+    if (errors + model.errors == 0 && checked_verdicts > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // main sequence
+  initial begin
+    wait_cycle(POWER_ON_CYCLES + 4);
+    settle_after_reset();
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": begin
+        cycle_limit = 9000;
+        run_workload(0);
+      end
+      "tight": begin
+        cycle_limit = 9000;
+        run_workload(1);
+      end
+      "core_reset": begin
+        cycle_limit = 9000;
+        run_core_reset();
+      end
+      "ahb_reset": begin
+        cycle_limit = 6000;
+        run_ahb_reset();
+      end
+      "directed_a": begin
+        cycle_limit = 6000;
+        run_directed_a();
+      end
+      "directed_b": begin
+        cycle_limit = 8000;
+        run_directed_b();
+      end
+      "registers": begin
+        cycle_limit = 60000;
+        run_registers();
+      end
+      default:
+        error($sformatf("unknown test %s", test_name));
+    endcase
+
+    // let the model catch up
+    idle(LAG + LATENCY + 8);
+    if (model.watches_open() > 0)
+      error($sformatf("%0d register reads were never checked", model.watches_open()));
+    for (int p = 0; p < 4; p++)
+      if (pending[p].size() > 0)
+        error($sformatf("pipe %0d: %0d descriptors got no verdict", p, pending[p].size()));
+    if (!finished)
+      finish_run();
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+# Delete the elaboration stops on the class count
+/\$\(fatal\|error\)(.*EGRESS_CLASSES must be/d

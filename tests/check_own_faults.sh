@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Own checks on their bad inputs
+
+set -u
+cd "$(dirname "$0")/.."
+
+work=build/checks/faults
+mkdir -p "$work" || { echo "check_own_faults: cannot create $work"; echo "check_own_faults: FAIL"; exit 1; }
+missed=0
+
+# Run one check on a bad input and expect it to fail with the given line
+# A failure for any other reason counts as missed, so that a broken case or
+# a check that cannot run never passes here.
+expect_failure() {
+  local name=$1 expected=$2
+  shift 2
+  echo "check_own_faults: $name"
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qF -- "$expected" "$work/$name.log"; then
+    echo "check_own_faults: $name detected: $(grep -F -m 1 -- "$expected" "$work/$name.log")"
+  else
+    echo "check_own_faults: ERROR $name missed (exit $status), see $work/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+expect_failure classes_no_guard "check_classes: ERROR EGRESS_CLASSES = 5 elaborates" \
+  env CLASSES_PATCH=tests/cases/classes_no_guard.sed tests/check_classes.sh
+
+expect_failure four_state_phase_reset "four_state: ERROR ahb_hreadyout unknown" \
+  env FOUR_STATE_PATCH=tests/cases/four_state_phase_reset.sed tests/four_state/run.sh
+
+expect_failure floorplan_pin_moved "check_floorplan: ERROR pins: desc_valid is on the east edge, expected north" \
+  env LEVEL=adm_pipe FLOORPLAN_CASE=tests/cases/floorplan_pin_moved.tcl \
+  openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+
+expect_failure floorplan_macro_moved "check_floorplan: ERROR macros: u_ledger/u_ledger/u_macro stands against none" \
+  env LEVEL=adm_pipe FLOORPLAN_CASE=tests/cases/floorplan_macro_moved.tcl \
+  openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+
+if [ $missed -ne 0 ]; then
+  echo "check_own_faults: $missed of 4 faults missed"
+  echo "check_own_faults: FAIL"
+  exit 1
+fi
+echo "check_own_faults: PASS"
