@@ -114,7 +114,7 @@ package adm_model;
     return index >= 0 && (index <= CFG_ALPHA || index >= CFG_PORT_DEFAULT);
   endfunction
 
-  // Field helpers
+  // Field arithmetic
 
   function automatic int cells_of(int length);
     return (length + 255) >> 8;
@@ -138,7 +138,7 @@ package adm_model;
     int in_port;
     int group;
     int out_port;
-    int klass;
+    int traffic_class;
     bit len_valid;
     int length;
     int flow;
@@ -159,6 +159,20 @@ package adm_model;
     bit hint_valid;
     bit [23:0] hint;
     packet_record sop;
+
+    function new();
+      cells = 0;
+      way = 0;
+      conf = 0;
+      q = 0;
+      reason = 0;
+      guaranteed = 0;
+      ingress_admit = 0;
+      egress_admit = 0;
+      pool_admit = 0;
+      orphan = 0;
+      sop = null;
+    endfunction
 
     function bit [23:0] verdict();
       bit [23:0] word;
@@ -739,11 +753,11 @@ package adm_model;
         if (item == null || item.eop || !item.ingress_admit)
           continue;
         target = item.out_port >> 3;
-        account = (item.out_port & 7) * 4 + item.klass;
+        account = (item.out_port & 7) * 4 + item.traffic_class;
         value = clamp(wrap(egress[target][account] + added[target][account]));
         item.q = value;
-        admit_old = item.guaranteed || value + item.cells <= cfg_old[b % RING][CFG_EGR_LIMIT + item.klass];
-        admit_new = item.guaranteed || value + item.cells <= cfg_new[b % RING][CFG_EGR_LIMIT + item.klass];
+        admit_old = item.guaranteed || value + item.cells <= cfg_old[b % RING][CFG_EGR_LIMIT + item.traffic_class];
+        admit_new = item.guaranteed || value + item.cells <= cfg_new[b % RING][CFG_EGR_LIMIT + item.traffic_class];
         hint_ok = item.hint_valid && !item.hint[22] && item.hint[21:16] == item.tag[5:0];
         choice = settle(item, admit_old, admit_new, item.hint[14:13] != 2'd2, hint_ok, "egress admit");
         item.egress_admit = choice[0];
@@ -762,11 +776,11 @@ package adm_model;
       longint space;
       longint threshold;
       int code;
-      size = cfg[CFG_POOL_SIZE + item.klass];
+      size = cfg[CFG_POOL_SIZE + item.traffic_class];
       space = size - occupancy;
       if (space < 0)
         space = 0;
-      code = (cfg[CFG_ALPHA] >> (3 * item.klass)) & 7;
+      code = (cfg[CFG_ALPHA] >> (3 * item.traffic_class)) & 7;
       threshold = (space << code) >> 4;
       return item.guaranteed ||
              (occupancy + item.cells <= size && item.q + item.cells <= threshold);
@@ -796,19 +810,19 @@ package adm_model;
         if (item == null || item.eop)
           continue;
         if (item.ingress_admit && item.egress_admit) begin
-          occupancy = clamp(wrap(pool[item.klass] + added[item.klass]));
+          occupancy = clamp(wrap(pool[item.traffic_class] + added[item.traffic_class]));
           admit_old = pool_admit_of(item, occupancy, cfg_old[b % RING]);
           admit_new = pool_admit_of(item, occupancy, cfg_new[b % RING]);
           hint_ok = item.hint_valid && !item.hint[22] && item.hint[21:16] == item.tag[5:0];
           choice = settle(item, admit_old, admit_new, item.hint[14:13] != 2'd3, hint_ok, "pool admit");
           item.pool_admit = choice[0];
           if (item.pool_admit) begin
-            added[item.klass] += item.cells;
-            schedule_value(b + 11, UPD_POOL, 0, item.klass, item.cells);
+            added[item.traffic_class] += item.cells;
+            schedule_value(b + 11, UPD_POOL, 0, item.traffic_class, item.cells);
           end else begin
             item.reason = 3;
             schedule_value(b + 17, UPD_EGRESS, item.out_port >> 3,
-                           (item.out_port & 7) * 4 + item.klass, -item.cells);
+                           (item.out_port & 7) * 4 + item.traffic_class, -item.cells);
           end
         end
 
@@ -836,12 +850,12 @@ package adm_model;
         if (item == null || !item.eop || item.orphan)
           continue;
         sop = item.sop;
-        queue = sop.out_port * 4 + sop.klass;
+        queue = sop.out_port * 4 + sop.traffic_class;
         if (sop.reason == 0) begin
           delta = item.cells - sop.cells;
           schedule_value(e + 13, UPD_ING_CELLS, pipe, sop.in_port * 4 + sop.group, delta);
-          schedule_value(e + 17, UPD_EGRESS, sop.out_port >> 3, (sop.out_port & 7) * 4 + sop.klass, delta);
-          schedule_value(e + 17, UPD_POOL, 0, sop.klass, delta);
+          schedule_value(e + 17, UPD_EGRESS, sop.out_port >> 3, (sop.out_port & 7) * 4 + sop.traffic_class, delta);
+          schedule_value(e + 17, UPD_POOL, 0, sop.traffic_class, delta);
           schedule_value(e + 18, UPD_STAT_ADMITTED, pipe, queue, item.cells);
         end else begin
           schedule_value(e + 18, UPD_STAT_DROPPED, pipe, queue, item.cells);
@@ -957,7 +971,7 @@ package adm_model;
         item.in_port = int'(data[40:38]);
         item.group = int'(data[37:36]);
         item.out_port = int'(data[35:31]);
-        item.klass = int'(data[30:29]);
+        item.traffic_class = int'(data[30:29]);
         item.len_valid = data[28];
         item.length = int'(data[27:14]);
         item.flow = int'(data[13:0]);

@@ -124,7 +124,7 @@ module adm_tb;
     int in_port;
     int group;
     int out_port;
-    int klass;
+    int traffic_class;
     bit len_valid;
     int length;
     int flow;
@@ -299,16 +299,18 @@ module adm_tb;
   endfunction
 
   function automatic string decode(bit [23:0] word);
-    return $sformatf("%06h (epoch %0d eop %0d tag %0d admit %0d reason %0d flag %0d pred %0d hit %0d cells %0d port %0d)",
-                     word, word[23], word[22], word[21:16], word[15], word[14:13], word[12], word[11],
-                     word[10], word[9:3], word[2:0]);
+    string fields;
+    fields = $sformatf("%06h (epoch %0d eop %0d tag %0d admit %0d reason %0d", word, word[23], word[22],
+                       word[21:16], word[15], word[14:13]);
+    return {fields, $sformatf(" flag %0d pred %0d hit %0d cells %0d port %0d)", word[12], word[11], word[10],
+                              word[9:3], word[2:0])};
   endfunction
 
   // Field packing
 
-  function automatic bit [47:0] sop_word(int tag, int in_port, int group, int out_port, int klass,
+  function automatic bit [47:0] sop_word(int tag, int in_port, int group, int out_port, int traffic_class,
                                          bit len_valid, int length, int flow);
-    return {1'b0, 6'(tag), 3'(in_port), 2'(group), 5'(out_port), 2'(klass), len_valid, 14'(length), 14'(flow)};
+    return {1'b0, 6'(tag), 3'(in_port), 2'(group), 5'(out_port), 2'(traffic_class), len_valid, 14'(length), 14'(flow)};
   endfunction
 
   function automatic bit [47:0] eop_word(int tag, int length, int flow);
@@ -319,8 +321,8 @@ module adm_tb;
     return {epoch, last, 3'(in_port), 2'(group), 9'(cells)};
   endfunction
 
-  function automatic bit [15:0] depart_word(bit epoch, int out_port, int klass, int cells);
-    return {epoch, 3'(out_port & 7), 2'(klass), 10'(cells)};
+  function automatic bit [15:0] depart_word(bit epoch, int out_port, int traffic_class, int cells);
+    return {epoch, 3'(out_port & 7), 2'(traffic_class), 10'(cells)};
   endfunction
 
   function automatic bit [31:0] stat_address(int pipe, int queue, bit dropped);
@@ -343,8 +345,8 @@ module adm_tb;
   endfunction
 
   function automatic void post_sop(int at, int pipe, int tag, int in_port, int group, int out_port,
-                                   int klass, bit len_valid, int length, int flow, string label);
-    post(at, KIND_DESC, pipe, sop_word(tag, in_port, group, out_port, klass, len_valid, length, flow),
+                                   int traffic_class, bit len_valid, int length, int flow, string label);
+    post(at, KIND_DESC, pipe, sop_word(tag, in_port, group, out_port, traffic_class, len_valid, length, flow),
          label, null);
   endfunction
 
@@ -357,8 +359,8 @@ module adm_tb;
     post(at, KIND_CREDIT, pipe, 48'(credit_word(epoch, last, in_port, group, cells)), "", null);
   endfunction
 
-  function automatic void post_depart(int at, int pipe, bit epoch, int out_port, int klass, int cells);
-    post(at, KIND_DEPART, pipe, 48'(depart_word(epoch, out_port, klass, cells)), "", null);
+  function automatic void post_depart(int at, int pipe, bit epoch, int out_port, int traffic_class, int cells);
+    post(at, KIND_DEPART, pipe, 48'(depart_word(epoch, out_port, traffic_class, cells)), "", null);
   endfunction
 
   function automatic void core_reset(int from, int length);
@@ -458,7 +460,7 @@ module adm_tb;
       packet.in_port = flow_in_port[pipe][f];
       packet.group = flow_group[pipe][f];
       packet.out_port = rand_range(0, 9) < 7 ? flow_out_port[pipe][f] : rand_range(0, 31);
-      packet.klass = flow_class[pipe][f];
+      packet.traffic_class = flow_class[pipe][f];
       packet.flow = flow_hash[pipe][f];
       packet.len_valid = flow_header[pipe][f] ? rand_range(0, 9) < 8 : rand_range(0, 9) < 1;
       packet.length = packet_length(pipe, f);
@@ -466,7 +468,7 @@ module adm_tb;
       tag_busy[pipe][tag] = 1;
       open_packets[pipe].push_back(packet);
       drive_descriptor(pipe, n, sop_word(tag, packet.in_port, packet.group, packet.out_port,
-                                         packet.klass, packet.len_valid, packet.length, packet.flow),
+                                         packet.traffic_class, packet.len_valid, packet.length, packet.flow),
                        "", packet);
       return;
     end
@@ -550,7 +552,7 @@ module adm_tb;
       left -= part;
       item = new;
       item.not_before = n + rand_range(0, 12);
-      item.data = depart_word(packet.epoch, packet.out_port, packet.klass, part);
+      item.data = depart_word(packet.epoch, packet.out_port, packet.traffic_class, part);
       depart_queue[packet.out_port >> 3].push_back(item);
     end
   endfunction
@@ -1319,6 +1321,85 @@ module adm_tb;
     int reads;
     bit [31:0] data;
 
+    // every ingress account to its packet limit, through a correction and a credit
+    case_begin("every_ingress_account");
+    errors_before = errors;
+    for (int g = 0; g < 4; g++)
+      write_config(CFG_PACKETS + g, 1);
+    idle(20);
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++) begin
+        post_sop(start + 2 * a, p, a, a >> 2, a & 3, (a + 8 * p) % 32, a & 3, 1, 100, a,
+                 $sformatf("account_%0d_%0d_first", p, a));
+        post_sop(start + 2 * a + 1, p, 32 + a, a >> 2, a & 3, (a + 8 * p) % 32, a & 3, 1, 100, a,
+                 $sformatf("account_%0d_%0d_second", p, a));
+        post_eop(start + 70 + a, p, a, 300, a, "");
+        post_eop(start + 102 + a, p, 32 + a, 100, a, "");
+      end
+    wait_cycle(start + 150);
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++) begin
+        expect_verdict($sformatf("account_%0d_%0d_first", p, a), 1, 0, -1, 0, 0, 1);
+        expect_verdict($sformatf("account_%0d_%0d_second", p, a), 0, 1, -1, 0, 0, 1);
+      end
+
+    // each account still holds one packet after the EOP correction
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++) begin
+        post_sop(start + a, p, a, a >> 2, a & 3, (a + 8 * p) % 32, a & 3, 1, 100, a,
+                 $sformatf("account_%0d_%0d_packets", p, a));
+        post_eop(start + 40 + a, p, a, 100, a, "");
+      end
+    wait_cycle(start + 80);
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++)
+        expect_verdict($sformatf("account_%0d_%0d_packets", p, a), 0, 1, -1, 0, 0, 1);
+
+    // and 2 cells, one of them from the correction
+    for (int g = 0; g < 4; g++) begin
+      write_config(CFG_GUARANTEE + g, 0);
+      write_config(CFG_LIMIT + g, 2);
+      write_config(CFG_PACKETS + g, 64);
+    end
+    idle(20);
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++) begin
+        post_sop(start + a, p, 32 + a, a >> 2, a & 3, (a + 8 * p) % 32, a & 3, 1, 100, a,
+                 $sformatf("account_%0d_%0d_corrected", p, a));
+        post_eop(start + 40 + a, p, 32 + a, 100, a, "");
+      end
+    wait_cycle(start + 80);
+    epoch = label_epoch("account_0_0_first");
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++)
+        expect_verdict($sformatf("account_%0d_%0d_corrected", p, a), 0, 1, 0, 0, 0, 1);
+
+    // return the cells, then fill each account exactly to its limit
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++) begin
+        post_credit(start + a, p, epoch, 1, a >> 2, a & 3, 2);
+        post_depart(start + a, ((a >> 3) + p) % 4, epoch, (a + 8 * p) % 32, a & 3, 2);
+        post_sop(start + 40 + a, p, a, a >> 2, a & 3, (a + 8 * p) % 32, a & 3, 1, 300, a,
+                 $sformatf("account_%0d_%0d_refilled", p, a));
+        post_eop(start + 80 + a, p, a, 300, a, "");
+        post_credit(start + 130 + a, p, epoch, 1, a >> 2, a & 3, 2);
+        post_depart(start + 130 + a, ((a >> 3) + p) % 4, epoch, (a + 8 * p) % 32, a & 3, 2);
+      end
+    wait_cycle(start + 180);
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 32; a++)
+        expect_verdict($sformatf("account_%0d_%0d_refilled", p, a), 1, 0, 0, 0, 0, 2);
+    for (int g = 0; g < 4; g++) begin
+      write_config(CFG_GUARANTEE + g, 16);
+      write_config(CFG_LIMIT + g, 1024);
+    end
+    expect_pools_empty("every_ingress_account");
+    case_end("every_ingress_account", errors_before);
+
     // predictor ways after a core reset
     case_begin("predictor_after_reset");
     errors_before = errors;
@@ -1822,10 +1903,11 @@ module adm_tb;
 
   function automatic void finish_run();
     finished = 1;
-    $display("model: %0d SOPs, %0d EOPs (%0d orphans), reasons %0d/%0d/%0d/%0d, %0d guaranteed, %0d predicted, %0d hits, %0d trainings",
-             model.count_sop, model.count_eop, model.count_orphan, model.count_reason[0], model.count_reason[1],
-             model.count_reason[2], model.count_reason[3], model.count_guaranteed, model.count_predicted,
-             model.count_hit, model.count_train);
+    $display("model: %0d SOPs, %0d EOPs (%0d orphans), reasons %0d/%0d/%0d/%0d", model.count_sop,
+             model.count_eop, model.count_orphan, model.count_reason[0], model.count_reason[1],
+             model.count_reason[2], model.count_reason[3]);
+    $display("model: %0d guaranteed, %0d predicted, %0d hits, %0d trainings", model.count_guaranteed,
+             model.count_predicted, model.count_hit, model.count_train);
     $display("checked %0d verdicts (%0d in landing windows), %0d status cycles, %0d register reads",
              checked_verdicts, loose_checked, checked_status, model.watches_checked);
     if (max_sop_latency > 0)
