@@ -27,28 +27,28 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        cycle after its SOP read the slot before the SOP wrote it.
      - serious
      - SOP write and EOP read both at the end of cycle 3.
-     - ``directed_a`` (ledger cases), ``workload``
+     - ``directed_a`` (``ledger``), ``workload``
    * - D2
      - After reset, training one way of a predictor word made the other way
        of the word readable with its raw contents.
      - serious
      - One valid flop per way, 512 per pipe.
-     - ``directed_a`` (predictor after reset), gate simulation from random
-       starts, ``core_reset``
+     - ``directed_a`` (``predictor_after_reset``), ``core_reset``, gate
+       simulation from random starts
    * - D3
      - Credit returns could not be split between a guaranteed and a shared
        counter, so an account stuck at its guarantee or leaked shared cells.
      - serious
      - One cell total per account. Guaranteed and shared use are derived at
        the check.
-     - ``directed_a`` (guarantee fill and refill)
+     - ``directed_a`` (``guarantee_refill``)
    * - D4
      - Read-modify-write on a 1R1W bank lost the first of two updates of one
        word in consecutive cycles.
      - serious
      - Every 1R1W wrapper returns the written data to a read of the same
        word at the same edge, which closes both read-modify-write loops.
-     - ``directed_a`` (consecutive credits, consecutive statistics updates)
+     - ``directed_a`` (``credit_pair``, ``stat_pair``)
    * - D5
      - Five or six egress classes overflow the 128-word statistics banks.
      - serious
@@ -84,12 +84,12 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - moderate
      - The bank forwards the commit written at the edge of the read, and the
        check bypasses the one written after it.
-     - ``directed_a`` (SOP, EOP, SOP and SOP, SOP on one account)
+     - ``directed_a`` (``ingress_bypass``)
    * - D10
      - Dropped cells were counted from the SOP's predicted count.
      - moderate
      - Every statistics update is posted at the EOP with the actual count.
-     - ``directed_b`` (mispredicted jumbo dropped by the pool)
+     - ``directed_b`` (``jumbo_pool_drop``)
    * - D11
      - A reset synchronizer made the first served cycle after reset vary by
        one.
@@ -103,7 +103,7 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - moderate
      - A landing window is specified. The bench checks verdicts exactly
        outside it and by invariants inside it.
-     - ``directed_b`` (threshold change under traffic)
+     - ``directed_b`` (``threshold_landing``)
    * - D13
      - The outline left a 17 um plain channel on the east side, and 80 um
        is not a multiple of the 8.64 um mirror quantum.
@@ -124,15 +124,15 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - serious
      - Balances are signed. Only the value used in a check is clamped, and
        releases from before a core reset are discarded by epoch (D6).
-     - ``directed_b`` (departure before the EOP adjustment)
+     - ``directed_b`` (``departure_overtakes_adjustment``), ``workload``,
+       ``tight``
    * - S2
      - A credit write and an SOP read of one released-bank word at one edge
        could return undefined data, which a rebase then made permanent.
      - serious
      - Every 1R1W wrapper forwards the written data on a same-edge read, in
        the predictor by way. There is no rebase.
-     - ``directed_b`` (credit and SOP read at one edge), predictor same-edge
-       case
+     - ``directed_b`` (``credit_sop_same_edge``, ``predictor_same_edge``)
    * - S3
      - A one-cycle core reset during a waiting counter read was forgotten by
        the pool, and the AHB side waited for ever.
@@ -153,7 +153,7 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - moderate
      - The lowest-numbered matching way supplies the count and is recorded
        as the hit way.
-     - ``directed_b`` (two ways with one tag)
+     - ``directed_b`` (``predictor_two_ways``)
    * - R1
      - The packet totals of the ingress banks could never be released,
        because a credit return carried no packet boundary, so an account
@@ -168,16 +168,16 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - moderate
      - The EOP carries the flow hash again. The ledger keeps the ingress
        port, which completes the tag.
-     - ``workload``, ``directed_b``
+     - ``workload``, ``tight``
    * - R3
      - A duplicated EOP would reconcile a packet twice.
      - moderate
      - The EOP clears the ledger entry's live flag, so a second EOP is an
        orphan.
-     - ``directed_a`` (orphan EOP)
+     - ``directed_a`` (``ledger``), ``core_reset``
    * - R4
      - The epoch bit is undefined after power-on if it only inverts at each
        core reset.
      - moderate
      - A core reset that overlaps an AHB reset sets the epoch to 0.
-     - four-state simulation after reset
+     - ``make check-four-state``, ``core_reset``

@@ -198,6 +198,12 @@ Verdict
 The verdict of a descriptor that is on the descriptor port in cycle ``t`` is on
 the verdict port in cycle ``t + 15``.
 
+An SOP's ``cells`` is the count that was checked, whether or not the packet
+was admitted. Its ``flag`` is the result of the guarantee test
+(``occ + c <= ING_GUARANTEE``), also when the packet limit or the ingress
+limit dropped it. An orphan EOP shows ``admit``, ``reason``, ``predicted``,
+``hit`` and ``in_port`` as 0 and its own actual cells.
+
 Credit and departure
 --------------------
 
@@ -341,9 +347,10 @@ Training (each EOP that is not an orphan and whose SOP was predicted)
    - hit and ``a == c``: the way gets ``{tag, c, min(conf + 1, 3)}``
    - hit, ``a != c`` and ``conf > 0``: the way gets ``{tag, c, conf - 1}``
    - hit, ``a != c`` and ``conf == 0``: the way gets ``{tag, a, 0}``
-   - miss and ``a != PORT_DEFAULT``: the victim way gets ``{tag, a, 0}`` and
-     becomes valid
-   - miss and ``a == PORT_DEFAULT``: nothing is written
+   - miss and ``a != c``: the victim way gets ``{tag, a, 0}`` and becomes
+     valid
+   - miss and ``a == c``: nothing is written (on a miss, ``c`` is the port
+     default that the SOP used)
 
    Two packets of one flow can both miss and train two ways of the same set
    with the same tag. Lookups then take the lower way.

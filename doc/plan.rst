@@ -113,3 +113,80 @@ departure changes its egress account and pool at the end of cycle 2.
 
 The reset pin is registered twice in the top and once more in each partition,
 so every core-domain register sees the reset in the third cycle after the pin.
+
+Sizes
+-----
+
+The first synthesis gave about 42,000 cells for a pipe, 21,000 for the pool
+and 2,500 for the top's own logic, against a plan of 24,000, 18,000 and
+10,000. ``EGRESS_CLASSES`` stays at 4, because two classes save only 14% of
+the pipe and would leave two service pools without a class
+(``runs/sizing.rst``). The planned sizes are corrected to these figures.
+Each partition starts at 54% utilization. The die and the partition outlines
+are derived in ``doc/floorplan.rst``.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge. A scripted H-tree on M7 and the
+partitions' M6 corridors runs from the entry to the die centre, then north
+and south on M7, then east and west on M6 to one tap for each pipe. The pipes
+are mirror images, so their four taps are symmetric. The centre tap feeds the
+pool through a matched branch, and the top's own core registers hang on
+further matched taps. Each partition builds its own tree from its clock pin to
+one tap-to-sink latency, and the top's register branches are padded with delay
+to the same latency, so that every path between partitions launches and
+captures on different branches with the same insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - pin to tap
+     - 245 ps
+   * - tap to sink, inside a partition
+     - at most 350 ps
+   * - pin to sink
+     - 595 ps
+   * - tap spread
+     - 30 ps
+   * - leaf latency mismatch
+     - 40 ps
+   * - local skew
+     - 30 ps
+   * - skew across the block
+     - 100 ps
+
+SRAM inputs need about 50 ps of hold at every corner, about five buffers for
+each input, which takes about half of the 10% hold-buffer budget. The tree
+must not add skew-driven hold on top of that. ``ahb_clk`` has a small tree in
+the top's west region only. In ``scan_shift`` every clock runs at 10 ns.
+
+Resets and test
+---------------
+
+Both resets are synchronous, and every flop uses a synchronous reset, which
+keeps it scannable. ``core_rst_n`` passes two top registers and one partition
+register, so every core register sees it in the third cycle. ``ahb_rst_n``
+resets the AHB domain and, through a synchronizer, the core side of the AHB
+bridge. Scan chains are stitched per partition and per clock domain, never
+across a partition boundary, each with its own ``scan_in`` and ``scan_out``
+bit: pipes 0 to 3 on bits 0 to 3, the pool on bit 4, the top's core domain on
+bit 5 and its AHB domain on bit 6. Clock gates use the kit's ICG with its test
+enable on ``scan_en``. In ``scan_shift``, ``scan_en`` and ``scan_mode`` are 1
+by case analysis.
+
+Power
+-----
+
+Partitions route M1 to M6 and leave a third of their M6 tracks free as
+horizontal corridors for the top. A partition's supply pins are its M6
+straps. The top routes signals up to M7, and its grid runs M9 and M8 down
+through M7 to those straps. The static IR limit of 3% per rail is shared out
+as 2.2% for the top and 0.8% for each partition, because the drops of the two
+levels add. The top is fed from one VDD and one VSS bump in every
+40 x 40 um tile, each a 16 um pad whose source points lie on the M9 straps
+under it. For IR analysis a single-port macro draws 2 mW and a 1R1W macro
+3 mW, 80 mW for the 28 macros. The logic's share comes from the workload
+power of each level, which is measured at sign-off.

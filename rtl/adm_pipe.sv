@@ -347,7 +347,6 @@ module adm_pipe
     .entry_admitted(stage[LAST_STAGE].admitted),
     .entry_orphan(stage[LAST_STAGE].orphan),
     .entry_flow(stage[LAST_STAGE].flow),
-    .port_default(port_default),
     .outcome_read_reason(outcome_read_reason),
     .outcome_write(outcome_write),
     .outcome_write_reason(outcome_write_reason),

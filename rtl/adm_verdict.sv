@@ -25,7 +25,6 @@ module adm_verdict
   input  logic entry_orphan,
   input  logic [13:0] entry_flow,
 
-  input  logic [PORTS_PER_PIPE-1:0][CELL_BITS-1:0] port_default,
 
   input  logic [1:0] outcome_read_reason,
   output logic outcome_write,
@@ -111,7 +110,7 @@ module adm_verdict
   assign correct_packet = ~entry_eop;
 
   // train from what the SOP recorded
-  assign default_match = entry_actual == port_default[entry_in_port];
+  assign default_match = entry_actual == entry_cells;
   assign train_set = entry_flow[6:0];
   assign train_way = entry_way;
   assign train_tag = {entry_in_port, entry_flow[13:7]};
