@@ -13,8 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/$(1) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: all macros check-macros
-all: pipe-place pool-place
+.PHONY: all macros check-macros top-synth top-floorplan ci-flow ci-flow-odb pictures
+all: top-place
 
 # Memory views
 macros:
@@ -43,10 +43,75 @@ check-macros: macros
 
 %-place: %-floorplan
 	@$(STAGE) adm_$* place --after adm_$*/floorplan \
-	  --inputs flow/adm_$*/pins.tcl flow/common/detail_place.tcl \
+	  --inputs flow/adm_$*/pins.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl $(wildcard flow/adm_$*/detail_place.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/3_place.odb \
 	  -- $(call ORFS,adm_$*) do-place
 	@$(STAGE) adm_$* place_report --after adm_$*/place --inputs flow/common/report_place.tcl \
 	  --outputs build/adm_$*/reports/asap7/adm_$*/base/3_place_timing.rpt \
 	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Partition views for the top, one session for each corner
+%-abstract: %-place
+	@$(STAGE) adm_$* view_slow --after adm_$*/place \
+	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
+	  --outputs $(call RESULTS,adm_$*)/adm_$*_slow.lib $(call RESULTS,adm_$*)/adm_$*.lef \
+	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_slow CORNERS=slow
+	@$(STAGE) adm_$* view_typical --after adm_$*/place \
+	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
+	  --outputs $(call RESULTS,adm_$*)/adm_$*_typical.lib \
+	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_typical CORNERS=typical
+	@$(STAGE) adm_$* view_fast --after adm_$*/place \
+	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
+	  --outputs $(call RESULTS,adm_$*)/adm_$*_fast.lib \
+	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_fast CORNERS=fast
+
+# Top synthesis, with the partitions as black boxes
+top-synth: macros
+	@$(STAGE) adm_top synth --after macros/views \
+	  --inputs $(shell python3 flow/common/rtl_files.py adm_top) flow/common/rtl_files.py \
+	  constraints/adm_top.func.sdc flow/common/settings.mk flow/adm_top/config.mk flow/adm_top/synth.tcl \
+	  --outputs $(call RESULTS,adm_top)/1_2_yosys.v \
+	  -- $(call ORFS,adm_top) TOP_STAGE=synth clean_synth do-yosys-canonicalize do-yosys
+
+# Top floorplan on the partition views
+top-floorplan: top-synth pipe-abstract pool-abstract
+	@$(STAGE) adm_top floorplan \
+	  --after adm_top/synth adm_pipe/view_slow adm_pipe/view_fast adm_pool/view_slow adm_pool/view_fast \
+	  --inputs flow/adm_top/floorplan.tcl flow/adm_top/plan.tcl flow/adm_top/macros.tcl \
+	  flow/adm_top/pdn.tcl flow/common/scan.tcl \
+	  --outputs $(call RESULTS,adm_top)/2_floorplan.odb \
+	  -- $(call ORFS,adm_top) do-1_synth do-floorplan
+
+# Pipe through global placement, held to its constraints, macros and supplies
+ci-flow: pipe-floorplan
+	@$(STAGE) adm_pipe global_place --after adm_pipe/floorplan --inputs flow/adm_pipe/pins.tcl flow/common/scan_stitch.tcl \
+	  --outputs $(call RESULTS,adm_pipe)/3_3_place_gp.odb \
+	  -- $(call ORFS,adm_pipe) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@log=build/adm_pipe/check_flow.log; \
+	$(call ORFS,adm_pipe) run RUN_SCRIPT=flow/common/check_flow.tcl RUN_LOG_NAME_STEM=3_check_flow > $$log 2>&1; \
+	status=$$?; \
+	grep "^check_flow:" $$log; \
+	if [ $$status -ne 0 ] || ! grep -qx "check_flow: PASS" $$log; then \
+	  echo "ci-flow: FAIL, see $$log"; \
+	  exit 1; \
+	fi
+
+ci-flow-odb:
+	@echo $(call RESULTS,adm_pipe)/3_3_place_gp.odb
+
+# Placement pictures for the run records
+PYTHON_EXE ?= python3
+pictures:
+	@for level in adm_pipe adm_pool adm_top; do \
+	  PICTURE_ODB=$(call RESULTS,$$level)/3_place.odb PICTURE_BOXES=build/$$level/picture_boxes.txt \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl | grep "^picture:" && \
+	  $(PYTHON_EXE) flow/common/picture.py build/$$level/picture_boxes.txt runs/$${level}_place.png || exit 1; \
+	done
+
 include tests/checks.mk
+include tests/layout_checks.mk
+
+# Continuous integration
+.PHONY: ci
+ci:
+	@tests/ci.sh

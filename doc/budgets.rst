@@ -83,3 +83,78 @@ Inputs are driven by ``BUFx2_ASAP7_75t_R`` and the clock by
 ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, as at the top's ports.
 The clock has 35 ps of setup and 8 ps of hold uncertainty, and cells and nets
 are derated by 5% early and late.
+
+Top-level ports
+---------------
+
+The top's own ports take the budgets of the specification, written in
+``constraints/adm_top.func.sdc`` and ``constraints/adm_top.scan_shift.sdc``
+from the mean clock arrival of each port's clock. Every minimum delay is
+0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - ``func`` (ps)
+     - ``scan_shift`` (ps)
+   * - ``desc*``
+     - ``core_clk``
+     - in
+     - 530
+     - 4000
+   * - ``verdict*``
+     - ``core_clk``
+     - out
+     - 530
+     - 4000
+   * - ``credit*``, ``depart*``
+     - ``core_clk``
+     - in
+     - 590
+     - 4000
+   * - ``pool_status``
+     - ``core_clk``
+     - out
+     - 640
+     - 4000
+   * - ``core_rst_n``
+     - ``core_clk``
+     - in
+     - 588
+     - 4000
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - in, out
+     - 250
+     - 4000 (``scan_en`` and ``scan_mode`` held at 1)
+   * - ``ahb_*`` but the reset
+     - ``ahb_clk``
+     - in, out
+     - 800
+     - 4000
+   * - ``ahb_rst_n``
+     - ``ahb_clk``
+     - in
+     - 1000
+     - 4000
+
+The resets have half of their clock's period. The specification gives the
+scan ports a budget in ``scan_shift`` only. In ``func`` they are static and
+are timed at speed only so that the flow repairs hold on the shift paths.
+The top gives them 250 ps outside, which leaves about 450 ps to spread
+``scan_en`` and ``scan_mode`` over the die and still reach the partitions
+within the 700 ps that their own constraints assume. At 470 ps (40% of the
+period) ``scan_en`` missed the east registers by 82 ps and ``scan_mode`` the
+pool's scan pin by 70 ps at placement.
+
+Paths between ``core_clk`` and ``ahb_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` to one period of the receiving clock
+(1176 ps into the core, 2000 ps into the AHB side, 10 ns in ``scan_shift``),
+with no hold check. A level crosses through a two-flop synchronizer. The
+held request bus and read data are stable for at least two cycles of the
+receiving clock before the synchronized level qualifies them, so the bound
+keeps a bus settled a full cycle before its level is seen.
+

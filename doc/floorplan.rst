@@ -1,11 +1,12 @@
-Partition floorplans
-====================
+Floorplans
+==========
 
 The pipe and pool partitions are hardened as macros for the top. One pipe
 design is placed four times (``u_pipe0`` to ``u_pipe3``), so every pipe
 floorplan decision is made once, for pipe 0, and the top mirrors it for the
-other three (pipe 1 MY, pipe 2 MX, pipe 3 R180). The floorplan scripts find
-every object by query, so you can rerun them on any netlist of the same
+other three (pipe 1 MY, pipe 2 MX, pipe 3 R180). The pool stands in the
+middle of the top, between the two columns of pipes. The floorplan scripts
+find every object by query, so you can rerun them on any netlist of the same
 design without editing coordinates.
 
 Die size
@@ -19,13 +20,17 @@ area is therefore
 
     core = cells / 0.54 + sum over memories of (w + 4.32) x (h + 4.32)
 
-The height is the square root of the core area times the aspect ratio (1 for
-the pipe, 2 for the pool), rounded to the nearest multiple of 8.64 um. The
-width is the core area over the height, rounded up to a multiple of 1.728 um.
-Both quanta keep a mirrored copy on the placement sites and on every routing
-track (8.64 um is 32 rows, 135 M6 tracks and 180 M4 tracks, and 1.728 um is
-32 sites and 36 M5 tracks). A minimum size from the memory rows and the pin
-edges applies first, but it does not bind today.
+The height is the square root of the core area times the aspect ratio (0.7
+for the pipe, 2 for the pool), rounded to the nearest multiple of 8.64 um.
+The width is the core area over the height, rounded up to a multiple of
+1.728 um. Both quanta keep a copy on the placement sites and routing tracks
+of the top (8.64 um is 32 rows, 135 M6 tracks and 180 M4 tracks, and
+1.728 um is 32 sites and 36 M5 tracks). A minimum size from the memory rows
+and the pin edges applies first, but it does not bind today.
+
+The pipe is wider than tall because of the top's outline, which is derived
+under "Top level" below. An aspect of 0.7 gives a height of 95.04 um for any
+pipe core between about 10,600 and 14,000 um2.
 
 The core stands 0.54 um (two rows) in from the north and south edges of the
 die. With the core on the die edge, pdngen drops every via of the outermost
@@ -42,8 +47,8 @@ rail.
    * - ``adm_pipe``
      - 5783
      - 1816
-     - 112.320 x 112.320
-     - 53.5%
+     - 133.056 x 95.040
+     - 53.4%
    * - ``adm_pool``
      - 2656
      - 1923
@@ -119,6 +124,9 @@ with its pins facing the middle of the pool.
      - west
 
 The memories are 2.16 um apart, and rows are cut 1.08 um around each one.
+``place_macro`` snaps an upright memory upwards to the 0.048 um M4 grid, so
+the scripts round every requested y down to that grid first. A bank asked
+for flush with the top of the core would otherwise stand 0.012 um out of it.
 ``place_macro`` neither snaps nor checks a quarter-turned macro, so the north
 row is placed by the script, which moves each bank until its pins sit on M5
 tracks.
@@ -166,8 +174,17 @@ follows the logic. East and west pins use M4 and north and south pins use M5.
      - Edge
    * - ``desc_*``, ``verdict_*``
      - north, east of the ingress banks
-   * - ``xbar_*``, ``credit_*``, ``depart_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
-     - east
+   * - ``xbar_*``, ``scan_*``
+     - north two thirds of the east edge
+   * - ``credit_*``, ``depart_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``
+     - south third of the east edge
+
+The east edge faces the pool in every orientation. Its north end lies next
+to the top's crossbar registers, and its south end next to the band between
+the pipes, which holds the top's configuration, credit and departure
+registers. The scan pins stay north, near the ingress banks, whose bypass
+``scan_mode`` sets. On the south third, that path missed by 6.9 ps at
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +209,9 @@ A partition leaves a third of its M6 tracks to the top. The corridors are two
 routing blockages across the full width, each holding half of those tracks,
 centred a quarter of the height from the north and south edges. They are
 symmetric about the horizontal centre line, so every orientation of the
-partition leaves them in the same place. For the pipe (112.32 um, 1755 M6
-tracks) each corridor is 293 tracks, 18.752 um high, centred at 28.08 um and
-84.24 um. For the pool (120.96 um, 1890 tracks) each is 315 tracks, 20.16 um
+partition leaves them in the same place. For the pipe (95.04 um, 1485 M6
+tracks) each corridor is 248 tracks, 15.872 um high, centred at 23.76 um and
+71.28 um. For the pool (120.96 um, 1890 tracks) each is 315 tracks, 20.16 um
 high, centred at 30.24 um and 90.72 um.
 
 Power grid
@@ -227,3 +244,191 @@ blockages. Upright memories connect their M4 supply pins to the M5 stripes.
 Quarter-turned memories have their M4 supply pins running north to south, in
 parallel with M5, so they connect to the M6 straps through stacked vias
 instead. Every supply pin shape of every memory gets at least one via.
+
+Top level
+---------
+
+The top is a rectangle 1.5 times as wide as it is high. The four pipes fill
+its quadrants in four orientations, so that each faces the pool with its
+crossbar edge and has its descriptor and verdict pins on the die edge of its
+own row. The pool stands in the middle. The band between the two pipes of a
+column holds the top's west and east logic, and the crossbar registers stand
+north and south of the pool.
+
+Outline
+~~~~~~~
+
+With pipes ``w`` wide and ``h`` high, a pool ``p`` wide, a band ``b`` between
+the pipes of a column, a strip ``s`` along the north and south edges for the
+buffers of the descriptor and verdict ports, and channels ``c`` beside the
+pool, the outline is
+
+    H = 2h + b + 2s
+
+    W = 1.5 H = 2w + p + 2c
+
+Every partition must stand on the quanta of 1.728 um in x and 8.64 um in y,
+so ``s`` is one y quantum (8.64 um) and ``H`` steps by two y quanta
+(17.28 um). That keeps ``W`` on the x quantum and the pool centred on a y
+quantum.
+
+The band must be at least one y quantum high. With square pipes
+(112.32 um), the lowest ``H`` that leaves such a band is 259.2 um. Then ``W`` is 388.8 um and each channel beside the pool is
+53.568 um, far over the 12 um that a plain channel may have. The pipe is
+therefore made wider than tall. At a height of 95.04 um its area gives a
+width of 133.056 um, and the lowest outline is
+
+    H = 224.64 um, b = 224.64 - 2 x 95.04 - 2 x 8.64 = 17.28 um
+
+    W = 336.96 um, 2c = 336.96 - 2 x 133.056 - 57.024 = 13.824 um
+
+so each channel is 6.912 um. The pool (120.96 um high) leaves 51.84 um above
+and below it for the crossbar registers. The core stands 0.54 um in from the
+north and south edges of the die, as in the partitions.
+``flow/adm_top/plan.tcl`` repeats this arithmetic on the partition views, and
+the floorplan log prints the result.
+
+Partitions
+~~~~~~~~~~
+
+The kit's M4 and M5 tracks start 0.012 um from the origin, so a mirrored
+copy on an x or y quantum has its pins half a track off. ``place_macro``
+moves such a copy by 0.024 um onto the tracks. Where that move would leave
+the die, the flow asks for the copy one M4 pitch further in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Place
+     - Lower left (um)
+   * - ``u_pipe0``
+     - R0
+     - north-west
+     - 0.000, 120.960
+   * - ``u_pipe1``
+     - MY
+     - north-east
+     - 203.880, 120.960
+   * - ``u_pipe2``
+     - MX
+     - south-west
+     - 0.000, 8.664
+   * - ``u_pipe3``
+     - R180
+     - south-east
+     - 203.880, 8.664
+   * - ``u_pool``
+     - R0
+     - middle
+     - 139.968, 51.840
+
+Channels and regions
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Width (um)
+     - Use
+   * - ``u_pipe0`` and ``u_pipe2``
+     - 17.256
+     - west region: AHB slave, bridge, reset pipeline and epoch, ``pool_status`` register
+   * - ``u_pipe1`` and ``u_pipe3``
+     - 17.256
+     - east region: credit and departure registers
+   * - ``u_pool`` and the north edge
+     - 51.840
+     - north region: crossbar, merge, return and adjustment registers
+   * - ``u_pool`` and the south edge
+     - 51.840
+     - south region: the same
+   * - ``u_pipe0``, ``u_pipe2`` and ``u_pool``
+     - 6.912
+     - plain channel
+   * - ``u_pool``, ``u_pipe1`` and ``u_pipe3``
+     - 6.888
+     - plain channel
+   * - pipes and the north or south edge
+     - 8.640 (8.664 south)
+     - port buffers of the descriptors and verdicts
+
+A plain channel has no rows where it has a partition on both sides, so no
+cell or tap lands there. Where a channel meets a band or a region, its rows
+belong to that region. The rows cut around the partitions' halos leave
+pieces about 4.7 um long at the channel mouths, which no M7 stripe crosses,
+so ``flow/adm_top/pdn.tcl`` drops every piece of row shorter than the M7
+pitch (21.6 um), with its end caps and taps, before it builds the grid.
+
+The registers of each region stand in a fence of their own during global
+placement, about twice their area, in the middle of the region. Crossbar
+registers of slots 0 and 1 go north of the pool and those of slots 2 and 3
+south. The fences are small, because the detailed placer keeps every other
+cell out of a fence, and the rest of each region holds the logic, the port
+buffers and the repair buffers. The fences are removed before detailed
+placement, since this OpenROAD's ``check_placement`` stops on a fenced
+design, and the registers are legalized where global placement left them.
+Without the fences, 27 of the west registers left the band, most of them
+north towards the pool's configuration pins, and 15 crossbar registers
+stood in the mouths of the channels.
+
+Ports
+~~~~~
+
+Ports use M4 on the east and west edges and M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``desc0_*``, ``verdict0_*``, ``desc1_*``, ``verdict1_*``
+     - north, over the pins of pipe 0 and pipe 1
+   * - ``desc2_*``, ``verdict2_*``, ``desc3_*``, ``verdict3_*``
+     - south, under the pins of pipe 2 and pipe 3
+   * - ``credit*``, ``depart*``
+     - east, along the east band
+   * - ``ahb_*``, ``pool_status*``, clocks, resets, ``scan_*``
+     - west, along the west band
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Over a partition only M7 and its two M6 corridors
+are free, so the crossbar buses cross the partitions on M7 and the corridors.
+The clock tree of the top will use the same layers, and its buffers will
+stand in the regions and strips.
+
+The top's grid is built by ``flow/adm_top/pdn.tcl``. Its M7 stripes cross
+the M6 straps of every partition, which are the partitions' supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows, joined to M7 through stacked vias
+     - 0.018
+     - 0.54
+   * - M7
+     - vertical stripes, VDD and VSS 0.544 apart
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal straps, VDD and VSS 1.6 apart
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical straps, VDD and VSS 1.6 apart, the supply pins
+     - 1.6
+     - 10.8
+
+The V6 cuts to the partitions stand 0.078 um apart and the V8 cuts 0.114 um
+apart, which the kit's rule deck asks for and pdngen does not give by
+default.
+

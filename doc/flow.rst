@@ -1,12 +1,12 @@
 Physical flow
 =============
 
-The partitions are built with OpenROAD-flow-scripts (ORFS) on the ASAP7 PDK.
-The top-level ``Makefile`` runs each stage through ``flow/stage.py``, which
-calls the ORFS makefile with the level's ``flow/<level>/config.mk``. Every
-build output goes to ``build/<level>/``, and ``build/macros/`` holds the
-memory views. You can delete ``build/`` at any time, since ``make`` rebuilds
-it from the committed files.
+The partitions and the top are built with OpenROAD-flow-scripts (ORFS) on
+the ASAP7 PDK. The top-level ``Makefile`` runs each stage through
+``flow/stage.py``, which calls the ORFS makefile with the level's
+``flow/<level>/config.mk``. Every build output goes to ``build/<level>/``,
+and ``build/macros/`` holds the memory views. You can delete ``build/`` at any
+time, since ``make`` rebuilds it from the committed files.
 
 Targets
 -------
@@ -28,6 +28,18 @@ Targets
      - pins, global and detailed placement (``3_place.odb``), then the timing report
    * - ``make pool-synth``, ``pool-floorplan``, ``pool-place``
      - the same for ``adm_pool``
+   * - ``make pipe-abstract``, ``pool-abstract``
+     - the partition's abstract LEF and its slow, typical and fast Liberty views
+   * - ``make top-synth``
+     - ``adm_top`` netlist with the partitions as black boxes (``1_2_yosys.v``)
+   * - ``make top-floorplan``
+     - top die, partition placement, regions, taps, power grid and scan flops
+   * - ``make top-place``
+     - the same as for a partition, on the partition views
+   * - ``make ci-flow``
+     - ``adm_pipe`` through global placement, then the flow check
+   * - ``make pictures``
+     - ``runs/<level>_place.png`` from each placed level
 
 Each target builds the stages before it. The databases are in
 ``build/<level>/results/asap7/<level>/base/``, the ORFS logs in ``logs/`` beside
@@ -80,8 +92,18 @@ that the hierarchy would cut. The settings that matter are in
 platform lists ``ICG*`` as don't-use, and the flow leaves it out of the list
 so that the resizer can still size them.
 
-Both levels came out well above their planned size. The first synthesis of
-the pool kept its hierarchy, and the current netlist is flat.
+The top is synthesized flat, with ``adm_pipe`` and ``adm_pool`` as black
+boxes (``SYNTH_BLACKBOXES``). Its netlist needs no partition view, so you can
+build it before any partition is placed. slang still parses the partitions'
+RTL for their ports, and it finds the memories among the memory views, which
+is the only Liberty that top synthesis reads (``TOP_STAGE = synth``). slang
+also hands each black box the local parameters of its module, which OpenSTA
+cannot read on a cell, so ``flow/adm_top/synth.tcl`` clears them and writes
+the netlist again. The partition views come in from the floorplan stage on.
+
+The partitions came out well above their planned size, and the top well
+below. The first synthesis of the pool kept its hierarchy, and the current
+netlist is flat.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +123,11 @@ the pool kept its hierarchy, and the current netlist is flat.
      - 24,120
      - 20,646
      - 3643
+   * - ``adm_top``, without the partitions
+     - 10,000
+     - 2,532
+     - 2,532
+     - 366
 
 Scan
 ----
@@ -112,6 +139,17 @@ chains are stitched by location, each ``SI`` takes the flop's own ``QN``, so a
 shift holds the state and no chain wire pulls on placement. The script stops
 the flow if any plain flop is left.
 
+The top's flops are swapped in the same way, the synchronizers of
+``rtl/adm_sync.sv`` among them.
+
+After global placement, ``flow/common/scan_stitch.tcl``
+(``POST_GLOBAL_PLACE_TCL``) stitches the scan flops of each clock domain into
+one chain, in serpentine bands, from ``scan_in`` to ``scan_out``, and deletes
+the tie cell that drives ``scan_out`` in the RTL. The top has two chains
+(``SCAN_CHAINS`` in ``flow/adm_top/config.mk``), and its synchronizer flops
+stay off them (``SCAN_EXCLUDE``). The chains and the shift check are
+described in ``doc/scan.rst``.
+
 Constraints in the flow
 -----------------------
 
@@ -121,37 +159,10 @@ functional ones. Sign-off reads the same file for the ``func`` mode and
 ``constraints/<level>.scan_shift.sdc`` for ``scan_shift``. The budgets are
 derived in ``doc/budgets.rst``.
 
-A sign-off configuration of a partition must state these budgets, since the
-partition limits give none. These entries match the pipe's SDC files, and the
-pool takes the same without the descriptor and verdict entry:
-
-.. code-block:: toml
-
-   [[timing.port]]
-   name = "core_clk"
-   driver = "BUFx4_ASAP7_75t_R"
-
-   [[timing.port]]
-   name = ["desc*", "verdict*"]
-   modes = ["func"]
-   input_ns = [0.0, 0.6]
-   output_ns = [0.0, 0.6]
-
-   [[timing.port]]
-   name = "*"
-   modes = ["func"]
-   input_ns = [0.0, 0.7]
-   output_ns = [0.0, 0.7]
-   driver = "BUFx2_ASAP7_75t_R"
-   load_ff = 4
-
-   [[timing.port]]
-   name = "*"
-   modes = ["scan_shift"]
-   input_ns = [0.0, 4.5]
-   output_ns = [0.0, 4.5]
-   driver = "BUFx2_ASAP7_75t_R"
-   load_ff = 4
+The partition limits give no port budgets, so ``signoff/adm_pipe.toml`` and
+``signoff/adm_pool.toml`` state the ones of the SDC files. The top's limits
+give none for ``core_rst_n`` and for the scan ports in ``func``, so
+``signoff/adm_top.toml`` states those of ``doc/budgets.rst``.
 
 Memory views
 ------------
@@ -166,3 +177,56 @@ typical delays by the kit's ``DFFHQNx1`` clock-to-output ratios (1.50 and
 0.71), and keep 50 ps of hold at every corner. Run ``make check-macros`` to
 compare the shipped and the generated files and the models in
 ``macros/model/`` with the LEFs.
+
+Partition views
+---------------
+
+The top reads each partition as a hard macro, with an abstract LEF and a
+Liberty view for each corner. Today they come from the placed partition
+(``3_place.odb``, parasitics estimated from placement, ideal clocks), so
+they are estimates. They will be written again from the routed partitions.
+
+``flow/common/abstract.tcl`` writes one view in each OpenROAD session, with
+only that corner's Liberty loaded, because with several corners loaded every
+view gets the slow clock-to-output and hides hold misses at the top. The
+session reads a copy of the partition's functional SDC without the driving
+cell of ``core_clk``, which ``write_timing_model`` would count into every
+arc, and without the derates, which the top applies to the view's arcs
+itself.
+
+The abstract LEF has the partition's size, its signal pins, its M6 straps
+as the ``VDD`` and ``VSS`` pins, and obstructions over the whole of M1 to M5
+and over M6 outside the two corridors. The top routes its own wires and its
+clock tree through the corridors and on M7. ``signoff/adm_top.toml`` names
+the views as macros.
+
+Flow check
+----------
+
+``make ci-flow`` builds ``adm_pipe`` from a fresh checkout through global
+placement (synthesis about 3 minutes, floorplan 2, global placement 5 at four
+threads) and then runs ``flow/common/check_flow.tcl`` on
+``3_3_place_gp.odb``. ``make -s ci-flow-odb`` prints the path of that
+database. The check fails the target, with one ``check_flow: ERROR`` line
+for each finding, when any of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - ``sdc``
+     - a ``get_ports``, ``get_pins``, ``get_cells`` or ``get_clocks`` in the SDC that finds nothing (OpenSTA's "not found" warnings, ``STA-03xx``)
+   * - ``constraints``
+     - anything that ``check_setup -verbose`` reports, such as an unconstrained endpoint or an unclocked register
+   * - ``macros``
+     - a macro that is unplaced, outside the core, overlapping another, or with signal pins off the routing tracks
+   * - ``supply``
+     - a power or ground pin of any instance that is not on a supply net once the stored connection rules are applied
+
+The supply check applies the connection rules first, because buffers that
+global placement adds get their supplies only at the flow's next
+``global_connect``. ``check_power_grid`` cannot stand in before detailed
+placement, since it counts every cell that is not yet on a row as
+unconnected.
+

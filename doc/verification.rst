@@ -86,13 +86,13 @@ of the core cycles between the start and the end of the read's data phase.
 The bench itself acts as the buffer manager. It copies the epoch from each
 SOP verdict and returns the actual cells of every admitted packet through
 credits and departures, split into one to three parts and with random delays.
-A quarter of the packets release their cells as soon as the SOP verdict is
-seen, which is often before the EOP adjustment. At the end of each traffic
+About a quarter of the packets release their cells as soon as the SOP verdict
+is seen, which is often before the EOP adjustment. At the end of each traffic
 phase every open packet is ended and every cell is returned, and all four
 ``POOL_OCC`` registers must read zero.
 
 Directed cases also check chosen verdict fields against values worked out by
-hand, so that an error shared by the model and the design still shows.
+hand, so that an error common to the model and the design still shows.
 
 Each run prints its progress, a line for each directed case, a summary of the
 model's counts and ``FIGURE sop_latency_cycles``, and ends with ``BENCH PASS``
@@ -109,14 +109,15 @@ Runs
      - Review findings
    * - ``+test=workload``
      - A descriptor on every pipe in every cycle for 3,000 cycles with the
-       reset configuration, SOPs and EOPs mixed, up to 56 tags open on each
-       pipe, stray EOPs, jumbo frames and early releases. Prints
-       ``FIGURE descriptors_per_pipe_cycle``.
+       reset limits and port defaults from 1 to 127, SOPs and EOPs mixed, up
+       to 56 tags open on each pipe, stray EOPs, jumbo frames and early
+       releases. Every ingress account and egress queue carries traffic.
+       Prints ``FIGURE descriptors_per_pipe_cycle``.
      - D1, R1, R2, S1
    * - ``+test=tight +seed=2``
-     - The same generator with small guarantees, limits, packet limits,
-       egress limits and pools, mixed alpha codes and port defaults from 1 to
-       4, so that every drop reason, guaranteed packets and predictor
+     - The same generator with small guarantees, limits, packet limits (2 to
+       5), egress limits and pools, alpha codes 2 to 5 and port defaults from
+       1 to 4, so that every drop reason, guaranteed packets and predictor
        training happen often.
      - D3, R1, R2, S1
    * - ``+test=core_reset``
@@ -136,8 +137,10 @@ Runs
        are checked throughout.
      - D7, D11
    * - ``+test=directed_a``
-     - Cases ``predictor_after_reset``, ``ledger`` (EOP in the cycle after
-       its SOP, EOP two cycles after an unrelated SOP, orphan EOPs, tag reuse),
+     - Cases ``every_ingress_account`` (packet limit, EOP correction, cell
+       limit and credit on all 128 ingress accounts),
+       ``predictor_after_reset``, ``ledger`` (EOP in the cycle after its SOP,
+       EOP two cycles after an unrelated SOP, orphan EOPs, tag reuse),
        ``guarantee_refill``, ``credit_pair``, ``stat_pair``,
        ``stat_read_under_updates``, ``ingress_bypass`` and ``batch_order``
        (four batches, one for each starting pipe, on one egress account and
@@ -155,6 +158,20 @@ Runs
        and writes to read-only registers with no effect, zero-wait OKAY for
        IDLE and BUSY, then counter and ``POOL_OCC`` reads under traffic with
        one pool at the largest size and alpha 8.
+     -
+   * - ``+test=directed_c``
+     - Cases ``alpha_codes`` (every alpha code on every pool, with two
+       queues filling the pool), ``negative_pool`` (pool checks while the
+       balance is below zero after early departures), ``batch_sums`` (every
+       later position of a batch after every set of earlier positions on one
+       pool or one egress account, exactly at the limit and one cell over),
+       ``every_counter_word`` (an admitted and a dropped update of all 512
+       statistics words, each read back, then cleared by a core reset),
+       ``counter_bit_15`` (back-to-back updates of one counter in each bank
+       past 32,768 cells), ``reset_drops_adjustments`` (a one-cycle core
+       reset while EOP adjustments are in flight) and ``config_after_reset``
+       (each configuration register written just before a core reset must
+       read its reset value after it).
      -
 
 Every run adds ``+period_ns=1.176``. ``ahb_clk`` runs at 2.0 ns with its first
@@ -190,9 +207,13 @@ What is not checked
 - The value of ``pool_status`` from the first core cycle in which a core reset
   acts until the sixth cycle after the pin rises, which the specification
   leaves open.
-- The outcome of an access that starts while the core is in reset or within
-  12 ``ahb_clk`` cycles after ``core_rst_n`` rises. The bench starts no
-  access in that time.
+- Accesses that start while the core is in reset or within 12 ``ahb_clk``
+  cycles after ``core_rst_n`` rises. ``core_reset`` starts four of them and
+  only checks that a refused one has no effect and a served read returns the
+  right value.
+- The exact cycle of a statistics update. A counter read may return any
+  value held during its data phase, which lasts about 15 core cycles, so an
+  update a few cycles late goes unseen.
 - Descriptors that break the sender rules (a tag reused before its EOP, two
   SOPs with one tag).
 - A change of ``PORT_DEFAULT`` between an SOP and its EOP. The model compares

@@ -60,7 +60,7 @@ def main():
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             output.write(line)
-            if line.startswith(("Running ", "stage", "floorplan:", "scan:", "report:", "Error", "[ERROR")):
+            if line.startswith(("Running ", "stage", "floorplan:", "scan:", "report:", "synth:", "views:", "check_flow:", "Error", "[ERROR")):
                 print(f"  {line.rstrip()}", flush=True)
         process.wait()
     minutes = (time.time() - start) / 60

@@ -60,3 +60,10 @@ name = "fakeram7_64x28"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = { slow = "build/macros/fakeram7_64x28_slow.lib", typical = "build/macros/fakeram7_64x28_typical.lib", fast = "build/macros/fakeram7_64x28_fast.lib" }
 model = ["macros/model/fakeram7_64x28.v"]
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"

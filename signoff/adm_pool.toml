@@ -51,3 +51,10 @@ model = ["macros/model/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/model/fakeram7_64x28.v"]
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"

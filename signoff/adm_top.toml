@@ -7,6 +7,18 @@ synth = "build/adm_top/results/asap7/adm_top/base/1_2_yosys.v"
 odb = "build/adm_top/results/asap7/adm_top/base/6_final.odb"
 gds = "build/adm_top/results/asap7/adm_top/base/6_final.gds"
 
+# Budgets that the top's limits leave to the implementation, in doc/budgets.rst
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/adm_top.func.sdc"]
@@ -32,3 +44,20 @@ name = "fakeram7_64x28"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = { slow = "build/macros/fakeram7_64x28_slow.lib", typical = "build/macros/fakeram7_64x28_typical.lib", fast = "build/macros/fakeram7_64x28_fast.lib" }
 model = ["macros/model/fakeram7_64x28.v"]
+
+[[macro]]
+name = "adm_pipe"
+lef = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe.lef"
+lib = { slow = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_slow.lib", typical = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_typical.lib", fast = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_fast.lib" }
+
+[[macro]]
+name = "adm_pool"
+lef = "build/adm_pool/results/asap7/adm_pool/base/adm_pool.lef"
+lib = { slow = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_slow.lib", typical = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_typical.lib", fast = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_fast.lib" }
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"

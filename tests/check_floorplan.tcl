@@ -13,7 +13,8 @@ set expectations {
     keep_out 1.08
     pins {
       {north {0 1} past_macros {desc_* verdict_*}}
-      {east {0 1} anywhere {xbar_* credit_* depart_* cfg_* core_clk core_rst_n scan_*}}
+      {east {0.333 1} anywhere {xbar_* scan_*}}
+      {east {0 0.334} anywhere {credit_* depart_* cfg_* core_clk core_rst_n}}
     }
     slot_buses {}
     pin_layers {north M5 south M5 east M4 west M4}
@@ -36,6 +37,24 @@ set expectations {
     pin_layers {north M5 south M5 east M4 west M4}
     max_layer M6
     unscanned {}
+  }
+  adm_top {
+    ratio 1.5
+    partitions {
+      u_pipe0 {R0 north west}
+      u_pipe1 {MY north east}
+      u_pipe2 {MX south west}
+      u_pipe3 {R180 south east}
+      u_pool {R0 middle middle}
+    }
+    regions {{u_pipe0 u_pipe2} {u_pipe1 u_pipe3} {u_pipe0 u_pipe1} {u_pipe2 u_pipe3}}
+    max_channel 12.0
+    pins {
+      {north {desc0_* verdict0_* desc1_* verdict1_*}}
+      {south {desc2_* verdict2_* desc3_* verdict3_*}}
+      {east {credit* depart*}}
+      {west {ahb_* pool_status* core_clk core_rst_n scan_*}}
+    }
   }
 }
 
@@ -80,6 +99,181 @@ proc um {dbu} {
   return [format %.3f [ord::dbu_to_microns $dbu]]
 }
 
+# Check the top's outline, partitions, channels and ports
+proc check_top {expected} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [$die dx]
+  set height [$die dy]
+
+  # Outline ratio
+  set ratio [expr {double($width) / $height}]
+  puts [format "check_floorplan: die %s x %s um, %.4f:1" [um $width] [um $height] $ratio]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    fail_item die "the die does not start at the origin"
+  }
+  if {abs($ratio - [dict get $expected ratio]) > 1e-3} {
+    fail_item die [format "the outline is %.4f:1, expected %s:1" $ratio [dict get $expected ratio]]
+  }
+
+  # Partition orientation, quadrant and quanta
+  # place_macro may move a mirrored copy by part of a track to put its pins
+  # on the top's tracks, so a quantum may be missed by one M4 pitch.
+  set snap [[[ord::get_db_tech] findLayer M4] getPitch]
+  set boxes {}
+  dict for {name rule} [dict get $expected partitions] {
+    lassign $rule orientation vertical horizontal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail_item partitions "no instance $name"
+      continue
+    }
+    set box [$inst getBBox]
+    dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getOrient] ne $orientation} {
+      fail_item partitions "$name is [$inst getOrient], expected $orientation"
+    }
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set actual_vertical [expr {abs($centre_y - $height / 2.0) < 0.05 * $height ? "middle" : ($centre_y > $height / 2.0 ? "north" : "south")}]
+    set actual_horizontal [expr {abs($centre_x - $width / 2.0) < 0.05 * $width ? "middle" : ($centre_x > $width / 2.0 ? "east" : "west")}]
+    if {$actual_vertical ne $vertical || $actual_horizontal ne $horizontal} {
+      fail_item partitions "$name stands $actual_vertical $actual_horizontal, expected $vertical $horizontal"
+    }
+    foreach {value quantum axis} [list [$box xMin] 1.728 x [$box yMin] 8.64 y [$box getDX] 1.728 width [$box getDY] 8.64 height] {
+      set step [ord::microns_to_dbu $quantum]
+      set off [expr {min($value % $step, $step - $value % $step)}]
+      if {$off > $snap} {
+        fail_item partitions "$name has $axis [um $value] um, [um $off] um off a multiple of $quantum um"
+      }
+    }
+    puts "check_floorplan: $name [$inst getOrient] $actual_vertical $actual_horizontal at [um [$box xMin]] [um [$box yMin]]"
+  }
+
+  # Pin sides of the pipes
+  # The crossbar pins face the pool, and the descriptor and verdict pins the
+  # die edge of the pipe's own row.
+  foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [dict get $expected partitions $name] orientation vertical horizontal
+    set box [$inst getBBox]
+    set sums {xbar 0.0 desc 0.0}
+    set counts {xbar 0 desc 0}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set shape [$iterm getBBox]
+      if {[string match xbar_* $pin]} {
+        dict set sums xbar [expr {[dict get $sums xbar] + ([$shape xMin] + [$shape xMax]) / 2.0}]
+        dict incr counts xbar
+      } elseif {[regexp {^(desc|verdict)_} $pin]} {
+        dict set sums desc [expr {[dict get $sums desc] + ([$shape yMin] + [$shape yMax]) / 2.0}]
+        dict incr counts desc
+      }
+    }
+    if {[dict get $counts xbar] == 0 || [dict get $counts desc] == 0} {
+      fail_item pins "$name has no crossbar or descriptor pins"
+      continue
+    }
+    set xbar_x [expr {[dict get $sums xbar] / [dict get $counts xbar]}]
+    set desc_y [expr {[dict get $sums desc] / [dict get $counts desc]}]
+    set xbar_side [expr {abs($xbar_x - [$box xMax]) < abs($xbar_x - [$box xMin]) ? "east" : "west"}]
+    set desc_side [expr {abs($desc_y - [$box yMax]) < abs($desc_y - [$box yMin]) ? "north" : "south"}]
+    set facing [expr {$horizontal eq "west" ? "east" : "west"}]
+    if {$xbar_side ne $facing} {
+      fail_item pins "$name has its crossbar pins on its $xbar_side edge, away from the pool"
+    }
+    if {$desc_side ne $vertical} {
+      fail_item pins "$name has its descriptor and verdict pins on its $desc_side edge, expected $vertical"
+    }
+    puts "check_floorplan: $name crossbar pins $xbar_side, descriptor and verdict pins $desc_side"
+  }
+
+  # Channels between partitions
+  # Facing partitions of a named pair hold one of the top's regions between
+  # them. Every other gap between partitions is a plain channel.
+  set names [dict keys $boxes]
+  set regions [dict get $expected regions]
+  foreach first $names {
+    foreach second $names {
+      if {$first >= $second} {
+        continue
+      }
+      lassign [dict get $boxes $first] ax0 ay0 ax1 ay1
+      lassign [dict get $boxes $second] bx0 by0 bx1 by1
+      set gap {}
+      if {min($ay1, $by1) > max($ay0, $by0)} {
+        set gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      } elseif {min($ax1, $bx1) > max($ax0, $bx0)} {
+        set gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      }
+      if {$gap eq {}} {
+        continue
+      }
+      if {$gap < 0} {
+        fail_item channels "$first and $second overlap"
+      } elseif {[list $first $second] in $regions || [list $second $first] in $regions} {
+        puts "check_floorplan: region between $first and $second, [um $gap] um"
+      } elseif {$gap >= [ord::microns_to_dbu [dict get $expected max_channel]]} {
+        fail_item channels "the channel between $first and $second is [um $gap] um, not under [dict get $expected max_channel] um"
+      } else {
+        puts "check_floorplan: plain channel between $first and $second, [um $gap] um"
+      }
+    }
+  }
+
+  # Port sides
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set edge {}
+    foreach rule [dict get $expected pins] {
+      foreach pattern [lindex $rule 1] {
+        if {$edge eq {} && [string match $pattern $name]} {
+          set edge [lindex $rule 0]
+        }
+      }
+    }
+    if {$edge eq {}} {
+      fail_item pins "$name has no expected edge"
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ne "NONE"} {
+        lappend shapes {*}[$bpin getBoxes]
+      }
+    }
+    if {[llength $shapes] == 0} {
+      fail_item pins "$name is not placed"
+      continue
+    }
+    incr checked
+    foreach shape $shapes {
+      if {[$shape yMax] == [$die yMax]} {
+        set actual north
+      } elseif {[$shape yMin] == [$die yMin]} {
+        set actual south
+      } elseif {[$shape xMax] == [$die xMax]} {
+        set actual east
+      } elseif {[$shape xMin] == [$die xMin]} {
+        set actual west
+      } else {
+        set actual inside
+      }
+      if {$actual ne $edge} {
+        fail_item pins "$name is on the $actual edge, expected $edge"
+      }
+    }
+  }
+  puts "check_floorplan: $checked ports checked"
+}
+
 # Load the database and the level's expectations
 if {![info exists ::env(LEVEL)] || ![dict exists $expectations $::env(LEVEL)]} {
   fail_item setup "LEVEL must be one of [dict keys $expectations]"
@@ -87,7 +281,8 @@ if {![info exists ::env(LEVEL)] || ![dict exists $expectations $::env(LEVEL)]} {
 }
 set level $::env(LEVEL)
 set expected [dict get $expectations $level]
-set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/results/asap7/$level/base/3_place.odb"}]
+set stage_file [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "global" ? "3_3_place_gp" : "3_place"}]
+set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/results/asap7/$level/base/$stage_file.odb"}]
 if {![file exists $odb_file]} {
   fail_item setup "no database $odb_file"
   finish
@@ -109,6 +304,11 @@ if {[info exists ::env(FLOORPLAN_CASE)]} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+if {$level eq "adm_top"} {
+  check_top $expected
+  finish
+}
 
 # Check the die quanta
 set width [$die dx]
@@ -259,7 +459,7 @@ foreach inst $macros {
   }
 
   foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock]} {
+    if {[[$cell getMaster] isBlock] || $stage_file ne "3_place"} {
       continue
     }
     set area [$cell getBBox]
@@ -269,6 +469,9 @@ foreach inst $macros {
   }
 }
 puts "check_floorplan: keep-outs of [dict get $expected keep_out] um checked around [llength $macros] macros"
+if {$stage_file ne "3_place"} {
+  puts "check_floorplan: cells in the keep-outs are checked only after detailed placement"
+}
 
 # Check the M6 corridors
 set m6 [$tech findLayer M6]

@@ -39,8 +39,19 @@ expect_failure floorplan_macro_moved "check_floorplan: ERROR macros: u_ledger/u_
   env LEVEL=adm_pipe FLOORPLAN_CASE=tests/cases/floorplan_macro_moved.tcl \
   openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 
+expect_failure scan_shift_cut "scan_shift: ERROR scan_out never leaves X" \
+  env LEVEL=adm_pipe SCAN_SHIFT_PATCH=tests/cases/scan_shift_cut.sed tests/scan_shift/run.sh
+
+expect_failure cell_mix_slvt "cell_mix: ERROR SLVT share above 32%" \
+  env LEVEL=adm_pipe CELL_MIX_CASE=tests/cases/cell_mix_slvt.tcl \
+  openroad -no_init -no_splash -exit tests/cell_mix.tcl
+
+expect_failure cell_mix_hold "cell_mix: ERROR hold buffer area at 10% or above" \
+  env LEVEL=adm_pipe CELL_MIX_CASE=tests/cases/cell_mix_hold.tcl \
+  openroad -no_init -no_splash -exit tests/cell_mix.tcl
+
 if [ $missed -ne 0 ]; then
-  echo "check_own_faults: $missed of 4 faults missed"
+  echo "check_own_faults: $missed of 7 faults missed"
   echo "check_own_faults: FAIL"
   exit 1
 fi

@@ -2,7 +2,7 @@
 
 .PHONY: checks check-classes check-four-state check-floorplan check-own-faults
 
-FLOORPLAN_LEVELS = adm_pipe adm_pool
+FLOORPLAN_LEVELS = adm_pipe adm_pool adm_top
 
 checks: check-classes check-four-state check-floorplan check-own-faults
 

@@ -19,4 +19,8 @@ set row_length [expr {3 * [ord::dbu_to_microns [$bank getHeight]] + 2 * $gap}]
 set min_width [expr {$column_width + $pin_band + $gap + $row_length + 20}]
 set min_height [expr {$column_height + $pin_band}]
 
-size_partition 0.54 1.0 $gap $min_width $min_height
+# Make the pipe wider than tall
+# An aspect of 0.7 gives a height of 95.04 um for any core area between
+# about 10,600 and 14,000 um2. The top's outline is derived from that
+# height, in doc/floorplan.rst.
+size_partition 0.54 0.7 $gap $min_width $min_height

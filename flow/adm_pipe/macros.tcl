@@ -4,16 +4,17 @@ source flow/common/floorplan.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set top [ord::dbu_to_microns [$core yMax]]
 set gap 2.16
 set pin_band 4.32
 
 # Stand the predictor banks and then the ledger down the west edge, pins east
-set y $top
+# place_macro snaps upwards to the M4 grid, so each y is rounded down to it
+# first to keep the top bank inside the core.
+set y [$core yMax]
 foreach inst [concat [macros_of fakeregfile_128x64] [macros_of fakeram7_64x28]] {
-  set y [expr {$y - [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
-  set y [expr {$y - $gap}]
+  set y [below_on_grid [expr {$y - [[$inst getMaster] getHeight]}]]
+  place_macro -macro_name [$inst getName] -location [list 0 [ord::dbu_to_microns $y]] -orientation MY
+  set y [expr {$y - [ord::microns_to_dbu $gap]}]
 }
 set tall [lindex [macros_of fakeregfile_128x64] 0]
 set column_east [ord::dbu_to_microns [[$tall getMaster] getWidth]]

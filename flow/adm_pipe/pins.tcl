@@ -17,7 +17,14 @@ set to [ord::dbu_to_microns [$die xMax]]
 set_io_pin_constraint -pin_names {desc_valid desc_data* verdict_valid verdict_data*} \
   -region top:$from-$to
 
-# Put the crossbar, credit, departure, configuration, clock, reset and scan
-# pins on the east edge, which faces the pool
-set_io_pin_constraint -pin_names {xbar_* credit_* depart_* cfg_* core_clk core_rst_n scan_*} \
-  -region right:*
+# Put the crossbar and scan pins on the north two thirds of the east edge
+# The east edge faces the pool in every orientation. Its north end lies
+# next to the top's crossbar registers and its south end next to the band
+# that holds the top's configuration, credit and departure registers. The
+# scan pins stay north, near the ingress banks whose bypass scan_mode sets.
+set third [ord::dbu_to_microns [expr {[$die yMax] / 3}]]
+set_io_pin_constraint -pin_names {xbar_* scan_*} -region right:$third-[ord::dbu_to_microns [$die yMax]]
+
+# Put credit, departure, configuration, clock and reset pins below them
+set_io_pin_constraint -pin_names {credit_* depart_* cfg_* core_clk core_rst_n} \
+  -region right:0-$third

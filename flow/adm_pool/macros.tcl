@@ -5,8 +5,6 @@ source flow/common/floorplan.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set right [ord::dbu_to_microns [$core xMax]]
-set top [ord::dbu_to_microns [$core yMax]]
-set bottom [ord::dbu_to_microns [$core yMin]]
 set pin_band 4.32
 
 # Put bank N in the corner that faces pipe N
@@ -15,9 +13,10 @@ set pin_band 4.32
 set bank 0
 foreach inst [macros_of fakeregfile_128x64] {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set x [expr {$bank % 2 == 0 ? 0 : $right - $width}]
-  set y [expr {$bank < 2 ? $top - $height : $bottom}]
+  set y [expr {$bank < 2 ? [below_on_grid [expr {[$core yMax] - [[$inst getMaster] getHeight]}]] \
+    : [above_on_grid [$core yMin]]}]
+  set y [ord::dbu_to_microns $y]
   set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   incr bank

@@ -6,10 +6,12 @@ set middle [ord::dbu_to_microns [expr {[$die yMax] / 2}]]
 set top [ord::dbu_to_microns [$die yMax]]
 
 # Name every bit of slot N of the per-pipe buses
+# A slot is a quarter of each bus, so the widths are counted on the ports.
 proc slot_pins {slot} {
   set names {}
-  foreach {bus width} {xbar_req 34 xbar_res 2 xbar_adj 25 depart 12} {
+  foreach bus {xbar_req xbar_res xbar_adj depart} {
     lappend names ${bus}_valid\[$slot\]
+    set width [expr {[llength [get_ports ${bus}_data*]] / 4}]
     for {set bit 0} {$bit < $width} {incr bit} {
       lappend names ${bus}_data\[[expr {$slot * $width + $bit}]\]
     }

@@ -54,6 +54,17 @@ proc macros_of {master} {
   return $ordered
 }
 
+# Round a y coordinate in dbu down or up to the grid that place_macro snaps to
+proc below_on_grid {y} {
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  return [expr {$y / $pitch * $pitch}]
+}
+
+proc above_on_grid {y} {
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  return [expr {($y + $pitch - 1) / $pitch * $pitch}]
+}
+
 # Block a share of the M6 tracks in two horizontal corridors
 # The corridors are centred a quarter of the height from the top and the
 # bottom, so every orientation of the partition leaves them in one place.

@@ -17,6 +17,7 @@ foreach corner {slow fast} {
 
 # List the worst setup paths by start and end point
 set groups [list \
+  "of all kinds" {} \
   "between registers" [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
   "from inputs" [list -from [delete_from_list [all_inputs] [get_ports core_clk]]] \
   "to outputs" [list -to [all_outputs]]]
@@ -30,16 +31,16 @@ foreach {label selection} $groups {
   }
 }
 
-# Count cells by flavour, and the area of cells, taps and memories
+# Count cells by flavour, and the area of cells, taps and macros
 set cells 0
 set flavours {L 0 R 0 SL 0}
-set areas {cells 0.0 taps 0.0 memories 0.0}
+set areas {cells 0.0 taps 0.0 macros 0.0}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    dict set areas memories [expr {[dict get $areas memories] + $area}]
+    dict set areas macros [expr {[dict get $areas macros] + $area}]
     continue
   }
   if {[$master getType] eq "CORE_WELLTAP"} {
@@ -57,8 +58,8 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 puts $output [format "\nCells %d, area %.1f um2, LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" $cells \
   [dict get $areas cells] [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
   [expr {100.0 * [dict get $flavours SL] / $cells}]]
-puts $output [format "Core %.1f um2, utilization %.1f%% with taps and memories" $core_area \
-  [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas memories]) / $core_area}]]
+puts $output [format "Core %.1f um2, utilization %.1f%% with taps and macros" $core_area \
+  [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
 close $output
 
 # Write the full reports of the worst paths

@@ -30,6 +30,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_VIEWS)/$(macro)_slow.
 # Analysis corners
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(MACRO_VIEWS)/$(macro)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(MACRO_VIEWS)/$(macro)_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(MACRO_VIEWS)/$(macro)_typical.lib)
 export CORNERS = slow fast
 
 # Floorplan
@@ -44,6 +45,7 @@ export PDN_TCL = flow/common/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/common/detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

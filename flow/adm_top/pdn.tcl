@@ -1,0 +1,51 @@
+# Top power grid
+
+# Drop the pieces of rows that the partitions' halos leave in the channels
+# A piece narrower than the M7 pitch may have no stripe across it, and its
+# rails would float, so it goes with its end caps and taps.
+set block [ord::get_db_block]
+set pitch [ord::microns_to_dbu 21.6]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= $pitch} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set area [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$area yMin] >= [$box yMin] && [$area yMax] <= [$box yMax]
+        && [$area xMin] >= [$box xMin] && [$area xMax] <= [$box xMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr dropped
+}
+puts "floorplan: $dropped pieces of rows under [ord::dbu_to_microns $pitch] um dropped"
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, M7 stripes and the M8 and M9 mesh that holds the supply pins
+# The rails join the M7 stripes through stacked vias, because the top keeps
+# M3 to M6 for signals. M8 and M9 carry no signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch [ord::dbu_to_microns $pitch] -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The deck wants V8 cuts 0.114 um apart, wider than pdngen's default array.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions, their M6 straps under the M7 stripes
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {adm_pipe adm_pool} \
+  -halo {1.08 1.08 1.08 1.08}
+# The deck wants V6 cuts 0.078 um apart, wider than pdngen's default array.
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

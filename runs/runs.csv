@@ -1,0 +1,15 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold WNS slow/fast (ps),overflow,DRC,cells,area (um2),record
+committed,adm_pipe,place,31.4,0,10.8/-10.4,not routed,not routed,39932,5612.9,pipe_outline.rst
+committed,adm_pool,place,-2.6,-14.4,10.6/-0.7,not routed,not routed,20758,2661.0,floorplan_check.rst
+wide outline scan pins south,adm_pipe,place,-6.9,-35.8,11.0/-12.8,not routed,not routed,40071,5626.0,pipe_outline.rst
+pins by slot width,adm_pool,place,-0.6,-0.6,10.6/-0.6,not routed,not routed,20745,2659.5,floorplan_check.rst
+wide outline scan pins north,adm_pipe,place,3.3,0,10.6/-12.2,not routed,not routed,40057,5624.9,pipe_outline.rst
+verdict RTL update,adm_pipe,place,-0.5,-2.3,10.8/-12.9,not routed,not routed,39977,5616.8,pipe_outline.rst
+scan ports at 470 ps,adm_top,place,-82.2,-3852.0,21.7/5.1,not routed,not routed,3492,509.7,top_place.rst
+scan ports at 250 ps,adm_top,place,53.2,0,20.6/4.6,not routed,not routed,3502,510.5,top_place.rst
+scan outputs held,adm_top,place,68.3,0,23.4/6.0,not routed,not routed,3488,508.6,top_place.rst
+two-box crossbar fence,adm_top,detailed placement failed,,,,not routed,not routed,,,top_place.rst
+single-box fences,adm_top,detailed placement failed,,,,not routed,not routed,,,top_place.rst
+fences removed before detailed placement,adm_top,place,129.4,0,41.3/15.6,not routed,not routed,3558,507.8,top_place.rst
+short rows dropped,adm_top,place,133.9,0,41.1/15.4,not routed,not routed,3604,511.5,top_place.rst
+fresh checkout,adm_pipe,global placement,,,,not routed,not routed,,,ci_flow.rst
