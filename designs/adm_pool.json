@@ -55,7 +55,8 @@
       "+test=ahb_reset",
       "+test=directed_a",
       "+test=directed_b",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed_c"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_pool"

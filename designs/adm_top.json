@@ -59,7 +59,8 @@
       "+test=ahb_reset",
       "+test=directed_a",
       "+test=directed_b",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed_c"
     ],
     "timescale": "1ns/1ps"
   },
@@ -68,7 +69,9 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "adm_pipe",
+    "adm_pool"
   ],
   "platform": "asap7",
   "flow": {

@@ -1828,6 +1828,350 @@ module adm_tb;
     case_end("registers_under_traffic", errors_before);
   endtask
 
+  // Pool cases
+
+  // The length field holds at most 16383 bytes, so c cells are sent as
+  // 256c - 1 bytes.
+  function automatic int length_of(int cells);
+    return cells == 0 ? 0 : 256 * cells - 1;
+  endfunction
+
+  function automatic int admitted_cells(int pipe, int queue);
+    return 1 + (pipe * 37 + queue * 11) % 64;
+  endfunction
+
+  function automatic int dropped_cells(int pipe, int queue);
+    return 1 + (pipe * 53 + queue * 29 + 17) % 64;
+  endfunction
+
+  // Core reset between cases
+  task automatic reset_between_cases();
+    int start;
+    start = cycle + 2;
+    core_reset(start, 2);
+    wait_cycle(start + 2);
+    settle_after_reset();
+  endtask
+
+  // Every target position of a batch after every set of earlier positions on
+  // one pool or egress account, with the target exactly at the limit or one
+  // cell over it. The other positions go to another pool or account.
+  task automatic batch_sweep(bit on_egress, int base, int limit, string name);
+    int start;
+    int order;
+    int batch;
+    int room;
+    int prior;
+    int members;
+    int left;
+    int part;
+    int low;
+    int high;
+    int pipe;
+    int cells[4];
+    bit member;
+    int out_port;
+    int traffic_class;
+
+    // standing cells below the limit
+    start = cycle + 2;
+    for (int i = 0; i < base / 40; i++)
+      post_sop(start + i / 4, i % 4, 60 + i / 4, 7, 3, on_egress ? 5 : 8 * (i % 4) + 3, on_egress ? 0 : 1, 1,
+               length_of(40), 500 + i, "");
+    idle(30);
+
+    room = limit - base;
+    batch = 0;
+    for (int target = 1; target < 4; target++)
+      for (int subset = 1; subset < (1 << target); subset++)
+        for (int over = 0; over < 2; over++) begin
+          start = cycle + 2;
+          order = (start - first_accepted) & 3;
+
+          // split the earlier commits over the members
+          members = $countones(subset);
+          low = room - 63 > members ? room - 63 : members;
+          high = room - 1 < 64 * members ? room - 1 : 64 * members;
+          prior = rand_range(low, high);
+          left = prior;
+          for (int k = 0; k < 4; k++)
+            cells[k] = 5;
+          for (int k = 0; k < target; k++)
+            if (subset[k]) begin
+              members--;
+              low = left - 64 * members > 1 ? left - 64 * members : 1;
+              high = left - members < 64 ? left - members : 64;
+              part = members == 0 ? left : rand_range(low, high);
+              cells[k] = part;
+              left -= part;
+            end
+          cells[target] = room - prior + over;
+
+          for (int k = 0; k < 4; k++) begin
+            pipe = (order + k) & 3;
+            member = k == target || (k < target && subset[k]);
+            if (on_egress) begin
+              out_port = member ? 5 : 8 * pipe + 6;
+              traffic_class = member ? 0 : 2;
+            end else begin
+              out_port = member ? 8 * pipe + 1 : 8 * pipe + 2;
+              traffic_class = member ? 1 : 3;
+            end
+            post_sop(start, pipe, batch % 48, batch % 7, batch % 3, out_port, traffic_class, 1, length_of(cells[k]),
+                     batch, k == target ? $sformatf("%s_%0d", name, batch) : "");
+            post_eop(start + 2, pipe, batch % 48, 0, batch, "");
+          end
+          wait_cycle(start + 16);
+          expect_verdict($sformatf("%s_%0d", name, batch), !over, over ? (on_egress ? 2 : 3) : 0, 0, 0, 0,
+                         cells[target]);
+          batch++;
+        end
+    $display("  %s: %0d batches with %0d cells of room", name, batch, room);
+  endtask
+
+  task automatic run_directed_c();
+    int start;
+    int errors_before;
+    int code;
+    int held;
+    int queue;
+    int mismatches;
+    bit first;
+    bit second;
+    bit epoch;
+    bit [31:0] data;
+    int alpha_cells[10];
+    int low_cells[6];
+    int scaled_cells[6];
+    alpha_cells = '{12, 20, 9, 30, 17, 25, 5, 40, 3, 14};
+    low_cells = '{50, 60, 37, 63, 45, 58};
+    scaled_cells = '{30, 25, 18, 31, 51, 50};
+
+    // every alpha code on every pool, two queues filling each pool
+    case_begin("alpha_codes");
+    errors_before = errors;
+    for (int g = 0; g < 4; g++) begin
+      write_config(CFG_GUARANTEE + g, 0);
+      write_config(CFG_PACKETS + g, 4095);
+    end
+    for (int c = 0; c < 4; c++) begin
+      write_config(CFG_POOL_SIZE + c, 160);
+      idle(20);
+    end
+    for (int k = 0; k < 8; k++) begin
+      write_config(CFG_ALPHA, {3'(k + 3), 3'(k + 2), 3'(k + 1), 3'(k)});
+      idle(20);
+      start = cycle + 2;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 10; i++) begin
+          post_sop(start + 2 * i, p, i, i % 8, i % 3, 8 * p + i % 2, p, 1, length_of(alpha_cells[i]), 200 + i,
+                   $sformatf("alpha_%0d_%0d_%0d", k, p, i));
+          post_eop(start + 24 + i, p, i, 0, 200 + i, "");
+        end
+      wait_cycle(start + 40);
+
+      // the first two SOPs of each pool by hand
+      for (int p = 0; p < 4; p++) begin
+        code = (k + p) & 7;
+        first = alpha_cells[0] <= (160 << code) >> 4;
+        held = first ? alpha_cells[0] : 0;
+        second = held + alpha_cells[1] <= 160 && alpha_cells[1] <= ((160 - held) << code) >> 4;
+        expect_verdict($sformatf("alpha_%0d_%0d_0", k, p), first, first ? 0 : 3, 0, 0, 0, alpha_cells[0]);
+        expect_verdict($sformatf("alpha_%0d_%0d_1", k, p), second, second ? 0 : 3, 0, 0, 0, alpha_cells[1]);
+      end
+      $display("  codes %0d to %0d on pools 0 to 3", k, (k + 3) & 7);
+      idle(10);
+    end
+    expect_pools_empty("alpha_codes");
+    case_end("alpha_codes", errors_before);
+    reset_between_cases();
+
+    // pool balances below zero, where the pool counts as empty
+    case_begin("negative_pool");
+    errors_before = errors;
+    for (int g = 0; g < 4; g++)
+      write_config(CFG_GUARANTEE + g, 0);
+    write_config(CFG_POOL_SIZE + 2, 100);
+    idle(20);
+    write_config(CFG_POOL_SIZE + 3, 100);
+    write_config(CFG_ALPHA, {3'd3, 3'd4, 3'd4, 3'd4});
+    idle(20);
+
+    // six packets on each of pools 2 and 3 that declare one cell
+    start = cycle + 2;
+    for (int i = 0; i < 6; i++) begin
+      post_sop(start + i, 0, i, i, 0, 16 + i, 2, 1, length_of(1), 300 + i, $sformatf("early_2_%0d", i));
+      post_sop(start + i, 1, i, i, 0, 24 + i, 3, 1, length_of(1), 310 + i, $sformatf("early_3_%0d", i));
+    end
+    wait_cycle(start + 24);
+    epoch = label_epoch("early_2_0");
+
+    // they depart with 64 cells each before their EOPs
+    start = cycle + 2;
+    for (int i = 0; i < 6; i++) begin
+      post_depart(start + i, 2, epoch, 16 + i, 2, 64);
+      post_depart(start + i, 3, epoch, 24 + i, 3, 64);
+    end
+
+    // SOPs on empty queues near the threshold
+    start += 10;
+    for (int i = 0; i < 6; i++) begin
+      post_sop(start + 2 * i, 2, i, i, 1, 8 + i, 2, 1, length_of(low_cells[i]), 320 + i, $sformatf("below_2_%0d", i));
+      post_sop(start + 2 * i, 3, i, i, 1, i, 3, 1, length_of(scaled_cells[i]), 330 + i, $sformatf("below_3_%0d", i));
+    end
+    wait_cycle(start + 30);
+    for (int i = 0; i < 6; i++) begin
+      expect_verdict($sformatf("below_2_%0d", i), 1, 0, 0, 0, 0, low_cells[i]);
+      expect_verdict($sformatf("below_3_%0d", i), scaled_cells[i] <= 50, scaled_cells[i] <= 50 ? 0 : 3, 0, 0, 0,
+                     scaled_cells[i]);
+    end
+
+    // end every packet, which brings both pools back to zero
+    start = cycle + 2;
+    for (int i = 0; i < 6; i++) begin
+      post_eop(start + i, 0, i, length_of(64), 300 + i, "");
+      post_eop(start + i, 1, i, length_of(64), 310 + i, "");
+      post_eop(start + i, 2, i, 0, 320 + i, "");
+      post_eop(start + i, 3, i, 0, 330 + i, "");
+    end
+    wait_cycle(start + 40);
+    expect_pools_empty("negative_pool");
+    case_end("negative_pool", errors_before);
+    reset_between_cases();
+
+    // earlier commits of a batch deciding a later request
+    case_begin("batch_sums");
+    errors_before = errors;
+    for (int g = 0; g < 4; g++) begin
+      write_config(CFG_GUARANTEE + g, 0);
+      write_config(CFG_PACKETS + g, 4095);
+    end
+    write_config(CFG_POOL_SIZE + 1, 120);
+    write_config(CFG_ALPHA, 32'h924 | (3'd7 << 3));
+    idle(20);
+    batch_sweep(0, 0, 120, "pool_alpha_8");
+    write_config(CFG_ALPHA, 32'h924);
+    idle(20);
+    batch_sweep(0, 0, 120, "pool_alpha_1");
+    write_config(CFG_POOL_SIZE + 1, 600);
+    idle(20);
+    batch_sweep(0, 480, 600, "pool_standing");
+    reset_between_cases();
+    for (int g = 0; g < 4; g++) begin
+      write_config(CFG_GUARANTEE + g, 0);
+      write_config(CFG_PACKETS + g, 4095);
+    end
+    write_config(CFG_EGR_LIMIT + 0, 120);
+    idle(20);
+    batch_sweep(1, 0, 120, "egress");
+    write_config(CFG_EGR_LIMIT + 0, 320);
+    idle(20);
+    batch_sweep(1, 200, 320, "egress_standing");
+    case_end("batch_sums", errors_before);
+    reset_between_cases();
+
+    // one admitted and one dropped update of every counter word
+    case_begin("every_counter_word");
+    errors_before = errors;
+    for (int g = 0; g < 3; g++) begin
+      write_config(CFG_GUARANTEE + g, 65535);
+      write_config(CFG_PACKETS + g, 4095);
+    end
+    write_config(CFG_PACKETS + 3, 0);
+    idle(20);
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      start = cycle + 2;
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < 16; j++) begin
+          queue = 16 * chunk + j;
+          post_sop(start + j, p, j, j % 8, j % 3, queue >> 2, queue & 3, 1, 0, queue, "");
+          post_sop(start + 16 + j, p, 16 + j, j % 8, 3, queue >> 2, queue & 3, 1, 0, queue, "");
+          post_eop(start + 32 + j, p, j, length_of(admitted_cells(p, queue)), queue, "");
+          post_eop(start + 48 + j, p, 16 + j, length_of(dropped_cells(p, queue)), queue, "");
+        end
+      wait_cycle(start + 64);
+    end
+    idle(30);
+    for (int p = 0; p < 4; p++) begin
+      mismatches = 0;
+      for (int q = 0; q < 128; q++) begin
+        ahb_read(stat_address(p, q, 0), data);
+        if (data !== admitted_cells(p, q)) begin
+          error($sformatf("STAT_ADMITTED[%0d][%0d] = %0d, expected %0d", p, q, data, admitted_cells(p, q)));
+          mismatches++;
+        end
+        ahb_read(stat_address(p, q, 1), data);
+        if (data !== dropped_cells(p, q)) begin
+          error($sformatf("STAT_DROPPED[%0d][%0d] = %0d, expected %0d", p, q, data, dropped_cells(p, q)));
+          mismatches++;
+        end
+      end
+      $display("  pipe %0d: 256 counters read, %0d wrong", p, mismatches);
+    end
+
+    // the reset clears every word, including those just read
+    reset_between_cases();
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 128; q += 19) begin
+        ahb_expect(stat_address(p, q, 0), 0);
+        ahb_expect(stat_address(p, q, 1), 0);
+      end
+    case_end("every_counter_word", errors_before);
+
+    // back-to-back updates of one counter that pass 32,768 cells
+    case_begin("counter_bit_15");
+    errors_before = errors;
+    write_config(CFG_GUARANTEE + 0, 65535);
+    write_config(CFG_PACKETS + 0, 4095);
+    idle(20);
+    for (int round = 0; round < 9; round++) begin
+      start = cycle + 2;
+      for (int p = 0; p < 4; p++)
+        for (int t = 0; t < 64; t++) begin
+          post_sop(start + t, p, t, t % 8, 0, 9 + 5 * p, p, 1, 0, 7, "");
+          post_eop(start + 64 + t, p, t, length_of(63), 7, "");
+        end
+      wait_cycle(start + 128);
+    end
+    idle(30);
+    for (int p = 0; p < 4; p++)
+      expect_stat(p, (9 + 5 * p) * 4 + p, 0, 9 * 64 * 63, "counter_bit_15");
+    case_end("counter_bit_15", errors_before);
+    reset_between_cases();
+
+    // a one-cycle reset while EOP adjustments are in flight
+    case_begin("reset_drops_adjustments");
+    errors_before = errors;
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 40; t++) begin
+        post_sop(start + t, p, t, t % 8, t % 4, (8 * p + t) % 32, t % 4, 1, length_of(1), t, "");
+        post_eop(start + 40 + t, p, t, length_of(5), t, "");
+      end
+    core_reset(start + 60, 1);
+    wait_cycle(start + 62);
+    settle_after_reset();
+    expect_pools_empty("after the reset");
+    for (int p = 0; p < 4; p++)
+      for (int t = 6; t < 12; t++)
+        expect_stat(p, ((8 * p + t) % 32) * 4 + t % 4, 0, 0, "after the reset");
+    case_end("reset_drops_adjustments", errors_before);
+
+    // Write each register just before a core reset. The partitions keep the
+    // last bus values over the reset, so a replayed write would show here.
+    case_begin("config_after_reset");
+    errors_before = errors;
+    for (int i = 0; i < CFG_WORDS; i++)
+      if (config_used(i)) begin
+        write_config(i, (config_reset(i) ^ 32'h15) & config_mask(i));
+        reset_between_cases();
+        ahb_expect(config_address(i), config_reset(i));
+      end
+    for (int p = 0; p < 4; p++)
+      ahb_expect(32'h0300 + 4 * p, 0);
+    case_end("config_after_reset", errors_before);
+  endtask
+
   // Processes
 
   initial begin
@@ -1954,6 +2298,10 @@ module adm_tb;
       "registers": begin
         cycle_limit = 60000;
         run_registers();
+      end
+      "directed_c": begin
+        cycle_limit = 90000;
+        run_directed_c();
       end
       default:
         error($sformatf("unknown test %s", test_name));

@@ -14,24 +14,33 @@ tree.
 
 ![Placed top level](runs/adm_top_place.png)
 
-The design is **not signed off**. Every level is placed at full size; clock
-trees, routing, GDS and the full sign-off runs are the next work. The figures
-below come from commit `86a0ed1` and later commits named in `runs/`.
+The design is **not signed off**. Every level is placed at full size at
+1.176 ns with scan flops, stitched chains and clock gates in. Clock trees,
+routing, GDS, the hand-off views and the full sign-off runs are the next
+work. The figures below come from commit `d94650e` (`make all`, records in
+`runs/`), and the bench figures from `signoff run --only bench` on the same
+RTL.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, all levels | 1.176 ns at SS, 0.63 V, 100 C | placed: pipe +31.4 ps, pool -2.6 ps, top +53.2 ps setup WNS (5% OCV, 35 ps uncertainty) | `runs/place.rst` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured (no routed database yet) | |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | not measured (no clock tree yet) | |
-| Skew / tap spread | 100 ps / 30 ps | not measured | |
-| Hold buffers | under 10% of cell area | not measured | |
-| SLVT share | at most 32% of cells | placed: pipe 18.0%, pool 17.2% | `runs/place.rst` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | placed, setup WNS at SS with 5% OCV and 35 ps uncertainty: pipe -8.8 ps, pool +2.3 ps, top +120.9 ps | `runs/runs.csv` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: no clock tree or routing yet | |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | not measured: no clock tree yet | |
+| Skew, tap arrivals | 100 ps, within 30 ps | not measured: no clock tree yet | |
+| Hold buffers | under 10% of cell area | not measured: hold is repaired after the clock tree | |
+| SLVT share | at most 32% of cells | placed: pipe 18.0%, pool 17.2%, top 8.6% | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | see `doc/floorplan.rst` | `make check-floorplan` |
+| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
+| Utilization at the start | 54% in every partition | pipe 52.9%, pool 55.9% | `make check-floorplan` |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured | |
+
+The placed sizes are 39,978 cells for a pipe, 20,744 for the pool and 3,610
+for the top's own logic, about 184,000 cells in all with 28 memories. The
+planned sizes were 24,000, 18,000 and 10,000, and `runs/sizing.rst` says why
+the plan was corrected instead of the design.
 
 ## Using the repository
 
@@ -70,7 +79,11 @@ and the own checks. It prints one line for each job and ends with
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. The open work is the
-clock trees (partitions and the top's H-tree), routing, GDS, the hand-off
-views, the full sign-off runs at every level, flat timing across the levels,
-IR analysis, coverage and RTL freeze.
+Each miss of a sign-off check that CI runs stands in `signoff/pending` with
+its figure. The open work is the clock trees (each partition's tree and the
+top's scripted H-tree), hold repair, routing, GDS, the hand-off views (LEF,
+Liberty, netlist, SPEF and SDC from the routed partitions), the full sign-off
+runs at every level, flat timing across the levels, IR analysis and the IR
+sum of the levels, the clock report, and RTL freeze. The partition views that
+the top uses today are estimates from the placed partitions, and the memory
+Liberty views are estimates scaled from the kit's typical figures.
