@@ -13,3 +13,7 @@ single-box fences,adm_top,detailed placement failed,,,,not routed,not routed,,,t
 fences removed before detailed placement,adm_top,place,129.4,0,41.3/15.6,not routed,not routed,3558,507.8,top_place.rst
 short rows dropped,adm_top,place,133.9,0,41.1/15.4,not routed,not routed,3604,511.5,top_place.rst
 fresh checkout,adm_pipe,global placement,,,,not routed,not routed,,,ci_flow.rst
+chains stitched,adm_pipe,place,-8.8,-205.0,10.7/-10.3,not routed,not routed,39978,5617.2,top_place.rst
+chains stitched,adm_pool,place,2.3,0,10.6/-0.8,not routed,not routed,20744,2659.5,top_place.rst
+chains stitched,adm_top,place,120.9,0,41.0/15.5,not routed,not routed,3610,515.9,top_place.rst
+stock clock tree trial,adm_pipe,cts (stopped),-323.3,-62975.6,,not routed,not routed,,,pipe_cts_trial.rst

@@ -142,3 +142,42 @@ top's netlist, with the views named as macros in a scratch configuration,
 passed ``constrained`` and ``exceptions``. ``sdc`` failed only because the
 top's sign-off configuration gives no budget for ``core_rst_n`` and the
 scan ports in ``func`` (entries in ``doc/flow.rst``).
+
+Chains stitched
+---------------
+
+With ``flow/common/scan_stitch.tcl`` hooked in after global placement, every
+level was placed again (``make pipe-abstract pool-abstract top-place`` on
+commit ``d94650e``). The partitions' ``scan_out`` pins are now driven by the
+last flop of each chain, so the case analysis that held them at 0 in the top's
+SDC files was removed. The stitch log gives the chains:
+
+.. code-block:: text
+
+   scan: chain scan_in to scan_out on core_clk, 1865 flops, bands of 10 rows, 3642.4 um of wire estimated
+   scan: chain scan_in[5] to scan_out[5] on core_clk, 618 flops, bands of 32 rows, 2001.9 um of wire estimated
+   scan: chain scan_in[6] to scan_out[6] on ahb_clk, 107 flops, bands of 10 rows, 257.3 um of wire estimated
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS before (ps)
+     - WNS with chains (ps)
+     - Worst path with chains
+   * - ``adm_pipe``
+     - -0.5
+     - -8.8
+     - ``scan_en`` to the egress unit's scan enables, register to register +27.2
+   * - ``adm_pool``
+     - -0.6
+     - +2.3
+     - ``scan_mode`` to the statistics banks' forward data
+   * - ``adm_top``
+     - +133.9
+     - +120.9
+     - ``scan_mode`` to ``u_pipe3/scan_mode``
+
+The pipe's worst paths are the at-speed ``scan_en`` paths that the flow keeps
+in ``func`` for hold repair. Every level stays within 59 ps (5% of the
+period) of closing at placement.
