@@ -62,7 +62,9 @@ for each level, the flow of `adm_pipe` through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed pipe
 and on the synthesized pool and top, the floorplan check of the placed pipe,
 and the own checks. It prints one line for each job and ends with
-`N passed, N failed`.
+`N passed, N failed`. A fresh checkout places only the pipe, so the early run
+of the top has no partition views there, and signoff notes that it leaves
+the paths into the partitions unjudged.
 
 ## Documents
 
