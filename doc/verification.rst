@@ -170,8 +170,8 @@ Runs
        ``counter_bit_15`` (back-to-back updates of one counter in each bank
        past 32,768 cells), ``reset_drops_adjustments`` (a one-cycle core
        reset while EOP adjustments are in flight) and ``config_after_reset``
-       (each configuration register written just before a core reset must
-       read its reset value after it).
+       (each configuration register is written just before a core reset, and
+       the read-back and SOPs on every pipe must then show its reset value).
      -
 
 Every run adds ``+period_ns=1.176``. ``ahb_clk`` runs at 2.0 ns with its first

@@ -2158,17 +2158,27 @@ module adm_tb;
     case_end("reset_drops_adjustments", errors_before);
 
     // Write each register just before a core reset. The partitions keep the
-    // last bus values over the reset, so a replayed write would show here.
+    // last bus values over the reset, so a replayed write would show in the
+    // read-back or, for the copies in pipes 1 to 3, in the SOPs that follow.
     case_begin("config_after_reset");
     errors_before = errors;
     for (int i = 0; i < CFG_WORDS; i++)
       if (config_used(i)) begin
-        write_config(i, (config_reset(i) ^ 32'h15) & config_mask(i));
+        write_config(i, i >= CFG_PORT_DEFAULT ? 5 : 0);
         reset_between_cases();
         ahb_expect(config_address(i), config_reset(i));
+
+        // probe the group, class or port of the register on every pipe
+        start = cycle + 2;
+        for (int p = 0; p < 4; p++) begin
+          post_sop(start, p, 0, i & 7, i & 3, 8 * p + 1, i & 3, 1, length_of(10), 1, "");
+          post_sop(start + 1, p, 1, 1, i & 3, 8 * p + 2, i & 3, 1, length_of(17), 2, "");
+          post_sop(start + 2, p, 2, i & 7, 0, 8 * p + 3, 0, 0, 0, 3, "");
+        end
+        wait_cycle(start + 20);
       end
-    for (int p = 0; p < 4; p++)
-      ahb_expect(32'h0300 + 4 * p, 0);
+    reset_between_cases();
+    expect_pools_empty("config_after_reset");
     case_end("config_after_reset", errors_before);
   endtask
 
