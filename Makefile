@@ -50,20 +50,56 @@ check-macros: macros
 	  --outputs build/adm_$*/reports/asap7/adm_$*/base/3_place_timing.rpt \
 	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
+# Back-end stages, from the clock tree to the GDS
+# flow/common/backend.mk adds the clock tree, routing and GDS settings to the
+# level's own, so that a change there reruns only these stages.
+CORES_adm_pipe = 8
+CORES_adm_pool = 4
+CORES_adm_top = 8
+BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/common/backend.mk \
+	LEVEL_CONFIG=flow/$(1)/config.mk BACKEND_CORES=$(CORES_$(1)) WORK_HOME=build/$(1) DONT_USE_CELLS="$(DONT_USE)"
+BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
+
+%-cts: %-place
+	@$(STAGE) adm_$* cts --after adm_$*/place \
+	  --inputs $(call BACKEND_INPUTS,adm_$*) flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+	  $(wildcard flow/adm_$*/cts*.tcl) constraints/adm_$*.func.sdc \
+	  --outputs $(call RESULTS,adm_$*)/4_cts.odb \
+	  -- $(call BACKEND,adm_$*) do-cts
+
+%-grt: %-cts
+	@$(STAGE) adm_$* grt --after adm_$*/cts --inputs $(call BACKEND_INPUTS,adm_$*) $(wildcard flow/adm_$*/grt*.tcl) \
+	  --outputs $(call RESULTS,adm_$*)/5_1_grt.odb \
+	  -- $(call BACKEND,adm_$*) do-5_1_grt
+
+%-route: %-grt
+	@$(STAGE) adm_$* route --after adm_$*/grt --inputs $(call BACKEND_INPUTS,adm_$*) \
+	  --outputs $(call RESULTS,adm_$*)/5_route.odb \
+	  -- $(call BACKEND,adm_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+%-final: %-route
+	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) $(wildcard flow/adm_$*/final*.tcl) \
+	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
+	  -- $(call BACKEND,adm_$*) do-finish do-gds
+
 # Partition views for the top, one session for each corner
-%-abstract: %-place
-	@$(STAGE) adm_$* view_slow --after adm_$*/place \
+# The views come from the routed partition with its extracted parasitics.
+# The netlist, SPEF and SDC of the hand-off are the final stage's own.
+VIEW = $(call ORFS,adm_$(1)) run RUN_SCRIPT=flow/common/abstract.tcl ADM_VIEW_STAGE=6_final
+%-abstract: %-final
+	@$(STAGE) adm_$* view_slow --after adm_$*/final \
 	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
 	  --outputs $(call RESULTS,adm_$*)/adm_$*_slow.lib $(call RESULTS,adm_$*)/adm_$*.lef \
-	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_slow CORNERS=slow
-	@$(STAGE) adm_$* view_typical --after adm_$*/place \
+	  $(foreach file,6_final.v 6_final.spef 6_final.sdc,$(call RESULTS,adm_$*)/$(file)) \
+	  -- $(call VIEW,$*) RUN_LOG_NAME_STEM=6_view_slow CORNERS=slow
+	@$(STAGE) adm_$* view_typical --after adm_$*/final \
 	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
 	  --outputs $(call RESULTS,adm_$*)/adm_$*_typical.lib \
-	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_typical CORNERS=typical
-	@$(STAGE) adm_$* view_fast --after adm_$*/place \
+	  -- $(call VIEW,$*) RUN_LOG_NAME_STEM=6_view_typical CORNERS=typical
+	@$(STAGE) adm_$* view_fast --after adm_$*/final \
 	  --inputs flow/common/abstract.tcl constraints/adm_$*.func.sdc \
 	  --outputs $(call RESULTS,adm_$*)/adm_$*_fast.lib \
-	  -- $(call ORFS,adm_$*) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=4_view_fast CORNERS=fast
+	  -- $(call VIEW,$*) RUN_LOG_NAME_STEM=6_view_fast CORNERS=fast
 
 # Top synthesis, with the partitions as black boxes
 top-synth: macros
@@ -110,6 +146,7 @@ pictures:
 
 include tests/checks.mk
 include tests/layout_checks.mk
+include tests/ir_sum.mk
 
 # Continuous integration
 .PHONY: ci

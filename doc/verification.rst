@@ -373,3 +373,30 @@ the database in memory only.
    * - ``floorplan_macro_moved.tcl``
      - Moves the ledger of ``adm_pipe`` 5 um off the west edge
      - ``u_ledger/u_ledger/u_macro stands against none``
+
+IR sum
+~~~~~~
+
+Sign-off holds the static IR drop of each level to that level's share, but a
+sink in a partition sees the top's drop and the partition's own drop added
+together. ``make check-ir-sum`` runs ``tests/ir_sum.py``, which reads the
+``ir`` results of ``adm_top``, ``adm_pipe`` and ``adm_pool`` from
+``build/signoff/adm_LEVEL/report.json``. For VDD and for VSS it adds the top's
+drop to the larger of the two partition drops, and the sum must not exceed
+3.0% of the supply. The drop of a rail is read from the ``drop/VDD`` or
+``drop/VSS`` item of the ``ir`` check. When a report has no such item, its
+worst drop ``ir_drop_pct`` is used for both rails. A report without
+``ir_drop_pct`` fails, because sign-off writes that figure only when every
+net was analysed. The check prints the drops of each level and the two sums.
+It fails when a report is missing or cannot be read, or when a figure is
+missing or is not a number. You can point it at other reports:
+
+.. code-block:: sh
+
+   make check-ir-sum IR_TOP_REPORT=tests/cases/ir_top.json \
+     IR_PIPE_REPORT=tests/cases/ir_pipe.json IR_POOL_REPORT=tests/cases/ir_pool.json
+
+The SOP latency and the throughput that the bench measures are goals of the
+top's sign-off (``bench_max_sop_latency_cycles`` at most 19 and
+``bench_descriptors_per_pipe_cycle`` at least 1.0), so the project keeps no
+check of its own for them.

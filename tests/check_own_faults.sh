@@ -50,8 +50,14 @@ expect_failure cell_mix_hold "cell_mix: ERROR hold buffer area at 10% or above" 
   env LEVEL=adm_pipe CELL_MIX_CASE=tests/cases/cell_mix_hold.tcl \
   openroad -no_init -no_splash -exit tests/cell_mix.tcl
 
+expect_failure ir_top_over "ir_sum: ERROR VDD sum 3.170% is above the 3.0% limit" \
+  python3 tests/ir_sum.py --top tests/cases/ir_top_over.json --pipe tests/cases/ir_pipe.json --pool tests/cases/ir_pool.json
+
+expect_failure ir_pool_missing "ir_sum: ERROR adm_pool has no figure ir_drop_pct" \
+  python3 tests/ir_sum.py --top tests/cases/ir_top.json --pipe tests/cases/ir_pipe.json --pool tests/cases/ir_pool_missing.json
+
 if [ $missed -ne 0 ]; then
-  echo "check_own_faults: $missed of 7 faults missed"
+  echo "check_own_faults: $missed of 9 faults missed"
   echo "check_own_faults: FAIL"
   exit 1
 fi

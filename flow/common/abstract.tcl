@@ -34,9 +34,14 @@ if {[dict get $dropped driver] != 1 || [dict get $dropped derate] != 4} {
   utl::error FLW 911 "views: dropped $dropped lines from $source_sdc, expected one clock driver and four derates"
 }
 
-# Load the placed partition with one corner
-load_design 3_place.odb [file tail $view_sdc]
-estimate_parasitics -placement
+# Load the routed partition with one corner and its parasitics
+# The clock tree is built, so the SDC counts the port budgets from the
+# tree's mean arrival, and the view's arcs take in the tree's latency.
+set stage $::env(ADM_VIEW_STAGE)
+set ::clock_tree_built 1
+load_design $stage.odb [file tail $view_sdc]
+read_spef $::env(RESULTS_DIR)/$stage.spef
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner

@@ -1,0 +1,17 @@
+# adm_top clock tree, routing and finishing settings
+
+# Clock tree
+# The trunk and the taps are built by script, and the tree builder makes
+# only the branches below them.
+export PRE_CTS_TCL = flow/adm_top/cts_pre.tcl
+export POST_CTS_TCL = flow/adm_top/cts_post.tcl
+
+# Routing
+# The trunk and the branches route on M6 and M7, above the partitions' own
+# layers, where the top owns the corridors.
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Final report
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops without it. The values are the extraction rules'.
+export PRE_FINAL_REPORT_TCL = flow/adm_top/final_rc.tcl
