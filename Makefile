@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/$(1) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: all macros check-macros top-synth top-floorplan ci-flow ci-flow-odb pictures
+.PHONY: all macros check-macros top-synth top-floorplan top-bumps ci-flow ci-flow-odb pictures
 all: top-place
 
 # Memory views
@@ -78,7 +78,8 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 	  -- $(call BACKEND,adm_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 %-final: %-route
-	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) $(wildcard flow/adm_$*/final*.tcl) \
+	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) flow/common/eco.tcl \
+	  $(wildcard flow/adm_$*/final*.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
 	  -- $(call BACKEND,adm_$*) do-finish do-gds
 
@@ -118,6 +119,11 @@ top-floorplan: top-synth pipe-abstract pool-abstract
 	  --outputs $(call RESULTS,adm_top)/2_floorplan.odb \
 	  -- $(call ORFS,adm_top) do-1_synth do-floorplan
 
+# Bumps of the top for the drop analysis, from its power grid
+top-bumps: top-floorplan
+	@BUMPS_ODB=$(call RESULTS,adm_top)/2_floorplan.odb BUMPS_TOML=signoff/adm_top.bumps.toml \
+	  openroad -no_init -no_splash -exit flow/adm_top/bumps.tcl | grep "^bumps:"
+
 # Pipe through global placement, held to its constraints, macros and supplies
 ci-flow: pipe-floorplan
 	@$(STAGE) adm_pipe global_place --after adm_pipe/floorplan --inputs flow/adm_pipe/pins.tcl flow/common/scan_stitch.tcl \
@@ -147,6 +153,7 @@ pictures:
 include tests/checks.mk
 include tests/layout_checks.mk
 include tests/ir_sum.mk
+include tests/flat_timing.mk
 
 # Continuous integration
 .PHONY: ci

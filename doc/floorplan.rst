@@ -85,9 +85,9 @@ and north edges are outer edges, because the east edge faces the pool.
      - east
    * - reserved, released A and B banks
      - ``fakeregfile_32x46``
-     - north edge, east of the predictor banks' pin band
-     - R90
-     - south
+     - north edge, in a row east of the predictor banks' pin band
+     - MY
+     - east
 
 The pool stands between the two columns of pipes, west of pipes 1 and 3 and
 east of pipes 0 and 2. Its four statistics banks take one corner each, and
@@ -127,9 +127,11 @@ The memories are 2.16 um apart, and rows are cut 1.08 um around each one.
 ``place_macro`` snaps an upright memory upwards to the 0.048 um M4 grid, so
 the scripts round every requested y down to that grid first. A bank asked
 for flush with the top of the core would otherwise stand 0.012 um out of it.
-``place_macro`` neither snaps nor checks a quarter-turned macro, so the north
-row is placed by the script, which moves each bank until its pins sit on M5
-tracks.
+No memory is turned on its side. A turned bank puts its M4 pins along a
+horizontal edge, and on the first routed pipe, where the three ingress banks
+stood turned on the north edge with their pins facing south, every one of
+the 2,166 markers left after five passes of the detailed router lay on M4 at
+those pins (``runs/pipe_route.rst``).
 
 In front of each pin edge a band 4.32 um deep is kept at 50% cell density
 during global placement. The memory inputs need about 50 ps of hold at every
@@ -240,10 +242,11 @@ The grid is built by ``flow/common/pdn.tcl``:
      - 5.4
 
 The straps stop at the M6 corridors, since pdngen keeps clear of routing
-blockages. Upright memories connect their M4 supply pins to the M5 stripes.
-Quarter-turned memories have their M4 supply pins running north to south, in
-parallel with M5, so they connect to the M6 straps through stacked vias
-instead. Every supply pin shape of every memory gets at least one via.
+blockages. Every memory stands upright and connects its M4 supply pins to
+the M5 stripes. The grid script also connects a memory turned on its side to
+the M6 straps, since its M4 supply pins would run in parallel with M5, but
+neither partition has one now. Every supply pin shape of every memory gets
+at least one via.
 
 Top level
 ---------

@@ -28,14 +28,23 @@ Targets
      - pins, global and detailed placement (``3_place.odb``), then the timing report
    * - ``make pool-synth``, ``pool-floorplan``, ``pool-place``
      - the same for ``adm_pool``
+   * - ``make pipe-cts``, ``pipe-grt``, ``pipe-route``, ``pipe-final``
+     - clock tree and repair (``4_cts.odb``), global route and repair
+       (``5_1_grt.odb``), detailed route and filler cells (``5_route.odb``),
+       then the final report, netlist, SPEF and GDS (``6_final.*``)
+   * - ``make pool-cts`` and the rest
+     - the same for ``adm_pool``
    * - ``make pipe-abstract``, ``pool-abstract``
-     - the partition's abstract LEF and its slow, typical and fast Liberty views
+     - the routed partition's abstract LEF and its slow, typical and fast
+       Liberty views
    * - ``make top-synth``
      - ``adm_top`` netlist with the partitions as black boxes (``1_2_yosys.v``)
    * - ``make top-floorplan``
      - top die, partition placement, regions, taps, power grid and scan flops
    * - ``make top-place``
      - the same as for a partition, on the partition views
+   * - ``make top-cts``, ``top-grt``, ``top-route``, ``top-final``
+     - the top's clock trunk and branches, routing and GDS
    * - ``make ci-flow``
      - ``adm_pipe`` through global placement, then the flow check
    * - ``make pictures``
@@ -178,13 +187,52 @@ typical delays by the kit's ``DFFHQNx1`` clock-to-output ratios (1.50 and
 compare the shipped and the generated files and the models in
 ``macros/model/`` with the LEFs.
 
+Clock trees
+-----------
+
+The clock stages read ``flow/common/backend.mk``, which includes the level's
+own settings and adds those of the clock tree, routing and GDS. A change
+there reruns only the stages from the clock tree on. Every back-end stage
+runs with a fixed number of threads (8 for the pipe and the top, 4 for the
+pool), so that a rerun gives the same database.
+
+In a partition, ``flow/common/cts_pre.tcl`` takes the memories' clock pins
+off the clock net before the tree is built, and estimates clock wires on M5.
+The tree builder then makes one tree for the registers and the clock gates.
+``flow/common/cts_post.tcl`` gives each memory a buffer of its own, driven
+from the net that drives the nearest leaf buffer, so that the memory is
+clocked at the leaves' depth. A memory's two clock pins load a leaf as much
+as 80 flops do, and hung straight on a leaf they came 50 to 80 ps late.
+
+Every partition reaches its registers 300 ps after its clock pin, on average
+at the slow corner (``ADM_TREE_LATENCY_PS``). A tree that comes in earlier
+gets buffers between the clock pin and its root until it reaches that
+latency, so that the top's matched taps give matched registers. The SDC is
+then read again with ``::clock_tree_built`` set, so that the port budgets
+count from the tree's mean arrival, and only then does the resizer repair
+setup and hold. The stock repair inside the tree step is skipped
+(``SKIP_CTS_REPAIR_TIMING``), because it would time the budgets from the
+ideal clock.
+
+At the top, ``flow/adm_top/cts_pre.tcl`` builds the trunk of ``core_clk``
+by script. A root buffer at the west entry and two repeaters carry the clock
+along the west band to a centre buffer north of the pool, on the die's
+centre line. The centre drives a tap buffer between each pair of pipe clock
+pins, one on each side of the pool at the same distance, a tap buffer beside
+the pool's clock pin, and a branch driver for each region of the top's own
+registers (the west and east bands and the areas north and south of the
+pool). The tree builder is given only the branch nets and ``ahb_clk``.
+``flow/adm_top/cts_post.tcl`` then pads each branch with buffers ahead of
+its driver until its registers' mean arrival equals the mean tap arrival
+plus the partitions' 300 ps.
+
 Partition views
 ---------------
 
 The top reads each partition as a hard macro, with an abstract LEF and a
-Liberty view for each corner. Today they come from the placed partition
-(``3_place.odb``, parasitics estimated from placement, ideal clocks), so
-they are estimates. They will be written again from the routed partitions.
+Liberty view for each corner, written from the routed partition
+(``6_final.odb``) with its extracted parasitics (``6_final.spef``) and its
+clock tree propagated.
 
 ``flow/common/abstract.tcl`` writes one view in each OpenROAD session, with
 only that corner's Liberty loaded, because with several corners loaded every
@@ -192,7 +240,8 @@ view gets the slow clock-to-output and hides hold misses at the top. The
 session reads a copy of the partition's functional SDC without the driving
 cell of ``core_clk``, which ``write_timing_model`` would count into every
 arc, and without the derates, which the top applies to the view's arcs
-itself.
+itself. The hand-off netlist, SPEF and SDC of each partition are the final
+stage's ``6_final.v``, ``6_final.spef`` and ``6_final.sdc``.
 
 The abstract LEF has the partition's size, its signal pins, its M6 straps
 as the ``VDD`` and ``VSS`` pins, and obstructions over the whole of M1 to M5

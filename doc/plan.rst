@@ -128,15 +128,21 @@ are derived in ``doc/floorplan.rst``.
 Clocking
 --------
 
-``core_clk`` enters on the west edge. A scripted H-tree on M7 and the
-partitions' M6 corridors runs from the entry to the die centre, then north
-and south on M7, then east and west on M6 to one tap for each pipe. The pipes
-are mirror images, so their four taps are symmetric. The centre tap feeds the
-pool through a matched branch, and the top's own core registers hang on
-further matched taps. Each partition builds its own tree from its clock pin to
-one tap-to-sink latency, and the top's register branches are padded with delay
-to the same latency, so that every path between partitions launches and
-captures on different branches with the same insertion delay.
+``core_clk`` enters on the west edge. A scripted trunk carries it along the
+west band and up the west channel to a centre buffer north of the pool, on
+the die's centre line. Every pipe's clock pin faces a channel beside the
+pool, next to the band, so the centre drives one tap buffer between the two
+west pipes and one between the two east pipes, each the same distance from
+the centre, and a matched tap buffer beside the pool's clock pin. The trunk
+and the taps route on M6 and M7, above the partitions' own layers. The top's
+own core registers hang on four further branches of the centre, one for each
+region, padded with delay to the partitions' register latency.
+
+Each partition builds its own tree from its clock pin and reaches its
+registers 300 ps after the pin, as a mean at the slow corner. A tree that
+comes in earlier is padded at its root. Every path between partitions, or
+between a partition and the top's registers, then launches and captures on
+different branches with about the same insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +152,7 @@ captures on different branches with the same insertion delay.
    * - pin to tap
      - 245 ps
    * - tap to sink, inside a partition
-     - at most 350 ps
+     - 300 ps mean, at most 350 ps
    * - pin to sink
      - 595 ps
    * - tap spread

@@ -400,3 +400,129 @@ The SOP latency and the throughput that the bench measures are goals of the
 top's sign-off (``bench_max_sop_latency_cycles`` at most 19 and
 ``bench_descriptors_per_pipe_cycle`` at least 1.0), so the project keeps no
 check of its own for them.
+
+Flat timing and clock report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each level alone. At the top it reads the partitions as
+Liberty views, so a path inside a partition is never timed together with the
+top's clock tree. Two checks link ``adm_top`` flat from the three final
+netlists, with the pipe's netlist in all four copies, and time it with every
+level's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Sessions
+   * - ``make check-flat-timing``
+     - ``tests/flat_timing/timing.tcl``
+     - ``func`` and ``scan_shift``, each at the slow and the fast corner
+   * - ``make check-clock-report``
+     - ``tests/flat_timing/clock_report.tcl``
+     - ``func`` at the slow and the fast corner
+
+Both take ``layout/final.v`` and ``parasitics/CORNER.spef`` of each level
+from sign-off's output folders ``build/signoff/adm_top``, ``adm_pipe`` and
+``adm_pool``. You can name other folders with ``FLAT_TOP_DIR``,
+``FLAT_PIPE_DIR`` and ``FLAT_POOL_DIR``. Before the levels are signed off,
+``make flat-stand-ins`` writes stand-ins under ``build/flat/`` from the
+furthest ORFS database of each level, with parasitics estimated from the
+placement. It never writes into the flow's folders.
+
+.. code-block:: sh
+
+   make flat-stand-ins
+   make check-clock-report FLAT_TOP_DIR=build/flat/adm_top \
+     FLAT_PIPE_DIR=build/flat/adm_pipe FLAT_POOL_DIR=build/flat/adm_pool
+
+``tests/flat_timing/run.sh`` starts one OpenSTA session for each mode and
+corner, four at most at once, and prints each session's lines when it ends,
+then a table of the figures and the verdict. A session holds about 6 GB and
+takes 3 to 8 minutes, so you can set ``FLAT_JOBS`` to run fewer at once, and
+``FLAT_SESSIONS`` (for example ``func/slow``) to run only some. Logs and
+figures go to ``build/flat/check/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Memories
+     - Parasitics
+   * - slow
+     - kit ``SS``, LVT, RVT and SLVT
+     - ``build/macros/*_slow.lib``
+     - ``SS.spef``
+   * - fast
+     - kit ``FF``, LVT, RVT and SLVT
+     - ``build/macros/*_fast.lib``
+     - ``FF.spef``
+
+The partitions' own Liberty views are never read. Each partition's parasitics
+are read with ``read_spef -path``, the pipe's once for every copy. The
+mode's SDC is read with ``clock_tree_built`` set to 1, and every clock is
+propagated. The kit's sequential cells are read from a copy in the work
+folder in which the ``CLK`` to ``GCLK`` arcs of the clock gates have no
+enable condition. OpenSTA passes no edge through an ICG whose ``SE`` is held
+at 1, so every gated register would go unclocked in ``scan_shift``. The
+condition only chooses between two delay tables of the same arc.
+
+Every session fails on:
+
+- a missing netlist, parasitics, Liberty or SDC file, or a Tcl error
+- a cell without Liberty, other than tap, filler and decap cells
+- a driver that has a load but no parasitics (drivers without a load, such as
+  the trees' dummy loads and unused memory outputs, are left out)
+- a register or memory clock pin that no clock reaches
+
+The flat timing check also fails on negative setup or hold slack. It prints
+the worst slack and the TNS of each side, and the worst failing path of each
+side goes to the session's log.
+
+The clock report measures each latency midway between the early and the late
+arrival, which takes out the 5% derates of the SDC. A sink is the clock pin of
+a register or a memory on ``core_clk``, anywhere in the hierarchy. The timer
+keeps no arrival on a hierarchical pin, so the arrival at a partition's
+``core_clk`` pin (its tap) is taken at the earliest cell input behind that
+pin. The limits are those of the clocking budget in ``doc/plan.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - pin to sink, the largest over every sink
+     - at most 595 ps, printed with its difference from 595 ps
+   * - tap to sink in each partition, the largest
+     - at most 350 ps
+   * - tap spread over ``u_pipe0`` to ``u_pipe3`` and ``u_pool``
+     - at most 30 ps
+   * - skew across the block, largest minus smallest pin to sink
+     - at most 100 ps
+   * - pin to tap of each partition
+     - reported against the 245 ps budget
+   * - ``ahb_clk`` insertion and skew
+     - reported
+
+The bad inputs of both checks run one session (``func`` at the slow corner).
+A case is sourced after linking. It can drop entries from the list of
+parasitics, and it can define ``after_constraints``, which runs once the SDC
+is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Expected failure
+   * - ``flat_spef_missing.tcl``
+     - Leaves out the parasitics of ``u_pipe2``
+     - ``loaded nets without parasitics, first u_pipe2/``
+   * - ``flat_tap_delay.tcl``
+     - Adds 500 ps to the wire into the clock tap of ``u_pipe2``
+     - ``tap spread``, ending ``to u_pipe2), limit 30 ps``
+   * - ``FLAT_POOL_DIR=tests/cases``
+     - No netlist or parasitics for ``adm_pool``
+     - ``missing tests/cases/layout/final.v``

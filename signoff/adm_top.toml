@@ -1,4 +1,4 @@
-include = "signoff/adm_top.limits.toml"
+include = ["signoff/adm_top.limits.toml", "signoff/adm_top.bumps.toml"]
 design = "designs/adm_top.json"
 patience = 4
 
@@ -48,11 +48,13 @@ model = ["macros/model/fakeram7_64x28.v"]
 [[macro]]
 name = "adm_pipe"
 lef = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe.lef"
+gds = "build/adm_pipe/results/asap7/adm_pipe/base/6_final.gds"
 lib = { slow = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_slow.lib", typical = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_typical.lib", fast = "build/adm_pipe/results/asap7/adm_pipe/base/adm_pipe_fast.lib" }
 
 [[macro]]
 name = "adm_pool"
 lef = "build/adm_pool/results/asap7/adm_pool/base/adm_pool.lef"
+gds = "build/adm_pool/results/asap7/adm_pool/base/6_final.gds"
 lib = { slow = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_slow.lib", typical = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_typical.lib", fast = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_fast.lib" }
 
 # Scan is stitched after global placement

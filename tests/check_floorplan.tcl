@@ -9,7 +9,8 @@ set expectations {
   adm_pipe {
     utilization 0.54
     macro_edges {west north}
-    orientations {fakeregfile_128x64 MY fakeram7_64x28 MY fakeregfile_32x46 R90}
+    orientations {fakeregfile_128x64 MY fakeram7_64x28 MY fakeregfile_32x46 MY}
+    pin_sides {fakeregfile_32x46 east}
     keep_out 1.08
     pins {
       {north {0 1} past_macros {desc_* verdict_*}}
@@ -25,6 +26,7 @@ set expectations {
     utilization 0.54
     macro_edges {west east}
     orientations {fakeregfile_128x64 {MY R0}}
+    pin_sides {}
     keep_out 1.08
     pins {
       {north {0 1} anywhere {xbar_status* cfg_* core_clk core_rst_n scan_*}}
@@ -411,10 +413,16 @@ foreach inst $macros {
     south [expr {$y0 - [$box yMin]}] north [expr {[$box yMax] - $y1}]]
   set pin_side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
 
+  # A master with a pin side of its own faces it, and any other faces away
+  # from the edge that it stands against
   set facing 0
-  foreach edge $against {
-    if {[dict get $opposite $edge] eq $pin_side} {
-      set facing 1
+  if {[dict exists $expected pin_sides $master]} {
+    set facing [expr {$pin_side eq [dict get $expected pin_sides $master]}]
+  } else {
+    foreach edge $against {
+      if {[dict get $opposite $edge] eq $pin_side} {
+        set facing 1
+      }
     }
   }
   if {$against eq {}} {

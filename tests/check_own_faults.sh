@@ -25,6 +25,12 @@ expect_failure() {
   fi
 }
 
+# Take the cases that need no layout, or with "layout" those that need
+# every level's sign-off outputs
+set_name=${1:-design}
+total=0
+if [ "$set_name" = design ]; then
+total=9
 expect_failure classes_no_guard "check_classes: ERROR EGRESS_CLASSES = 5 elaborates" \
   env CLASSES_PATCH=tests/cases/classes_no_guard.sed tests/check_classes.sh
 
@@ -56,8 +62,25 @@ expect_failure ir_top_over "ir_sum: ERROR VDD sum 3.170% is above the 3.0% limit
 expect_failure ir_pool_missing "ir_sum: ERROR adm_pool has no figure ir_drop_pct" \
   python3 tests/ir_sum.py --top tests/cases/ir_top.json --pipe tests/cases/ir_pipe.json --pool tests/cases/ir_pool_missing.json
 
+elif [ "$set_name" = layout ]; then
+total=3
+expect_failure flat_spef_missing "loaded nets without parasitics, first u_pipe2/" \
+  env FLAT_SESSIONS=func/slow FLAT_CASE=tests/cases/flat_spef_missing.tcl tests/flat_timing/run.sh timing
+
+expect_failure flat_tap_delay "to u_pipe2), limit 30 ps" \
+  env FLAT_SESSIONS=func/slow FLAT_CASE=tests/cases/flat_tap_delay.tcl tests/flat_timing/run.sh clocks
+
+expect_failure flat_level_missing "flat_timing: ERROR func SS: missing tests/cases/layout/final.v" \
+  env FLAT_POOL_DIR=tests/cases tests/flat_timing/run.sh timing
+
+else
+  echo "check_own_faults: unknown set $set_name, expected design or layout"
+  echo "check_own_faults: FAIL"
+  exit 1
+fi
+
 if [ $missed -ne 0 ]; then
-  echo "check_own_faults: $missed of 9 faults missed"
+  echo "check_own_faults: $missed of $total faults missed"
   echo "check_own_faults: FAIL"
   exit 1
 fi

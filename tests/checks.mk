@@ -1,6 +1,6 @@
 # Project checks
 
-.PHONY: checks check-classes check-four-state check-floorplan check-own-faults
+.PHONY: checks check-classes check-four-state check-floorplan check-own-faults check-layout-faults
 
 FLOORPLAN_LEVELS = adm_pipe adm_pool adm_top
 
@@ -27,4 +27,8 @@ check-floorplan:
 	exit $$status
 
 check-own-faults:
-	@tests/check_own_faults.sh
+	@tests/check_own_faults.sh design
+
+# Bad inputs of the checks that read every level's sign-off outputs
+check-layout-faults:
+	@tests/check_own_faults.sh layout

@@ -16,9 +16,9 @@ start() {
   jobs[$name]=$!
 }
 
-# Check one level's sources, bench and mutants
+# Check one level's sources, bench, coverage and mutants
 function_checks() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j 3 --out "build/signoff/ci_$1"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j 3 --out "build/signoff/ci_$1"
 }
 
 # Place the pipe, then hold it to its constraints, floorplan and chains

@@ -19,20 +19,15 @@ foreach inst [concat [macros_of fakeregfile_128x64] [macros_of fakeram7_64x28]] 
 set tall [lindex [macros_of fakeregfile_128x64] 0]
 set column_east [ord::dbu_to_microns [[$tall getMaster] getWidth]]
 
-# Lay the ingress banks along the north edge, pins south
-# place_macro neither snaps a quarter-turned macro nor checks its turned
-# outline, so these are placed here, with the pins moved onto M5 tracks.
-set m5 [[ord::get_db_tech] findLayer M5]
-set track_offset [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 0]
-set track_pitch [$m5 getPitchX]
-set x [ord::microns_to_dbu [expr {$column_east + $pin_band + $gap}]]
+# Stand the ingress banks in a row along the north edge, pins east
+# Each bank keeps its pin band free on its east side. A bank turned on its
+# side would put its M4 pins along a horizontal edge, where the router found
+# no legal access to them.
+set x [expr {$column_east + $pin_band + $gap}]
 foreach inst [macros_of fakeregfile_32x46] {
-  $inst setOrient R90
-  $inst setLocation $x [expr {[$core yMax] - [[$inst getMaster] getWidth]}]
-  set pin [[$inst findITerm raddr_in\[0\]] getBBox]
-  set off_track [expr {([$pin xCenter] - $track_offset) % $track_pitch}]
-  $inst setLocation [expr {$x - $off_track}] [expr {[$core yMax] - [[$inst getMaster] getWidth]}]
-  set x [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu $gap]}]
+  set y [below_on_grid [expr {[$core yMax] - [[$inst getMaster] getHeight]}]]
+  place_macro -macro_name [$inst getName] -location [list $x [ord::dbu_to_microns $y]] -orientation MY
+  set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $pin_band + $gap}]
 }
 
 # Fix the memories and keep a half-empty band in front of their pins

@@ -18,7 +18,9 @@ proc slow_arrival {pin} {
   error "cts: no core_clk arrival at $pin"
 }
 
-# Mean slow-corner arrival at the registers of a branch, in ps
+# Sum and count of the slow-corner arrivals at a branch's registers
+# The walk goes down through every buffer of the branch's tree, and leaves
+# out the tree builder's dummy loads.
 proc branch_latency {net_name} {
   set sum 0.0
   set count 0
@@ -27,41 +29,88 @@ proc branch_latency {net_name} {
       continue
     }
     set sink [$iterm getInst]
-    if {[string match clkbuf_* [$sink getName]] || [string match clkbranch_* [$sink getName]]} {
-      set output [$sink findITerm Y]
-      set result [branch_latency_sum [[$output getNet] getName]]
-    } else {
-      set result [list [slow_arrival [$sink getName]/[[$iterm getMTerm] getName]] 1]
+    set output [$sink findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lassign [branch_latency [[$output getNet] getName]] branch_sum branch_count
+      set sum [expr {$sum + $branch_sum}]
+      incr count $branch_count
+    } elseif {[[$sink getMaster] isSequential]} {
+      set sum [expr {$sum + [slow_arrival [$sink getName]/[[$iterm getMTerm] getName]]}]
+      incr count
     }
-    set sum [expr {$sum + [lindex $result 0]}]
-    incr count [lindex $result 1]
   }
   return [list $sum $count]
 }
 
-proc branch_latency_sum {net_name} {
-  return [branch_latency $net_name]
+# Put a buffer ahead of a driver's input, beside the driver
+proc pad_ahead {driver name master} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set input [$driver findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc settle {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Match the taps
+# The earliest tap gets a buffer ahead of it, one at a time, until the taps
+# lie within 12 ps of one another. The pool's tap has a shorter wire from
+# the centre than the pipes' taps have.
+set taps {clktap_west {u_pipe0 u_pipe2} clktap_east {u_pipe1 u_pipe3} clktap_pool {u_pool}}
+proc tap_arrival {partitions} {
+  set arrivals {}
+  foreach name $partitions {
+    lappend arrivals [slow_arrival $name/core_clk]
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+set pads 0
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals {}
+  dict for {tap partitions} $taps {
+    dict set arrivals $tap [tap_arrival $partitions]
+  }
+  puts "cts: taps [join [lmap {tap arrival} $arrivals {format "%s %.1f" $tap $arrival}] {, }] ps"
+  set order [lsort -real -stride 2 -index 1 $arrivals]
+  set earliest [lindex $order 0]
+  if {[lindex $order end] - [lindex $order 1] < 12.0} {
+    break
+  }
+  incr pads
+  pad_ahead [$block findInst $earliest] clkbuf_tap_pad_$pads BUFx2_ASAP7_75t_L
+  settle
 }
 
 # Find the partitions' register latency at the top
 # Every partition reaches its registers ADM_TREE_LATENCY_PS after its clock
-# pin, so the top's registers are padded to the mean tap arrival plus that.
+# pin, so the top's registers are padded to the latest tap plus that.
 set taps {}
 foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3 u_pool} {
   set arrival [slow_arrival $name/core_clk]
   lappend taps $arrival
   puts [format "cts: tap %s at %.1f ps" $name $arrival]
 }
-set tap_mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps]}]
-set target [expr {$tap_mean + $::env(ADM_TREE_LATENCY_PS)}]
+set tap_latest [tcl::mathfunc::max {*}$taps]
+set target [expr {$tap_latest + $::env(ADM_TREE_LATENCY_PS)}]
 puts [format "cts: taps %.1f to %.1f ps, registers of the top padded to %.1f ps" \
-  [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] $target]
+  [tcl::mathfunc::min {*}$taps] $tap_latest $target]
 
 # Pad each branch of the top's registers
-# Buffers go in ahead of the branch driver, one at a time, until the mean
-# arrival at the branch's registers reaches the target.
-set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set pads 0
+# Buffers go in ahead of the branch driver until the mean arrival at the
+# branch's registers reaches the target.
 foreach net_name $::adm_branch_nets {
   set region [string range $net_name [string length clknet_branch_] end]
   set driver [$block findInst clkbranch_$region]
@@ -71,38 +120,27 @@ foreach net_name $::adm_branch_nets {
   while {$latency < $target - 8.0 && $added < 60} {
     incr pads
     incr added
-    set buffer [odb::dbInst_create $block $pad_master clkbuf_branch_pad_$pads]
-    set net [odb::dbNet_create $block clknet_branch_pad_$pads]
-    $net setSigType CLOCK
-    set input [$driver findITerm A]
-    set feed [$input getNet]
-    $input disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $input connect $net
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    pad_ahead $driver clkbuf_branch_pad_$pads BUFx2_ASAP7_75t_R
     if {$added % 4 == 0 || $latency > $target - 60.0} {
-      global_connect
-      detailed_placement
-      estimate_parasitics -placement
+      settle
       lassign [branch_latency $net_name] sum count
       set latency [expr {$sum / $count}]
     }
   }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  settle
   lassign [branch_latency $net_name] sum count
   set latency [expr {$sum / $count}]
   puts [format "cts: branch %s padded by %d buffers, %d registers at %.1f ps" $region $added $count $latency]
 }
 
 # Repair with the tree in place
+# The top's input registers capture ports whose budgets count from the mean
+# arrival, and the 5% derates on about 700 ps of tree cost each such path
+# about 70 ps of hold at the slow corner. That takes more buffers than the
+# stock fifth of the top's cells.
 source $::env(ADM_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

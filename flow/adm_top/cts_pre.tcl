@@ -21,6 +21,24 @@ proc trunk_buffer {name master x y} {
     }
     set site [[$row getSite] getWidth]
     set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+
+    # Step east past any tap or trunk buffer that the spot overlaps
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isFixed] || [[$other getMaster] isBlock]} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+            && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+          set x [expr {[$box xMin] + ([$other_box xMax] - [$box xMin] + $site - 1) / $site * $site}]
+          set moved 1
+        }
+      }
+    }
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
@@ -106,8 +124,16 @@ set trunk_1 [trunk_buffer clktrunk_1 BUFx12f_ASAP7_75t_L [expr {$west_x / 2}] [e
 set trunk_2 [trunk_buffer clktrunk_2 BUFx12f_ASAP7_75t_L [expr {$west_x - 9.0}] $middle_y]
 [$trunk_2 findITerm A] connect [trunk_net $trunk_1 clknet_trunk_1]
 set centre [trunk_buffer clktrunk_centre BUFx24_ASAP7_75t_L $centre_x $above_pool]
-[$centre findITerm A] connect [trunk_net $trunk_2 clknet_trunk_2]
+set trunk_2_net [trunk_net $trunk_2 clknet_trunk_2]
+[$centre findITerm A] connect $trunk_2_net
 set centre_net [trunk_net $centre clknet_trunk_centre]
+
+# Split the top's registers off before the centre
+# The centre drives the three taps alone, so that no branch of the top's
+# registers pulls its net out of balance.
+set registers [trunk_buffer clktrunk_registers BUFx24_ASAP7_75t_L [expr {$centre_x - 6.0}] $above_pool]
+[$registers findITerm A] connect $trunk_2_net
+set registers_net [trunk_net $registers clknet_trunk_registers]
 
 # Build the taps, a pair of pipes on each side and the pool
 set west_tap [trunk_buffer clktap_west BUFx12f_ASAP7_75t_L [expr {$west_x - 3.0}] $middle_y]
@@ -124,7 +150,7 @@ $pipe1 connect $east_net
 $pipe3 connect $east_net
 $pool connect [trunk_net $pool_tap clknet_tap_pool]
 
-# Hang each region's registers on a branch from the centre
+# Hang each region's registers on a branch of their own
 # The branch driver stands at the middle of its registers. Each branch gets
 # its own tree below it and is padded after the tree to the partitions'
 # register latency (flow/adm_top/cts_post.tcl).
@@ -146,7 +172,7 @@ dict for {name iterms} $regions {
     }
   }
   set branch [trunk_buffer clkbranch_$name BUFx4_ASAP7_75t_L $x $y]
-  [$branch findITerm A] connect $centre_net
+  [$branch findITerm A] connect $registers_net
   set net [trunk_net $branch clknet_branch_$name]
   foreach iterm $iterms {
     $iterm connect $net

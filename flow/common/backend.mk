@@ -23,6 +23,11 @@ export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Routed database changes
+# flow/common/eco.tcl runs on the routed database in the final stage, after
+# ORFS has copied it for metal fill, which ASAP7 does not have.
+export POST_DENSITY_FILL_TCL ?= flow/common/eco.tcl
+
 # GDS
 # The kit's memories ship no layout, so their cells stay empty in the merge.
 export GDS_ALLOW_EMPTY = fake.*
