@@ -235,11 +235,15 @@ The grid is built by ``flow/common/pdn.tcl``:
    * - M5
      - vertical stripes, VDD and VSS 0.072 apart
      - 0.12
-     - 5.4
+     - 2.7
    * - M6
      - horizontal straps, VDD and VSS 0.096 apart, the supply pins
      - 0.288
      - 5.4
+
+Most of a partition's static drop lies in the cell rails between two M5
+stripes, so the stripes stand 2.7 um apart. At 5.4 um the routed pool
+dropped 1.24% of the supply against its 0.8% share.
 
 The straps stop at the M6 corridors, since pdngen keeps clear of routing
 blockages. Every memory stands upright and connects its M4 supply pins to

@@ -58,3 +58,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# Register fields are at most 20 bits wide
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+  "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no pool register has a field above bit 19, so the upper write data bits are reserved and never stored"
+
+# The pool reads no egress flag
+[[allow]]
+what = "unread_input"
+names = ["xbar_adj_data[23]", "xbar_adj_data[49]", "xbar_adj_data[75]", "xbar_adj_data[101]"]
+reason = "bit 23 of each adjustment slot is the egress flag, which only the pipes' egress units act on; the crossbar forwards the whole word"

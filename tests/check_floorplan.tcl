@@ -11,6 +11,7 @@ set expectations {
     macro_edges {west north}
     orientations {fakeregfile_128x64 MY fakeram7_64x28 MY fakeregfile_32x46 MY}
     pin_sides {fakeregfile_32x46 east}
+    corridors {0.25 0.75}
     keep_out 1.08
     pins {
       {north {0 1} past_macros {desc_* verdict_*}}
@@ -27,6 +28,7 @@ set expectations {
     macro_edges {west east}
     orientations {fakeregfile_128x64 {MY R0}}
     pin_sides {}
+    corridors {0.5}
     keep_out 1.08
     pins {
       {north {0 1} anywhere {xbar_status* cfg_* core_clk core_rst_n scan_*}}
@@ -491,27 +493,24 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set corridors [lsort -integer -index 0 $corridors]
-if {[llength $corridors] != 2} {
-  fail_item corridors "found [llength $corridors] M6 routing blockages, expected 2"
+set centres [dict get $expected corridors]
+if {[llength $corridors] != [llength $centres]} {
+  fail_item corridors "found [llength $corridors] M6 routing blockages, expected [llength $centres]"
 } else {
-  lassign $corridors lower upper
   set blocked 0
-  foreach corridor $corridors {
+  foreach corridor $corridors fraction $centres {
     lassign $corridor y0 y1 x0 x1
     set blocked [expr {$blocked + $y1 - $y0}]
     puts "check_floorplan: M6 corridor [um $y0] to [um $y1] um, centre [um [expr {($y0 + $y1) / 2}]] um"
     if {$x0 > [$die xMin] || $x1 < [$die xMax]} {
       fail_item corridors "corridor at [um $y0] um spans [um $x0] to [um $x1] um, not the full width"
     }
+    if {abs(($y0 + $y1) / 2.0 - $fraction * $height) > [ord::microns_to_dbu 1.0]} {
+      fail_item corridors "the corridor at [um $y0] um is not centred at $fraction of the height"
+    }
   }
   if {abs($blocked - $height / 3.0) > 2 * [$m6 getPitch]} {
     fail_item corridors "the corridors block [um $blocked] um of [um $height] um, not a third"
-  }
-  if {[lindex $lower 0] + [lindex $upper 1] != $height || [lindex $lower 1] + [lindex $upper 0] != $height} {
-    fail_item corridors "the corridors are not symmetric about the horizontal centre line"
-  }
-  if {abs([lindex $lower 0] + [lindex $lower 1] - $height / 2) > 1} {
-    fail_item corridors "the lower corridor is not centred a quarter of the height from the south edge"
   }
 }
 

@@ -31,5 +31,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Leave a third of the M6 tracks to the top
-add_m6_corridors [expr {1.0 / 3}]
+# Leave a third of the M6 tracks to the top, in one corridor on the middle
+# The top's band, which holds its configuration, credit and departure
+# wires, crosses the pool at half its height. Two corridors at a quarter of
+# the height left those wires no way across, and the top's global route
+# overflowed over the pool (runs/top_route.rst).
+set layer [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set pitch [$layer getPitchY]
+set half_width [expr {int(ceil([$die dy] / $pitch / 3.0)) * $pitch / 2}]
+set centre [expr {[$die dy] / 2}]
+odb::dbObstruction_create $block $layer [$die xMin] [expr {$centre - $half_width}] \
+  [$die xMax] [expr {$centre + $half_width}]
+puts [format "floorplan: M6 corridor of %.3f um at %.3f um" \
+  [ord::dbu_to_microns [expr {2 * $half_width}]] [ord::dbu_to_microns $centre]]

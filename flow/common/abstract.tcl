@@ -67,8 +67,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set corridors [lsort -integer -index 0 $corridors]
-if {[llength $corridors] != 2} {
-  utl::error FLW 912 "views: found [llength $corridors] M6 corridors, expected 2"
+if {[llength $corridors] == 0} {
+  utl::error FLW 912 "views: found no M6 corridor"
 }
 
 # Replace the obstructions by M1 to M5 whole and M6 between the corridors
