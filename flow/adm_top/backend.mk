@@ -12,6 +12,11 @@ export POST_CTS_TCL = flow/adm_top/cts_post.tcl
 # overflow left, so that the detailed router and sign-off show where it is.
 export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export FASTROUTE_TCL = flow/adm_top/fastroute.tcl
+
+# GDS
+# The merge takes each partition's own GDS from its final stage.
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
 
 # Final report
 # The platform gives M8 and M9 no resistance, and the drop analysis of the

@@ -26,6 +26,15 @@ if {[llength $ports] == 0} {
   return
 }
 
+# Note the filler masters, since the finish stage has no FILL_CELLS
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fillers [$master getName]] < 0} {
+    lappend fillers [$master getName]
+  }
+}
+
 # Open the routing for incremental changes
 remove_fillers
 global_route -start_incremental
@@ -70,7 +79,7 @@ foreach net $changed {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
+filler_placement $fillers
 global_connect
 check_placement
 
