@@ -17,3 +17,7 @@ chains stitched,adm_pipe,place,-8.8,-205.0,10.7/-10.3,not routed,not routed,3997
 chains stitched,adm_pool,place,2.3,0,10.6/-0.8,not routed,not routed,20744,2659.5,top_place.rst
 chains stitched,adm_top,place,120.9,0,41.0/15.5,not routed,not routed,3610,515.9,top_place.rst
 stock clock tree trial,adm_pipe,cts (stopped),-323.3,-62975.6,,not routed,not routed,,,pipe_cts_trial.rst
+turned banks,adm_pipe,detailed route pass 7 (stopped),0.1 at global route,-70504.5 (scan_en paths),10.0/10.0 at global route,0,2154 after pass 4,about 43000,not finished,pipe_route.rst
+first route,adm_pool,final,4.6,0,5.6/4.6,0,0,22196,2801.8,clock_trees.rst
+trial quarter corridors,adm_top,global route (trial views),29.4 after tree,0,10.0 after tree,21261,not routed,about 4800,not measured,top_route.rst
+trial middle corridor 5% adjustment,adm_top,global route (trial views),not measured,not measured,not measured,4485,not routed,about 4800,not measured,top_route.rst

@@ -14,28 +14,31 @@ tree.
 
 ![Placed top level](runs/adm_top_place.png)
 
-The design is **not signed off**. Every level is placed at full size at
-1.176 ns with scan flops, stitched chains and clock gates in. Clock trees,
-routing, GDS, the hand-off views and the full sign-off runs are the next
-work. The figures below come from commit `d94650e` (`make all`, records in
-`runs/`), and the bench figures from `signoff run --only bench` on the same
-RTL.
+The design is **not signed off**, and the first full pass from the trial
+netlist to GDS is not complete. The pool partition is routed with its GDS
+and hand-off views. The pipe partition was routed once with its ingress
+banks turned on their side, which the router could not clear
+(`runs/pipe_route.rst`), and is being routed again with the banks upright.
+The top has been taken through its scripted clock trunk and global route
+only on trial views (`runs/top_route.rst`). Figures name their runs; the
+placement figures come from commit `d94650e` and the pool's routed figures
+from the run recorded in `runs/signoff.csv`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | placed, setup WNS at SS with 5% OCV and 35 ps uncertainty: pipe -8.8 ps, pool +2.3 ps, top +120.9 ps | `runs/runs.csv` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: no clock tree or routing yet | |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | not measured: no clock tree yet | |
-| Skew, tap arrivals | 100 ps, within 30 ps | not measured: no clock tree yet | |
-| Hold buffers | under 10% of cell area | not measured: hold is repaired after the clock tree | |
-| SLVT share | at most 32% of cells | placed: pipe 18.0%, pool 17.2%, top 8.6% | `make check-cell-mix` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | pool routed and extracted: setup +4.6 ps, hold +4.6 ps, all modes and corners; pipe and top not yet routed | `signoff run signoff/adm_pool.toml` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: the flat check (`make check-flat-timing`) needs every level's sign-off outputs | |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pool 292 ps mean at SS after routing; pipe 274.5 to 332.5 ps at placement parasitics; top trunk and taps 216 to 226 ps on trial views | `runs/clock_trees.rst`, `runs/top_route.rst` |
+| Skew, tap arrivals | 100 ps, within 30 ps | pool 19.8 ps; top taps within 10.8 ps on trial views | same |
+| Hold buffers | under 10% of cell area | pool 2.63% (first routed run) | `make check-cell-mix LEVEL=adm_pool` |
+| SLVT share | at most 32% of cells | pool 16.4% routed; pipe 18.0%, top 8.6% placed | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
-| Utilization at the start | 54% in every partition | pipe 52.9%, pool 55.9% | `make check-floorplan` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured | |
+| Utilization at the start | 54% in every partition | pipe 53.3%, pool 53.4% of the free area | floorplan log |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pool 1.24% with M5 stripes every 5.4 um (first routed run), now every 2.7 um | `signoff run signoff/adm_pool.toml` |
 
 The placed sizes are 39,978 cells for a pipe, 20,744 for the pool and 3,610
 for the top's own logic, about 184,000 cells in all with 28 memories. The
@@ -54,10 +57,14 @@ judges every level. `make` builds every result from the committed files into
 |---|---|
 | `make ci` | the test command: the checks that CI runs (below) |
 | `make pipe-place`, `make pool-place`, `make top-place` | each level through placement |
-| `make checks` | the project's own checks |
+| `make pipe-final`, `make pool-final`, `make top-final` | each level through routing to its GDS and final netlist, SPEF and SDC |
+| `make pipe-abstract`, `make pool-abstract` | a routed partition's LEF and its Liberty view for each corner |
+| `make checks` | the project's own checks that need no layout |
+| `make check-flat-timing`, `make check-clock-report`, `make check-ir-sum` | the own checks across the levels, on every level's sign-off outputs |
+| `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
 
-`make ci` runs, side by side, `signoff run --only lock,design,bench,mutants`
+`make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed pipe
 and on the synthesized pool and top, the floorplan check of the placed pipe,
@@ -81,11 +88,15 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-Each miss of a sign-off check that CI runs stands in `signoff/pending` with
-its figure. The open work is the clock trees (each partition's tree and the
-top's scripted H-tree), hold repair, routing, GDS, the hand-off views (LEF,
-Liberty, netlist, SPEF and SDC from the routed partitions), the full sign-off
-runs at every level, flat timing across the levels, IR analysis and the IR
-sum of the levels, the clock report, and RTL freeze. The partition views that
-the top uses today are estimates from the placed partitions, and the memory
-Liberty views are estimates scaled from the kit's typical figures.
+Each miss of a full sign-off run stands in `signoff/pending` with its
+figure. The open work is the pipe's detailed route, final stage and views,
+the top on the routed partitions (floorplan to GDS with its scripted trunk),
+the full sign-off runs of the pipe and the top, flat timing and the clock
+report across the levels (`make check-flat-timing`, `make check-clock-report`,
+which read every level's sign-off outputs), the IR sum (`make check-ir-sum`),
+the scan shift through the top's chains on the final databases, and RTL
+freeze. The top's global route on trial views still overflowed at the mouths
+of the channels beside the pool (4,485 after the layer change), so the top
+routes with `-allow_congestion` and its detailed route may leave markers.
+The memory Liberty views are estimates scaled from the kit's typical
+figures.
