@@ -9,9 +9,11 @@ export POST_CTS_TCL = flow/adm_top/cts_post.tcl
 # Routing
 # The trunk and the branches route on M6 and M7, above the partitions' own
 # layers, where the top owns the corridors. Global routing goes on with
-# overflow left, so that the detailed router and sign-off show where it is.
+# overflow left, so that the detailed router and sign-off show where it is,
+# and the detailed router stops after 30 passes.
 export MIN_CLK_ROUTING_LAYER = M6
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
 export FASTROUTE_TCL = flow/adm_top/fastroute.tcl
 
 # GDS

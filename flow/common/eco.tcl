@@ -5,20 +5,31 @@
 set block [ord::get_db_block]
 set buffer_master BUFx2_ASAP7_75t_R
 
-# Find the ports that meet a flop with no buffer between
+# Find the ports that meet a flop with no buffer between, and the scan inputs
 # Scan stitching joins scan_in to the first flop of a chain and the last
-# flop to scan_out after the flow has buffered the other ports.
+# flop to scan_out after the flow has buffered the other ports. A scan input
+# that reaches its flop through hold buffers alone gets a port buffer too,
+# since on the pool its hold at the fast corner came out 0.15 ps short once
+# extracted.
 set ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
+  set buffered 0
+  set meets_flop 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      lappend ports $bterm
-      break
+    set inst [$iterm getInst]
+    if {[string match port_buffer_* [$inst getName]] || [string match input* [$inst getName]]} {
+      set buffered 1
     }
+    if {[[$inst getMaster] isSequential]} {
+      set meets_flop 1
+    }
+  }
+  if {$meets_flop || (!$buffered && [string match scan_in* [$bterm getName]] && [$bterm getIoType] eq "INPUT")} {
+    lappend ports $bterm
   }
 }
 puts "eco: [llength $ports] ports to buffer"
@@ -40,20 +51,32 @@ remove_fillers
 global_route -start_incremental
 
 # Buffer each of those ports beside its pin
+# The port alone moves to a new net, so that the buffer stands between the
+# port and everything that the old net reaches.
+set master [[ord::get_db] findMaster $buffer_master]
 set changed {}
 foreach bterm $ports {
   set name [$bterm getName]
   set net [$bterm getNet]
   set box [$bterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set core [$block getCoreArea]
-  set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 1.0), [ord::dbu_to_microns [$core xMax]] - 1.0)}]
-  set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 1.0), [ord::dbu_to_microns [$core yMax]] - 1.0)}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
   set buffer_name port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]
-  insert_buffer -buffer_cell $buffer_master -net [$net getName] -location [list $x $y] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
-  lappend changed $net [$block findNet ${buffer_name}_net]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set port_net [odb::dbNet_create $block ${buffer_name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $net $port_net
   puts "eco: $name buffered by $buffer_name"
 }
 
