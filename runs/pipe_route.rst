@@ -51,3 +51,60 @@ clear that, so the run was stopped in the seventh pass.
 The banks now stand upright (MY) in a row along the north edge, pins east,
 each with its own 4.32 um pin band, and the floorplan check expects that
 (``doc/floorplan.rst``). The pipe was then built again from the floorplan.
+
+Upright banks
+-------------
+
+The second pipe (commit ``0349d4b``'s flow) ran all 64 passes of the
+detailed router on eight threads, in 109 minutes, and ended with two
+markers (counts after each pass's own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+   * - 0
+     - 20,669
+   * - 1
+     - 4,589
+   * - 2
+     - 4,206
+   * - 3
+     - 217
+   * - 4
+     - 19
+   * - 5 to 10
+     - 12 to 8
+   * - 63
+     - 2
+
+The two that stayed are shorts on M4 between a wire and the obstruction of
+predictor bank 0, next to its pins:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_predictor/net3638 inst:u_predictor/g_bank\[0\].u_bank/u_macro
+     bbox = (8.0050, 73.0080) - (8.2600, 73.0320) on Layer M4
+   violation type: Short
+     srcs: net:u_predictor/net3635 inst:u_predictor/g_bank\[0\].u_bank/u_macro
+     bbox = (8.1490, 70.3200) - (8.2600, 70.3440) on Layer M4
+
+After pass 0 the markers were spread over M2 and M3 (6,582 end-of-line
+keep-outs on M2 alone), as in any dense block, and no longer gathered at the
+banks' pins.
+
+The floorplan check of CI then failed on this floorplan:
+
+.. code-block:: text
+
+   check_floorplan: ERROR pins: desc_data[0] at 38.700 um lies in front of a memory on the north edge, which ends at 46.040 um
+   check_floorplan: 67 errors
+
+``flow/adm_pipe/pins.tcl`` starts the north pins east of the memories whose
+top edge equals the core's, but the floorplan rounds each memory's y down to
+the M4 grid, so no memory matched and the descriptor and verdict pins
+started at the west end. The pins now start east of every memory within
+0.1 um of the north edge. The routed pipe of this pass predates that fix,
+and its descriptor and verdict pins stand over the banks.

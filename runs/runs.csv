@@ -21,3 +21,4 @@ turned banks,adm_pipe,detailed route pass 7 (stopped),0.1 at global route,-70504
 first route,adm_pool,final,4.6,0,5.6/4.6,0,0,22196,2801.8,clock_trees.rst
 trial quarter corridors,adm_top,global route (trial views),29.4 after tree,0,10.0 after tree,21261,not routed,about 4800,not measured,top_route.rst
 trial middle corridor 5% adjustment,adm_top,global route (trial views),not measured,not measured,not measured,4485,not routed,about 4800,not measured,top_route.rst
+upright banks,adm_pipe,route,-23.6 at global route (scan_en paths),-167.8,10.0 at global route,0,2,about 43000,not measured,pipe_route.rst
