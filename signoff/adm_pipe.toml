@@ -37,7 +37,7 @@ load_ff = 4
 
 [[mode]]
 name = "func"
-sdc = ["constraints/adm_pipe.func.sdc"]
+sdc = ["constraints/adm_pipe.func.sdc", "constraints/func_test_off.sdc"]
 
 [[mode]]
 name = "scan_shift"

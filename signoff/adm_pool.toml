@@ -31,7 +31,7 @@ load_ff = 4
 
 [[mode]]
 name = "func"
-sdc = ["constraints/adm_pool.func.sdc"]
+sdc = ["constraints/adm_pool.func.sdc", "constraints/func_test_off.sdc"]
 
 [[mode]]
 name = "scan_shift"

@@ -21,7 +21,7 @@ output_ns = [0.0, 0.25]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/adm_top.func.sdc"]
+sdc = ["constraints/adm_top.func.sdc", "constraints/func_test_off.sdc"]
 
 [[mode]]
 name = "scan_shift"
