@@ -14,7 +14,7 @@ export POST_CTS_TCL = flow/adm_top/cts_post.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 30
-export FASTROUTE_TCL = flow/adm_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/adm_top/fastroute.tcl
 
 # GDS
 # The merge takes each partition's own GDS from its final stage.

@@ -1,5 +1,8 @@
 # adm_top global routing layers
 
+# The floorplan stage set the stock layers, and this hook sets them again
+# before global routing.
+
 # Keep most of the tracks on every layer
 # The top's wires cross the partitions only on M7 and in the M6 corridors,
 # and with the stock quarter of every layer held back, the crossbar's
