@@ -51,8 +51,8 @@ remove_fillers
 global_route -start_incremental
 
 # Buffer each of those ports beside its pin
-# The port alone moves to a new net, so that the buffer stands between the
-# port and everything that the old net reaches.
+# The port keeps its own net, which has the port's name in the netlist, and
+# the cells on the other side of the buffer move to a new net.
 set master [[ord::get_db] findMaster $buffer_master]
 set changed {}
 foreach bterm $ports {
@@ -64,19 +64,21 @@ foreach bterm $ports {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
   set buffer_name port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]
   set buffer [odb::dbInst_create $block $master $buffer_name]
-  set port_net [odb::dbNet_create $block ${buffer_name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend changed $net $port_net
+  lappend changed $net $inner_net
   puts "eco: $name buffered by $buffer_name"
 }
 
