@@ -4,9 +4,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 
 # Start the north pins east of the north memories
+# A memory counts as on the north edge within 0.1 um of it, since the
+# floorplan rounds each memory's y down to the M4 grid.
 set east_of_macros 0
+set edge [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == [[$block getCoreArea] yMax]} {
+  if {[[$inst getMaster] isBlock] && $edge - [[$inst getBBox] yMax] < [ord::microns_to_dbu 0.1]} {
     set east_of_macros [expr {max($east_of_macros, [[$inst getBBox] xMax])}]
   }
 }
