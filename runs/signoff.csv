@@ -1,15 +1,29 @@
 name,figure,value
+adm_pipe,bench_descriptors_per_pipe_cycle,1
+adm_pipe,bench_sop_latency_cycles,15
+adm_pipe,cell_area_um2,6094.02
+adm_pipe,core_area_um2,12501.9
+adm_pipe,die_area_um2,12645.6
+adm_pipe,excepted_endpoints,0
+adm_pipe,exceptions,4
+adm_pipe,hold_slack_ns,0.005823
+adm_pipe,period_ns,1.176
+adm_pipe,power_mw,12.3741
+adm_pipe,setup_slack_ns,-0.000625
+adm_pipe,synth_cells,41538
+adm_pipe,timed_endpoints,24085
+adm_pipe,wire_length_um,279631
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
-adm_pool,cell_area_um2,2804.39
+adm_pool,cell_area_um2,2804.46
 adm_pool,core_area_um2,6836.04
 adm_pool,die_area_um2,6897.62
 adm_pool,excepted_endpoints,0
-adm_pool,exceptions,2
-adm_pool,hold_slack_ns,-0.000152
+adm_pool,exceptions,4
+adm_pool,hold_slack_ns,0.005341
 adm_pool,period_ns,1.176
-adm_pool,power_mw,7.05867
-adm_pool,setup_slack_ns,0.000529
+adm_pool,power_mw,7.05876
+adm_pool,setup_slack_ns,0.00053
 adm_pool,synth_cells,20642
-adm_pool,timed_endpoints,10128
-adm_pool,wire_length_um,112286
+adm_pool,timed_endpoints,8258
+adm_pool,wire_length_um,112282

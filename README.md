@@ -14,36 +14,49 @@ tree.
 
 ![Placed top level](runs/adm_top_place.png)
 
-The design is **not signed off**, and the first full pass from the trial
-netlist to GDS is not complete. The pool partition is routed with its GDS
-and hand-off views. The pipe partition was routed once with its ingress
-banks turned on their side, which the router could not clear
-(`runs/pipe_route.rst`), and is being routed again with the banks upright.
-The top has been taken through its scripted clock trunk and global route
-only on trial views (`runs/top_route.rst`). Figures name their runs; the
-placement figures come from commit `d94650e` and the pool's routed figures
-from the run recorded in `runs/signoff.csv`.
+The design is **not signed off**. The RTL is frozen (below). Both
+partitions are routed, with GDS, hand-off views and a full sign-off run each,
+whose misses stand in `signoff/pending`. The top is built on those views by
+`make top-final` (scripted clock trunk, global route with the overflow that
+`runs/top_route.rst` explains); its full sign-off run, flat timing across
+the levels, the clock report and the IR sum are still to run. The pipe was
+routed with the flow of commit `0349d4b`, before the fix of its north pin
+range (`runs/pipe_route.rst`), and the pool with that of commit `e020ae6`,
+before the fix of its port ECO.
+
+## RTL freeze
+
+The RTL is frozen from this commit on. A change now needs a reason from a
+report, a review or a failing test. The 54% start gives this outline:
+
+| Level | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| die (`adm_top`) | 336.960 | 224.640 | 75,694.7 |
+| `adm_pipe`, placed four times | 133.056 | 95.040 | 12,645.6 |
+| `adm_pool` | 57.024 | 120.960 | 6,897.6 |
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | pool routed and extracted: setup +4.6 ps, hold +4.6 ps, all modes and corners; pipe and top not yet routed | `signoff run signoff/adm_pool.toml` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: the flat check (`make check-flat-timing`) needs every level's sign-off outputs | |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pool 292 ps mean at SS after routing; pipe 274.5 to 332.5 ps at placement parasitics; top trunk and taps 216 to 226 ps on trial views | `runs/clock_trees.rst`, `runs/top_route.rst` |
-| Skew, tap arrivals | 100 ps, within 30 ps | pool 19.8 ps; top taps within 10.8 ps on trial views | same |
-| Hold buffers | under 10% of cell area | pool 2.63% (first routed run) | `make check-cell-mix LEVEL=adm_pool` |
-| SLVT share | at most 32% of cells | pool 16.4% routed; pipe 18.0%, top 8.6% placed | `make check-cell-mix` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, every corner: pool setup +0.5 ps, hold +5.3 ps; pipe setup -0.6 ps at one endpoint (func, SS), hold +5.8 ps | `signoff run signoff/adm_pool.toml`, `adm_pipe.toml` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: `make check-flat-timing` needs the top's sign-off outputs | |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | mean at SS after routing: pipe 278.4 ps, pool 296.5 ps; top trunk to the taps 226.6 to 233.1 ps and top registers 529 to 564 ps at the clock tree step | `runs/clock_trees.rst`, `make top-cts` log |
+| Skew, tap arrivals | 100 ps, within 30 ps | inside a partition: pipe 75.4 ps, pool 17.3 ps; top taps within 6.5 ps at the clock tree step; across the block not measured | same |
+| Hold buffers | under 10% of cell area | pipe 3.95%, pool 2.70% | `make check-cell-mix` on `6_final.odb` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15 | full sign-off runs |
+| SLVT share | at most 32% of cells | pipe 16.5%, pool 16.5%; top 8.6% placed | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
 | Utilization at the start | 54% in every partition | pipe 53.3%, pool 53.4% of the free area | floorplan log |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pool 1.24% with M5 stripes every 5.4 um (first routed run), now every 2.7 um | `signoff run signoff/adm_pool.toml` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.43%, pool 0.88%; top not yet read | `signoff run signoff/adm_pool.toml` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | CI |
 
-The placed sizes are 39,978 cells for a pipe, 20,744 for the pool and 3,610
-for the top's own logic, about 184,000 cells in all with 28 memories. The
-planned sizes were 24,000, 18,000 and 10,000, and `runs/sizing.rst` says why
-the plan was corrected instead of the design.
+The routed sizes are 44,892 cells for a pipe and 22,236 for the pool, and the
+top's own logic was 3,610 cells at placement, about 205,000 cells in all
+with 28 memories. The planned sizes were 24,000, 18,000 and 10,000, and
+`runs/sizing.rst` says why the plan was corrected instead of the design.
 
 ## Using the repository
 
@@ -89,14 +102,15 @@ the paths into the partitions unjudged.
 ## Open items
 
 Each miss of a full sign-off run stands in `signoff/pending` with its
-figure. The open work is the pipe's detailed route, final stage and views,
-the top on the routed partitions (floorplan to GDS with its scripted trunk),
-the full sign-off runs of the pipe and the top, flat timing and the clock
-report across the levels (`make check-flat-timing`, `make check-clock-report`,
-which read every level's sign-off outputs), the IR sum (`make check-ir-sum`),
-the scan shift through the top's chains on the final databases, and RTL
-freeze. The top's global route on trial views still overflowed at the mouths
-of the channels beside the pool (4,485 after the layer change), so the top
-routes with `-allow_congestion` and its detailed route may leave markers.
-The memory Liberty views are estimates scaled from the kit's typical
-figures.
+figure. The open work is the top on the routed partitions (`make top-final`
+was still in global routing when this was written) and its full sign-off
+run, flat timing and the clock report across the levels
+(`make check-flat-timing`, `make check-clock-report`, which read every
+level's sign-off outputs), the IR sum (`make check-ir-sum`), the scan shift
+through the top's chains on the final databases, a rebuild of the pipe with
+its north pin fix and of the pool with its port ECO fix, and the misses in
+`signoff/pending`. The top's global route still overflows at the mouths of
+the channels beside the pool (3,592 on the routed views), so the top routes
+with `-allow_congestion` and its detailed route may leave markers. The
+memory Liberty views are estimates scaled from the kit's typical figures,
+so timing, power and drop that involve the memories are estimates too.
