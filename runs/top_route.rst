@@ -64,3 +64,23 @@ and 50 um). The top's global route therefore runs with
 remains. Spreading the crossbar registers along the channel mouths, or
 moving the pipes' crossbar pins further from the pool's corners, was not
 tried.
+
+Top on the routed partitions
+----------------------------
+
+``make top-final`` on the routed partitions' views gave taps of 226.6 to
+233.1 ps and top registers at 529 to 564 ps in the clock tree step. The
+first global route still had the platform's adjustment, because ORFS sets
+the layers in the floorplan stage (overflow 20,990); with the 5% adjustment
+set again in a hook before global routing it left 3,592:
+
+.. code-block:: text
+
+   M3   788556   97171   12.32%   1 / 11 / 1460
+   M5   572554   59289   10.36%   1 /  6 /  516
+   M7   846356   42020    4.96%   0 /  3 /  974
+
+The incremental global route after the resizer's design repair then ran for
+more than 45 minutes without a result and was still running at the end of
+the session, so the top has no routed database yet. Removing the overflow at
+the channel mouths before that repair is the next step.
