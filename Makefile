@@ -119,7 +119,7 @@ top-floorplan: top-synth pipe-abstract pool-abstract
 	@$(STAGE) adm_top floorplan \
 	  --after adm_top/synth adm_pipe/view_slow adm_pipe/view_fast adm_pool/view_slow adm_pool/view_fast \
 	  --inputs flow/adm_top/floorplan.tcl flow/adm_top/plan.tcl flow/adm_top/macros.tcl \
-	  flow/adm_top/pdn.tcl flow/common/scan.tcl \
+	  flow/adm_top/check_pins.tcl flow/adm_top/pdn.tcl flow/common/scan.tcl \
 	  --outputs $(call RESULTS,adm_top)/2_floorplan.odb \
 	  -- $(call ORFS,adm_top) do-1_synth do-floorplan
 

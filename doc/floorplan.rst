@@ -177,16 +177,24 @@ follows the logic. East and west pins use M4 and north and south pins use M5.
    * - ``desc_*``, ``verdict_*``
      - north, east of the ingress banks
    * - ``xbar_*``, ``scan_*``
-     - north two thirds of the east edge
+     - east edge, the north 42.12 um, beyond the pool
    * - ``credit_*``, ``depart_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``
-     - south third of the east edge
+     - east edge, the south 21.6 um, at the band
 
-The east edge faces the pool in every orientation. Its north end lies next
-to the top's crossbar registers, and its south end next to the band between
-the pipes, which holds the top's configuration, credit and departure
-registers. The scan pins stay north, near the ingress banks, whose bypass
-``scan_mode`` sets. On the south third, that path missed by 6.9 ps at
-placement.
+The east edge faces the pool in every orientation. The top stands the pool
+(120.96 um high) centred between the two pipes of a column, which are
+17.28 um apart, so the pool covers the south 51.84 um of the edge, across
+a 6.9 um channel, and the north 43.2 um faces the open area north or south
+of the pool that holds the top's crossbar registers. The crossbar pins take
+that part, less one row pitch of margin. With them on the north two thirds
+of the edge, the first top put some 150 crossbar wires up each channel and
+over the pipes' edges on M7, and its global route overflowed at the mouths
+of the channels (``runs/top_route.rst``). The south end of the edge meets
+the band between the pipes, which holds the top's configuration, credit and
+departure registers, so those pins take the 21.6 um there. The scan pins
+stay with the crossbar pins, near the ingress banks, whose bypass
+``scan_mode`` sets; at the south end of the edge that path missed by 6.9 ps
+at placement.
 
 .. list-table::
    :header-rows: 1
@@ -194,27 +202,40 @@ placement.
    * - Ports of ``adm_pool``
      - Edge
    * - slot 0 of ``xbar_req_*``, ``xbar_res_*``, ``xbar_adj_*``, ``depart_*``
-     - north half of the west edge
+     - west half of the north edge, between the corner banks
    * - slot 1 of the same buses
-     - north half of the east edge
+     - east half of the north edge
    * - slot 2
-     - south half of the west edge
+     - west half of the south edge
    * - slot 3
-     - south half of the east edge
-   * - ``xbar_status``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
-     - north
+     - east half of the south edge
+   * - ``xbar_status``, ``cfg_*``, ``core_rst_n``, ``scan_*``
+     - west edge, the middle 17.28 um, where the band crosses
+   * - ``core_clk``
+     - north edge, under the top's centre clock buffer
+
+The pool's west and east edges face the 6.9 um channels, and its north and
+south edges the open areas with the crossbar registers and the pipes'
+crossbar pins, so every slot pin lies on the north or south edge, clear of
+the corner banks by 2.16 um. The top's floorplan stops
+(``flow/adm_top/check_pins.tcl``) if any crossbar pin of a pipe lies within
+the pool's height, or any of the pool's lies on its west or east edge.
 
 M6 corridors
 ------------
 
-A partition leaves a third of its M6 tracks to the top. The corridors are two
-routing blockages across the full width, each holding half of those tracks,
-centred a quarter of the height from the north and south edges. They are
-symmetric about the horizontal centre line, so every orientation of the
-partition leaves them in the same place. For the pipe (95.04 um, 1485 M6
-tracks) each corridor is 248 tracks, 15.872 um high, centred at 23.76 um and
-71.28 um. For the pool (120.96 um, 1890 tracks) each is 315 tracks, 20.16 um
-high, centred at 30.24 um and 90.72 um.
+A partition leaves a third of its M6 tracks to the top. In the pipe the
+corridors are two routing blockages across the full width, each holding half
+of those tracks, centred a quarter of the height from the north and south
+edges. They are symmetric about the horizontal centre line, so every
+orientation of the pipe leaves them in the same place. For the pipe
+(95.04 um, 1485 M6 tracks) each corridor is 248 tracks, 15.872 um high,
+centred at 23.76 um and 71.28 um. The pool has one corridor, 40.32 um high,
+on the middle of its height (``flow/adm_pool/macros.tcl``), where the top's
+band between the pipes crosses it: with two corridors at a quarter and three
+quarters of its height, the top's configuration and credit wires between the
+west and east bands found no horizontal track across the pool
+(``runs/top_route.rst``).
 
 Power grid
 ----------

@@ -15,8 +15,8 @@ set expectations {
     keep_out 1.08
     pins {
       {north {0 1} past_macros {desc_* verdict_*}}
-      {east {0.333 1} anywhere {xbar_* scan_*}}
-      {east {0 0.334} anywhere {credit_* depart_* cfg_* core_clk core_rst_n}}
+      {east {0.55 1} anywhere {xbar_* scan_*}}
+      {east {0 0.23} anywhere {credit_* depart_* cfg_* core_clk core_rst_n}}
     }
     slot_buses {}
     pin_layers {north M5 south M5 east M4 west M4}
@@ -31,11 +31,12 @@ set expectations {
     corridors {0.5}
     keep_out 1.08
     pins {
-      {north {0 1} anywhere {xbar_status* cfg_* core_clk core_rst_n scan_*}}
-      {west {0.5 1} anywhere {slot 0}}
-      {east {0.5 1} anywhere {slot 1}}
-      {west {0 0.5} anywhere {slot 2}}
-      {east {0 0.5} anywhere {slot 3}}
+      {north {0 1} anywhere {core_clk}}
+      {west {0.42 0.58} anywhere {xbar_status* cfg_* core_rst_n scan_*}}
+      {north {0 0.5} anywhere {slot 0}}
+      {north {0.5 1} anywhere {slot 1}}
+      {south {0 0.5} anywhere {slot 2}}
+      {south {0.5 1} anywhere {slot 3}}
     }
     slot_buses {xbar_req xbar_res xbar_adj depart}
     pin_layers {north M5 south M5 east M4 west M4}

@@ -20,14 +20,25 @@ set to [ord::dbu_to_microns [$die xMax]]
 set_io_pin_constraint -pin_names {desc_valid desc_data* verdict_valid verdict_data*} \
   -region top:$from-$to
 
-# Put the crossbar and scan pins on the north two thirds of the east edge
-# The east edge faces the pool in every orientation. Its north end lies
-# next to the top's crossbar registers and its south end next to the band
-# that holds the top's configuration, credit and departure registers. The
-# scan pins stay north, near the ingress banks whose bypass scan_mode sets.
-set third [ord::dbu_to_microns [expr {[$die yMax] / 3}]]
-set_io_pin_constraint -pin_names {xbar_* scan_*} -region right:$third-[ord::dbu_to_microns [$die yMax]]
+# Put the crossbar and scan pins on the part of the east edge beyond the pool
+# The east edge faces the pool in every orientation. The top stands the
+# pool, 120.96 um high, centred between the two pipes of a column, which are
+# 17.28 um apart, so the pool covers the 51.84 um of the edge nearest the
+# band, and the 6.9 um channel lies between. The rest of the edge, 43.2 um,
+# faces the open area north or south of the pool, where the top's crossbar
+# registers stand. Crossbar pins in front of the channel sent some 150 wires
+# up the channels and over the pipes' edges on M7 to that area, which is
+# where the top's global route overflowed (runs/top_route.rst). The top's
+# floorplan stops if a crossbar pin of any copy faces the pool. The scan
+# pins stay north, near the ingress banks whose bypass scan_mode sets.
+set open_edge 43.2
+set top [ord::dbu_to_microns [$die yMax]]
+set xbar_from [expr {$top - $open_edge + 1.08}]
+set_io_pin_constraint -pin_names {xbar_* scan_*} -region right:$xbar_from-$top
 
-# Put credit, departure, configuration, clock and reset pins below them
+# Put credit, departure, configuration, clock and reset pins at the south end
+# The channel beside the pool meets the band that holds the top's
+# configuration, credit and departure registers at the south end of the
+# edge. These pins take the 21.6 um next to that mouth.
 set_io_pin_constraint -pin_names {credit_* depart_* cfg_* core_clk core_rst_n} \
-  -region right:0-$third
+  -region right:0-21.6

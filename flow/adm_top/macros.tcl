@@ -33,6 +33,8 @@ foreach {name orientation x y} [dict get $plan placements] {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $x $y]
 }
 
+source flow/adm_top/check_pins.tcl
+
 # Keep the channels beside the pool plain
 # The rows are cut where a partition stands on both sides, so that no cell
 # or tap lands there. Where a channel meets a band or a region, its rows

@@ -18,6 +18,16 @@ export POST_CTS_TCL ?= flow/common/cts_post.tcl
 export ADM_TREE_LATENCY_PS = 300
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Repair margins
+# The first routed partitions met sign-off's hold by 5.8 ps (pipe) and
+# 5.3 ps (pool) with a 10 ps margin, and hold inside a partition reads some
+# 5 ps worse in flat timing than alone. The pipe missed setup by 0.6 ps at
+# one endpoint with no setup margin, and both partitions passed slew limits
+# at the last repair but crossed 0.32 ns after routing (0.333 and 0.322 ns).
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+
 # Routing
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1

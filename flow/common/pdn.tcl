@@ -13,7 +13,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 stripes stand 2.7 um apart, because the cell rails carry most of
 # the drop. At 5.4 um the pool's drop was 1.24% against its 0.8% share.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The pool's stripes are 0.216 um wide, the next width that the kit allows:
+# its middle third is the M6 corridor, with no straps, so the cells there
+# hang on up to 20 um of M5, and with stripes of 0.12 um the pool dropped
+# 0.88% there, at its east edge (runs/signoff_partitions.rst).
+set m5_width [dict get {adm_pipe 0.12 adm_pool 0.216} $::env(DESIGN_NAME)]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
