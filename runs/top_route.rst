@@ -81,6 +81,66 @@ set again in a hook before global routing it left 3,592:
    M7   846356   42020    4.96%   0 /  3 /  974
 
 The incremental global route after the resizer's design repair then ran for
-more than 45 minutes without a result and was still running at the end of
-the session, so the top has no routed database yet. Removing the overflow at
-the channel mouths before that repair is the next step.
+more than 45 minutes without a result, so the top had no routed database
+from that pass.
+
+Why the mouths overflowed
+-------------------------
+
+The congestion report of that run put most of the overflow in gcells with
+no capacity at all: 1,690 of the 3,592 were vertical overflow in gcells of
+capacity 0, over the pool's north part and over the pipes' east edges. The
+global router gives M7 no capacity above a partition's M6 obstruction. With
+the partitions taken out of the database its M7 resources are 1,950,937;
+with them in, 958,855, which is the share of the die outside their M6
+obstructions (both counted with no layer adjustment on the clock tree
+database of the trial below). So the crossbar's vertical wires had only the
+channels, the open areas and the M7 over the M6 corridors, and the channels
+carried some 390 nets across y = 155 um (guides of the routed-view run),
+from the pipes' crossbar pins on the north two thirds of their east edges
+and the pool's slot pins on its west and east edges.
+
+Pins facing the open areas
+--------------------------
+
+The pipes' crossbar and scan pins now take the 42.12 um of the east edge
+beyond the pool, and the pool's slot pins its north and south edges between
+the corner banks (``doc/floorplan.rst``). The top's floorplan stops if a
+crossbar pin faces a channel. A trial top was built on the partitions'
+routed abstracts with the pins moved to where the rebuilt partitions' pin
+placement put them, and the routed partitions' timing views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow
+     - Where
+   * - pins facing the open areas, global route after placement
+     - 220 (M7)
+     - two nets
+   * - same, after the clock tree
+     - 222 (M7 220, M6 2)
+     - the same two nets
+   * - epoch ports next to the channels, after the clock tree
+     - 0
+     -
+
+The two nets carried the verdicts' epoch bit, which the top drives from
+the band, to ports in the middle of the pipes' stretch of the north and
+south edges, straight over the pipes, where M7 has no capacity in the
+global router. The incremental route after the design repair then stopped
+on that overflow (GRT-0232). The epoch ports now take the end of the
+stretch next to the channel (``flow/adm_top/pins.tcl``). With that the
+global route, the design repair and the incremental routes finished in
+93 s on 4 threads with no overflow.
+
+Hold at the top
+---------------
+
+With a 20 ps hold margin the top's repair after the tree inserted 1,462
+BUFx2, 15.8% of its own cell area (limit under 10%). The platform's
+don't-use list bars every ``*xp*`` cell, the kit's delay cells
+``HB1xp67`` to ``HB4xp67`` among them. With those freed for the top's
+repair and the top's margin at 10 ps, it inserted 202 buffers, 3.5% of
+the top's cell area, in the same trial.

@@ -24,3 +24,9 @@ export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),build/$(partition)/res
 # The platform gives M8 and M9 no resistance, and the drop analysis of the
 # final report stops without it. The values are the extraction rules'.
 export PRE_FINAL_REPORT_TCL = flow/adm_top/final_rc.tcl
+
+# Hold margin
+# The top's hold paths run between its registers and the partitions' views,
+# which carry the routed partitions' own extracted delays, so the top keeps
+# the 10 ps margin of its earlier runs.
+export HOLD_SLACK_MARGIN = 10

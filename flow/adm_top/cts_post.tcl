@@ -138,8 +138,13 @@ foreach net_name $::adm_branch_nets {
 # arrival, and the 5% derates on about 700 ps of tree cost each such path
 # about 70 ps of hold at the slow corner. That takes more buffers than the
 # stock fifth of the top's cells.
+# The platform bars every *xp* cell, the kit's delay cells HB1xp67 to
+# HB4xp67 with them. With BUFx2 alone, hold repair took 1,462 buffers,
+# 15.8% of the top's own cell area. The delay cells are freed here for that
+# repair.
 source $::env(ADM_SDC)
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper -max_buffer_percent 100
 detailed_placement
 check_placement -verbose

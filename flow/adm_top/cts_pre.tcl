@@ -111,6 +111,13 @@ dict with plan {
 set entry [[$block findBTerm core_clk] getBBox]
 set entry_y [ord::dbu_to_microns [expr {([$entry yMin] + [$entry yMax]) / 2}]]
 
+# Keep the root on the band's rows
+# The pin placer may put the clock port anywhere on the band's stretch of
+# the west edge, up to the partitions' halos, where no row runs; the root
+# stands at the port's height, held two rows inside the band.
+set band_high [expr {$band_low + [dict get $plan band]}]
+set entry_y [expr {min(max($entry_y, $band_low + 1.62), $band_high - 1.62)}]
+
 
 # Build the trunk from the west entry to the centre
 # The trunk runs along the west band and up the west channel to the centre.
