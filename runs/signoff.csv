@@ -15,15 +15,15 @@ adm_pipe,timed_endpoints,24085
 adm_pipe,wire_length_um,279631
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
-adm_pool,cell_area_um2,2804.46
+adm_pool,cell_area_um2,2928.48
 adm_pool,core_area_um2,6836.04
 adm_pool,die_area_um2,6897.62
 adm_pool,excepted_endpoints,0
 adm_pool,exceptions,4
-adm_pool,hold_slack_ns,0.005341
+adm_pool,hold_slack_ns,0.018207
 adm_pool,period_ns,1.176
-adm_pool,power_mw,7.05876
-adm_pool,setup_slack_ns,0.00053
+adm_pool,power_mw,7.08198
+adm_pool,setup_slack_ns,0.016969
 adm_pool,synth_cells,20642
 adm_pool,timed_endpoints,8258
-adm_pool,wire_length_um,112282
+adm_pool,wire_length_um,118368

@@ -57,6 +57,12 @@ lef = "build/adm_pool/results/asap7/adm_pool/base/adm_pool.lef"
 gds = "build/adm_pool/results/asap7/adm_pool/base/6_final.gds"
 lib = { slow = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_slow.lib", typical = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_typical.lib", fast = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_fast.lib" }
 
+# The AHB slave decodes only the transfer's active bit
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY get a zero-wait OKAY and SEQ is served as NONSEQ (doc/interface.rst), so the slave reads only HTRANS[1], which marks an active transfer"
+
 # Scan is stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -30,3 +30,10 @@ export PRE_FINAL_REPORT_TCL = flow/adm_top/final_rc.tcl
 # which carry the routed partitions' own extracted delays, so the top keeps
 # the 10 ps margin of its earlier runs.
 export HOLD_SLACK_MARGIN = 10
+
+# Routed database changes
+# The top adds a round of slew and hold repair on its extracted wires to the
+# port ECO of every level.
+export POST_DENSITY_FILL_TCL = flow/adm_top/final_eco.tcl
+export ADM_ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+export ADM_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

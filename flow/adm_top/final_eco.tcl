@@ -1,0 +1,87 @@
+# adm_top routed database changes
+
+# The port ECO of every level runs first. Then the top gets one round of
+# slew and hold repair on its extracted wires, since the global router's
+# estimate missed both on the crossbar's long wires: on the first routed
+# top, BUFx2 drivers of 150 um crossbar wires over the pool gave up to
+# 0.574 ns of slew at the slow corner (limit 0.32 ns, 251 pins), and hold
+# at the crossbar registers missed by up to 24 ps, while the global route's
+# repair had seen neither. The extraction here is the final report's, which
+# gave the same slews as sign-off on that top (runs/top_route.rst).
+source flow/common/eco.tcl
+
+set block [ord::get_db_block]
+
+# Extract the routed wires and time both corners with them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts [format "eco: worst slew slack %.1f ps, worst hold slack %.1f ps on the extracted wires" \
+  [sta::max_slew_check_slack] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Note every cell and its master, so that new and resized cells are found
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set spacers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend spacers [[$inst getMaster] getName]
+  }
+}
+set spacers [lsort -unique $spacers]
+
+# Repair slew, then hold, with the top's margins
+# The finish stage no longer has the flow's margin variables, so the top's
+# settings pass them under names of their own.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ADM_ECO_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ADM_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+
+# Legalize the new and resized cells only, and route their nets again
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $moved] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+set nets {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1
+filler_placement $spacers
+global_connect
+check_placement
+
+puts [format "eco: worst hold slack %.1f ps after the repair, before extraction" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
