@@ -68,7 +68,7 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 	  -- $(call BACKEND,adm_$*) do-cts
 
 %-grt: %-cts
-	@$(STAGE) adm_$* grt --after adm_$*/cts --inputs $(call BACKEND_INPUTS,adm_$*) $(wildcard flow/adm_$*/fastroute.tcl) \
+	@$(STAGE) adm_$* grt --after adm_$*/cts --inputs $(call BACKEND_INPUTS,adm_$*) $(wildcard flow/adm_$*/fastroute.tcl flow/adm_$*/grt_post.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/5_1_grt.odb \
 	  -- $(call BACKEND,adm_$*) do-5_1_grt
 

@@ -226,6 +226,31 @@ pool). The tree builder is given only the branch nets and ``ahb_clk``.
 its driver until its registers' mean arrival equals the mean tap arrival
 plus the partitions' 300 ps.
 
+Routing and the final stage
+---------------------------
+
+Every level routes with the back end's repair margins of
+``flow/common/backend.mk`` (20 ps of hold, 10 ps of setup, 10% of slew;
+the top keeps 10 ps of hold). ``flow/common/eco.tcl`` runs on the routed
+database in the final stage of the pool and the top: it buffers every port
+that meets a flop and every scan input, legalizes the new cells alone and
+routes their nets again. The pipe leaves it out (``ECO_adm_pipe`` in the
+``Makefile``), since its detailed route stopped on a pin without an access
+point (DRT-1231) on a net that it had not touched.
+
+The top's global route has two hooks. The global router gives a block's M7
+no capacity wherever the block has an M6 obstruction, though M7 is the top's
+own layer over every partition, so ``flow/adm_top/fastroute.tcl`` gives
+each partition copy, for global routing only, a master that is its view
+without the M6 obstruction, blocks those M6 areas at the top, and keeps 95%
+of every layer; ``flow/adm_top/grt_post.tcl`` puts the views back before the
+database is written, so the detailed router and every later stage see the
+partitions' own obstructions (``runs/top_route.rst``). In the top's final
+stage ``flow/adm_top/final_eco.tcl`` runs the port ECO and then a round of
+hold repair on the extracted wires (the final report's extraction), since
+the crossbar registers missed hold by up to 24 ps once extracted on the
+first routed top.
+
 Partition views
 ---------------
 

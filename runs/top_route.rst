@@ -144,3 +144,46 @@ don't-use list bars every ``*xp*`` cell, the kit's delay cells
 ``HB1xp67`` to ``HB4xp67`` among them. With those freed for the top's
 repair and the top's margin at 10 ps, it inserted 202 buffers, 3.5% of
 the top's cell area, in the same trial.
+
+Repair on the extracted wires
+-----------------------------
+
+The trial top was routed to its final stage with 4 threads (detailed route
+16.4 min, 0 markers; port ECO with its detailed route 12.9 min, 0 markers)
+and held to sign-off's slack and electrical checks on the trial views
+(``build/trial_top.toml``, a copy of ``signoff/adm_top.toml`` pointing at
+the trial, not committed):
+
+.. code-block:: text
+
+   fail slew/func/SS: 251 pins over; worst _2079_/B2 0.5744 ns (at most 0.32)
+   fail hold/func/SS: -0.024343 ns (at least 0), u_pipe2/xbar_res_data[107]
+        to u_crossbar.merge_data[107]$_DFF_P_/D; 64 of 2757 endpoints miss
+   setup slack +54.2 ps
+
+The worst slews were BUFx2 drivers of crossbar wires about 155 um long
+between the areas south and north of the pool. The final report's own
+extraction gave the same 251 pins and the same 0.5744 ns, while the global
+route's repair had seen none of them.
+
+A first answer was a round of ``repair_design`` and hold repair on the
+extracted wires in the final stage. On the trial it found 276 slew misses
+(130 buffers, 100 cells resized) and 136 hold endpoints (194 buffers) and
+routed 826 nets again to 0 markers, but sign-off's electrical check then read
+234 pins over, the worst at 1.139 ns, and 53 over their capacitance limit:
+with no rows over the pool, the buffers placed on the long wires were
+legalized away from them. The same round on the top built on the rebuilt
+partitions gave a worst slew of 1.02 ns (flow extraction, 248 pins over).
+The round keeps its hold repair only (``flow/adm_top/final_eco.tcl``).
+
+The long wires ran on M3 and M5 through the channels because of the global
+router's model of the partitions. It gives a block's M7 no capacity wherever
+the block has an M6 obstruction: on the top's clock tree database it counts
+958,855 M7 resources with the views as written and 1,950,937 with their M6
+obstructions left out of the LEF (M3 is 844,485 either way). For global
+routing only, ``flow/adm_top/fastroute.tcl`` gives each partition copy a
+master that is its view without the M6 obstruction and blocks the same M6
+areas at the top, which blocks M6 alone; ``flow/adm_top/grt_post.tcl`` puts
+the views back before the database is written. On the top's clock tree
+database the global route then used 72,482 M7 resources instead of about
+25,000 and left no overflow.

@@ -15,6 +15,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = flow/adm_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/adm_top/grt_post.tcl
 
 # GDS
 # The merge takes each partition's own GDS from its final stage.
@@ -32,8 +33,7 @@ export PRE_FINAL_REPORT_TCL = flow/adm_top/final_rc.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routed database changes
-# The top adds a round of slew and hold repair on its extracted wires to the
-# port ECO of every level.
+# The top adds a round of hold repair on its extracted wires to the port ECO
+# of every level.
 export POST_DENSITY_FILL_TCL = flow/adm_top/final_eco.tcl
-export ADM_ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ADM_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -1,13 +1,13 @@
 # adm_top routed database changes
 
-# The port ECO of every level runs first. Then the top gets one round of
-# slew and hold repair on its extracted wires, since the global router's
-# estimate missed both on the crossbar's long wires: on the first routed
-# top, BUFx2 drivers of 150 um crossbar wires over the pool gave up to
-# 0.574 ns of slew at the slow corner (limit 0.32 ns, 251 pins), and hold
-# at the crossbar registers missed by up to 24 ps, while the global route's
-# repair had seen neither. The extraction here is the final report's, which
-# gave the same slews as sign-off on that top (runs/top_route.rst).
+# The port ECO of every level runs first. Then the top gets a round of hold
+# repair on its extracted wires: on the first routed top the crossbar
+# registers missed hold by up to 24 ps at the slow corner once extracted,
+# while the global route's repair had met it. The extraction is the final
+# report's, which gave the same figures as sign-off (runs/top_route.rst).
+# Slew is not repaired here: with no rows over the pool, the buffers that
+# repair_design put on the crossbar's long wires were legalized away from
+# them, and the worst slew rose from 0.57 to 1.02 ns.
 source flow/common/eco.tcl
 
 set block [ord::get_db_block]
@@ -36,12 +36,11 @@ foreach inst [$block getInsts] {
 }
 set spacers [lsort -unique $spacers]
 
-# Repair slew, then hold, with the top's margins
+# Repair hold with the top's margin
 # The finish stage no longer has the flow's margin variables, so the top's
-# settings pass them under names of their own.
+# settings pass the margin under a name of its own.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(ADM_ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ADM_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 
 # Legalize the new and resized cells only, and route their nets again
