@@ -46,6 +46,20 @@ foreach master_name {adm_pipe adm_pool} {
   puts -nonewline $output $text
   close $output
   read_lef $copy
+  # The timer checks that a swapped master has the same timing arcs, so the
+  # stand-in gets the view's Liberty of each corner under its own name.
+  foreach corner $::env(CORNERS) {
+    set lib_source build/$master_name/results/asap7/$master_name/base/${master_name}_$corner.lib
+    set lib_copy $::env(RESULTS_DIR)/${master_name}_grt_$corner.lib
+    set input [open $lib_source]
+    set lib_text [read $input]
+    close $input
+    set renamed [regsub -all "\\m${master_name}(_$corner)?\\M" $lib_text "${master_name}_grt\\1"]
+    set output [open $lib_copy w]
+    puts -nonewline $output $renamed
+    close $output
+    read_liberty -corner $corner $lib_copy
+  }
   set grt_master [[ord::get_db] findMaster ${master_name}_grt]
   if {$grt_master eq "NULL"} {
     utl::error FLW 941 "grt: $copy gave no master ${master_name}_grt"
