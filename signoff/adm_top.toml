@@ -57,6 +57,42 @@ lef = "build/adm_pool/results/asap7/adm_pool/base/adm_pool.lef"
 gds = "build/adm_pool/results/asap7/adm_pool/base/6_final.gds"
 lib = { slow = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_slow.lib", typical = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_typical.lib", fast = "build/adm_pool/results/asap7/adm_pool/base/adm_pool_fast.lib" }
 
+# Crossings between core_clk and ahb_clk (doc/budgets.rst, "Paths between
+# core_clk and ahb_clk"), and the partitions' constant outputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.flag_ack", "u_ahb_slave.request", "u_ahb_slave.restart_request", "u_bridge_core.ack", "u_bridge_core.flag", "u_bridge_core.restart_ack"]
+reason = "the bridge's four-phase handshake levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.ahb_reset_level"]
+reason = "the AHB side's reset level, which the core side takes through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_addr", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+to = ["u_bridge_core.cfg_addr", "u_bridge_core.cfg_valid", "u_bridge_core.cfg_write", "u_bridge_core.cfg_wdata", "u_bridge_core.read_select", "u_bridge_core.state"]
+reason = "the held request bus, stable from before the request level rises until the acknowledge falls; the core side reads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.read_data"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "the held read data, stable from before the acknowledge rises until the request falls; the AHB side takes it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pipe*.cfg_rdata", "u_pipe*.xbar_res_data"]
+to = ["u_bridge_core.read_data", "u_crossbar.merge_data"]
+reason = "reserved read-back bits 20 to 31 and the clamped sign bit 32 of each egress result, tied inside the pipe (its [[allow]] constant_output entries), so the pipe's view gives them no clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.access_addr"]
+to = ["scan_out"]
+reason = "the last flop of the ahb_clk scan chain drives scan_out[6], whose output budget counts from core_clk; scan_en is held low in func, so the path carries no data there, and it is timed in scan_shift"
+
 # The AHB slave decodes only the transfer's active bit
 [[allow]]
 what = "unread_input"
