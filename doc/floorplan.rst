@@ -421,6 +421,12 @@ Ports use M4 on the east and west edges and M5 on the north and south edges.
    * - ``ahb_*``, ``pool_status*``, clocks, resets, ``scan_*``
      - west, along the west band
 
+The last verdict bit of each pipe, the epoch, comes from the top's band and
+not from the pipe, so its port takes the 4.32 um of its pipe's stretch next
+to the channel. In the middle of the stretch its wire ran straight over the
+pipe, where the global router gave M7 no capacity, and those two nets left
+all of a trial top's overflow (``runs/top_route.rst``).
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 

@@ -22,3 +22,6 @@ first route,adm_pool,final,4.6,0,5.6/4.6,0,0,22196,2801.8,clock_trees.rst
 trial quarter corridors,adm_top,global route (trial views),29.4 after tree,0,10.0 after tree,21261,not routed,about 4800,not measured,top_route.rst
 trial middle corridor 5% adjustment,adm_top,global route (trial views),not measured,not measured,not measured,4485,not routed,about 4800,not measured,top_route.rst
 upright banks,adm_pipe,route,-23.6 at global route (scan_en paths),-167.8,10.0 at global route,0,2,about 43000,not measured,pipe_route.rst
+open-area pins and margins,adm_pipe,sign-off,-7.9,-11.0,38.2/12.4,0,1,48712,6378.9,signoff_partitions.rst
+open-area pins and margins,adm_pool,sign-off,17.0,0,44.6/18.2,0,0,23943,2928.5,signoff_partitions.rst
+first routed top,adm_top,sign-off,150.2,0,13.4/10.1,0,1,4086,588.3,signoff_top.rst

@@ -1,18 +1,82 @@
 Partition sign-off runs
 =======================
 
-Both partitions went through ``signoff run signoff/adm_LEVEL.toml -j 4
---record`` on their final databases: the pipe of the flow at commit
-``0349d4b`` with the port ECO left out (``5c9982f``), the pool of the flow
-at commit ``e020ae6``. Both runs had the functional mode's test enables held
-low (``constraints/func_test_off.sdc``). The pipe's run read the
-configuration before its unread inputs and constant outputs were listed, and
-a run of ``--only structure`` afterwards passed 7 of 7. The figures are in
-``runs/signoff.csv``, and the layouts in ``runs/adm_pipe_route.png`` and
+Rebuilt partitions
+------------------
+
+Both partitions were built again with the crossbar pins on the edges that
+face the top's open areas, the back end's repair margins (20 ps hold, 10 ps
+setup, 10% slew) and, for the pool, M5 stripes of 0.216 um, by the flow of
+commit ``53fca0a`` (the pipe without the port ECO, as before). Each went
+through ``signoff run signoff/adm_LEVEL.toml -j 4 --record`` with the
+functional mode's test enables held low. The figures are in
+``runs/signoff.csv`` and the layouts in ``runs/adm_pipe_route.png`` and
 ``runs/adm_pool_route.png``.
 
+.. code-block:: text
+
+   adm_pipe
+   FAIL  electrical   13 of 14 items passed, 600 s
+           fail pending/slew/*: nothing fails under the pending row adm_pipe:electrical:slew/*: remove the row
+           fail setup/func/SS: -0.007912 ns (at least 0), u_egress/key[3]$_DFF_P_/QN to u_egress/batch_effective[16]$_DFF_P_/D; 4 of 11823 endpoints miss, by 0.01104 ns in all
+   FAIL  clocks       8 of 10 items passed, 1460 s
+           fail slew/func/TT: 63.147 ps (at most 60), u_ingress/g_correction[1].row[18]$_DFF_P_/CLK; 3 of 5638 pins over
+           fail slew/scan_shift/TT: 63.147 ps (at most 60), u_ingress/g_correction[1].row[18]$_DFF_P_/CLK; 3 of 5638 pins over
+           fail rules/Short/M4: 1 in .../adm_pipe/routing/violations.txt: inst:u_predictor/g_bank[0].u_bank/u_macro and u_predictor/net5093 at 8.204 73.836 um
+   SIGNOFF FAIL adm_pipe (not signed off): 23 passed; failed: clocks, electrical; open: routing, slack
+
+   adm_pool, second run after its pending rows were cleared
+   SIGNOFF PASS adm_pool: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The pipe's slew row has been taken out of ``signoff/pending`` since, and its
+setup, clock slew and short rows stand there with these figures. The pool's
+first run of this build failed only on its three pending rows, which no
+longer failed; they were taken out and the second run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``adm_pipe``
+     - ``adm_pool``
+   * - setup slack at SS (ns)
+     - -0.0079
+     - 0.0170
+   * - hold slack, worst corner (ns)
+     - 0.0124 (FF)
+     - 0.0182 (FF)
+   * - mean clock latency at SS (ns)
+     - 0.298
+     - 0.297
+   * - clock skew (ns)
+     - 0.053
+     - 0.016
+   * - static drop (% of the supply)
+     - 0.37
+     - 0.55
+   * - power (mW)
+     - 12.56
+     - 7.08
+   * - placed cells
+     - 48,712
+     - 23,943
+   * - router markers
+     - 1
+     - 0
+   * - mutants, all and control (%)
+     - 93.3, 85.0
+     - 90.0, 75.0
+
+First build
+-----------
+
+The first partitions were built by the flow of commit ``0349d4b`` (the pipe,
+with the port ECO left out, ``5c9982f``) and ``e020ae6`` (the pool), with
+the pipe's crossbar pins on the north two thirds of its east edge and the
+pool's slot pins on its west and east edges.
+
 ``adm_pipe``
-------------
+~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -33,7 +97,7 @@ a run of ``--only structure`` afterwards passed 7 of 7. The figures are in
    SIGNOFF FAIL adm_pipe (not signed off): 23 passed; failed: structure, routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ``adm_pool``
-------------
+~~~~~~~~~~~~
 
 .. code-block:: text
 

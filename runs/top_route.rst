@@ -187,3 +187,15 @@ areas at the top, which blocks M6 alone; ``flow/adm_top/grt_post.tcl`` puts
 the views back before the database is written. On the top's clock tree
 database the global route then used 72,482 M7 resources instead of about
 25,000 and left no overflow.
+
+The routed top
+--------------
+
+``make top-final`` on the rebuilt partitions (flow of commit ``61dfc0a``)
+took its clock tree in 0.7 min (taps 219.4 to 226.6 ps, the top's
+registers padded to 521 to 542 ps), its global route stage in 1.3 min with
+no overflow (85 slew misses repaired), its detailed route in 12.0 min on
+8 threads with 6 M6 shorts at pipe 1's west edge, and its final stage in
+23.5 min: the port ECO's route left 2, the hold round (73 new or resized
+cells, 146 nets) 3, those 3 all on ``eadj_data[37]``. Sign-off kept one of them
+(``runs/signoff_top.rst``).

@@ -14,15 +14,16 @@ tree.
 
 ![Placed top level](runs/adm_top_place.png)
 
-The design is **not signed off**. The RTL is frozen (below). Both
-partitions are routed, with GDS, hand-off views and a full sign-off run each,
-whose misses stand in `signoff/pending`. The top is built on those views by
-`make top-final` (scripted clock trunk, global route with the overflow that
-`runs/top_route.rst` explains); its full sign-off run, flat timing across
-the levels, the clock report and the IR sum are still to run. The pipe was
-routed with the flow of commit `0349d4b`, before the fix of its north pin
-range (`runs/pipe_route.rst`), and the pool with that of commit `e020ae6`,
-before the fix of its port ECO.
+The design is **not signed off**. The RTL is frozen (below). Every level is
+routed to GDS by `make` and has a full sign-off run, all of the flow of
+commit `61dfc0a` (the top's sign-off configuration gained its crossing
+entries after its run). `adm_pool` signs off (SIGNOFF PASS). `adm_pipe`
+misses setup by 7.9 ps at 4 endpoints, the clock slew limit at TT on 3 pins
+and has one M4 short at a memory pin; `adm_top` passes timing at every
+corner but misses the slew limit on 74 pins of its long crossbar wires and
+the VSS drop (6.9% against 2.2%, on the rail next to the pool's halo), and
+has one M6 short at pipe 1's edge. Every miss stands in `signoff/pending`
+with its figure. `runs/adm_top_route.png` is the routed top.
 
 ## RTL freeze
 
@@ -39,25 +40,25 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, every corner: pool setup +0.5 ps, hold +5.3 ps; pipe setup -0.6 ps at one endpoint (func, SS), hold +5.8 ps | `signoff run signoff/adm_pool.toml`, `adm_pipe.toml` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | not measured: `make check-flat-timing` needs the top's sign-off outputs | |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | mean at SS after routing: pipe 278.4 ps, pool 296.5 ps; top trunk to the taps 226.6 to 233.1 ps and top registers 529 to 564 ps at the clock tree step | `runs/clock_trees.rst`, `make top-cts` log |
-| Skew, tap arrivals | 100 ps, within 30 ps | inside a partition: pipe 75.4 ps, pool 17.3 ps; top taps within 6.5 ps at the clock tree step; across the block not measured | same |
-| Hold buffers | under 10% of cell area | pipe 3.95%, pool 2.70% | `make check-cell-mix` on `6_final.odb` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pool setup +17.0 ps, hold +18.2 ps; pipe setup -7.9 ps at 4 endpoints (func, SS), hold +12.4 ps; top (on the partitions' views) setup and hold met at every corner | `signoff run signoff/adm_LEVEL.toml` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -7.9 ps (the pipe's own miss, in all four copies), hold +1.8 ps; func FF hold +6.3 ps; scan_shift met | `make check-flat-timing` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 522.5 ps at SS; tap to sink at most 328.7 ps (pipes) and 328.1 ps (pool) | `make check-clock-report` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 62.5 ps across the block at SS (54.4 at FF); taps within 6.9 ps at SS (14.5 at FF) | same |
+| Hold buffers | under 10% of cell area | pipe 8.03%, pool 6.47%, top 3.89% | `make check-cell-mix LEVEL=...` on `6_final.odb` |
 | Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15 | full sign-off runs |
-| SLVT share | at most 32% of cells | pipe 16.5%, pool 16.5%; top 8.6% placed | `make check-cell-mix` |
+| SLVT share | at most 32% of cells | pipe 15.2%, pool 15.4%, top 8.2% | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
 | Utilization at the start | 54% in every partition | pipe 53.3%, pool 53.4% of the free area | floorplan log |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.43%, pool 0.88%; top not yet read | `signoff run signoff/adm_pool.toml` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.37%, pool 0.55%; top VDD passes, VSS 6.93% | full sign-off runs, `make check-ir-sum` |
 | Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | CI |
 
-The routed sizes are 44,892 cells for a pipe and 22,236 for the pool, and the
-top's own logic was 3,610 cells at placement, about 205,000 cells in all
-with 28 memories. The planned sizes were 24,000, 18,000 and 10,000, and
-`runs/sizing.rst` says why the plan was corrected instead of the design.
-
+The routed sizes are 48,712 cells for a pipe, 23,943 for the pool and
+4,086 standard cells of the top's own, about 223,000 cells in all with
+28 memories (flat timing linked 222,905). The planned sizes were 24,000,
+18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
+instead of the design.
 ## Using the repository
 
 You need the tools of this machine: OpenROAD, OpenSTA, Yosys (with
@@ -102,15 +103,34 @@ the paths into the partitions unjudged.
 ## Open items
 
 Each miss of a full sign-off run stands in `signoff/pending` with its
-figure. The open work is the top on the routed partitions (`make top-final`
-was still in global routing when this was written) and its full sign-off
-run, flat timing and the clock report across the levels
-(`make check-flat-timing`, `make check-clock-report`, which read every
-level's sign-off outputs), the IR sum (`make check-ir-sum`), the scan shift
-through the top's chains on the final databases, a rebuild of the pipe with
-its north pin fix and of the pool with its port ECO fix, and the misses in
-`signoff/pending`. The top's global route still overflows at the mouths of
-the channels beside the pool (3,592 on the routed views), so the top routes
-with `-allow_congestion` and its detailed route may leave markers. The
-memory Liberty views are estimates scaled from the kit's typical figures,
-so timing, power and drop that involve the memories are estimates too.
+figure, and `runs/signoff_partitions.rst` and `runs/signoff_top.rst` hold
+the runs' excerpts. Flat timing across the levels fails on the pipe's own
+setup miss only (`make check-flat-timing`); the clock report passes
+(`make check-clock-report`); the IR sum fails on the top's VSS drop
+(`make check-ir-sum`); the scan shift through all seven chains of the top
+passes on the final databases (`make check-scan-shift LEVEL=adm_top`).
+
+Causes that are found but not yet built (`runs/signoff_top.rst`):
+
+- The top's VSS drop: the partitions' macro grid halo of 1.08 um takes the
+  via stacks off the rail on the first row next to a partition. A halo of
+  0.54 um brings them back (the flow's own drop analysis of such a
+  floorplan: VSS 0.73%, VDD 0.85%).
+- The top's V6 spacing markers: its rail-to-M7 via stacks need the
+  0.078 um cut pitch that the partitions' M6 to M7 vias already have.
+- The top's slews: BUFx2 drivers of 150 to 180 um crossbar wires, which
+  the global route's repair with a 10% margin did not see.
+- The M4.W.3 markers inside the pool's memory footprints, where its
+  0.216 um M5 stripes land on the memories' M4 supply pins. The pool's own
+  run passed on windows that miss them, so its SIGNOFF PASS does not cover
+  those shapes.
+- The pipe's setup miss of 7.9 ps and its clock slew at TT, and one M4
+  short at each level's edge (the pipe at its predictor bank's pins, the top
+  at pipe 1's M6 strap).
+
+`make check-floorplan` reads the pool's plain utilization (cells, taps and
+memories over the core) as 56.0%, 0.04 points past its 2-point tolerance;
+the floorplan's figure on the free area is 53.4%. CI runs that check on the
+pipe only. The memory Liberty views are estimates scaled from the kit's
+typical figures, so timing, power and drop that involve the memories are
+estimates too.
