@@ -26,6 +26,15 @@ export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),build/$(partition)/res
 # final report stops without it. The values are the extraction rules'.
 export PRE_FINAL_REPORT_TCL = flow/adm_top/final_rc.tcl
 
+# Slew margin
+# After routing, the top's worst slews were 0.438 ns at the slow corner on
+# 74 pins (limit 0.32 ns), each a BUFx2 from placement driving a crossbar
+# wire of 150 to 180 um between the areas north and south of the pool, where
+# the global route's repair with a 10% margin had seen them under 0.288 ns.
+# The top repairs with 35%, so that an estimate 1.5 times short still meets
+# the limit.
+export SLEW_MARGIN = 35
+
 # Hold margin
 # The top's hold paths run between its registers and the partitions' views,
 # which carry the routed partitions' own extracted delays, so the top keeps

@@ -39,13 +39,21 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch [ord::dbu
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack from the rails to M7 gets the same cut pitch as the partitions'
+# M6 to M7 vias: with pdngen's default arrays its V6 cuts broke V6.S.1-2-3
+# 6,488 times in the first top's sign-off run.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 # The deck wants V8 cuts 0.114 um apart, wider than pdngen's default array.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions, their M6 straps under the M7 stripes
+# The core grid leaves out a macro grid's halo, and the first rows stand
+# 1.08 um from a partition, so a halo of 1.08 um took every via stack off
+# the rail on the rows' edge: the rail north of the pool then hung on its
+# far ends and dropped 3.0% (VSS, the flow's own analysis) while VDD dropped
+# 0.9%. The halo is half that, so the edge rail gets its stacks.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {adm_pipe adm_pool} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 # The deck wants V6 cuts 0.078 um apart, wider than pdngen's default array.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
