@@ -1,5 +1,102 @@
-Top sign-off run
-================
+Top sign-off runs
+=================
+
+Rebuilt top
+-----------
+
+The top was built again by ``make top-final`` with the three fixes that the
+first run called for (commit ``b70f1cc``'s ``flow/adm_top/pdn.tcl`` and
+``flow/adm_top/backend.mk``): a macro grid halo of 0.54 um, so that the rail
+next to a partition keeps its via stacks; a cut pitch of 0.078 um on the
+rail-to-M7 stacks; and a 35% slew margin for the top's repair. Its global
+route stage repaired 285 slew misses (193 resized, 160 buffers) with no
+overflow; detailed routing left 2 markers and the final stage's rounds 0.
+``signoff run signoff/adm_top.toml -j 12 --record`` then read the pending
+rows of the first run, four of which no longer failed and have been taken
+out since:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  parasitics   3 of 3 items passed, 26 s
+   PASS  slack        30 of 30 items passed, 26 s
+           fail slew/func/SS: 25 pins over; worst _2245_/C 0.4081 ns (at most 0.32), _2331_/C 0.3936 ns (at most 0.32) [open: 74 pins over 0.32 ns at SS (worst _2130_/B2 0.438 ns), 4 at TT, 1 at FF, in both modes: BUFx2 from placement driving crossbar wires of 15
+           fail slew/func/TT: 1 pins over; worst _2245_/C 0.331 ns (at most 0.32) [open: 74 pins over 0.32 ns at SS (worst _2130_/B2 0.438 ns), 4 at TT, 1 at FF, in both modes: BUFx2 from placement driving crossbar wires of 150 to 180 um between the areas north a
+           fail slew/scan_shift/SS: 25 pins over; worst _2245_/C 0.4081 ns (at most 0.32), _2331_/C 0.3936 ns (at most 0.32) [open: 74 pins over 0.32 ns at SS (worst _2130_/B2 0.438 ns), 4 at TT, 1 at FF, in both modes: BUFx2 from placement driving crossbar wires
+           fail slew/scan_shift/TT: 1 pins over; worst _2245_/C 0.331 ns (at most 0.32) [open: 74 pins over 0.32 ns at SS (worst _2130_/B2 0.438 ns), 4 at TT, 1 at FF, in both modes: BUFx2 from placement driving crossbar wires of 150 to 180 um between the areas n
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 33 s
+   PASS  corners      11 of 11 items passed, 34 s
+   PASS  design       14 of 14 items passed, 35 s
+   PASS  crossings    8 of 8 items passed, 48 s
+   PASS  clocks       16 of 16 items passed, 58 s
+   PASS  constrained  19 of 19 items passed, 59 s
+   PASS  exceptions   3 of 3 items passed, 59 s
+   PASS  sdc          21 of 21 items passed, 63 s
+   FAIL  routing      6 of 7 items passed, 468 s
+           fail pending/rules/Short/M6: nothing fails under the pending row adm_top:routing:rules/Short/M6: remove the row
+   PASS  rtl          6 of 6 items passed, 523 s
+   PASS  macros       11 of 11 items passed, 530 s
+   PASS  power        4 of 4 items passed, 538 s
+   PASS  coverage     3 of 3 items passed, 546 s
+   PASS  lvs          7 of 7 items passed, 782 s
+   PASS  bench        12 of 12 items passed, 946 s
+   FAIL  ir           2 of 3 items passed, 973 s
+           fail pending/drop/VSS: nothing fails under the pending row adm_top:ir:drop/VSS: remove the row
+   PASS  gatesim      16 of 16 items passed, 1033 s
+   PASS  mutants      2 of 2 items passed, 1492 s
+   FAIL  drc          3 of 5 items passed, 2004 s
+           fail pending/rule/V6.S.1-2-3: nothing fails under the pending row adm_top:drc:rule/V6.S.1-2-3: remove the row
+           fail rule/M4.W.3: 534 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (194.66, 170.54) in adm_top, (194.45, 170.54) in adm_top, (191.96, 170.54) in adm_top and 531 more; stock blocks have none [open: 534 markers in th
+   FAIL  levels       1 of 3 items passed, 0 s
+           fail pending/adm_pool: nothing fails under the pending row adm_top:levels:adm_pool: remove the row
+           fail adm_pipe: build/signoff/adm_pipe/report.json says FAIL [open: the pipe's own run fails (its rows above)]
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL adm_top (not signed off): 24 passed; failed: routing, ir, drc, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+With those rows gone, the open items are the 25 slew pins, the M4.W.3
+markers inside the pool's memory footprints and the pipe's own run. The own
+checks on this build's sign-off outputs:
+
+.. code-block:: text
+
+   make check-flat-timing
+   flat_timing:   func        FF      343.5   0.0        10.0  0.0       0
+   flat_timing:   func        SS      -7.9    -44.2      19.1  0.0       0
+   flat_timing:   scan_shift  FF      5587.0  0.0        10.0  0.0       0
+   flat_timing:   scan_shift  SS      5390.4  0.0        19.1  0.0       0
+   flat_timing: FAIL
+
+   make check-clock-report
+   clock_report: func SS: u_pipe0 tap to sink 328.5 ps, limit 350 ps, PASS
+   clock_report: func SS: u_pool tap to sink 328.1 ps, limit 350 ps, PASS
+   clock_report: func SS: tap spread 3.2 ps (u_pipe1 to u_pipe2), limit 30 ps, PASS
+   clock_report: func SS: pin to sink 515.5 ps (-79.5 ps), limit 595 ps, PASS
+   clock_report: func SS: skew across the block 59.4 ps, limit 100 ps, PASS
+   clock_report: func FF: tap spread 10.2 ps (u_pool to u_pipe2), limit 30 ps, PASS
+   clock_report: func FF: skew across the block 52.0 ps, limit 100 ps, PASS
+   clock_report: PASS
+
+   make check-ir-sum
+   ir_sum: adm_top      1.380   1.314
+   ir_sum: adm_pipe     0.317   0.371
+   ir_sum: adm_pool     0.548   0.548
+   ir_sum: sum          1.928   1.863   limit 3.0
+   ir_sum: PASS
+
+   make check-scan-shift LEVEL=adm_top: all seven chains, PASS
+   make check-cell-mix LEVEL=adm_top: SLVT 8.0%, hold buffers 3.07%, PASS
+
+First top
+---------
 
 ``signoff run signoff/adm_top.toml -j 8 --record`` on the top built by
 ``make top-final`` with the flow of commit ``61dfc0a``, on the rebuilt

@@ -199,3 +199,8 @@ no overflow (85 slew misses repaired), its detailed route in 12.0 min on
 23.5 min: the port ECO's route left 2, the hold round (73 new or resized
 cells, 146 nets) 3, those 3 all on ``eadj_data[37]``. Sign-off kept one of them
 (``runs/signoff_top.rst``).
+
+The top was then built again with the rail stacks kept next to the
+partitions and a 35% slew margin (commit ``b70f1cc``): global route with no
+overflow (285 slew misses repaired), detailed route with 2 markers, final
+stage with 0 (``runs/signoff_top.rst``).

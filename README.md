@@ -15,15 +15,15 @@ tree.
 ![Placed top level](runs/adm_top_place.png)
 
 The design is **not signed off**. The RTL is frozen (below). Every level is
-routed to GDS by `make` and has a full sign-off run, all of the flow of
-commit `61dfc0a` (the top's sign-off configuration gained its crossing
-entries after its run). `adm_pool` signs off (SIGNOFF PASS). `adm_pipe`
-misses setup by 7.9 ps at 4 endpoints, the clock slew limit at TT on 3 pins
-and has one M4 short at a memory pin; `adm_top` passes timing at every
-corner but misses the slew limit on 74 pins of its long crossbar wires and
-the VSS drop (6.9% against 2.2%, on the rail next to the pool's halo), and
-has one M6 short at pipe 1's edge. Every miss stands in `signoff/pending`
-with its figure. `runs/adm_top_route.png` is the routed top.
+routed to GDS by `make` and has a full sign-off run: the partitions of the
+flow of commit `61dfc0a`, the top of commit `b70f1cc`. `adm_pool` signs off
+(SIGNOFF PASS). `adm_pipe` misses setup by 7.9 ps at 4 endpoints, the clock
+slew limit at TT on 3 pins, and has one M4 short at a memory pin. `adm_top`
+passes timing at every corner, its drop, routing and crossings, and is left
+with 25 slew pins on its long crossbar wires, DRC markers inside the pool's
+memory footprints, and the pipe's verdict. Every miss stands in
+`signoff/pending` with its figure. `runs/adm_top_route.png` is the routed
+top.
 
 ## RTL freeze
 
@@ -40,22 +40,22 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pool setup +17.0 ps, hold +18.2 ps; pipe setup -7.9 ps at 4 endpoints (func, SS), hold +12.4 ps; top (on the partitions' views) setup and hold met at every corner | `signoff run signoff/adm_LEVEL.toml` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -7.9 ps (the pipe's own miss, in all four copies), hold +1.8 ps; func FF hold +6.3 ps; scan_shift met | `make check-flat-timing` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 522.5 ps at SS; tap to sink at most 328.7 ps (pipes) and 328.1 ps (pool) | `make check-clock-report` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 62.5 ps across the block at SS (54.4 at FF); taps within 6.9 ps at SS (14.5 at FF) | same |
-| Hold buffers | under 10% of cell area | pipe 8.03%, pool 6.47%, top 3.89% | `make check-cell-mix LEVEL=...` on `6_final.odb` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15 | full sign-off runs |
-| SLVT share | at most 32% of cells | pipe 15.2%, pool 15.4%, top 8.2% | `make check-cell-mix` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pool setup +17.0 ps, hold +18.2 ps; pipe setup -7.9 ps at 4 endpoints (func, SS), hold +12.4 ps; top (on the partitions' views) setup +170.8 ps, hold +10.0 ps | `signoff run signoff/adm_LEVEL.toml` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -7.9 ps (the pipe's own miss, in all four copies), hold +19.1 ps; func FF hold +10.0 ps; scan_shift met | `make check-flat-timing` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 515.5 ps at SS; tap to sink at most 328.5 ps (pipes) and 328.1 ps (pool) | `make check-clock-report` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 59.4 ps across the block at SS (52.0 at FF); taps within 3.2 ps at SS (10.2 at FF) | same |
+| Hold buffers | under 10% of cell area | pipe 8.03%, pool 6.47%, top 3.07% | `make check-cell-mix LEVEL=...` on `6_final.odb` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | full sign-off runs |
+| SLVT share | at most 32% of cells | pipe 15.2%, pool 15.4%, top 8.0% | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
 | Utilization at the start | 54% in every partition | pipe 53.3%, pool 53.4% of the free area | floorplan log |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.37%, pool 0.55%; top VDD passes, VSS 6.93% | full sign-off runs, `make check-ir-sum` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.37%, pool 0.55%, top 1.38% (VDD); sum 1.93% VDD, 1.86% VSS | full sign-off runs, `make check-ir-sum` |
 | Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | CI |
 
 The routed sizes are 48,712 cells for a pipe, 23,943 for the pool and
-4,086 standard cells of the top's own, about 223,000 cells in all with
+4,175 standard cells of the top's own, about 223,000 cells in all with
 28 memories (flat timing linked 222,905). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
@@ -106,27 +106,23 @@ Each miss of a full sign-off run stands in `signoff/pending` with its
 figure, and `runs/signoff_partitions.rst` and `runs/signoff_top.rst` hold
 the runs' excerpts. Flat timing across the levels fails on the pipe's own
 setup miss only (`make check-flat-timing`); the clock report passes
-(`make check-clock-report`); the IR sum fails on the top's VSS drop
-(`make check-ir-sum`); the scan shift through all seven chains of the top
-passes on the final databases (`make check-scan-shift LEVEL=adm_top`).
+(`make check-clock-report`); the IR sum passes (`make check-ir-sum`); the
+scan shift through all seven chains of the top passes on the final
+databases (`make check-scan-shift LEVEL=adm_top`).
 
-Causes that are found but not yet built (`runs/signoff_top.rst`):
+What is left, with its cause where one was found:
 
-- The top's VSS drop: the partitions' macro grid halo of 1.08 um takes the
-  via stacks off the rail on the first row next to a partition. A halo of
-  0.54 um brings them back (the flow's own drop analysis of such a
-  floorplan: VSS 0.73%, VDD 0.85%).
-- The top's V6 spacing markers: its rail-to-M7 via stacks need the
-  0.078 um cut pitch that the partitions' M6 to M7 vias already have.
-- The top's slews: BUFx2 drivers of 150 to 180 um crossbar wires, which
-  the global route's repair with a 10% margin did not see.
+- The top's 25 slew pins: BUFx2 drivers from placement on crossbar wires
+  of 150 to 180 um between the areas north and south of the pool, which a
+  35% slew margin in the top's repair did not reach. The crossbar's drivers
+  need upsizing, or repeaters where rows allow.
 - The M4.W.3 markers inside the pool's memory footprints, where its
-  0.216 um M5 stripes land on the memories' M4 supply pins. The pool's own
-  run passed on windows that miss them, so its SIGNOFF PASS does not cover
-  those shapes.
-- The pipe's setup miss of 7.9 ps and its clock slew at TT, and one M4
-  short at each level's edge (the pipe at its predictor bank's pins, the top
-  at pipe 1's M6 strap).
+  0.216 um M5 stripes land on the memories' M4 supply pins (M4 shapes
+  0.096 um high). The pool's own run passed on windows that miss them, so
+  its SIGNOFF PASS does not cover those shapes. A fix changes the pool and
+  so the top.
+- The pipe's setup miss of 7.9 ps and its clock slew at TT, and its M4
+  short at predictor bank 0's pins.
 
 `make check-floorplan` reads the pool's plain utilization (cells, taps and
 memories over the core) as 56.0%, 0.04 points past its 2-point tolerance;
