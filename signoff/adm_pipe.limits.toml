@@ -6,6 +6,12 @@ cells = 48000
 [limits]
 ir_drop_pct = 0.8
 
+# Static IR: 2 mW per single-port macro, 3 mW per 1R1W
+[power]
+macro_mw.fakeram7_64x28 = 2.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_32x46 = 3.0
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"

@@ -6,6 +6,10 @@ cells = 36000
 [limits]
 ir_drop_pct = 0.8
 
+# Static IR: 3 mW per 1R1W macro
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"

@@ -80,3 +80,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_sop_latency_cycles"
 max = 19
+
+# Die outline at RTL freeze: 336.960 x 224.640 um, 54% start in every partition
+[[goal]]
+figure = "die_area_um2"
+max = 75695
