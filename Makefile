@@ -36,7 +36,7 @@ check-macros: macros
 
 %-floorplan: %-synth
 	@$(STAGE) adm_$* floorplan --after adm_$*/synth \
-	  --inputs flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pdn.tcl \
+	  --inputs flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pdn.tcl flow/common/pdn_post.tcl \
 	  flow/adm_$*/floorplan.tcl flow/adm_$*/macros.tcl \
 	  --outputs $(call RESULTS,adm_$*)/2_floorplan.odb \
 	  -- $(call ORFS,adm_$*) do-floorplan
@@ -77,15 +77,11 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 	  --outputs $(call RESULTS,adm_$*)/5_route.odb \
 	  -- $(call BACKEND,adm_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The pipe's final stage leaves out the port ECO: its detailed route on the
-# routed pipe stopped on a pin without access point (DRT-1231) on a net that
-# it had not touched (runs/pipe_route.rst).
-ECO_adm_pipe = POST_DENSITY_FILL_TCL=
 %-final: %-route
-	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) flow/common/eco.tcl \
-	  $(wildcard flow/adm_$*/final*.tcl) \
+	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) \
+	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl $(wildcard flow/adm_$*/final*.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
-	  -- $(call BACKEND,adm_$*) $(ECO_adm_$*) do-finish do-gds
+	  -- $(call BACKEND,adm_$*) do-finish do-gds
 
 # Partition views for the top, one session for each corner
 # The views come from the routed partition with its extracted parasitics.

@@ -7,14 +7,22 @@ set core [$block getCoreArea]
 set gap 2.16
 set pin_band 4.32
 
-# Stand the predictor banks and then the ledger down the west edge, pins east
+# Stand the predictor banks down the west edge, pins east
 # place_macro snaps upwards to the M4 grid, so each y is rounded down to it
 # first to keep the top bank inside the core.
 set y [$core yMax]
-foreach inst [concat [macros_of fakeregfile_128x64] [macros_of fakeram7_64x28]] {
+foreach inst [macros_of fakeregfile_128x64] {
   set y [below_on_grid [expr {$y - [[$inst getMaster] getHeight]}]]
   place_macro -macro_name [$inst getName] -location [list 0 [ord::dbu_to_microns $y]] -orientation MY
   set y [expr {$y - [ord::microns_to_dbu $gap]}]
+}
+
+# Stand the ledger in the south-west corner, pins east
+# Right under the banks it lay inside the lower M6 corridor, which has no
+# supply straps, and its power reached the straps over 5 to 10 um of M5
+# alone: 1.40% of drop at its pins with the memories' stated power.
+foreach inst [macros_of fakeram7_64x28] {
+  place_macro -macro_name [$inst getName] -location [list 0 [ord::dbu_to_microns [$core yMin]]] -orientation MY
 }
 set tall [lindex [macros_of fakeregfile_128x64] 0]
 set column_east [ord::dbu_to_microns [[$tall getMaster] getWidth]]

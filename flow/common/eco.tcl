@@ -2,7 +2,15 @@
 
 # ORFS has copied 5_route.odb to 6_1_fill.odb by now, and this hook writes
 # that file again with the changes below.
+source flow/common/eco_route.tcl
 set block [ord::get_db_block]
+
+# Swap cells to faster flavours on the extracted wires, where the level asks
+set ::adm_eco_resized {}
+if {[info exists ::env(ADM_ECO_TIMING)] && $::env(ADM_ECO_TIMING)} {
+  source flow/common/eco_timing.tcl
+}
+
 set buffer_master BUFx2_ASAP7_75t_R
 
 # Find the ports that meet a flop with no buffer between, and the scan inputs
@@ -33,7 +41,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: [llength $ports] ports to buffer"
-if {[llength $ports] == 0} {
+
+# Nets that the detailed route left with a violation are routed again
+set violations [adm_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: [llength $violations] nets with a violation from the detailed route"
+if {[llength $ports] == 0 && [llength $violations] == 0 && [llength $::adm_eco_resized] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
@@ -82,10 +95,18 @@ foreach bterm $ports {
   puts "eco: $name buffered by $buffer_name"
 }
 
-# Legalize the new cells only
+# Legalize the new and resized cells only
+foreach inst $::adm_eco_resized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend changed [$iterm getNet]
+    }
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_buffer_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_buffer_* [$inst getName]]
+      && [lsearch -exact $::adm_eco_resized $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -97,13 +118,12 @@ foreach inst $locked {
 global_connect
 
 # Route the changed nets again
-foreach net $changed {
+foreach net [concat $changed $violations] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+adm_eco_route $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $fillers
 global_connect
 check_placement

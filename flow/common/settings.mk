@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = flow/common/scan.tcl
 export PDN_TCL = flow/common/pdn.tcl
+export POST_PDN_TCL = flow/common/pdn_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -1,0 +1,58 @@
+# Routing of an ECO
+
+# Route the open nets again, and once more past pins without access
+# The detailed router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the ECO did not touch. The net's wires go, and
+# the route runs again with it open.
+proc adm_eco_route {report} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/6_1_fill.tmp.log
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set start [file size $log]
+    global_route -end_incremental
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return
+    }
+    flush stdout
+    set channel [open $log]
+    seek $channel $start
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $text]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 4} {
+      error "eco: detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach {match inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name for a pin without access"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $inst_name/$pin_name has no access point, [$net getName] opened again"
+    }
+  }
+}
+
+# Nets that the last route left with a violation
+proc adm_violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
