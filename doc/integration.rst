@@ -1,0 +1,756 @@
+Integration notes
+=================
+
+Bisoke-ADM is the shared-buffer admission resolver of one buffer slice, and
+the chip has one in each of its two slices. It is delivered as a hard block
+in the ASAP7 PDK and holds four copies of the pipe partition around one pool
+partition, its own clock tree from a single ``core_clk`` pin, and a supply
+mesh on M8 and M9 that takes the chip's bumps directly. These notes collect
+what you need to place it, feed it and connect it. What the ports and
+registers do is specified in "Bisoke-ADM interface", and these notes refer to
+it wherever it already has the table.
+
+The block is not signed off. Closure is in progress, so each figure below is
+that of the run it names, and the figures will be updated as new runs land.
+The runs quoted are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name in these notes
+     - What was run
+     - What it judged
+   * - top run 82495d7
+     - ``signoff run signoff/adm_top.toml``, recorded in commit ``82495d7``,
+       then ``make check-clock-report``, ``check-ir-sum``,
+       ``check-flat-timing`` and ``check-scan-shift LEVEL=adm_top`` on its
+       outputs and databases
+     - ``adm_top`` built by ``make top-final`` with the flow of commit
+       ``b70f1cc``, on the partitions of the two runs below
+   * - pipe run 61dfc0a
+     - ``signoff run signoff/adm_pipe.toml``, recorded in commit ``61dfc0a``
+     - ``adm_pipe`` built with the flow of commit ``53fca0a``
+   * - pool run d684a8d
+     - ``signoff run signoff/adm_pool.toml``, recorded in commit ``d684a8d``
+     - ``adm_pool`` built with the flow of commit ``53fca0a``
+
+The kit ships each of the three memory types with a typical Liberty file
+only, so the slow and fast views are scaled from its typical figures
+("Physical flow", section "Memory views"). Every timing, clock, power and
+drop figure that includes the 28 memories is therefore an estimate, and the
+tables below say so.
+
+Outline and pins
+----------------
+
+The outline is 336.960 um wide and 224.640 um high (75,694.7 um2), with the
+origin at the lower left corner, and it is delivered in R0. The pins follow
+the neighbours that the specification places around the block: the ingress
+pipelines of pipes 0 and 1 to the north and of pipes 2 and 3 to the south,
+the cell buffer manager to the east, and the AHB fabric, the pool status
+output and the clock entry to the west. Keep that orientation, since the port
+budgets assume short wires to each neighbour.
+
+The table lists the pin centres of the top run's ``6_final.odb``, read with
+``read_db`` and listed from its block terminals. Every signal pin is a
+0.084 x 0.024 um shape on M4 (east and west) or a 0.024 x 0.084 um shape on
+M5 (north and south), flush with the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pin centres (um)
+     - Ports
+     - Pins
+   * - north
+     - M5
+     - x 48.204 to 125.196
+     - ``desc0_*``, ``verdict0_*``
+     - 74
+   * - north
+     - M5
+     - x 211.788 to 288.684
+     - ``desc1_*``, ``verdict1_*``
+     - 74
+   * - south
+     - M5
+     - x 48.204 to 125.196
+     - ``desc2_*``, ``verdict2_*``
+     - 74
+   * - south
+     - M5
+     - x 211.788 to 288.684
+     - ``desc3_*``, ``verdict3_*``
+     - 74
+   * - east
+     - M4
+     - y 104.748 to 119.820
+     - ``credit0_*`` to ``credit3_*``, ``depart0_*`` to ``depart3_*``
+     - 136
+   * - west
+     - M4
+     - y 103.788 to 120.876
+     - ``ahb_*``, ``pool_status``, ``core_clk`` (y 120.396), ``ahb_clk``
+       (y 118.668), ``core_rst_n``, ``ahb_rst_n``, ``scan_*``
+     - 158
+
+The east and west pins stand on the band between the two pipes of each
+column. Each descriptor and verdict group stands over or under the pins of
+its own pipe, except the epoch bit (``verdictN_data[23]``), which the block
+drives from its west band and which therefore takes the end of the group
+next to the channel beside the pool (x 120.972 for pipes 0 and 2, x 211.788
+for pipes 1 and 3).
+
+``flow/adm_top/pins.tcl`` fixes only the stretch of edge for each group.
+``place_pins`` orders the pins within it after a first global placement, so
+the order can change from one build to the next. Take the pin positions from
+the delivered layout every time.
+
+Layers and obstructions
+-----------------------
+
+The partitions route on M1 to M6 and leave a third of their M6 tracks to the
+top as corridors. The top routes its own signals on M2 to M7 and its supply
+mesh on M7 to M9. Nothing
+of the block is on the kit's Pad layer, which is left for the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Signal wire of the top run 82495d7 (mm)
+   * - M1, M2
+     - partition cells and the cell rails, top signals on M2
+     - 0 on M1, 38.8 on M2
+   * - M3, M4, M5
+     - partition and top signals, M5 supply stripes of the partitions
+     - 40.3, 55.6, 12.4
+   * - M6
+     - partition signals and supply straps, top crossbar and clock in the
+       corridors
+     - 15.2
+   * - M7
+     - top signals over the partitions, supply stripes
+     - 38.2
+   * - M8, M9
+     - supply mesh only, VDD and VSS pins on M9
+     - 0
+
+The sign-off routing check of the top run found no signal net above M7.
+Treat every metal layer from M1 to M9 as blocked over the whole outline.
+
+The flow writes no LEF abstract of ``adm_top``. You can make one with
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` on the final
+database. Run on the top run's ``6_final.odb``, it gives one obstruction over
+the whole outline on each metal layer from M1 to M9 (and on the threshold
+voltage implant layers), the signal pins above, and the VDD and VSS pins on
+the M9 straps. The supply pins also carry small shapes on M1, M2 and M8,
+where the cell rails and the M8 straps end at the west and east edges. The
+drop analysis fed the block only through the M9 straps, so connect the
+supplies there. Leave a halo between your own rows and the west and east
+edges, because those rails run out to the edge.
+
+Supply
+------
+
+The block has one supply pair (VDD and VSS) and no level shifters or
+switches. ``flow/adm_top/pdn.tcl`` builds its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M9
+     - vertical straps, VDD and VSS 1.6 um apart, the supply pins
+     - 1.6
+     - 10.8
+   * - M8
+     - horizontal straps, VDD and VSS 1.6 um apart, across the full width
+     - 1.6
+     - 10.8
+   * - M7
+     - vertical stripes, joined to the partitions' M6 straps and to the top's
+       cell rails
+     - 0.544
+     - 21.6
+
+There are 31 straps of each supply on M9, running from y 0.531 to
+y 224.109 um. VDD straps are centred at x = 5.36 + 10.8k um and VSS straps at
+x = 2.16 + 10.8k um, for k = 0 to 30. The V8 cuts between M8 and M9 stand
+0.114 um apart and the V6 cuts onto the partitions 0.078 um apart, as the
+kit's rule deck requires.
+
+Bump pattern of the drop analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification feeds the block with one VDD and one VSS bump in every
+40 x 40 um tile. ``flow/adm_top/bumps.tcl`` (``make top-bumps``) turns that
+into the source points of ``signoff/adm_top.bumps.toml``. The tiles count
+from the lower left corner and are cut at the north and east edges, which
+gives 9 columns and 6 rows, 54 points of each supply. Each point lies at the
+tile's mid height, on the strap of its own supply nearest to a point a
+quarter tile west of the tile's centre (VDD) or a quarter tile east of it
+(VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile columns (um)
+     - VDD point x (um)
+     - VSS point x (um)
+   * - 0 to 40
+     - 5.36
+     - 34.56
+   * - 40 to 80
+     - 48.56
+     - 66.96
+   * - 80 to 120
+     - 91.76
+     - 110.16
+   * - 120 to 160
+     - 134.96
+     - 153.36
+   * - 160 to 200
+     - 167.36
+     - 185.76
+   * - 200 to 240
+     - 210.56
+     - 228.96
+   * - 240 to 280
+     - 253.76
+     - 272.16
+   * - 280 to 320
+     - 286.16
+     - 315.36
+   * - 320 to 336.96
+     - 329.36
+     - 326.16
+
+Every column has its points at y = 20, 60, 100, 140, 180 and 212.32 um.
+
+The analysis is static, with each point an ideal source. The specification's
+bump is a 16 um pad with its source points on the straps under it, and the
+analysis took one point for each. The resistance of the bump and the
+package, and the chip's own drop up to the bump, are not in the figures. They
+hold for a bump plan at least as dense as this one, with every bump landing
+on the M9 straps of its own supply. Note that in the east column the VDD and
+VSS points are only 3.2 um apart, closer than two 16 um pads can stand, so
+your plan will differ there.
+
+Static drop
+~~~~~~~~~~~
+
+The drop limit of 3% per rail is shared as 2.2% for the top and 0.8% for a
+partition, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (estimates)
+     - VDD (%)
+     - VSS (%)
+     - Limit (%)
+     - Run
+   * - ``adm_top``
+     - 1.380
+     - 1.314
+     - 2.2
+     - top run 82495d7
+   * - ``adm_pipe``
+     - 0.317
+     - 0.371
+     - 0.8
+     - pipe run 61dfc0a
+   * - ``adm_pool``
+     - 0.548
+     - 0.548
+     - 0.8
+     - pool run d684a8d
+   * - top and worst partition (``make check-ir-sum``)
+     - 1.928
+     - 1.863
+     - 3.0
+     - on the outputs of the three runs
+
+The top run drew 60.0 mW at TT from the bench's workload, with each pipe at
+the 12.56 mW of its own run and the pool at its 7.08 mW. In those runs the
+memories draw only what their estimated Liberty views state, 0.78 mW for the
+six of a pipe and 0.52 mW for the four of the pool. The specification takes
+2 mW for each single-port memory and 3 mW for each 1R1W memory, 80 mW for
+the 28, and that figure entered the sign-off limits after these runs (commit
+``ca3489f``). The drop figures above therefore leave it out. A static drop
+grows with the current drawn, so expect them to rise when the next runs
+apply it.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge. The block's scripted trunk carries it
+from a root buffer at the entry along the west band to a centre buffer north
+of the pool, which drives a tap buffer between each pair of pipe clock pins,
+a tap beside the pool's clock pin and one branch for each region of the top's
+own registers ("Physical flow", section "Clock trees"). Each partition then
+reaches its registers 300 ps after its clock pin, on average at SS.
+
+The specification bounds the insertion delay at 595 ps from the ``core_clk``
+pin to any sink, with at most 350 ps of it inside a partition, and the skew
+across the block at 100 ps. Plan your tree with the block's ``core_clk`` pin
+as one sink that needs the block's mean insertion delay, so that your
+registers at the other end of the port paths are clocked with the block's
+registers. The port budgets count from that mean.
+
+The figures below come from ``make check-clock-report`` on the outputs of the
+top run 82495d7. The report takes each arrival midway between early and
+late, which removes the 5% derates, and counts from the ``core_clk`` pin with
+the pin driven by ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among
+the sinks, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` (ps)
+     - SS
+     - FF
+     - Limit
+   * - pin to sink, latest
+     - 515.5
+     - 327.1
+     - 595
+   * - pin to sink, mean
+     - 482.6
+     - 306.3
+     -
+   * - pin to sink, earliest
+     - 456.2
+     - 275.1
+     -
+   * - skew across the block
+     - 59.4
+     - 52.0
+     - 100
+   * - pin to partition tap
+     - 183.8 to 187.0
+     - 119.2 to 129.4
+     - 245 (budget)
+   * - tap spread
+     - 3.2
+     - 10.2
+     - 30
+   * - tap to sink inside a partition, latest
+     - 328.5
+     - 197.7
+     - 350
+
+Sign-off measures the mean arrival at the top's own registers, which is the
+reference of the port budgets, as 479.6 ps at SS, 354.6 ps at TT and
+281.9 ps at FF (top run 82495d7).
+
+Note that 595 ps is the specification's bound and not the figure to balance
+to. A tree balanced to 595 ps would clock the block's registers about 112 ps
+(595 less the mean of 482.6 ps, at SS) ahead of yours. That comes out of
+every input budget, and your registers that capture the block's outputs would
+need as much more hold margin.
+
+``ahb_clk`` enters on the west edge next to ``core_clk`` and drives a small
+tree of 113 sinks in the west band. The clock report of the same run gives
+100.6 to 102.0 ps from the pin (mean 101.2 ps) at SS and 56.0 to 57.7 ps
+(mean 56.8 ps) at FF. The clock is asynchronous to ``core_clk`` and every
+crossing between the two is inside the block, so balance ``ahb_clk`` only
+against the AHB fabric that drives the block.
+
+In scan shift both clocks run at 10 ns with the same waveform, so drive them
+in phase from one tester clock.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the chip may take outside the
+block. It counts from the clock edge at the block's mean register arrival
+(the SDC names a register near the mean as the reference pin of every
+``set_input_delay`` and ``set_output_delay``). An input budget of 530 ps
+means the data must reach the pin at most 530 ps after that edge. An output
+budget of 530 ps means that your path from the pin to your register, setup
+included, may take 530 ps. The data and AHB budgets and the 40% of the
+shift period are the specification's. The resets take half of their clock's
+period and the scan ports 250 ps in ``func``, and ``signoff/adm_top.toml``
+states those of ``core_rst_n`` and of the scan ports as ``[[timing.port]]``
+entries. "Partition port
+budgets", section "Top-level ports", derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (ps)
+     - ``scan_shift`` (ps)
+     - Other end
+   * - ``desc*``
+     - ``core_clk``
+     - 530 in
+     - 4000
+     - adjacent ingress pipeline
+   * - ``verdict*``
+     - ``core_clk``
+     - 530 out
+     - 4000
+     - adjacent ingress pipeline
+   * - ``credit*``, ``depart*``
+     - ``core_clk``
+     - 590 in
+     - 4000
+     - cell buffer manager
+   * - ``pool_status``
+     - ``core_clk``
+     - 640 out
+     - 4000
+     - egress scheduler, across the slice
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 588 in
+     - 4000
+     - your reset register on ``core_clk``
+   * - ``ahb_*`` but the reset
+     - ``ahb_clk``
+     - 800 in and out
+     - 4000
+     - AHB fabric
+   * - ``ahb_rst_n``
+     - ``ahb_clk``
+     - 1000 in
+     - 4000
+     - your reset register on ``ahb_clk``
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 250 in and out
+     - 4000, with ``scan_en`` and ``scan_mode`` held at 1
+     - test controller
+
+Every port also assumes the following outside the block:
+
+* a minimum delay of 0 ps, so your data must not change before the edge at
+  the block's mean arrival, and your registers may need no hold time past it
+* ``BUFx2_ASAP7_75t_R`` driving every input and ``BUFx4_ASAP7_75t_R`` driving
+  each clock
+* 4 fF on every output, so place your receiving buffer next to the pin
+* 35 ps of setup and 8 ps of hold uncertainty, and 5% early and late derates
+
+``scan_en`` and ``scan_mode`` must be held at 0 whenever the block runs its
+function. Sign-off reads ``constraints/func_test_off.sdc`` after the
+functional SDC for that reason, and the 250 ps apply only to the flow's hold
+repair on the shift paths.
+
+In the top run 82495d7, timed on the partitions' views at SS, the worst setup
+path of the top level is a port path, from ``credit1_data[11]`` to the east
+registers, with 170.8 ps of slack. The worst output is ``pool_status[14]``
+with 253.6 ps.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, and the
+block has no asynchronous reset. Keep both clocks running whenever a
+reset is low, and drive each reset from a register on its own clock, within
+the budget above. "Bisoke-ADM interface", section "Resets", gives the exact
+cycle rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - at the end of the third ``core_clk`` cycle after each low cycle
+     - every account, the ledger, the predictor's valid bits, the statistics
+       counters, the configuration registers (to their reset values) and every
+       descriptor that has not shown its verdict
+     - the SRAM contents (read as zero until written), the AHB side
+   * - ``ahb_rst_n``
+     - at the next ``ahb_clk`` edge
+     - the AHB side and, through a synchronizer, the core side of the AHB
+       bridge, which abandons a waiting counter read
+     - configuration, accounts and traffic
+
+After a core reset, a descriptor, credit or departure is accepted from the
+fourth cycle after the last low cycle of ``core_rst_n``. ``pool_status`` is
+undefined from the first cycle in which the reset acts until the sixth cycle
+after the pin rises, so the egress scheduler must ignore it then. An AHB
+access to a core register that is waiting when the core reset acts ends with
+ERROR, and one that starts during the reset or within 12 ``ahb_clk`` cycles
+after ``core_rst_n`` rises may end with ERROR, without effect. After an AHB
+reset, an access in the first ``ahb_clk`` cycle after ``ahb_rst_n`` rises is
+served normally.
+
+The epoch bit (``verdictN_data[23]``) inverts at the end of every core
+reset. The cell buffer manager must copy the epoch of a packet's SOP verdict
+into bit 15 of each credit and departure for that packet, and the block
+discards releases of the other epoch, so that cells admitted before a core
+reset are never released twice. When ``ahb_rst_n`` is low at any time during
+a core reset, the epoch becomes 0 instead of inverting. The epoch flop has no
+other reset, so it stays unknown until the first core reset that overlaps an
+AHB reset.
+
+At power-on:
+
+1. Start ``core_clk`` and ``ahb_clk``.
+2. Hold ``core_rst_n`` and ``ahb_rst_n`` low together for at least 10 cycles
+   of each one's own clock. The overlap sets the epoch to 0. The four-state
+   check ("Bisoke-ADM verification", section "Four-state simulation") runs
+   this sequence.
+3. Release each reset on its own clock. The order does not matter, because
+   the overlap has already set the epoch.
+4. Read ``ID`` at any time after ``ahb_rst_n`` rises, since the AHB side
+   answers it alone. Access the other registers from 12 ``ahb_clk`` cycles
+   after ``core_rst_n`` rises.
+5. Send traffic from the fourth core cycle after the last low cycle of
+   ``core_rst_n``.
+
+Later, you can reset either domain alone at any time, and a core reset can
+be as short as one cycle. A core reset alone returns every configuration
+register to its reset value, so software must write the configuration again.
+An AHB reset alone leaves the traffic untouched. Assert ``ahb_rst_n`` during
+a core reset only at power-on, or when the buffer holds no cell that this
+block admitted. Otherwise the epoch can come out of the reset unchanged
+(0 before and after), and the releases of cells admitted before the reset
+would then be taken from the new balances.
+
+Scan
+----
+
+Every flop of the block is a scan flop. Each partition copy has its own
+chain, and the top has one chain for each clock domain (``SCAN_CHAINS`` in
+``flow/adm_top/config.mk``). Chains never cross a partition boundary. The
+table comes from ``make check-scan-shift LEVEL=adm_top`` on the final
+databases of the top run 82495d7, which passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` shows ``scan_in``
+   * - 0 to 3
+     - ``u_pipe0`` to ``u_pipe3``
+     - ``core_clk``
+     - 5,638 each
+     - true
+   * - 4
+     - ``u_pool``
+     - ``core_clk``
+     - 1,865
+     - inverted
+   * - 5
+     - top
+     - ``core_clk``
+     - 618
+     - true
+   * - 6
+     - top
+     - ``ahb_clk``
+     - 107
+     - inverted
+
+The scan flop has only an inverting output, so a chain of odd length delivers
+its input inverted, and your patterns must allow for that. To shift, hold
+``scan_en`` and ``scan_mode`` at 1 and run both clocks at 10 ns. The clock
+gates take ``scan_en``, so gated flops shift with the rest. ``scan_mode``
+disables every memory access, and the memories are on no chain. The 14 flops
+of the two-flop synchronizers are kept off the chains and hold their state
+during shift.
+
+The shift check proves that each chain connects its own pins with the traced
+length and polarity. It does not prove capture or test coverage. Shift timing
+is covered by sign-off's ``scan_shift`` mode. The flat timing of the top run
+82495d7 met it at SS (setup +5390.4 ps, hold +19.1 ps) and at FF (hold
++10.0 ps), figures that include the memories' estimated views. "Scan chains"
+describes the stitch and the check.
+
+Register map
+------------
+
+The AHB-Lite slave decodes the whole 32-bit address. ``ahb_haddr[31:16]`` and
+``ahb_haddr[1:0]`` must be zero, so your decoder must pass the offset within
+the block's 64 KiB window, or every access ends with ERROR. The slave takes
+word transfers only. Another ``ahb_hsize``, an address outside the map or a
+write to a read-only register gets a two-cycle ERROR response. IDLE and BUSY
+get a zero-wait OKAY, and SEQ is served as NONSEQ. The slave has no
+``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs.
+
+``ID`` is answered by the AHB side alone. Every other access waits for the
+core domain with ``ahb_hreadyout`` low, and a statistics read can wait for
+about 70 core cycles while its bank is busy with updates. Unused bits read as
+zero and ignore writes. "Bisoke-ADM interface", section "Configuration
+registers", gives the meaning of each field and the landing window of a
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte address
+     - Register
+     - Bits
+     - Reset
+     - Access
+   * - ``0x0000``
+     - ``ID``
+     - 31:0
+     - ``0x41444d01``
+     - read
+   * - ``0x0100 + 4g``
+     - ``ING_GUARANTEE[g]``, g = 0 to 3
+     - 15:0
+     - 16
+     - read, write
+   * - ``0x0110 + 4g``
+     - ``ING_LIMIT[g]``
+     - 19:0
+     - 1024
+     - read, write
+   * - ``0x0120 + 4g``
+     - ``ING_PACKETS[g]``
+     - 11:0
+     - 64
+     - read, write
+   * - ``0x0130 + 4c``
+     - ``EGR_LIMIT[c]``, c = 0 to 3
+     - 19:0
+     - 2048
+     - read, write
+   * - ``0x0140 + 4p``
+     - ``POOL_SIZE[p]``, p = 0 to 3
+     - 19:0
+     - 8192
+     - read, write
+   * - ``0x0150``
+     - ``POOL_ALPHA``, 3 bits for each pool
+     - 11:0
+     - ``0x924`` (alpha 1 for every pool)
+     - read, write
+   * - ``0x0200 + 4n``
+     - ``PORT_DEFAULT[n]``, n = 0 to 31
+     - 6:0
+     - 1
+     - read, write
+   * - ``0x0300 + 4p``
+     - ``POOL_OCC[p]``
+     - 31:0
+     - 0
+     - read
+   * - ``0x1000 + 0x400i + 8q``
+     - ``STAT_ADMITTED[i][q]``, pipe i = 0 to 3, queue q = 0 to 127
+     - 31:0
+     - 0 after a core reset
+     - read
+   * - ``0x1004 + 0x400i + 8q``
+     - ``STAT_DROPPED[i][q]``
+     - 31:0
+     - 0 after a core reset
+     - read
+
+Known limitations
+-----------------
+
+These are the open items of the named runs. The first six are rows of
+``signoff/pending`` with the same figures, and the memory views are among the
+README's open items. Closure is in progress, and the figures will be updated
+by the next runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Pipe setup at SS
+     - -7.9 ps at 4 of 11,823 endpoints in ``func`` (TNS -11.0 ps), from
+       ``u_egress/key[3]`` to ``u_egress/batch_effective[16]``, and -7.9 ps
+       (TNS -44.2 ps) in flat timing, the same miss in the four copies
+     - pipe run 61dfc0a, flat timing on the outputs of top run 82495d7
+   * - Pipe clock slew at TT
+     - 63.1 ps against 60 ps at 3 of 5,638 clock pins, both modes
+     - pipe run 61dfc0a
+   * - Pipe M4 short
+     - 1 short at predictor bank 0's pins (8.204, 73.836 um in the pipe),
+       present in each of the four copies
+     - pipe run 61dfc0a
+   * - Top slew
+     - 25 pins over 0.32 ns at SS (worst ``_2245_/C`` 0.408 ns) and 1 at TT
+       (0.331 ns), both modes, on BUFx2 drivers of crossbar wires of 150 to
+       180 um between the areas north and south of the pool
+     - top run 82495d7
+   * - Top DRC
+     - 534 M4.W.3 markers in the sampled windows, all inside the pool's
+       memory footprints, where the pool's M5 stripes land on the memories'
+       M4 supply pins
+     - top run 82495d7
+   * - Levels
+     - the top's sign-off fails on the pipe's own verdict
+     - top run 82495d7
+   * - Memory power in the drop analysis
+     - 3.6 mW for the 28 memories (estimate) against the 80 mW that the
+       specification takes
+     - all three runs
+   * - Memory views
+     - slow and fast Liberty scaled from the kit's typical figures, so every
+       figure through a memory is an estimate
+     - all three runs
+
+Apart from these, the runs left the following unchecked:
+
+* The DRC deck ran on 157 of the top's 782 windows (36 of 140 in the pipe and
+  36 of 78 in the pool). At the top, the 99,617 markers in 18 rules that
+  stock blocks also break were not judged.
+* The kit has no LVS deck and no antenna rules. Sign-off traced the metal and
+  vias to the cell pins without extracting devices, and at the top it did not
+  look inside the partitions.
+* The memories are black boxes in the GDS, taken as their LEF pins, because
+  the kit ships no layout for them.
+* Two crossing entries (the pipes' tied read-back bits and the end of the
+  ``ahb_clk`` chain at ``scan_out[6]``) are listed with a reason and were not
+  proved by sign-off.
+* Power comes from a simulation without cell delays, so glitch power is left
+  out.
+* The clock report covers SS and FF, not TT.
+
+Hand-off files
+--------------
+
+``make top-final`` builds the block into
+``build/adm_top/results/asap7/adm_top/base/``, and ``make pipe-abstract`` and
+``make pool-abstract`` build the partition views that the top reads. None of
+the built files is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - layout of the block, merged with both partitions' own GDS
+   * - ``6_final.v``
+     - netlist of the top, with the partitions as instances
+   * - ``6_final.spef``
+     - parasitics of the top's own nets
+   * - ``6_final.sdc``
+     - the functional constraints as the final stage wrote them
+   * - ``6_final.odb``
+     - the database, from which you can write a LEF abstract as above
+   * - ``constraints/adm_top.func.sdc``, ``adm_top.scan_shift.sdc``,
+       ``func_test_off.sdc``
+     - the constraints of both modes, in the repository
+   * - ``adm_pipe.lef``, ``adm_pool.lef`` and their slow, typical and fast
+       Liberty views, with each partition's ``6_final.v`` and ``6_final.spef``
+     - the partitions, in their own results folders
+
+The flow builds no Liberty view of ``adm_top``. For chip timing, read the
+netlists with the SPEF of each level, as ``make check-flat-timing`` does.

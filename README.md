@@ -95,6 +95,7 @@ the paths into the partitions unjudged.
 | `doc/plan.rst` | levels, pipeline and sizing |
 | `doc/floorplan.rst` | partition and top floorplans, with their derivation |
 | `doc/budgets.rst` | port budgets of the partitions, derived from the top's |
+| `doc/integration.rst` | placing the block in the chip: pins, layers, supply and bumps, clocks, budgets, resets, scan, registers, open items |
 | `doc/flow.rst` | the flow and its settings |
 | `doc/verification.rst` | the reference model, the bench and its runs, the own checks |
 | `doc/design_review.rst` | the review table |
