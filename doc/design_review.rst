@@ -6,8 +6,9 @@ it: area and pins against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each row
 below is a case that failed on the plan as first written, with its fix and
 the test or run that covers it. Rows D1 to D14 come from the first review of
-the plan, rows S1 to S5 from a second review, and rows R1 to R4 from the
-review made while the interface was written.
+the plan, rows S1 to S5 from a second review, rows R1 to R4 from the
+review made while the interface was written, and rows C1 and C2 from the
+review of the first full sign-off pass.
 
 Test names refer to runs of the top-level testbench (``+test=NAME``, see
 ``doc/verification.rst``) or to the project's own scripts.
@@ -181,3 +182,26 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - moderate
      - A core reset that overlaps an AHB reset sets the epoch to 0.
      - ``make check-four-state``, ``core_reset``
+   * - C1
+     - The static drop analysis of every level counted the memories at the
+       power of their estimated Liberty views (0.78 mW for a pipe's six),
+       not at the specification's 2 mW for each single-port and 3 mW for
+       each two-port memory. The pipe's whole power read 12.56 mW where its
+       memories alone are stated at 17 mW, so every drop was understated.
+       With the stated power the routed pipe dropped 1.40% at its ledger
+       (share 0.8%), which stood in an M6 corridor with no strap above it.
+     - serious
+     - The sign-off limits give each memory its stated power. The ledger
+       stands in the pipe's south-west corner, under the M6 straps, and the
+       top's grid is sized for the block's full power.
+     - ``signoff run`` (ir) on every level, ``make check-ir-sum``
+   * - C2
+     - The top's clock trunk and tap nets were routed wherever the global
+       router put them among the signal layers and estimated on M5, though
+       the clock plan puts the H-tree on M7 and the M6 corridors that the
+       partitions leave free.
+     - moderate
+     - The trunk and tap nets route on M6 and M7 only, with a wider
+       non-default rule, and are estimated on those layers. The clock
+       report gives each trunk and tap net's layers and wire length.
+     - ``make check-clock-report``

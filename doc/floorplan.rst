@@ -80,7 +80,7 @@ and north edges are outer edges, because the east edge faces the pool.
      - east
    * - ledger
      - ``fakeram7_64x28``
-     - west edge, below the predictor banks
+     - south-west corner
      - MY
      - east
    * - reserved, released A and B banks
@@ -122,6 +122,11 @@ with its pins facing the middle of the pool.
      - south-east corner
      - R0
      - west
+
+The ledger stands in the corner and not right under the banks, where it
+would lie inside the pipe's lower M6 corridor. The corridor has no supply
+straps, so the ledger's 2 mW reached the M6 straps over 5 to 10 um of
+0.12 um M5 stripes and dropped 1.40% at its pins (``runs/pipe_closure.rst``).
 
 The memories are 2.16 um apart, and rows are cut 1.08 um around each one.
 ``place_macro`` snaps an upright memory upwards to the 0.048 um M4 grid, so
@@ -272,6 +277,15 @@ the M5 stripes. The grid script also connects a memory turned on its side to
 the M6 straps, since its M4 supply pins would run in parallel with M5, but
 neither partition has one now. Every supply pin shape of every memory gets
 at least one via.
+
+The memories' M4 supply pins are 0.096 um high, an even multiple of the
+0.024 um M4 width step, which rule M4.W.3 forbids for a drawn shape. The
+memories' own layouts are empty, so the only M4 drawn there is the grid's
+via landing, which pdngen cuts to the pin's height. ``flow/common/pdn_post.tcl``
+puts an M4 patch 0.120 um high over each landing, inside the memory, whose
+obstruction keeps signal wires off M4 there. The pool's first sign-off run
+passed with 0.096 um landings only because its DRC windows missed them; the
+top's run found 534 of them in the pool's memories.
 
 Top level
 ---------

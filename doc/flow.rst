@@ -232,11 +232,23 @@ Routing and the final stage
 Every level routes with the back end's repair margins of
 ``flow/common/backend.mk`` (20 ps of hold, 10 ps of setup, 10% of slew;
 the top keeps 10 ps of hold). ``flow/common/eco.tcl`` runs on the routed
-database in the final stage of the pool and the top: it buffers every port
-that meets a flop and every scan input, legalizes the new cells alone and
-routes their nets again. The pipe leaves it out (``ECO_adm_pipe`` in the
-``Makefile``), since its detailed route stopped on a pin without an access
-point (DRT-1231) on a net that it had not touched.
+database in the final stage of every level: it buffers every port that
+meets a flop and every scan input, opens again the nets that the detailed
+route left with a violation, legalizes the new cells alone and routes
+those nets again. Where the detailed router stops on a pin without an
+access point (DRT-1231), on a net that the ECO did not touch, that net's
+wires go too and the route runs again (``flow/common/eco_route.tcl``).
+
+The pipe's final stage first times its extracted wires (the final report's
+extraction, which gives sign-off's figures) and swaps cells to their SLVT
+twins, which share footprint and pins, so that no wire moves
+(``flow/common/eco_timing.tcl``, set in ``flow/adm_pipe/backend.mk``). A
+clock leaf buffer whose registers or memories see more than 66 ps at the
+slow corner takes its twin, and then larger SLVT buffers until its sinks
+are under that figure. The sign-off limit is 60 ps at the typical corner,
+where the first routed pipe's clock slews were 1.15 times smaller. Then
+every cell of a path with less than 5 ps of setup slack in the functional
+mode is swapped, flops and clock cells excepted.
 
 The top's global route has two hooks. The global router gives a block's M7
 no capacity wherever the block has an M6 obstruction, though M7 is the top's
