@@ -158,6 +158,7 @@ include tests/checks.mk
 include tests/layout_checks.mk
 include tests/ir_sum.mk
 include tests/flat_timing.mk
+include tests/signoff.mk
 
 # Continuous integration
 .PHONY: ci

@@ -77,6 +77,7 @@ judges every level. `make` builds every result from the committed files into
 | `make check-flat-timing`, `make check-clock-report`, `make check-ir-sum` | the own checks across the levels, on every level's sign-off outputs |
 | `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
+| `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already) |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
