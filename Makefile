@@ -159,6 +159,7 @@ include tests/layout_checks.mk
 include tests/ir_sum.mk
 include tests/flat_timing.mk
 include tests/signoff.mk
+include flow/handoff.mk
 
 # Continuous integration
 .PHONY: ci
