@@ -78,6 +78,7 @@ judges every level. `make` builds every result from the committed files into
 | `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
 | `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already) |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff` |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
@@ -98,6 +99,7 @@ the paths into the partitions unjudged.
 | `doc/budgets.rst` | port budgets of the partitions, derived from the top's |
 | `doc/flow.rst` | the flow and its settings |
 | `doc/verification.rst` | the reference model, the bench and its runs, the own checks |
+| `doc/handoff.rst` | the hand-off views, `make signoff` and `make handoff` |
 | `doc/design_review.rst` | the review table |
 | `runs/` | the run table and a record of each run that decided something |
 
