@@ -79,7 +79,7 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 
 %-final: %-route
 	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) \
-	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl $(wildcard flow/adm_$*/final*.tcl) \
+	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
 	  -- $(call BACKEND,adm_$*) do-finish do-gds
 

@@ -18,10 +18,10 @@ proc adm_slvt_twin {master} {
 }
 
 # Extract the routed wires and time every corner with them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_eco_timing.spef
-write_spef $spef
+set ::env(ADM_EXTRACT_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(ADM_EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit flow/common/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
