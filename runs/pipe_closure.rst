@@ -1,0 +1,83 @@
+Partition closure runs
+======================
+
+These runs took the partitions of the flow of commit ``61dfc0a`` (the last
+full sign-off, ``runs/signoff_partitions.rst``) to the misses listed there
+and to the memories' stated power, which the sign-off limits now carry.
+
+Static drop with the memories' stated power
+-------------------------------------------
+
+``signoff run signoff/adm_LEVEL.toml --only ir`` on the routed partitions of
+``61dfc0a``, with the locked power of 2 mW for each ``fakeram7_64x28`` and
+3 mW for each ``fakeregfile``:
+
+.. code-block:: text
+
+   adm_pipe
+   FAIL  ir   0 of 2 items passed, 758 s
+           fail drop/VDD: 1.3974 % (at most 0.8), 9.78 mV at u_ledger/u_ledger/u_macro (7.315, 20.064)
+           fail drop/VSS: 1.3904 % (at most 0.8), 9.73 mV at u_ledger/u_ledger/u_macro (7.315, 19.68)
+   adm_pool
+   PASS  ir   2 of 2 items passed, 539 s
+           drop/VDD: 0.54829 % (at most 0.8), 3.84 mV at place3037 (39.096, 59.13)
+
+The drop map (``ir/VDD.voltage.csv``) put the ledger at 9.78 mV, the three
+ingress banks on the north edge at 3.6 to 4.6 mV and the predictor banks
+at about 2.1 mV, with the cells beside the ledger at 5.3 mV. The ledger
+(6.0 um high) stood right under the predictor banks, from 16.9 to 22.9 um,
+inside the lower M6 corridor (15.8 to 31.7 um), which has no supply straps.
+Its current reached the M6 straps over 5 to 10 um of 0.12 um M5 stripes.
+
+A macro grid of wider M5 straps over each memory was tried at the floorplan
+first. pdngen then cut the core grid's M5 stripes over the memory and drew
+the macro grid's straps only across the memory's own pins, so the ledger
+was left with no M5 path to any strap at all. The ledger now stands in the
+south-west corner of the core, under the M6 straps at 0.5 and 5.9 um, and
+the grid is otherwise unchanged.
+
+M4.W.3 at the memories' supply pins
+-----------------------------------
+
+The top's sign-off run found 534 M4.W.3 markers inside the pool's memory
+footprints: M4 shapes 0.216 x 0.096 um. The memories' supply pins are
+0.096 um high on M4, an even multiple of the 0.024 um width step, and
+pdngen's via onto a pin draws its M4 at the pin's height. The memories'
+layouts are empty, so nothing else is drawn there. The pipe has the same
+landings (0.120 x 0.096 um); the pool's DRC windows and the pipe's missed
+them. ``flow/common/pdn_post.tcl`` now puts an M4 patch 0.120 um high over
+every landing inside a memory (756 in the pipe's floorplan).
+
+The pipe's routed ECO
+---------------------
+
+``flow/common/eco_timing.tcl`` was first tried on the routed pipe of
+``61dfc0a`` (a copy of its ``5_route.odb``, 4 threads). Its timing on the
+extracted wires matched sign-off's (-7.9 ps at the slow corner):
+
+.. code-block:: text
+
+   eco: worst setup slack -7.9 ps, worst hold slack 14.2 ps before the swaps
+   eco: clkbuf_2_1__f_u_ingress\/g_correction\[1\].row_clk drove 72.4 ps at its sinks as BUFx8_ASAP7_75t_L, now 62.6 ps as BUFx12_ASAP7_75t_SL
+   eco: clkbuf_memory_1 drove 66.9 ps at its sinks as BUFx8_ASAP7_75t_L, now 58.5 ps as BUFx8_ASAP7_75t_SL
+   eco: 6 clock buffers repaired, 1 of them resized
+   eco: pass 1, 10 endpoints under 5 ps, 47 cells swapped, worst setup slack 15.0 ps
+   eco: SLVT share 15.4% of 48503 cells
+
+The leaf's 72.4 ps at the slow corner is sign-off's 63.1 ps at the typical
+corner. Its SLVT twin alone gave 61.4 ps there, BUFx12 in LVT 59.1 and
+BUFx12 in SLVT 57.9 (OpenSTA on sign-off's SPEF).
+
+The first trial extracted the wires in the ECO's own session. Its detailed
+route then reported 745,223 violations at 30% of the first pass and was
+rerouting the whole block (18.5 GB), with self-markers on the pin patches
+of ordinary nets. The same ECO without the swaps and extraction had 235
+violations at that point. Extraction orders every net's wires in the
+database, so it now runs in a session of its own
+(``flow/common/eco_extract.tcl``) and the ECO reads its SPEF; that trial
+had 262 violations at 30%, and was stopped at 60% (428) to give its memory
+to the pipe's own route.
+
+The pipe's first rebuilt detailed route was killed by the kernel's
+out-of-memory handler 54 minutes in (16.9 GB, with the ECO trial and other
+runs beside it) and was started again from its global route.
