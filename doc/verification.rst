@@ -219,6 +219,118 @@ What is not checked
 - A change of ``PORT_DEFAULT`` between an SOP and its EOP. The model compares
   the actual count with the SOP's own predicted count when a miss trains.
 - Two configuration writes whose landing windows overlap.
+- Power. A clock gate that stays open or a memory that reads in every cycle
+  changes no output, so the bench passes with it (see "Mutants" below).
+
+Mutants
+-------
+
+The ``mutants`` check of sign-off draws mutants from the RTL of each level and
+runs the bench on each one. A mutant is caught when a run fails. The bench
+must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn
+in control logic. The draw depends only on the RTL, so a change to the bench
+keeps the same mutants.
+
+The full sign-off runs left the survivors in the table below. None of them
+changes a verdict, a configuration or counter read, ``pool_status`` or an AHB
+response in a way that the specification forbids, so no test at the ports can
+catch them. The bench reaches no signal inside ``dut`` and gains no check for
+them. Each one changes one of these:
+
+- the power alone, through a clock gate that is always open or a memory that
+  reads in every cycle
+- a flag that is loaded again before anything uses it
+- a partition port whose value the rest of the block ignores
+- the cycle in which a configuration write lands, inside the landing window
+
+Sign-off proves a mutant equivalent on its own level with the memories cut
+out, so a change that reaches only a memory pin or a partition port stays a
+survivor there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - Mutant
+     - Why the ports do not show it
+   * - ``adm_pipe`` 7
+     - The clock of the gate of correction row 15 in ``u_ingress`` is
+       inverted.
+     - The row takes its new value at the falling edge, half a cycle early.
+       Both readers of the rows take an update made at their own edge from
+       ``correct_value``, so they read the same value either way. The only
+       other write is the reset, and a row read at a reset edge is never
+       used, because the reset also clears the valid bits of the stages that
+       would use it.
+   * - ``adm_pipe`` 25
+     - The reset no longer clears ``stored_valid`` of the reserved bank.
+     - The flag tells whether the word read last was written since the
+       reset. Every SOP check uses the word read at the edge before it, and
+       that read loads the flag from the word's own written bit, which the
+       reset clears. A read at a reset edge feeds no check, because the reset
+       also clears ``read_valid``.
+   * - ``adm_pipe`` 95
+     - ``forward_hit`` of released bank A resets to 1.
+     - A credit uses the word read at the edge before its write, and that
+       read loads the flag again. The reset clears ``credit3_valid``, so a
+       word read at a reset edge is never written back.
+   * - ``adm_pipe`` 99 and ``adm_top`` 102
+     - The clock gate of one egress account is always enabled.
+     - The account is clocked in every cycle and adds zero when no request,
+       adjustment or departure names it. Power only.
+   * - ``adm_pipe`` 104
+     - The reset no longer clears ``xbar_adj_valid``.
+     - At the first edge of a core reset, an adjustment composed before the
+       reset can leave with its valid bit set. The reset still clears its
+       data, so it carries no egress, pool or statistics flag, and the egress
+       units and the pool ignore it.
+   * - ``adm_pool`` 4
+     - ``stored_valid`` of statistics bank 0 resets to 1.
+     - As for ``adm_pipe`` 25. Every update and every counter read uses the
+       word read at the edge before, and the reset clears ``write_valid`` and
+       ``issued``.
+   * - ``adm_pool`` 5
+     - The clock of the gate of ``POOL_SIZE[0]`` is inverted.
+     - The register takes a write half a cycle early, so the pool checks and
+       ``pool_status`` use the new size one core cycle earlier. That cycle
+       lies inside the configuration landing window, where the specification
+       allows either value.
+   * - ``adm_pool`` 19 and 93, ``adm_top`` 3
+     - A memory reads in every cycle (statistics banks 3 and 2, the reserved
+       bank of ``u_pipe2``).
+     - A read is used only in the cycle after it, and every used read has
+       the same address in both designs, so the extra reads are never used.
+       Power only. Holding ``scan_mode`` at 1 would not show them either,
+       because the wrapper then blocks the read in both designs.
+   * - ``adm_pool`` 94
+     - The forwarded word of statistics bank 1 is loaded in every cycle.
+     - It is used only in the cycle after a read that met a write to the same
+       word, and that edge loads the same word in both designs.
+   * - ``adm_pool`` 100
+     - The address of a waiting counter read is loaded in every cycle.
+     - The bridge holds ``cfg_addr`` from the start of an access until it is
+       answered. A new access can start only after an AHB reset has aborted
+       the waiting read or a core reset has cleared it, so the reloaded
+       address is always the held one.
+   * - ``adm_pool`` 102
+     - ``stored_valid`` of statistics bank 3 is loaded in every cycle.
+     - As for ``adm_pool`` 94. It is used only after a read, which loads the
+       same value.
+   * - ``adm_pool`` 104
+     - Every adjustment from pipe 3 makes a statistics update.
+     - The only adjustments without the statistics bit are the pool refunds
+       of SOPs, which carry an actual count of zero, so the extra update adds
+       zero. It keeps bank 3 busy for one cycle and can hold a counter read
+       back by that cycle. The specification gives no exact read latency, and
+       a read that meets an update may return the value before or after it.
+
+Each survivor was also simulated once outside sign-off, on the eight runs
+above and on a run with twelve short core resets, AHB resets and counter
+reads under traffic, with every output printed in every core and AHB cycle.
+The printouts equal those of the design without the mutant for every survivor
+except ``adm_pool`` 5. There, byte 0 of ``pool_status`` shows each new
+``POOL_SIZE[0]`` one cycle early, and it differs while a core reset acts,
+where the specification leaves ``pool_status`` open.
 
 Own checks
 ----------
