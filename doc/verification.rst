@@ -231,7 +231,8 @@ must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn
 in control logic. The draw depends only on the RTL, so a change to the bench
 keeps the same mutants.
 
-The full sign-off runs left the survivors in the table below. None of them
+The full sign-off runs (the partitions on the flow of commit ``61dfc0a``, the
+top on that of ``b70f1cc``) left the survivors in the table below. None of them
 changes a verdict, a configuration or counter read, ``pool_status`` or an AHB
 response in a way that the specification forbids, so no test at the ports can
 catch them. The bench reaches no signal inside ``dut`` and gains no check for
@@ -244,8 +245,8 @@ them. Each one changes one of these:
 - the cycle in which a configuration write lands, inside the landing window
 
 Sign-off proves a mutant equivalent on its own level with the memories cut
-out, so a change that reaches only a memory pin or a partition port stays a
-survivor there.
+out, so a change that reaches a memory pin or a partition port stays a
+survivor there, even when the rest of the block ignores it.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +332,45 @@ The printouts equal those of the design without the mutant for every survivor
 except ``adm_pool`` 5. There, byte 0 of ``pool_status`` shows each new
 ``POOL_SIZE[0]`` one cycle early, and it differs while a core reset acts,
 where the specification leaves ``pool_status`` open.
+
+The figures below come from ``signoff run signoff/adm_LEVEL.toml --only
+bench,coverage,mutants -j 3``, run from the project root on commit
+``5b57628``. Its bench and RTL are those of the RTL freeze, so each level drew
+the same mutants as in its full sign-off run and gave each one the same
+verdict. The eight runs of the bench took 3.3 s together for the pipe and the
+top and 4.3 s for the pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught of 30
+     - Caught of 20 in control
+     - Proved equivalent
+     - Lines
+     - Branches
+   * - ``adm_pipe``
+     - 28
+     - 17
+     - 1
+     - 100% (578)
+     - 100% (191)
+   * - ``adm_pool``
+     - 27
+     - 15
+     - 2
+     - 100% (291)
+     - 98.8% (85 of 86)
+   * - ``adm_top``
+     - 29
+     - 19
+     - 1
+     - 99.8% (1021 of 1023)
+     - 99.4% (336 of 338)
+
+No run reaches a core reset that comes while the bridge still holds the
+flag of the one before (``rtl/adm_bridge_core.sv``, lines 83 and 84) or the
+saturation of a shifted queue value (``rtl/adm_pool_check.sv``, line 113).
 
 Own checks
 ----------
