@@ -278,7 +278,7 @@ survivor there, even when the rest of the block ignores it.
    * - ``adm_pipe`` 99 and ``adm_top`` 102
      - The clock gate of one egress account is always enabled.
      - The account is clocked in every cycle and adds zero when no request,
-       adjustment or departure names it. Power only.
+       adjustment or departure names it. Only the power changes.
    * - ``adm_pipe`` 104
      - The reset no longer clears ``xbar_adj_valid``.
      - At the first edge of a core reset, an adjustment composed before the
@@ -301,8 +301,8 @@ survivor there, even when the rest of the block ignores it.
        bank of ``u_pipe2``).
      - A read is used only in the cycle after it, and every used read has
        the same address in both designs, so the extra reads are never used.
-       Power only. Holding ``scan_mode`` at 1 would not show them either,
-       because the wrapper then blocks the read in both designs.
+       Only the power changes. Holding ``scan_mode`` at 1 would not show them
+       either, because the wrapper then blocks the read in both designs.
    * - ``adm_pool`` 94
      - The forwarded word of statistics bank 1 is loaded in every cycle.
      - It is used only in the cycle after a read that met a write to the same
