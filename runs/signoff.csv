@@ -22,7 +22,7 @@ adm_pool,excepted_endpoints,0
 adm_pool,exceptions,4
 adm_pool,hold_slack_ns,0.018207
 adm_pool,period_ns,1.176
-adm_pool,power_mw,7.08198
+adm_pool,power_mw,19.0821
 adm_pool,setup_slack_ns,0.016969
 adm_pool,synth_cells,20642
 adm_pool,timed_endpoints,8258
