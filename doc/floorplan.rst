@@ -12,17 +12,18 @@ design without editing coordinates.
 Die size
 --------
 
-A partition starts at 54% utilization, counted as the cell area over the free
-area of the core, where the free area is the core less each memory with a
-2.16 um keep-out all round. The cell area counts every ``DFFHQN`` at the area
-of its ``SDFH`` twin, since the scan swap comes after the floorplan. The core
-area is therefore
+A partition starts at 54% utilization. The 54% is measured on the free area,
+which is the core area less every memory with a 2.16 um keep-out all round,
+and it counts the standard cells of the netlist, without taps. The cell area
+counts every ``DFFHQN`` at the area of its ``SDFH`` twin, since the scan swap
+comes after the floorplan. The sizing takes the whole die as core, so the
+die area is
 
-    core = cells / 0.54 + sum over memories of (w + 4.32) x (h + 4.32)
+    die = cells / 0.54 + sum over memories of (w + 4.32) x (h + 4.32)
 
-The height is the square root of the core area times the aspect ratio (0.7
+The height is the square root of the die area times the aspect ratio (0.7
 for the pipe, 2 for the pool), rounded to the nearest multiple of 8.64 um.
-The width is the core area over the height, rounded up to a multiple of
+The width is the die area over the height, rounded up to a multiple of
 1.728 um. Both quanta keep a copy on the placement sites and routing tracks
 of the top (8.64 um is 32 rows, 135 M6 tracks and 180 M4 tracks, and
 1.728 um is 32 sites and 36 M5 tracks). A minimum size from the memory rows
@@ -30,11 +31,15 @@ and the pin edges applies first, but it does not bind today.
 
 The pipe is wider than tall because of the top's outline, which is derived
 under "Top level" below. An aspect of 0.7 gives a height of 95.04 um for any
-pipe core between about 10,600 and 14,000 um2.
+pipe die between about 10,600 and 14,000 um2.
 
-The core stands 0.54 um (two rows) in from the north and south edges of the
-die. With the core on the die edge, pdngen drops every via of the outermost
-rail.
+The core then stands 0.54 um (two rows) in from the north and south edges of
+the die. With the core on the die edge, pdngen drops every via of the
+outermost rail. The floorplan log divides by the die less the memories with
+their keep-outs, so its figure is about 0.7 points below the one on the core
+itself, which ``make check-floorplan`` measures. The check judges 54% within
+2 points on the free area, and prints beside it the plain ratio of cells,
+taps and memories over the core, which it does not judge.
 
 .. list-table::
    :header-rows: 1
@@ -43,20 +48,29 @@ rail.
      - Cell area (um2)
      - Memories with keep-outs (um2)
      - Die (um)
-     - Utilization
+     - Floorplan log
+     - Placed, free area
+     - Placed, plain
    * - ``adm_pipe``
-     - 5783
+     - 5771
      - 1816
      - 133.056 x 95.040
-     - 53.4%
+     - 53.3%
+     - 52.9%
+     - 53.3%
    * - ``adm_pool``
      - 2656
      - 1923
      - 57.024 x 120.960
      - 53.4%
+     - 54.4%
+     - 56.0%
 
-The figures follow the synthesized netlist, and the floorplan log prints them
-on every run (lines that start with ``floorplan:``).
+The first four figures follow the synthesized netlist, and the floorplan log
+prints them on every run (lines that start with ``floorplan:``). The placed
+figures are those of ``make check-floorplan`` on ``3_place.odb``. All of them
+come from the main build, whose stage keys match the flow of commit
+``ca3489f``.
 
 Memories
 --------

@@ -244,7 +244,7 @@ scratch files go to ``build/checks/``.
      - no control output of ``adm_top`` is X or Z after reset
    * - ``make check-floorplan``
      - ``tests/check_floorplan.tcl``
-     - the placed ``adm_pipe`` and ``adm_pool`` against their floorplan and scan targets
+     - each placed level against its floorplan and scan targets
    * - ``make check-own-faults``
      - ``tests/check_own_faults.sh``
      - each check fails on its bad input in ``tests/cases/``
@@ -312,9 +312,10 @@ Without ``ODB`` it reads ``3_place.odb`` of the level. The items are:
    * - Item
      - Rule
    * - Utilization
-     - Cells, taps and memories over the core area within 2 points of 54%,
-       and the flow sizes the die for 54%. The die is sized on the free area
-       and rounded to whole quanta, so the plain ratio moves by that much.
+     - Cells over the free area within 2 points of 54%, and the flow sizes
+       the die for 54%. The free area and the cells that count are those of
+       the sizing in ``doc/floorplan.rst``. The plain ratio of cells, taps
+       and memories over the core is printed beside it and not judged.
    * - Die
      - Width a multiple of 1.728 um, height a multiple of 8.64 um
    * - Memories
@@ -346,6 +347,11 @@ edge, and slot ``N`` of ``xbar_req``, ``xbar_res``, ``xbar_adj`` and
 configuration, clock, reset and scan pins are on the north edge. To check
 another level, add its entry to the table.
 
+On ``adm_top`` the script checks the outline ratio, the place and
+orientation of each partition, the plain channels and the port edges. It
+prints the same two utilization figures, with the partitions as the macros,
+and judges neither, because the 54% start is a target of the partitions.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -373,6 +379,9 @@ the database in memory only.
    * - ``floorplan_macro_moved.tcl``
      - Moves the ledger of ``adm_pipe`` 5 um off the west edge
      - ``u_ledger/u_ledger/u_macro stands against none``
+   * - ``floorplan_cells_added.tcl``
+     - Adds ``BUFx2`` cells of a tenth of the cell area of ``adm_pipe``
+     - ``of the free area is more than 2 points from 54%``
 
 IR sum
 ~~~~~~

@@ -64,10 +64,14 @@ set expectations {
 }
 
 # Tolerances
-# The die is made of whole 8.64 x 1.728 um quanta and sized on the free area
-# (core less memories with 2.16 um keep-outs), so the plain utilization lands
-# up to two points either side of the target.
+# The floorplan sizes the die for the target on the free area, the core less
+# every memory with a 2.16 um keep-out all round. The figure then moves off
+# the target by the rounding of the die to whole 8.64 x 1.728 um quanta, by
+# the two rows that the core stands in from the die, which the sizing counts
+# as core, and by the buffers that placement adds and removes. Two points
+# cover all three.
 set utilization_tolerance 0.02
+set free_keep_out 2.16
 # place_macro snaps a memory to the 0.048 um M4 grid, which can leave it
 # that far from its edge.
 set edge_tolerance 0.048
@@ -102,6 +106,47 @@ proc finish {} {
 
 proc um {dbu} {
   return [format %.3f [ord::dbu_to_microns $dbu]]
+}
+
+# Print the plain and the free-area utilization, and return the second
+# Taps and fillers are left out of the cells on the free area, as in the
+# sizing. Every hard macro counts with the sizing keep-out all round.
+proc measure_utilization {} {
+  global free_keep_out
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cells 0.0
+  set physical 0.0
+  set macros 0.0
+  set kept_out 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set type [$master getType]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $width * $height}]
+      set kept_out [expr {$kept_out + ($width + 2 * $free_keep_out) * ($height + 2 * $free_keep_out)}]
+    } elseif {$type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+      set physical [expr {$physical + $width * $height}]
+    } else {
+      set cells [expr {$cells + $width * $height}]
+    }
+  }
+  set free_area [expr {$core_area - $kept_out}]
+  puts [format "check_floorplan: core %.1f um2, cells %.1f um2, taps and fillers %.1f um2, macros %.1f um2, %.1f um2 with keep-outs" \
+    $core_area $cells $physical $macros $kept_out]
+  puts [format "check_floorplan: plain utilization %.1f%% (cells, taps and macros over the core)" \
+    [expr {100 * ($cells + $physical + $macros) / $core_area}]]
+  if {$cells <= 0 || $free_area <= 0} {
+    fail_item utilization [format "no cells or no free area (%.1f um2) to measure" $free_area]
+    return 0.0
+  }
+  set utilization [expr {$cells / $free_area}]
+  puts [format "check_floorplan: utilization %.1f%% of the free area (cells over the core less the macros with %.2f um keep-outs)" \
+    [expr {100 * $utilization}] $free_keep_out]
+  return $utilization
 }
 
 # Check the top's outline, partitions, channels and ports
@@ -277,6 +322,12 @@ proc check_top {expected} {
     }
   }
   puts "check_floorplan: $checked ports checked"
+
+  # Report utilization
+  # The 54% start is a target of the partitions, so the top's figures are
+  # printed and not judged.
+  measure_utilization
+  puts "check_floorplan: the top has no utilization target"
 }
 
 # Load the database and the level's expectations
@@ -329,27 +380,26 @@ if {$height % [ord::microns_to_dbu 8.64] != 0} {
   fail_item die "height [um $height] um is not a multiple of 8.64 um"
 }
 
-# Measure utilization
-set cell_area 0.0
+# Sort the macros and flops
 set macros {}
 set sequentials {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
     lappend sequentials $inst
   }
 }
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilization [expr {$cell_area / $core_area}]
+
+# Judge utilization on the free area
+set utilization [measure_utilization]
 set target [dict get $expected utilization]
-puts [format "check_floorplan: utilization %.1f%% (cells, taps and macros over the core), target %.0f%%" \
-  [expr {100 * $utilization}] [expr {100 * $target}]]
 if {abs($utilization - $target) > $utilization_tolerance} {
-  fail_item utilization [format "%.1f%% is more than %.0f points from %.0f%%" [expr {100 * $utilization}] \
+  fail_item utilization [format "%.1f%% of the free area is more than %.0f points from %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_tolerance}] [expr {100 * $target}]]
+} else {
+  puts [format "check_floorplan: utilization on the free area within %.0f points of %.0f%%" \
     [expr {100 * $utilization_tolerance}] [expr {100 * $target}]]
 }
 

@@ -30,7 +30,7 @@ expect_failure() {
 set_name=${1:-design}
 total=0
 if [ "$set_name" = design ]; then
-total=9
+total=10
 expect_failure classes_no_guard "check_classes: ERROR EGRESS_CLASSES = 5 elaborates" \
   env CLASSES_PATCH=tests/cases/classes_no_guard.sed tests/check_classes.sh
 
@@ -43,6 +43,10 @@ expect_failure floorplan_pin_moved "check_floorplan: ERROR pins: desc_valid is o
 
 expect_failure floorplan_macro_moved "check_floorplan: ERROR macros: u_ledger/u_ledger/u_macro stands against none" \
   env LEVEL=adm_pipe FLOORPLAN_CASE=tests/cases/floorplan_macro_moved.tcl \
+  openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+
+expect_failure floorplan_cells_added "of the free area is more than 2 points from 54%" \
+  env LEVEL=adm_pipe FLOORPLAN_CASE=tests/cases/floorplan_cells_added.tcl \
   openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 
 expect_failure scan_shift_cut "scan_shift: ERROR scan_out never leaves X" \
