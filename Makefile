@@ -129,10 +129,13 @@ top-bumps: top-floorplan
 	  openroad -no_init -no_splash -exit flow/adm_top/bumps.tcl | grep "^bumps:"
 
 # Pipe through global placement, held to its constraints, macros and supplies
+# Only this stage takes CI's thread count, so that the stages that it shares
+# with the main flow keep their keys.
+CI_FLOW_CORES ?= 4
 ci-flow: pipe-floorplan
 	@$(STAGE) adm_pipe global_place --after adm_pipe/floorplan --inputs flow/adm_pipe/pins.tcl flow/common/scan_stitch.tcl \
 	  --outputs $(call RESULTS,adm_pipe)/3_3_place_gp.odb \
-	  -- $(call ORFS,adm_pipe) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  -- $(call ORFS,adm_pipe) NUM_CORES=$(CI_FLOW_CORES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@log=build/adm_pipe/check_flow.log; \
 	$(call ORFS,adm_pipe) run RUN_SCRIPT=flow/common/check_flow.tcl RUN_LOG_NAME_STEM=3_check_flow > $$log 2>&1; \
 	status=$$?; \

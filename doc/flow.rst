@@ -278,9 +278,11 @@ Flow check
 ----------
 
 ``make ci-flow`` builds ``adm_pipe`` from a fresh checkout through global
-placement (synthesis about 3 minutes, floorplan 2, global placement 5 at four
-threads) and then runs ``flow/common/check_flow.tcl`` on
-``3_3_place_gp.odb``. ``make -s ci-flow-odb`` prints the path of that
+placement (synthesis about 3 minutes, floorplan 2, global placement 4 to 5)
+and then runs ``flow/common/check_flow.tcl`` on ``3_3_place_gp.odb``. Global
+placement runs on ``CI_FLOW_CORES`` threads (4 unless you set it, 6 in CI).
+Only that stage takes the setting, so synthesis and the floorplan keep the
+keys that they share with ``make pipe-place``. ``make -s ci-flow-odb`` prints the path of that
 database. The check fails the target, with one ``check_flow: ERROR`` line
 for each finding, when any of these holds:
 
