@@ -12,10 +12,11 @@ began=$SECONDS
 # signoff takes four of its cores for every bench build, although one large
 # file of the bench keeps a single core busy for most of the build. With
 # nine, the plain, coverage and mutant builds of a level run side by side,
-# which is about three busy cores for each level until the runs start.
-# Global placement of the pipe takes the six cores that the nine builds
-# leave free.
-function_cores=9
+# and with six, two of them do and the third follows. Each build peaks at
+# about 3 GB, so only the top, whose mutant runs take longest, starts all
+# three, and seven builds at most stand side by side. Global placement of the
+# pipe takes six of the cores that they leave free.
+declare -A function_cores=([adm_pipe]=6 [adm_pool]=6 [adm_top]=9)
 flow_cores=6
 early_cores=3
 
@@ -41,7 +42,7 @@ skip() {
 
 # Check one level's sources, bench, coverage and mutants
 function_checks() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j $function_cores --out "build/signoff/ci_$1"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j ${function_cores[$1]} --out "build/signoff/ci_$1"
 }
 
 # Place the pipe through global placement and hold it to its constraints, macros and supplies
