@@ -1,0 +1,146 @@
+CI time
+=======
+
+A fresh-clone CI run of commit ``82495d7`` passed 7 of 7 jobs, and its last
+job ended 1933 s after the jobs started. The specification aims at 20
+minutes. The job times below are the modification times of the logs in
+``build/ci/``, counted from the creation of that folder.
+
+Cause
+-----
+
+The three function jobs took almost all of the time, and the machine was
+mostly idle while they ran. Each ran ``signoff run --only
+lock,design,bench,coverage,mutants -j 3``. signoff builds the bench three
+times for it (plain, with line coverage, and with the mutants), and each
+build takes four of its cores, or all three at ``-j 3``. The three builds
+of a level therefore ran one after another:
+
+.. code-block:: text
+
+   ci_adm_pipe/bench/obj/Vbench_adm_tb__0.o           02:03:01
+   ci_adm_pipe/mutants/bench0/obj/Vbench_adm_tb__0.o  02:10:25
+   ci_adm_pipe/coverage/line0/obj/Vbench_adm_tb__0.o  02:19:18
+
+Verilator turns the testbench into one C++ file of 26.8 MB
+(``Vbench_adm_tb__0.cpp``), which gcc compiles at ``-O1`` on a single core in
+7 to 9 minutes. Every build spent most of its time there, so each function
+job kept one core busy for about 23 minutes. The top's mutant proofs, 18 s of
+Yosys, waited for a free core from 01:55:50 to 02:11:22. The mutant runs
+that followed took 1.9 min (pipe), 1.4 min (pool) and 6.9 min (top) on three
+cores. The CI as a whole kept about 4 to 5 of the 15 cores busy, so the jobs
+waited on signoff's own core count and did not oversubscribe the machine.
+
+The pipe's flow job needed 13.0 min: synthesis 2.4 min on one core, the
+floorplan 1.3 min, global placement 4.5 min on four threads (248% CPU in
+``3_3_place_gp``), the flow check, and then one after another the early run
+(55 s), the floorplan check, the scan shift (83 s of simulation), the cell
+mix and the own faults (1.9 min, with a second scan shift). The early runs of
+pool and top had no ``-j`` and could take all 15 cores, and three jobs built
+the memory views in the same folder at the same time.
+
+Fix
+---
+
+``tests/ci.sh`` now works as follows:
+
+- The top's function job runs at ``-j 9``, so its three builds start
+  together. Pipe and pool run at ``-j 6``, so two builds start together and
+  the third follows. Each build peaks at about 3 GB, and this keeps seven
+  builds side by side at most.
+- When the flow job ends, the early run of the placed pipe, its floorplan,
+  scan and cell-mix checks, and the own faults start as three jobs of their
+  own.
+- Global placement in CI runs on 6 threads (``CI_FLOW_CORES``). Only the
+  ``global_place`` stage takes the setting, so synthesis and the floorplan
+  keep the keys that they share with ``make pipe-place``.
+- The early runs have ``-j 3``, the memory views are built once before the
+  jobs start, and every job prints its time as it ends.
+
+No check was dropped. Every level still runs lock, design, bench, coverage
+and mutants with signoff's own draw, the flow runs through global placement
+with its check, ``signoff run --early`` runs on every level, and the placed
+pipe is held to its floorplan, scan and cell-mix targets. The own faults
+gained one case (``floorplan_cells_added``).
+
+Runs
+----
+
+The top's function job alone at ``-j 6``, in a work tree on a machine with a
+load of 6 to 21 from other runs, took 21.0 min (bench 485 s, coverage
+506 s, mutants 1259 s, 2732 s of processor time). Its plain build compiled
+the large file in 7 min 20 s, and its largest process held 3.35 GB.
+
+The pipe's function job alone at ``-j 6``, its setting in CI, took 21.0 min
+at a load of 11 to 21 (bench 647 s, coverage 648 s, mutants 1254 s, 2318 s
+of processor time). Its plain and coverage builds ended at 10.2 and 10.7 min
+and its mutant build 8.5 min later. On a machine of its own, with builds of
+about 7.5 min, this job is the longest at about 17 min.
+
+In the work tree, on the pipe placed with six threads, the three jobs that
+follow the flow took 2.0 min (early run at ``-j 3``), 1.7 min (floorplan,
+scan shift and cell mix) and 2.0 min (own faults) side by side. The same
+steps took 4.8 min one after another in the flow job of ``82495d7``.
+
+The first fresh-clone run (commit ``6bf08f4``) ran all three function jobs at
+``-j 9``. Other physical-design runs held the load at 30 to 47 and about
+25 GB of memory. Synthesis of the pipe took 7.0 min and its floorplan
+2.6 min. After 15.3 min the run's processes held 22.2 GB, the machine had
+2.1 GB left, and the memory guard of the test stopped the run. That was no
+verdict on the jobs, but nine builds side by side would have reached about
+34 GB, so the pipe and pool were cut to two builds at a time (commit
+``c004cbb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - ``82495d7`` (s)
+     - ``6bf08f4``, stopped (s)
+   * - ``own_checks``
+     - 24
+     - 72
+   * - ``top_early``
+     - 55
+     - 264
+   * - ``pool_early``
+     - 140
+     - 447
+   * - ``pipe_flow``
+     - 782, with the placed pipe's checks
+     - stopped in global placement
+   * - ``pipe_early``
+     - in ``pipe_flow``
+     - not started
+   * - ``pipe_targets``
+     - in ``pipe_flow``
+     - not started
+   * - ``own_faults``
+     - in ``pipe_flow``
+     - not started
+   * - ``pool_function``
+     - 1531
+     - stopped in the builds
+   * - ``pipe_function``
+     - 1580
+     - stopped in the builds
+   * - ``top_function``
+     - 1933
+     - stopped in the builds
+   * - all jobs
+     - 1933
+     - 918 when stopped
+
+The fresh-clone run of commit ``c004cbb`` was not made, because the other
+runs on the machine left 10 to 20 GB free for more than two hours and its
+seven builds need about 28 GB with the rest of the jobs.
+
+Not measured
+------------
+
+No run was made on an idle machine, so neither figure shows the time that
+CI itself will take, where the run has the machine to itself. The gain of
+six threads over four in global placement was not measured apart: on a
+loaded machine it took 4.5 min at six threads in the work tree, against 3.7
+and 4.8 min at four threads in earlier runs. The lock check had no
+``../shared/lock`` in any of these clones and was not applicable.
