@@ -97,50 +97,98 @@ verdict on the jobs, but nine builds side by side would have reached about
    * - Job
      - ``82495d7`` (s)
      - ``6bf08f4``, stopped (s)
+     - ``f2c04eb``, stopped (s)
    * - ``own_checks``
      - 24
      - 72
+     - 21
    * - ``top_early``
      - 55
      - 264
+     - 92
    * - ``pool_early``
      - 140
      - 447
+     - 222
    * - ``pipe_flow``
      - 782, with the placed pipe's checks
+     - stopped in global placement
      - stopped in global placement
    * - ``pipe_early``
      - in ``pipe_flow``
      - not started
+     - not started
    * - ``pipe_targets``
      - in ``pipe_flow``
+     - not started
      - not started
    * - ``own_faults``
      - in ``pipe_flow``
      - not started
+     - not started
    * - ``pool_function``
      - 1531
+     - stopped in the builds
      - stopped in the builds
    * - ``pipe_function``
      - 1580
      - stopped in the builds
+     - stopped in the builds
    * - ``top_function``
      - 1933
+     - stopped in the builds
      - stopped in the builds
    * - all jobs
      - 1933
      - 918 when stopped
+     - 402 when stopped
 
-The fresh-clone run of commit ``c004cbb`` was not made, because the other
-runs on the machine left 10 to 20 GB free for more than two hours and its
-seven builds need about 28 GB with the rest of the jobs.
+The second fresh-clone run, of commit ``f2c04eb`` (the CI of ``c004cbb`` and
+this record), waited from 05:07 to 07:18 for the machine to have 28 GB free,
+since the other runs left it 10 to 20 GB for most of that time. It started
+at a load of 3.6. The other runs then grew again and the load rose to 15 to
+22. The pipe's synthesis took 3.2 min and its floorplan 1.3 min. After 6.7
+min, in global placement and in the bench builds, the run's processes held
+14.9 GB, the machine had 2.1 GB left, and the memory guard stopped the run.
+No fresh-clone run of the new CI has therefore reached its verdict, and the
+after figures of the function jobs and of the placed pipe's checks are those
+of the work tree above.
+
+Installs
+--------
+
+``.ci/run`` calls ``.ci/install``, which installs the Debian packages
+``iverilog`` and ``verilator`` (and ``make`` and ``python3``) where the tool
+is missing, and stops with a message for Yosys, OpenROAD and signoff. The
+install branch was run in a private mount namespace, with overlays on
+``/usr``, ``/etc`` and ``/var``, so that nothing reached the machine. Inside,
+Debian's own ``verilator`` and ``iverilog`` were removed first, and the
+script ran with ``PATH`` reduced to links to Yosys, OpenROAD and signoff and
+the system folders, without ``/usr/local/bin``:
+
+.. code-block:: text
+
+   ci: yosys is /tmp/ci_speed_x/ovl.wMxA/shim/yosys
+   ci: installing iverilog verilator
+   The following NEW packages will be installed:
+     ccache fonts-font-awesome fonts-lato iverilog libfmt10 libhiredis1.1.0
+     libsystemc libsystemc-dev sphinx-rtd-theme-common verilator
+   ci: iverilog is /usr/bin/iverilog, from its package
+   ci: verilator is /usr/bin/verilator, from its package
+
+It exited 0. With ``PATH`` reduced to the system folders alone it stopped
+with ``ci: yosys is missing and has no package here`` and exit 1. In both
+fresh-clone runs every tool was found in place.
 
 Not measured
 ------------
 
-No run was made on an idle machine, so neither figure shows the time that
-CI itself will take, where the run has the machine to itself. The gain of
-six threads over four in global placement was not measured apart: on a
-loaded machine it took 4.5 min at six threads in the work tree, against 3.7
-and 4.8 min at four threads in earlier runs. The lock check had no
-``../shared/lock`` in any of these clones and was not applicable.
+No run was made on an idle machine, so no figure here shows the time that CI
+itself will take, where the run has the machine to itself. The peak memory
+of the new CI, about 28 GB, is an estimate from seven builds of 3 GB and the
+7 GB that the rest of the jobs held in the stopped runs. It was not reached
+in either run. The gain of six threads over four in global placement was not
+measured apart: on a loaded machine it took 4.5 min at six threads in the
+work tree, against 3.7 and 4.8 min at four threads in earlier runs. The lock
+check had no ``../shared/lock`` in any of these clones and was not
+applicable.

@@ -26,3 +26,4 @@ open-area pins and margins,adm_pipe,sign-off,-7.9,-11.0,38.2/12.4,0,1,48712,6378
 open-area pins and margins,adm_pool,sign-off,17.0,0,44.6/18.2,0,0,23943,2928.5,signoff_partitions.rst
 first routed top,adm_top,sign-off,150.2,0,13.4/10.1,0,1,4086,588.3,signoff_top.rst
 rail stacks and slew margin,adm_top,sign-off,170.8,0,13.4/10.0,0,0,4175,608.3,signoff_top.rst
+CI flow on 6 threads (work tree),adm_pipe,global placement,,,,not routed,not routed,40314,5652.1,ci_time.rst
