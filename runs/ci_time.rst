@@ -189,6 +189,6 @@ of the new CI, about 28 GB, is an estimate from seven builds of 3 GB and the
 7 GB that the rest of the jobs held in the stopped runs. It was not reached
 in either run. The gain of six threads over four in global placement was not
 measured apart: on a loaded machine it took 4.5 min at six threads in the
-work tree, against 3.7 and 4.8 min at four threads in earlier runs. The lock
-check had no ``../shared/lock`` in any of these clones and was not
-applicable.
+work tree, against 3.7 and 4.8 min at four threads in earlier runs. In every
+run here the lock check had no locked limits beside the clone to compare
+with, and signoff marked it not applicable.
