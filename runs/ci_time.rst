@@ -27,9 +27,10 @@ Verilator turns the testbench into one C++ file of 26.8 MB
 7 to 9 minutes. Every build spent most of its time there, so each function
 job kept one core busy for about 23 minutes. The top's mutant proofs, 18 s of
 Yosys, waited for a free core from 01:55:50 to 02:11:22. The mutant runs
-that followed took 1.9 min (pipe), 1.4 min (pool) and 6.9 min (top) on three
-cores. The CI as a whole kept about 4 to 5 of the 15 cores busy, so the jobs
-waited on signoff's own core count and did not oversubscribe the machine.
+that followed took 1.9 min (pipe), 1.4 min (pool) and 6.4 min (top) on three
+cores. For most of the run the CI had about five single-threaded tools at
+work on 15 cores, so the jobs waited on signoff's own core count and did not
+oversubscribe the machine.
 
 The pipe's flow job needed 13.0 min: synthesis 2.4 min on one core, the
 floorplan 1.3 min, global placement 4.5 min on four threads (248% CPU in
@@ -66,8 +67,8 @@ gained one case (``floorplan_cells_added``).
 Runs
 ----
 
-The top's function job alone at ``-j 6``, in a work tree on a machine with a
-load of 6 to 21 from other runs, took 21.0 min (bench 485 s, coverage
+The top's function job alone at ``-j 6`` (CI gives it 9), in a work tree on
+a machine with a load of 6 to 21 from other runs, took 21.0 min (bench 485 s, coverage
 506 s, mutants 1259 s, 2732 s of processor time). Its plain build compiled
 the large file in 7 min 20 s, and its largest process held 3.35 GB.
 
@@ -75,7 +76,7 @@ The pipe's function job alone at ``-j 6``, its setting in CI, took 21.0 min
 at a load of 11 to 21 (bench 647 s, coverage 648 s, mutants 1254 s, 2318 s
 of processor time). Its plain and coverage builds ended at 10.2 and 10.7 min
 and its mutant build 8.5 min later. On a machine of its own, with builds of
-about 7.5 min, this job is the longest at about 17 min.
+about 7.5 min, this job is estimated to be the longest, at about 17 min.
 
 In the work tree, on the pipe placed with six threads, the three jobs that
 follow the flow took 2.0 min (early run at ``-j 3``), 1.7 min (floorplan,
@@ -83,8 +84,8 @@ scan shift and cell mix) and 2.0 min (own faults) side by side. The same
 steps took 4.8 min one after another in the flow job of ``82495d7``.
 
 The first fresh-clone run (commit ``6bf08f4``) ran all three function jobs at
-``-j 9``. Other physical-design runs held the load at 30 to 47 and about
-25 GB of memory. Synthesis of the pipe took 7.0 min and its floorplan
+``-j 9``. The load was 30 to 47 with the other physical-design runs, which
+held about 25 GB of memory. Synthesis of the pipe took 7.0 min and its floorplan
 2.6 min. After 15.3 min the run's processes held 22.2 GB, the machine had
 2.1 GB left, and the memory guard of the test stopped the run. That was no
 verdict on the jobs, but nine builds side by side would have reached about
