@@ -388,7 +388,7 @@ cell or tap lands there. Where a channel meets a band or a region, its rows
 belong to that region. The rows cut around the partitions' halos leave
 pieces about 4.7 um long at the channel mouths, which no M7 stripe crosses,
 so ``flow/adm_top/pdn.tcl`` drops every piece of row shorter than the M7
-pitch (21.6 um), with its end caps and taps, before it builds the grid.
+pitch (14.4 um), with its end caps and taps, before it builds the grid.
 
 The registers of each region stand in a fence of their own during global
 placement, about twice their area, in the middle of the region. Crossbar
@@ -432,8 +432,8 @@ Routing and power
 
 Signals route on M2 to M7. Over a partition only M7 and its two M6 corridors
 are free, so the crossbar buses cross the partitions on M7 and the corridors.
-The clock tree of the top will use the same layers, and its buffers will
-stand in the regions and strips.
+The trunk and the taps of the top's clock tree route on M6 and M7 too, and
+its buffers stand in the band and the regions.
 
 The top's grid is built by ``flow/adm_top/pdn.tcl``. Its M7 stripes cross
 the M6 straps of every partition, which are the partitions' supply pins.
@@ -452,17 +452,63 @@ the M6 straps of every partition, which are the partitions' supply pins.
    * - M7
      - vertical stripes, VDD and VSS 0.544 apart
      - 0.544
-     - 21.6
+     - 14.4
    * - M8
-     - horizontal straps, VDD and VSS 1.6 apart
+     - horizontal straps, VDD and VSS 1.1 apart
      - 1.6
-     - 10.8
+     - 5.4
    * - M9
-     - vertical straps, VDD and VSS 1.6 apart, the supply pins
+     - vertical straps, VDD and VSS 1.1 apart, the supply pins
      - 1.6
-     - 10.8
+     - 5.4
 
 The V6 cuts to the partitions stand 0.078 um apart and the V8 cuts 0.114 um
 apart, which the kit's rule deck asks for and pdngen does not give by
-default.
+default. M8 and M9 carry no signals, so their straps are as dense as the
+deck's 1.0 um spacing between wide shapes allows, with 0.1 um to spare. The
+M7 stripes take 12% of the M7 tracks, and the rest is left to the signals
+that cross the partitions.
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The top is fed from the chip's bumps, one VDD and one VSS pad in every
+40 x 40 um window. ``flow/adm_top/bumps.tcl`` (``make top-bumps``) writes
+them for sign-off from the floorplan's grid into
+``signoff/adm_top.bumps.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pad
+     - 16 x 16 um
+   * - pitch along a row
+     - 20 um, VDD and VSS in turn, 4 um between two pads
+   * - pitch between rows
+     - 40 um, each row starting with the other rail
+   * - array
+     - 6 rows of 17 pads, centred on the die, 51 pads of each rail
+   * - source points
+     - the M9 nodes of the pad's rail under the pad, where its M8 straps
+       cross the M9 straps whose centre lines lie under the pad
+
+Each rail therefore has a pad every 40 um along a row, and any 40 x 40 um
+window of the die holds one pad of each rail. Every pad lies inside the die.
+
+With the memories' stated power (2 mW for each ``fakeram7_64x28`` and 3 mW
+for each register file, 80 mW for the 28 memories), a pipe draws 29.6 mW,
+the pool 19.1 mW and the top's own cells 2.7 mW, 140 mW in all, which is
+200 mA on each rail at 0.7 V, or 3.9 mA a pad. Of that, 98% goes down to
+the partitions' M6 straps, so the drop is set by the path from the pads to
+those straps. An M6 strap (0.288 um, 1.3 ohm/um) fed by a V6 array at every
+M7 stripe that crosses it drops about ``r j p^2 / 8`` between two stripes
+``p`` apart, where a pipe's 42 mA spread over its twelve VDD straps gives
+``j`` = 26 uA/um: 2.0 mV at 21.6 um and 0.9 mV at 14.4 um. A 0.544 um M7
+stripe has 0.74 ohm/um, so the M8 straps above it stand 5.4 um apart. On
+the routed top of commit ``b70f1cc``, with this grid and these bumps put in,
+sign-off's drop analysis read 0.73% (VDD) and 0.78% (VSS) of the supply,
+where the old grid and bumps read 2.75% and 3.09%, against the top's 2.2%
+(run record "Top closure").
 
