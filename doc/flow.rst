@@ -226,6 +226,26 @@ pool). The tree builder is given only the branch nets and ``ahb_clk``.
 its driver until its registers' mean arrival equals the mean tap arrival
 plus the partitions' 300 ps.
 
+The trunk and the taps route on M6 and M7, the top's clock layers. The
+global router gives those layers to every clock net above the registers
+(``MIN_CLK_ROUTING_LAYER``), but it treats a clock net as a leaf, and gives
+it the signal layers, when one of its sinks is a register clock pin in
+Liberty. Every partition's clock pin is one in its view, so the three tap
+nets ran on M2 to M5. After the global route, ``flow/adm_top/grt_post.tcl``
+therefore builds each tap net again and routes it on stand-ins of the
+partitions whose clock-to-output arcs are combinational. Nothing is timed on
+those stand-ins, and the views are put back before the database is written.
+The trunk and tap nets (``clknet_trunk_*`` and ``clknet_tap_*``) carry the
+non-default rule ``adm_trunk``, with the minimum width and 0.096 um of
+spacing on M6 and M7, which leaves a free track on each side. A wider wire
+is not used, because the kit's width table allows 0.032 um and then 0.16 um
+on those layers, and a 0.16 um wire needs vias as wide as itself, which the
+router does not build. The clock tree step estimates clock wires on M6 and
+M7 (``set_wire_rc -clock -layers {M6 M7}``). ``make check-clock-report``
+reports the layers and wire length of every trunk and tap net and fails on a
+wire off M6 and M7, other than the access to a pin (within 2 um of it) or a
+jog between two tracks (at most 0.25 um).
+
 Routing and the final stage
 ---------------------------
 

@@ -63,12 +63,15 @@ expect_failure ir_pool_missing "ir_sum: ERROR adm_pool has no figure ir_drop_pct
   python3 tests/ir_sum.py --top tests/cases/ir_top.json --pipe tests/cases/ir_pipe.json --pool tests/cases/ir_pool_missing.json
 
 elif [ "$set_name" = layout ]; then
-total=3
+total=4
 expect_failure flat_spef_missing "loaded nets without parasitics, first u_pipe2/" \
   env FLAT_SESSIONS=func/slow FLAT_CASE=tests/cases/flat_spef_missing.tcl tests/flat_timing/run.sh timing
 
 expect_failure flat_tap_delay "to u_pipe2), limit 30 ps" \
   env FLAT_SESSIONS=func/slow FLAT_CASE=tests/cases/flat_tap_delay.tcl tests/flat_timing/run.sh clocks
+
+expect_failure clock_trunk_m3 "clock_report: ERROR layers: clknet_trunk_1 " \
+  env FLAT_SESSIONS=layers FLAT_CASE=tests/cases/clock_trunk_m3.tcl tests/flat_timing/run.sh clocks
 
 expect_failure flat_level_missing "flat_timing: ERROR func SS: missing tests/cases/layout/final.v" \
   env FLAT_POOL_DIR=tests/cases tests/flat_timing/run.sh timing

@@ -43,10 +43,10 @@ proc branch_latency {net_name} {
 }
 
 # Put a buffer ahead of a driver's input, beside the driver
-proc pad_ahead {driver name master} {
+proc pad_ahead {driver name master net_name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   set input [$driver findITerm A]
   set feed [$input getNet]
@@ -90,7 +90,7 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   incr pads
-  pad_ahead [$block findInst $earliest] clkbuf_tap_pad_$pads BUFx2_ASAP7_75t_L
+  pad_ahead [$block findInst $earliest] clkbuf_tap_pad_$pads BUFx2_ASAP7_75t_L clknet_trunk_pad_$pads
   settle
 }
 
@@ -120,7 +120,7 @@ foreach net_name $::adm_branch_nets {
   while {$latency < $target - 8.0 && $added < 60} {
     incr pads
     incr added
-    pad_ahead $driver clkbuf_branch_pad_$pads BUFx2_ASAP7_75t_R
+    pad_ahead $driver clkbuf_branch_pad_$pads BUFx2_ASAP7_75t_R clkbuf_branch_pad_${pads}_net
     if {$added % 4 == 0 || $latency > $target - 60.0} {
       settle
       lassign [branch_latency $net_name] sum count

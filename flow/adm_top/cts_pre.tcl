@@ -4,7 +4,11 @@ source flow/adm_top/plan.tcl
 
 set block [ord::get_db_block]
 set plan [top_plan]
-set_wire_rc -clock -layer M5
+
+# Estimate clock wires on the trunk's layers
+# Every clock net above the registers routes on M6 and M7
+# (MIN_CLK_ROUTING_LAYER), horizontal wires on M6 and vertical ones on M7.
+set_wire_rc -clock -layers {M6 M7}
 
 # Place a clock buffer of the trunk on the row at a point
 # The buffer is fixed where the plan puts it, and the detailed placer moves

@@ -11,6 +11,21 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give the trunk and the taps a free track on each side
+# The kit's width table allows 0.032 um and then 0.16 um on M6 and M7, and a
+# 0.16 um wire needs vias as wide as itself (V6.M7.AUX.2 in the rule deck),
+# which the router does not build. The trunk keeps the minimum width.
+set block [ord::get_db_block]
+create_ndr -name adm_trunk -width *1 -spacing {M6 0.096 M7 0.096}
+set ::adm_trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(trunk|tap)_} [$net getName]]} {
+    assign_ndr -ndr adm_trunk -net [$net getName]
+    lappend ::adm_trunk_nets [$net getName]
+  }
+}
+puts "grt: [llength $::adm_trunk_nets] trunk and tap nets on M6 and M7 with adm_trunk"
+
 # Give the global router the M7 above the partitions
 # The global router gives a block's M7 no capacity wherever the block has an
 # M6 obstruction: on the top's clock tree database its M7 resources were
@@ -23,7 +38,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # top instead, which blocks M6 alone. flow/adm_top/grt_post.tcl puts the
 # views back before the database is written, so detailed routing and every
 # later stage see the partitions' own obstructions.
-set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set ::adm_grt_obstructions {}
 set ::adm_grt_masters {}
@@ -63,6 +77,27 @@ foreach master_name {adm_pipe adm_pool} {
   set grt_master [[ord::get_db] findMaster ${master_name}_grt]
   if {$grt_master eq "NULL"} {
     utl::error FLW 941 "grt: $copy gave no master ${master_name}_grt"
+  }
+
+  # Write the second stand-in, for the taps' route
+  # flow/adm_top/grt_post.tcl routes the tap nets again on a master whose
+  # clock-to-output arcs are combinational. It is read here, because a
+  # library read after the resizer's repair stopped the session (map::at).
+  set tap_copy $::env(RESULTS_DIR)/${master_name}_tap.lef
+  set output [open $tap_copy w]
+  puts -nonewline $output [string map [list ${master_name}_grt ${master_name}_tap] $text]
+  close $output
+  read_lef $tap_copy
+  foreach corner $::env(CORNERS) {
+    set input [open $::env(RESULTS_DIR)/${master_name}_grt_$corner.lib]
+    set lib_text [read $input]
+    close $input
+    set lib_copy $::env(RESULTS_DIR)/${master_name}_tap_$corner.lib
+    set output [open $lib_copy w]
+    puts -nonewline $output [string map [list ${master_name}_grt ${master_name}_tap \
+      "timing_type : rising_edge;" "timing_type : combinational;"] $lib_text]
+    close $output
+    read_liberty -corner $corner $lib_copy
   }
   set rects {}
   foreach box [$master getObstructions] {

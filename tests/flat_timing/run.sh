@@ -13,7 +13,7 @@ case ${1:-} in
   clocks)
     name=clock_report
     script=tests/flat_timing/clock_report.tcl
-    sessions=${FLAT_SESSIONS:-"func/slow func/fast"}
+    sessions=${FLAT_SESSIONS:-"func/slow func/fast layers"}
     ;;
   *)
     echo "usage: $0 timing|clocks"
@@ -35,6 +35,7 @@ export FLAT_CASE=${FLAT_CASE:-}
 echo "$name: adm_top from $FLAT_TOP_DIR, adm_pipe from $FLAT_PIPE_DIR, adm_pool from $FLAT_POOL_DIR"
 
 command -v sta > /dev/null || fail "no sta on the path"
+command -v openroad > /dev/null || fail "no openroad on the path"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -z "$FLAT_CASE" ] || [ -f "$FLAT_CASE" ] || fail "no case $FLAT_CASE"
 
@@ -68,6 +69,16 @@ for session in $sessions; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs_at_once" ]; do
     wait -n
   done
+  # Read the trunk's layers from the routed database, outside the timer
+  if [ "$session" = layers ]; then
+    echo "$name: starting layers"
+    (
+      start=$SECONDS
+      openroad -threads 1 -no_init -no_splash -exit tests/flat_timing/clock_layers.tcl > "$work/layers.log" 2>&1
+      echo "$name: layers finished in $((SECONDS - start)) s"
+    ) &
+    continue
+  fi
   mode=${session%/*}
   corner=${session#*/}
   tag=${mode}_$corner
