@@ -271,6 +271,81 @@ hold repair on the extracted wires (the final report's extraction), since
 the crossbar registers missed hold by up to 24 ps once extracted on the
 first routed top.
 
+Long wires of the top
+---------------------
+
+Most crossbar wires between the areas north and south of the pool cross the
+pool on M7, where the top has no rows. The buffering at placement leaves a
+``BUFx2`` at one end of such a wire, and on the routed tops of commits
+``61dfc0a`` and ``b70f1cc`` 74 and then 25 pins of wires of 150 to 180 um
+stayed over the 0.32 ns slew limit at the slow corner. Before detailed
+placement, ``flow/adm_top/detail_place.tcl`` sizes the driver of every
+point-to-point wire that a buffer or an inverter drives, from the wire's
+length (the half perimeter of its two pins), and puts a repeater on a wire
+that no single driver serves.
+
+The slew at the far end of a wire of length ``l`` is about
+
+    s(l) = k (c l + C) + s0 + 2.2 r l (c l / 2 + C)
+
+where ``k`` and ``s0`` fit the driver's output slew against its load in the
+slow corner's Liberty, ``C`` is the sink's pin capacitance (about 0.6 fF),
+and ``r`` and ``c`` are the wire's resistance and capacitance per um. The
+kit's M7 has 12.5 ohm/um and 0.147 fF/um, but a crossbar wire in its bus is
+extracted at 13.7 ohm/um and 0.262 fF/um, because the coupling to its
+neighbours almost doubles its capacitance (``net2754``, 177.3 um, 2.42 kohm
+and 46.5 fF in the sign-off run of commit ``b70f1cc``). With those figures
+the formula gives 402 ps for that wire and its ``BUFx2``, where sign-off read
+408 ps. Each driver is held to 256 ps, 80% of the limit, which gives the
+longest wire that it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver (LVT)
+     - ``k`` (ps/fF)
+     - ``s0`` (ps)
+     - Longest wire (um)
+   * - ``BUFx2``
+     - 5.75
+     - 5.3
+     - 123
+   * - ``BUFx4``
+     - 2.90
+     - 8.4
+     - 170
+   * - ``BUFx6f``
+     - 1.96
+     - 5.9
+     - 193
+   * - ``BUFx12f``
+     - 1.06
+     - 6.2
+     - 217
+   * - ``INVx4``
+     - 2.77
+     - 19.5
+     - 167
+   * - ``INVx6``
+     - 1.91
+     - 17.0
+     - 189
+   * - ``INVx11``
+     - 1.07
+     - 21.5
+     - 209
+
+A wire of up to 120 um keeps its driver. Up to 165, 190 and 205 um it gets
+a ``BUFx4``, ``BUFx6f`` or ``BUFx12f``, and an inverter the ``INVx4``,
+``INVx6`` or ``INVx11``, unless its driver is already stronger. Even an
+ideal driver meets 256 ps only up to 251 um, so a wire over 205 um gets a
+repeater. The only rows between the areas north and south of the pool are
+the band's rows at the mouths of the two channels beside the pool (at
+136.5, 112.3 um and 200.4, 112.3 um), and the repeater goes to the one that
+keeps the wire shortest, sized for the wire beyond it. A net with several
+sinks is left to the resizer, which buffers it at its branches inside the
+regions.
+
 Partition views
 ---------------
 
