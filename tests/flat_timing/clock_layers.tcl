@@ -26,7 +26,9 @@ proc finish {} {
 
 # The trunk and the taps route on M6 and M7. A wire on another layer counts
 # as the access to a pin when both of its ends lie within 2 um of that pin,
-# and as a jog between two tracks when it is at most 0.25 um long.
+# as a jog between two tracks when it is at most 0.25 um long, and as a
+# crossing when it passes under a single M7 stripe of the power grid, whose
+# via stacks down to the rails block M6 there, ending within 0.25 um of it.
 set allowed {M6 M7}
 set reach 2.0
 set jog 0.25
@@ -41,6 +43,22 @@ read_db $database
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $reach]
 set jog [ord::microns_to_dbu $jog]
+
+# Collect the M7 stripes of the power grid
+set stripes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        lappend stripes [list [expr {[$wire xMin] - $jog}] [expr {[$wire xMax] + $jog}]]
+      }
+    }
+  }
+}
+progress "[llength $stripes] M7 stripes in the power grid"
 
 # Apply a bad case
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
@@ -70,8 +88,23 @@ proc at_pin {boxes reach from to} {
 }
 
 # Sum each net's wire by layer, and its wire away from the pins off the range
+proc under_stripe {stripes from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {$y0 != $y1} {
+    return 0
+  }
+  foreach stripe $stripes {
+    lassign $stripe left right
+    if {min($x0, $x1) >= $left && max($x0, $x1) <= $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc measure {net} {
-  global allowed reach jog
+  global allowed reach jog stripes
   set boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -80,6 +113,7 @@ proc measure {net} {
   set lengths {}
   set access 0
   set jogs 0
+  set crossings 0
   set stray {}
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -106,6 +140,8 @@ proc measure {net} {
             incr access $length
           } elseif {$length <= $jog} {
             incr jogs $length
+          } elseif {[under_stripe $stripes $last [list $x $y]]} {
+            incr crossings $length
           } else {
             dict incr stray $layer $length
             if {[info exists ::env(FLAT_LAYERS_VERBOSE)]} {
@@ -117,7 +153,7 @@ proc measure {net} {
       set last [list $x $y]
     }
   }
-  return [list $lengths $access $jogs $stray]
+  return [list $lengths $access $jogs $crossings $stray]
 }
 
 # Report every trunk and tap net
@@ -134,7 +170,7 @@ foreach net $nets {
     fail_item "$name has no routed wire"
     continue
   }
-  lassign [measure $net] lengths access jogs stray
+  lassign [measure $net] lengths access jogs crossings stray
   set sum [tcl::mathop::+ 0 {*}[dict values $lengths]]
   set total [expr {$total + $sum}]
   set parts {}
@@ -144,9 +180,10 @@ foreach net $nets {
     }
   }
   set rule [$net getNonDefaultRule]
-  set text [format "%s %.1f um: %s, pin access %.1f um, jogs %.1f um, rule %s" $name [ord::dbu_to_microns $sum] \
-    [expr {[llength $parts] ? [join $parts {, }] : "nothing on [join $allowed -]"}] \
-    [ord::dbu_to_microns $access] [ord::dbu_to_microns $jogs] [expr {$rule eq "NULL" ? "default" : [$rule getName]}]]
+  set text [format "%s %.1f um: %s, pin access %.1f um, jogs %.1f um, under stripes %.1f um, rule %s" \
+    $name [ord::dbu_to_microns $sum] [expr {[llength $parts] ? [join $parts {, }] : "nothing on [join $allowed -]"}] \
+    [ord::dbu_to_microns $access] [ord::dbu_to_microns $jogs] [ord::dbu_to_microns $crossings] \
+    [expr {$rule eq "NULL" ? "default" : [$rule getName]}]]
   if {[dict size $stray] > 0} {
     fail_item "$text; off [join $allowed -] away from the pins: [join [lmap {layer length} $stray \
       {format "%s %.1f um" $layer [ord::dbu_to_microns $length]}] {, }]"
