@@ -235,19 +235,23 @@ nets ran on M2 to M5. After the global route, ``flow/adm_top/grt_post.tcl``
 therefore builds each tap net again and routes it on stand-ins of the
 partitions whose clock-to-output arcs are combinational. Nothing is timed on
 those stand-ins, and the views are put back before the database is written.
-The trunk and tap nets (``clknet_trunk_*`` and ``clknet_tap_*``) carry the
-non-default rule ``adm_trunk``, with the minimum width and 0.096 um of
-spacing on M7, which leaves a free track on each side. A wider wire is not
-used, because the kit's width table allows 0.032 um and then 0.16 um on M6
-and M7, and a 0.16 um wire needs vias as wide as itself, which the router
-does not build. M6 keeps the stock spacing, since the rails' via stacks
-under every M7 stripe leave M6 pads 0.27 um apart. With the wider spacing
-on M6 as well, the trunk found no M6 track between those pads and dropped to
-M4 under each stripe that it crossed. The clock tree step estimates clock wires on M6 and
+The trunk nets (``clknet_trunk_*``) carry the non-default rule
+``adm_trunk``, with the minimum width and 0.096 um of spacing on M7, which
+leaves a free track on each side. A wider wire is not used, because the
+kit's width table allows 0.032 um and then 0.16 um on M6 and M7, and a
+0.16 um wire needs vias as wide as itself, which the router does not build.
+M6 keeps the stock spacing, since the rails' via stacks under every M7
+stripe leave M6 pads 0.27 um apart. With the wider spacing on M6 as well,
+the trunk found no M6 track between those pads and dropped to M4 under each
+stripe that it crossed. The tap nets (``clknet_tap_*``), each 8 to 27 um
+long, keep the stock rule too. The pool's tap stands in the column where the
+trunk goes down to the band, and with both nets spaced the trunk ran 7.2 um
+on M5 beside it. The clock tree step estimates clock wires on M6 and
 M7 (``set_wire_rc -clock -layers {M6 M7}``). ``make check-clock-report``
 reports the layers and wire length of every trunk and tap net and fails on a
-wire off M6 and M7, other than the access to a pin (within 2 um of it) or a
-jog between two tracks (at most 0.25 um).
+wire off M6 and M7, other than the access to a pin (within 2 um of it), a
+jog between two tracks (at most 0.25 um) or a dip under one M7 stripe of the
+power grid.
 
 Routing and the final stage
 ---------------------------

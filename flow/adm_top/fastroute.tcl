@@ -11,23 +11,28 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Give the trunk and the taps a free track on each side on M7
+# Give the trunk a free track on each side on M7
 # The kit's width table allows 0.032 um and then 0.16 um on M6 and M7, and a
 # 0.16 um wire needs vias as wide as itself (V6.M7.AUX.2 in the rule deck),
 # which the router does not build, so the trunk keeps the minimum width. M6
 # keeps the stock spacing: under every M7 stripe the rails' via stacks leave
 # M6 pads 0.27 um apart, and with 0.096 um of spacing there the trunk found
-# no M6 track between them and dropped to M4 under each stripe that it crossed.
+# no M6 track between them and dropped to M4 under each stripe that it
+# crossed. The taps keep the stock rule too: the pool's tap shares its
+# column with the trunk's way down to the band, and with both spaced the
+# trunk ran 7.2 um on M5 there.
 set block [ord::get_db_block]
 create_ndr -name adm_trunk -width *1 -spacing {M7 0.096}
 set ::adm_trunk_nets {}
 foreach net [$block getNets] {
   if {[regexp {^clknet_(trunk|tap)_} [$net getName]]} {
-    assign_ndr -ndr adm_trunk -net [$net getName]
     lappend ::adm_trunk_nets [$net getName]
   }
+  if {[regexp {^clknet_trunk_} [$net getName]]} {
+    assign_ndr -ndr adm_trunk -net [$net getName]
+  }
 }
-puts "grt: [llength $::adm_trunk_nets] trunk and tap nets with adm_trunk"
+puts "grt: [llength $::adm_trunk_nets] trunk and tap nets, the trunk with adm_trunk"
 
 # Give the global router the M7 above the partitions
 # The global router gives a block's M7 no capacity wherever the block has an

@@ -30,7 +30,6 @@ foreach name $::adm_trunk_nets {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  assign_ndr -ndr adm_trunk -net $name
   incr taps
 }
 global_route -end_incremental
