@@ -36,12 +36,15 @@ foreach inst [$block getInsts] {
 }
 set spacers [lsort -unique $spacers]
 
-# Repair hold with the top's margin
+# Repair hold with the top's margin and 15 ps more
 # The finish stage no longer has the flow's margin variables, so the top's
-# settings pass the margin under a name of its own.
+# settings pass the margin under a name of its own. The views hide part of a
+# partition's launch: with this round at the top's 10 ps, flat timing read
+# -3.5 ps of hold at the slow corner from u_pipe2's xbar_adj_data[7] straight
+# into u_crossbar.eadj_data[59], where the top's sign-off read +10.1 ps.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ADM_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] -max_buffer_percent 20 -verbose
 
 # Legalize the new and resized cells only, and route their nets again
 set moved {}
