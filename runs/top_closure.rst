@@ -1,0 +1,214 @@
+Top closure
+===========
+
+The top was built again by ``make top-final`` (8 threads) on the partition
+views of the flow of commit ``61dfc0a``, with three changes: a denser grid
+fed from a new pad plan, the clock trunk and taps on M6 and M7, and drivers
+sized by wire length. The first closure top (flow of commit ``014cd26``)
+kept the trunk's spacing rule on the tap nets too, and the second (flow of
+commit ``291af01``) left it off them. Both went through placement with no
+change between them. Each was then held to sign-off by
+``signoff run signoff/adm_top.toml --only ... -j 4``.
+
+Drop with the memories' stated power
+------------------------------------
+
+The top takes a hardened block's power from the ``power_mw`` figure of its
+own last full sign-off run. Those runs of the pipe and the pool came before
+the locked limits gave the memories their power, so the top still counts
+12.56 mW for each pipe and 7.08 mW for the pool (60.0 mW in all), as its IR
+log shows (``"u_pipe0" "0.012555758159599981"``). The partitions' runs of
+the ir check with the locked power read 29.6 mW and 19.1 mW
+(``Total power : 2.96e-02 W`` and ``1.91e-02 W``), but such a run records no
+``power_mw`` figure, and the top would prefer a full run anyway. Until the
+partitions have full runs under the locked limits, the top's drop with the
+memories' power was measured with a scratch configuration that includes
+``signoff/adm_top.toml`` and adds ``macro_mw.adm_pipe = 29.556`` and
+``macro_mw.adm_pool = 19.082`` (each partition's logic power plus its
+memories' stated power, 140.0 mW in all). It is not committed.
+
+On the top of commit ``b70f1cc`` the drop then rose from 1.38% to 3.09%:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.7451 % (at most 2.2), 19.2 mV at u_pipe3 (226.263, 61.216)
+   fail drop/VSS: 3.0857 % (at most 2.2), 21.6 mV at u_pipe1 (226.661, 163.284)
+
+Nearly all of the current goes to the partitions' M6 straps through the V6
+arrays where the M7 stripes cross them, and the worst points were the
+pipes' M6 pins. The pad plan also fed each pad at one point, and the east
+column, a tile of 16.96 um, put a VDD and a VSS point 3.2 um apart, too close
+for two 16 um pads. A scratch drop analysis in OpenROAD with sign-off's
+resistances and instance powers, which gave sign-off's 2.75% and 3.09% on
+the unchanged top, compared grids on the routed top of commit ``b70f1cc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 stripes (um)
+     - M8, M9 straps (um)
+     - Pads
+     - VDD (%)
+     - VSS (%)
+   * - 0.544, pitch 21.6
+     - 1.6, pitch 10.8
+     - one point a pad
+     - 2.75
+     - 3.09
+   * - 0.544, pitch 21.6
+     - 1.6, pitch 10.8
+     - 16 um pads, M9 nodes
+     - 2.27
+     - 2.37
+   * - 0.544, pitch 21.6
+     - 2.0, pitch 6.0
+     - 16 um pads, M9 nodes
+     - 2.01
+     - 2.09
+   * - 0.544, pitch 14.4
+     - 1.6, pitch 10.8
+     - 16 um pads, M9 nodes
+     - 1.05
+     - 1.16
+   * - 0.544, pitch 14.4
+     - 1.6, pitch 5.4
+     - 16 um pads, M9 nodes
+     - 0.73
+     - 0.78
+   * - 0.544, pitch 12.8
+     - 1.6, pitch 5.4
+     - 16 um pads, M9 nodes
+     - 0.67
+     - 0.60
+
+A pitch of 10.8 um puts every other M7 stripe off the 32 nm grid of M7, and
+gave 1.30% and 1.14% with the old straps. The grid of the fifth row is the
+new one, with M7 stripes taking 12% of the M7 tracks (``flow/adm_top/pdn.tcl``),
+and the pads stand 20 um apart along rows 40 um apart
+(``flow/adm_top/bumps.tcl``, 51 pads of each rail, fed at 426 VDD and 450 VSS
+nodes). Sign-off on that grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Power
+     - VDD
+     - VSS
+   * - ``b70f1cc``
+     - 60.0 mW (committed configuration)
+     - 1.380%, wire3351 (198.45, 119.61)
+     - 1.314%, u_pipe1 (226.661, 163.284)
+   * - ``b70f1cc``
+     - 140.0 mW
+     - 2.745%, u_pipe3 (226.263, 61.216)
+     - 3.086%, u_pipe1 (226.661, 163.284)
+   * - ``b70f1cc`` with the new grid and pads
+     - 140.0 mW
+     - 0.728%, u_pool (168.48, 112.36)
+     - 0.784%, u_pipe3 (226.661, 61.379)
+   * - first closure top
+     - 60.0 mW (committed configuration)
+     - 0.661%, clkbuf_4_0_0_clknet_branch_east (269.622, 107.19)
+     - 0.718%, clkbuf_0_clknet_branch_west (67.446, 112.86)
+   * - first closure top
+     - 140.0 mW
+     - 0.728%, u_pool (168.48, 112.36)
+     - 0.784%, u_pipe3 (226.661, 61.379)
+   * - second closure top
+     - 60.0 mW (committed configuration)
+     - not measured
+     - not measured
+   * - second closure top
+     - 140.0 mW
+     - not measured
+     - not measured
+
+Clock trunk and taps
+--------------------
+
+On the top of commit ``b70f1cc`` the trunk nets already ran on M6 and M7,
+since the global router gives the clock range to clock nets that drive only
+buffers. It takes a net with a register clock pin among its sinks as a
+leaf, and the partitions' clock pins are register clocks in their views, so
+the three tap nets got the signal layers. The new layer report on that
+top:
+
+.. code-block:: text
+
+   clock_report: ERROR layers: clknet_tap_east 25.7 um: nothing on M6-M7, ... off M6-M7 away from the pins: M2 3.7 um, M3 21.1 um
+   clock_report: ERROR layers: clknet_tap_pool 7.9 um: nothing on M6-M7, ... off M6-M7 away from the pins: M5 7.4 um
+   clock_report: ERROR layers: clknet_tap_west 24.3 um: nothing on M6-M7, ... off M6-M7 away from the pins: M2 2.5 um, M3 21.1 um
+
+In a scratch session, giving the views' clock-to-output arcs the type
+``combinational`` made the router take the tap nets as nets inside the
+tree, but only for nets built after the swap, so ``flow/adm_top/grt_post.tcl``
+builds the tap nets again on such stand-ins after the stage's repair. A
+library read after the repair stopped the session (``map::at``), so the
+stand-ins are read before global routing. With the spacing rule on M6 and
+M7, the detailed route of a trial dropped the trunk to M4 under five M7
+stripes, where the rails' via stacks leave no M6 track at 0.096 um of
+spacing. With the rule on M7 alone (first closure top), every net but two
+kept to M6 and M7: ``clknet_trunk_centre`` ran 7.2 um on M5 beside the
+pool's tap, which shares its column with the trunk's way down to the band,
+and ``clknet_trunk_registers`` dipped 0.8 um to M4 under one stripe. The
+second closure top keeps the rule to the trunk:
+
+.. code-block:: text
+
+   (the second closure top's clock report was not run; the layers above are
+   the first closure top's)
+
+Long crossbar wires
+-------------------
+
+The 25 slew pins of the top of commit ``b70f1cc`` were single-sink wires of
+150 to 180 um over the pool, each driven by a ``BUFx2`` from the placement's
+repair. Their drivers are now sized from their length before detailed
+placement (derived in "Physical flow", section "Long wires of the top"). On
+both closure tops that step sized 176 drivers to ``BUFx4`` and 69 to
+``BUFx6f`` and put a ``BUFx4`` repeater at the west channel mouth on the two
+268 um wires from the west edge (``net1185``, ``net1187``). The slews at the
+slow corner, from the sign-off layout and its ``SS`` parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Pins over 0.32 ns
+     - Worst pin
+     - Wire
+   * - ``b70f1cc``
+     - 25
+     - ``_2245_/C``, 408.1 ps
+     - ``net2754``, 177.3 um, ``BUFx2``
+   * - first closure top
+     - 0
+     - ``_2257_/C``, 289.9 ps
+     - ``net2748``, 183.9 um, ``BUFx6f``
+   * - first closure top, the same wire as before
+     - 
+     - ``_2245_/C``, 199.4 ps
+     - ``net2754``, 176.6 um, ``BUFx6f``
+   * - second closure top
+     - not measured
+     - not measured
+     - not measured
+
+Sign-off
+--------
+
+The closure tops were built on the partition views of the flow of commit
+``61dfc0a``. The partitions have since been rebuilt (``runs/pipe_closure.rst``),
+so no closure top was run through a full sign-off, and none was built on the
+rebuilt partitions' views. The top in ``build/`` is still the one of commit
+``b70f1cc``, and its full sign-off figures stand in ``runs/signoff_top.rst``.
+
+Not checked
+-----------
+
+The second closure top's drop, slews and clock layers, the top's DRC with
+the new grid, a full sign-off of any closure top, and the top on the rebuilt
+partitions were not run. The drop with the memories' power rests on a
+scratch configuration that gives the partitions' power by hand, since the
+top reads a partition's power from its last full run.
