@@ -8,11 +8,11 @@ adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,4
 adm_pipe,hold_slack_ns,0.012361
 adm_pipe,period_ns,1.176
-adm_pipe,power_mw,12.5558
+adm_pipe,power_mw,29.565
 adm_pipe,setup_slack_ns,-0.007912
 adm_pipe,synth_cells,41538
 adm_pipe,timed_endpoints,24085
-adm_pipe,wire_length_um,292813
+adm_pipe,wire_length_um,286030
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
 adm_pool,cell_area_um2,2928.48

@@ -14,16 +14,30 @@ tree.
 
 ![Placed top level](runs/adm_top_place.png)
 
-The design is **not signed off**. The RTL is frozen (below). Every level is
-routed to GDS by `make` and has a full sign-off run: the partitions of the
-flow of commit `61dfc0a`, the top of commit `b70f1cc`. `adm_pool` signs off
-(SIGNOFF PASS). `adm_pipe` misses setup by 7.9 ps at 4 endpoints, the clock
-slew limit at TT on 3 pins, and has one M4 short at a memory pin. `adm_top`
-passes timing at every corner, its drop, routing and crossings, and is left
-with 25 slew pins on its long crossbar wires, DRC markers inside the pool's
-memory footprints, and the pipe's verdict. Every miss stands in
-`signoff/pending` with its figure. `runs/adm_top_route.png` is the routed
-top.
+The design is **not signed off**. The RTL is frozen (below). In the closure
+pass of this commit the partitions were rebuilt from the floorplan by the
+flow of commit `800a1ee`: the pipe's ledger moved out of its M6 corridor,
+the memories' M4 supply landings widened to a legal 0.120 um, and the pipe's
+final stage gained a routed ECO of SLVT swaps and clock leaf repair. Every
+level's drop analysis now counts the memories' stated power.
+
+- `adm_pool` signs off (SIGNOFF PASS, 28 passed): drop 0.55% with its
+  memories' 12 mW (19.1 mW in all), setup +13.1 ps, hold +18.2 ps.
+- `adm_pipe` passes setup (+7.8 ps, was -7.9), clock slew, hold (+14.8 ps),
+  DRC and its drop with its memories' power (29.6 mW; the earlier pipe read
+  1.40% under that power). It fails on 2 M4 shorts at predictor bank 0's
+  pins and 18 pins at 0.3283 ns against the 0.32 ns slew limit at FF, and
+  its `record` figures (power, wire length) were renewed in
+  `runs/signoff.csv` after that run.
+- `adm_top` was not rebuilt on the new partition views in this pass. Its
+  grid and pads for the block's full power, the clock trunk on M6 and M7 and
+  the drivers sized by wire length are merged and were tried on the old
+  views only (`runs/top_closure.rst`). Its last full sign-off (top of
+  `b70f1cc`) stands in `runs/signoff_top.rst`.
+
+`make signoff` and `make handoff` exist but have not been run from a clean
+clone. Every miss stands in `signoff/pending` with its figure. Records:
+`runs/pipe_closure.rst`, `runs/top_closure.rst`, `runs/ci_time.rst`.
 
 ## RTL freeze
 
