@@ -81,3 +81,70 @@ to the pipe's own route.
 The pipe's first rebuilt detailed route was killed by the kernel's
 out-of-memory handler 54 minutes in (16.9 GB, with the ECO trial and other
 runs beside it) and was started again from its global route.
+
+Rebuilt partitions
+------------------
+
+Both partitions were rebuilt from the floorplan (pipe 8 threads, pool 4)
+and signed off in full (`signoff run signoff/adm_LEVEL.toml -j 4` for the
+pool, `-j 8` for the pipe). The pipe's final stage logged:
+
+.. code-block:: text
+
+   eco: worst setup slack -0.9 ps, worst hold slack 16.8 ps before the swaps
+   eco: clkbuf_1_1__f_u_egress\/g_account\[31\].gated_clock drove 66.3 ps at its sinks as BUFx8_ASAP7_75t_L, now 61.4 ps as BUFx8_ASAP7_75t_SL
+   eco: 6 clock buffers repaired, 0 of them resized
+   eco: pass 1, 7 endpoints under 5 ps, 28 cells swapped, worst setup slack 8.1 ps
+   eco: SLVT share 15.4% of 48232 cells
+   eco: 4 nets with a violation from the detailed route
+
+The last figure of "after the swaps" (-12.3 ps) is timed with the test
+enables free, which sign-off's functional mode holds low. The ECO's detailed
+route passed pin access with no DRT-1231 and ended with 2 violations.
+
+.. code-block:: text
+
+   adm_pool: SIGNOFF PASS adm_pool: 28 passed
+   adm_pipe: FAIL electrical  slew/func/FF: 18 pins over; worst u_ingress/_15197_/B 0.3283 ns (at most 0.32)
+             OPEN routing     rules/Short/M4: 2 at 8.204 72.684 um and 8.229 74.604 um (predictor bank 0)
+             PASS slack (setup +7.775 ps, hold +14.753 ps), clocks, ir, drc, lvs, mutants
+             FAIL record      power_mw 29.565 against the recorded 12.556 (renewed since)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pipe before
+     - Pipe after
+     - Pool before
+     - Pool after
+   * - Setup (SS)
+     - -7.9 ps
+     - +7.8 ps
+     - +17.0 ps
+     - +13.1 ps
+   * - Clock slew (TT)
+     - 63.1 ps at 3 pins
+     - under 60 ps
+     - pass
+     - pass
+   * - Drop, memories' power
+     - 1.40%
+     - pass (0.8% limit)
+     - 0.55%
+     - 0.55%
+   * - M4 shorts
+     - 1
+     - 2
+     - 0
+     - 0
+   * - Slew at FF
+     - pass
+     - 18 pins, 0.3283 ns
+     - pass
+     - pass
+
+Not done in this pass: the shorts at bank 0's pins, which recur in every
+routed pipe at the same pins and call for a pin access fix at that macro;
+the FF slew pins; the top on the rebuilt views, and with it flat timing,
+the clock report, the IR sum and the top's scan shift.
