@@ -27,5 +27,5 @@ open-area pins and margins,adm_pool,sign-off,17.0,0,44.6/18.2,0,0,23943,2928.5,s
 first routed top,adm_top,sign-off,150.2,0,13.4/10.1,0,1,4086,588.3,signoff_top.rst
 rail stacks and slew margin,adm_top,sign-off,170.8,0,13.4/10.0,0,0,4175,608.3,signoff_top.rst
 CI flow on 6 threads (work tree),adm_pipe,global placement,,,,not routed,not routed,40314,5652.1,ci_time.rst
-ledger corner and SLVT ECO,adm_pipe,sign-off,7.8,0,14.8/14.8,0,2,48232,6353.9,pipe_closure.rst
-memory landings,adm_pool,sign-off,13.1,0,18.2/18.2,0,0,23943,2928.5,pipe_closure.rst
+ledger corner and SLVT ECO,adm_pipe,sign-off,7.8,0,14.8 (worst of both),0,2,48232,6353.9,pipe_closure.rst
+memory landings,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,pipe_closure.rst
