@@ -7,3 +7,7 @@
 export ADM_ECO_TIMING = 1
 export ADM_ECO_SETUP_MARGIN_PS = 5
 export ADM_ECO_CLOCK_SLEW_PS = 66
+
+# The final stage repairs slew on the extracted wires to 5% under the limits
+# (flow/common/eco_timing.tcl).
+export ADM_ECO_SLEW_MARGIN = 5

@@ -13,15 +13,22 @@ source flow/common/eco.tcl
 set block [ord::get_db_block]
 
 # Extract the routed wires and time both corners with them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction runs in a session of its own on a copy of the database, as
+# in the partitions' ECO: extraction orders the wires of every net, and the
+# detailed route below would then find violations on the reordered pin
+# patches and route much of the level again.
 set spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $spef
+set copy $::env(RESULTS_DIR)/6_eco_extract.odb
+write_db $copy
+set ::env(ADM_EXTRACT_ODB) $copy
+set ::env(ADM_EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+file delete $copy
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-puts [format "eco: worst slew slack %.1f ps, worst hold slack %.1f ps on the extracted wires" \
-  [sta::max_slew_check_slack] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: %d slew violations, worst hold slack %.1f ps on the extracted wires" \
+  [sta::max_slew_violation_count] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Note every cell and its master, so that new and resized cells are found
 set masters {}

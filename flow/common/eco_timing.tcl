@@ -26,6 +26,31 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Repair the slew limits on the extracted wires, where the level asks
+# The global route's repair holds slews 10% under the limit on estimated
+# wires. On the rebuilt pipe of the previous flow, 18 pins then read up to
+# 0.3283 ns at the fast corner against 0.32 ns once routed. repair_design
+# sizes or buffers their drivers on the extracted wires; the port ECO below
+# legalizes the new and resized cells and routes their nets again. Both test
+# enables are free here, since sign-off's shift mode has the same limits.
+if {[info exists ::env(ADM_ECO_SLEW_MARGIN)]} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  puts "eco: [sta::max_slew_violation_count] slew violations before the repair"
+  repair_design -slew_margin $::env(ADM_ECO_SLEW_MARGIN) -cap_margin 0
+  set repaired 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend ::adm_eco_resized $inst
+      incr repaired
+    }
+  }
+  puts "eco: $repaired new or resized cells, [sta::max_slew_violation_count] slew violations after the repair"
+}
+
 # Time the functional mode as sign-off does, with the test enables low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -51,7 +76,7 @@ proc adm_sink_slew {inst} {
 }
 
 set limit $::env(ADM_ECO_CLOCK_SLEW_PS)
-set ::adm_eco_resized {}
+set resized_before [llength $::adm_eco_resized]
 set leaves 0
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
@@ -89,7 +114,7 @@ foreach inst [get_cells *] {
   puts [format "eco: %s drove %.1f ps at its sinks as %s, now %.1f ps as %s" \
     [$db_inst getName] $before $master $after $choice]
 }
-puts "eco: $leaves clock buffers repaired, [llength $::adm_eco_resized] of them resized"
+puts "eco: $leaves clock buffers repaired, [expr {[llength $::adm_eco_resized] - $resized_before}] of them resized"
 
 # Swap the cells of the paths short of the setup margin
 # Flops and clock cells keep their flavour, so that hold and the tree stay
