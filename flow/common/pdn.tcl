@@ -17,8 +17,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # its middle third is the M6 corridor, with no straps, so the cells there
 # hang on up to 20 um of M5, and with stripes of 0.12 um the pool dropped
 # 0.88% there, at its east edge (runs/signoff_partitions.rst).
+# In the pipe the stripes start 0.54 um in, so that no stripe covers the
+# pin column of a memory (flow/common/pdn_post.tcl reports each column's
+# distance to the nearest stripe). From 0.3 um a VSS stripe lay over the
+# predictor banks' pins, which then had no via to M5 of their own: the
+# global route gave M5 to the pin's cell for the nets that later shorted
+# with bank 0's obstruction, and every routed pipe kept one or two such
+# shorts. The pool's banks route clean under their stripes, and its grid
+# stays as it was.
 set m5_width [dict get {adm_pipe 0.12 adm_pool 0.216} $::env(DESIGN_NAME)]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset 0.3
+set m5_offset [dict get {adm_pipe 0.54 adm_pool 0.3} $::env(DESIGN_NAME)]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

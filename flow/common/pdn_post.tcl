@@ -48,3 +48,48 @@ puts "pdn: $patches memory supply landings widened to 0.120 um on M4"
 if {$patches == 0 && [llength $memories] > 0} {
   error "pdn: no via lands on a memory supply pin"
 }
+
+# Report how far each memory's signal pins stand from the M5 supply stripes
+# A stripe over a pin column leaves those pins no via up to M5.
+set m5 [[ord::get_db_tech] findLayer M5]
+set stripes {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+        lappend stripes $box
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  set area [$inst getBBox]
+  set nearest {}
+  foreach box $stripes {
+    if {[$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    set distance [expr {max([$box xMin] - $high, $low - [$box xMax])}]
+    set nearest [expr {$nearest eq {} ? $distance : min($nearest, $distance)}]
+  }
+  if {$nearest eq {}} {
+    puts "pdn: [$inst getName] pins at x [format %.3f [ord::dbu_to_microns $low]] um, no M5 stripe beside its pins"
+  } elseif {$nearest < 0} {
+    puts "pdn: [$inst getName] pins at x [format %.3f [ord::dbu_to_microns $low]] um lie under an M5 stripe"
+  } else {
+    puts "pdn: [$inst getName] pins at x [format %.3f [ord::dbu_to_microns $low]] um, nearest M5 stripe [format %.3f [ord::dbu_to_microns $nearest]] um away"
+  }
+}
