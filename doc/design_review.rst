@@ -201,7 +201,13 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        the clock plan puts the H-tree on M7 and the M6 corridors that the
        partitions leave free.
      - moderate
-     - The trunk and tap nets route on M6 and M7 only, with a wider
-       non-default rule, and are estimated on those layers. The clock
-       report gives each trunk and tap net's layers and wire length.
+     - The trunk and tap nets route on M6 and M7 (the clock layer range
+       of the top's global route, with the tap nets routed again as nets
+       inside the tree), and the tree is estimated on those layers. The
+       trunk has a non-default rule of double spacing on M7; it keeps the
+       minimum width, since the kit's next M7 width (0.16 um) needs vias as
+       wide as the wire, which the router does not build, and M6 and the
+       taps keep the stock rule, since under the M7 stripes the rails' via
+       stacks leave no M6 track at double spacing. The clock report gives
+       each trunk and tap net's layers and wire length.
      - ``make check-clock-report``

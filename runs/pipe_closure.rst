@@ -148,3 +148,61 @@ Not done in this pass: the shorts at bank 0's pins, which recur in every
 routed pipe at the same pins and call for a pin access fix at that macro;
 the FF slew pins; the top on the rebuilt views, and with it flat timing,
 the clock report, the IR sum and the top's scan shift.
+
+Second closure pass
+===================
+
+The build folder of the passes above was lost with its machine, so this
+pass rebuilt every level from the committed files (``make pipe-abstract``,
+``make pool-abstract``, then the top), with the changes below.
+
+Shorts at predictor bank 0's pins
+---------------------------------
+
+Every routed pipe so far ended with one or two M4 shorts between a net and
+the obstruction of predictor bank 0, next to its pins, for example (route
+of ``runs/pipe_route.rst``):
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_predictor/net3638 inst:u_predictor/g_bank\[0\].u_bank/u_macro
+     bbox = (8.0050, 73.0080) - (8.2600, 73.0320) on Layer M4
+
+The banks stand on the west edge, turned so that their M4 pins face east
+at x 8.336 to 8.360 um. The floorplan of this pass's first pipe (M5 stripes
+from 0.3 um, as before) had a VSS stripe at 8.340 to 8.460 um, right over
+that pin column, along both banks; no other memory's pins lay under a
+stripe. So no pin of the banks had a via up to M5 at the pin. A script on
+that pipe's global route listed, for each of bank 0's pins between 69 and
+76 um, its net, its sinks and the layers of the route guides beside the
+pin. The guides gave M5 in the pin's own cell to 8 of those nets, among
+them both nets that had shorted on the last routed pipe (``net3851`` at
+``wdata_in[17]`` and ``net5015`` at ``wdata_in[22]``):
+
+.. code-block:: text
+
+   wdata_in[17] y 72.924 net u_predictor/net3851 -> BUFx16f_ASAP7_75t_R@15.2,67.1 BUFx3_ASAP7_75t_L@17.7,66.8 near-pin M4 M5
+   wdata_in[22] y 73.644 net u_predictor/net5015 -> INVx1_ASAP7_75t_R@16.7,42.0 INVx1_ASAP7_75t_R@15.9,64.1 INVx1_ASAP7_75t_R@15.9,67.4 BUFx2_ASAP7_75t_L@14.8,42.5 near-pin M4 M5
+
+The detailed router then has to leave such a pin on M4 under the stripe
+and climb beside it, in the busiest stretch of bank 0's pins (its live
+write data; the bits around them are tied low by tie cells in the pin
+band). That pipe was stopped in its detailed route, and the pipe's M5
+stripes now start 0.54 um in, which keeps every memory's pin column at
+least 0.22 um clear (``flow/common/pdn.tcl``). ``flow/common/pdn_post.tcl``
+reports each column's clearance:
+
+.. code-block:: text
+
+   pdn: u_ledger/u_ledger/u_macro pins at x 14.594 um, nearest M5 stripe 0.302 um away
+   pdn: u_predictor/g_bank\[0\].u_bank/u_macro pins at x 8.336 um, nearest M5 stripe 0.220 um away
+   pdn: u_predictor/g_bank\[1\].u_bank/u_macro pins at x 8.336 um, nearest M5 stripe 0.220 um away
+
+The pool's banks on its west edge also stand under a stripe (its 0.216 um
+stripes), but route clean there; its grid was left as it was:
+
+.. code-block:: text
+
+   pdn: u_stats.g_bank\[0\].u_bank.u_macro pins at x 8.336 um lie under an M5 stripe
+   pdn: u_stats.g_bank\[1\].u_bank.u_macro pins at x 48.664 um, nearest M5 stripe 0.104 um away
