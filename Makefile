@@ -77,11 +77,16 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 	  --outputs $(call RESULTS,adm_$*)/5_route.odb \
 	  -- $(call BACKEND,adm_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The pipe's final stage wraps the ECO in its own hook. It is given here,
+# not in flow/adm_pipe/backend.mk, so that the pipe's earlier back-end
+# stages keep their keys.
+FINAL_HOOK_adm_pipe = POST_DENSITY_FILL_TCL=flow/adm_pipe/final_eco.tcl
+
 %-final: %-route
 	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) \
 	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
-	  -- $(call BACKEND,adm_$*) do-finish do-gds
+	  -- $(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) do-finish do-gds
 
 # Partition views for the top, one session for each corner
 # The views come from the routed partition with its extracted parasitics.

@@ -23,10 +23,10 @@ adm_pool,exceptions,4
 adm_pool,hold_slack_ns,0.018207
 adm_pool,period_ns,1.176
 adm_pool,power_mw,19.0821
-adm_pool,setup_slack_ns,0.016969
+adm_pool,setup_slack_ns,0.013062
 adm_pool,synth_cells,20642
 adm_pool,timed_endpoints,8258
-adm_pool,wire_length_um,118368
+adm_pool,wire_length_um,118380
 adm_top,bench_descriptors_per_pipe_cycle,1
 adm_top,bench_sop_latency_cycles,15
 adm_top,cell_area_um2,608.336
