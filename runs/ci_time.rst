@@ -193,3 +193,26 @@ measured apart: on a loaded machine it took 4.5 min at six threads in the
 work tree, against 3.7 and 4.8 min at four threads in earlier runs. In every
 run here the lock check had no locked limits beside the clone to compare
 with, and signoff marked it not applicable.
+
+Fresh clone of 605f75a
+----------------------
+
+``.ci/run`` on a fresh clone of commit ``605f75a`` with an empty ``HOME``
+and ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` alone in its
+environment, beside the pipe's final stage (8 threads):
+
+.. code-block:: text
+
+   ci: pipe_flow passed in 575 s
+   ci: pipe_targets passed in 102 s
+   ci: own_faults passed in 117 s
+   ci: pipe_early passed in 146 s
+   ci: top_function passed in 862 s
+   ci: pool_function passed in 1006 s
+   ci: pipe_function passed in 1033 s
+   ci: all jobs ended after 1033 s
+   10 passed, 0 failed
+
+A first run of the same tree was stopped at 575 s, when its global
+placement was killed together with a run of the pipe's final stage, and
+was not counted.
