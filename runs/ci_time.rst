@@ -213,6 +213,6 @@ environment, beside the pipe's final stage (8 threads):
    ci: all jobs ended after 1033 s
    10 passed, 0 failed
 
-A first run of the same tree was stopped at 575 s, when its global
+A first run, of commit ``64bddb6``, was stopped at 575 s, when its global
 placement was killed together with a run of the pipe's final stage, and
 was not counted.
