@@ -206,3 +206,50 @@ stripes), but route clean there; its grid was left as it was:
 
    pdn: u_stats.g_bank\[0\].u_bank.u_macro pins at x 8.336 um lie under an M5 stripe
    pdn: u_stats.g_bank\[1\].u_bank.u_macro pins at x 48.664 um, nearest M5 stripe 0.104 um away
+
+The rebuilt pipe with the new grid
+----------------------------------
+
+``make pipe-abstract`` (8 threads) rebuilt the pipe from its floorplan with
+the grid above. Its global route had no overflow and -8.4 ps of setup
+(``FLW-0009``). The detailed route ended after its 64 passes with one
+violation, again an M4 short into bank 0's obstruction, beside its pins:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_predictor/g_bank\[0\].u_bank/net5032 inst:u_predictor/g_bank\[0\].u_bank/u_macro
+     bbox = (8.1970, 70.3680) - (8.2600, 70.3920) on Layer M4
+
+A fakeregfile's M4 obstruction ends at 0.1 um inside its edge, 0.076 um
+short of its pin column, and the kit's M4 needs 0.083 um of length at the
+minimum width (``AREA 0.002``). A scan of the routed pipe's DEF for M4
+segments in that gap along either bank found exactly one, this net's
+(8.220 to 8.364 um at y 70.380 um). The grid moved the shorts from two to
+one, but did not remove their cause. The pipe's final stage now blocks the
+gap of each fakeregfile on M4 up to 0.048 um from its pins for the ECO's
+detailed route, and removes the blockages before the database is written
+(``flow/adm_pipe/final_pin_gaps.tcl``, ``flow/adm_pipe/final_eco.tcl``,
+given to the final stage by the Makefile so that no earlier stage changes).
+
+The final stage also repairs slew on the extracted wires
+(``ADM_ECO_SLEW_MARGIN`` of 5%, ``flow/common/eco_timing.tcl``), for the
+18 FF slew pins of the pipe before. Its log:
+
+.. code-block:: text
+
+   eco: 4 slew violations before the repair
+   eco: 3 new or resized cells, 0 slew violations after the repair
+   eco: worst setup slack -3.6 ps, worst hold slack 13.5 ps before the swaps
+   eco: 5 clock buffers repaired, 0 of them resized
+   eco: pass 1, 11 endpoints under 5 ps, 51 cells swapped, worst setup slack 7.9 ps
+   eco: SLVT share 15.4% of 48104 cells
+   eco: 1 ports to buffer
+   eco: 1 nets with a violation from the detailed route
+   eco: M4 of u_predictor/g_bank\[0\].u_bank/u_macro blocked from 8.260 to 8.288 um, beside its pins at 8.336 to 8.360 um
+   eco: 5 pin gap blockages removed
+
+The ECO's detailed route started from 806 violations and ended with none
+after four passes (37 min on 8 threads, 19.0 GB at its peak). A first run of
+the final stage without the blockages had reached 565 violations in its
+third pass when it was stopped to start this one.
