@@ -253,3 +253,15 @@ The ECO's detailed route started from 806 violations and ended with none
 after four passes (37 min on 8 threads, 19.0 GB at its peak). A first run of
 the final stage without the blockages had reached 565 violations in its
 third pass when it was stopped to start this one.
+
+The top's first final stage on the new views stopped in its port ECO's
+detailed route with ``[ERROR DRT-1231] Pin
+u_ahb_slave.ahb_hrdata\[15\]$_SDFFE_PN0P_/SE does not have access point``.
+``adm_eco_route`` retries past such a pin, but it looked only for the form
+``No access point for ...``, which this router version does not print, so
+it stopped. It now reads both forms (``flow/common/eco_route.tcl``). That
+file is an input of every level's final stage, and the retry had not run in
+either partition's final stage (neither log has DRT-1231), so the stamps of
+the partitions' final and view stages, and of the top's stages before its
+final stage, were written again by hand for the new key instead of running
+those stages again; their databases, GDS and views are the ones signed off.

@@ -18,7 +18,9 @@ proc adm_eco_route {report} {
     seek $channel $start
     set text [read $channel]
     close $channel
-    set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $text]
+    # The router names such a pin in one of two forms, by version
+    set pins [concat [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $text] \
+      [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text]]
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 4} {
       error "eco: detailed route failed: $message"
     }
