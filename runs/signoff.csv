@@ -1,18 +1,18 @@
 name,figure,value
 adm_pipe,bench_descriptors_per_pipe_cycle,1
 adm_pipe,bench_sop_latency_cycles,15
-adm_pipe,cell_area_um2,6378.92
+adm_pipe,cell_area_um2,6344.57
 adm_pipe,core_area_um2,12501.9
 adm_pipe,die_area_um2,12645.6
 adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,4
-adm_pipe,hold_slack_ns,0.012361
+adm_pipe,hold_slack_ns,0.013267
 adm_pipe,period_ns,1.176
-adm_pipe,power_mw,29.565
-adm_pipe,setup_slack_ns,-0.007912
+adm_pipe,power_mw,29.6025
+adm_pipe,setup_slack_ns,0.008034
 adm_pipe,synth_cells,41538
 adm_pipe,timed_endpoints,24085
-adm_pipe,wire_length_um,286030
+adm_pipe,wire_length_um,288202
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
 adm_pool,cell_area_um2,2928.48
