@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/$(1) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: all macros check-macros top-synth top-floorplan top-bumps ci-flow ci-flow-odb pictures
+.PHONY: all macros check-macros top-synth top-floorplan top-bumps ci-flow ci-flow-odb pictures picture-assembled
 all: top-place
 
 # Memory views
@@ -157,6 +157,12 @@ pictures:
 	    openroad -no_init -no_splash -exit flow/common/picture.tcl | grep "^picture:" && \
 	  $(PYTHON_EXE) flow/common/picture.py build/$$level/picture_boxes.txt runs/$${level}_place.png || exit 1; \
 	done
+
+# Picture of the assembled block from the final databases, for the README
+picture-assembled:
+	@PICTURE_ODB=$(call RESULTS,adm_top)/6_final.odb PICTURE_BOXES=build/adm_top/assembled_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/common/picture_assembled.tcl | grep "^picture:" && \
+	$(PYTHON_EXE) flow/common/picture.py build/adm_top/assembled_boxes.txt runs/adm_block.png --width 1000
 
 include tests/checks.mk
 include tests/layout_checks.mk

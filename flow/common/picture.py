@@ -41,7 +41,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("PLACED")
     groups = sorted(kind for kind in boxes if kind.startswith("cell:"))
-    order = ["die", "core", "macro", "tap"] + groups + ["pin"]
+    order = ["die", "core", "macro", "tap", "memory"] + groups + ["pin"]
     for index, kind in enumerate(order, start=1):
         layer = layout.layer(index, 0)
         for box in boxes.get(kind, []):
@@ -57,9 +57,10 @@ def main():
     add_layer(view, layout, 2, "core", 0xaaaaaa, 1)
     add_layer(view, layout, 3, "macro", 0x555555, 5, 2)
     add_layer(view, layout, 4, "tap", 0xdddddd, 0)
+    add_layer(view, layout, 5, "memory", 0x333333, 5, 1)
     for number, kind in enumerate(groups):
-        add_layer(view, layout, 5 + number, kind[5:], COLOURS[number % len(COLOURS)], 0)
-    add_layer(view, layout, 5 + len(groups), "pin", 0xff0000, 0)
+        add_layer(view, layout, 6 + number, kind[5:], COLOURS[number % len(COLOURS)], 0)
+    add_layer(view, layout, 6 + len(groups), "pin", 0xff0000, 0)
     view.max_hier()
     view.zoom_fit()
 
