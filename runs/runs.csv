@@ -29,3 +29,6 @@ rail stacks and slew margin,adm_top,sign-off,170.8,0,13.4/10.0,0,0,4175,608.3,si
 CI flow on 6 threads (work tree),adm_pipe,global placement,,,,not routed,not routed,40314,5652.1,ci_time.rst
 ledger corner and SLVT ECO,adm_pipe,sign-off,7.8,0,14.8 (worst of both),0,2,48232,6353.9,pipe_closure.rst
 memory landings,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,pipe_closure.rst
+second pass pin columns and ECO,adm_pipe,sign-off,8.0,0,13.3 (worst of both),0,0,48314,6344.6,pipe_closure.rst
+second pass rebuilt,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,pipe_closure.rst
+second pass on rebuilt views,adm_top,sign-off,-60.1 (scan_in[3]),-60.1,1.4 (worst of both),not measured,0 (44 router markers),4913,693.1,top_closure.rst

@@ -212,3 +212,119 @@ the new grid, a full sign-off of any closure top, and the top on the rebuilt
 partitions were not run. The drop with the memories' power rests on a
 scratch configuration that gives the partitions' power by hand, since the
 top reads a partition's power from its last full run.
+
+Top on the rebuilt partitions
+=============================
+
+The top was built by ``make top-final`` (8 threads) on the views of the
+partitions rebuilt in this pass (``runs/pipe_closure.rst``, section "Second
+closure pass"), with the flow of commit ``605f75a`` and the ECO route's fix
+below. Floorplan to detailed route took 25 minutes, and the main detailed
+route ended with no violation. The final stage then ran the port ECO and the
+top's hold round.
+
+The first final stage stopped in the port ECO's detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ahb_slave.ahb_hrdata\[15\]$_SDFFE_PN0P_/SE does not have access point
+   Error: density_fill.tcl, 18 eco: detailed route failed: DRT-1231
+
+The retry in ``flow/common/eco_route.tcl`` now reads that form, and the
+second final stage went on:
+
+.. code-block:: text
+
+   eco: 7 ports to buffer
+   eco: u_ahb_slave.ahb_hrdata\[15\]$_SDFFE_PN0P_/SE has no access point, net3077 opened again
+   eco: 3 slew violations, worst hold slack -12.8 ps on the extracted wires
+   eco: 791 new or resized cells
+   eco: 1582 nets routed again
+   eco: worst hold slack 25.0 ps after the repair, before extraction
+
+The port ECO's detailed route held at 44 violations for its last 45 passes,
+and the hold round's route ended with the same 44
+(``6_eco_repair_drc.rpt``): shorts and spacing on M1 and M2 between the
+scan_in port buffers' nets and ``scan_out[2]``, ``net3436`` and ``net2829``,
+and between clock nets (``clknet_0_ahb_clk``, the north and east branches)
+and VDD or VSS. Sign-off's routing check did not count them (a pending row
+for them failed with "nothing fails under the pending row"), and its drc
+check judges the layout itself.
+
+Sign-off of that top (``signoff run signoff/adm_top.toml -j 8 --record``):
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.060094 ns (at least 0), scan_in[3] to u_pipe3/scan_in; 1 of 2765 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst wire1184/A 0.6498 ns (at most 0.32), wire1186/A 0.624 ns (at most 0.32)
+   FAIL  crossings    6 of 8 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ahb_slave.request_wdata[11] (ahb_clk) to scan_out[6] (core_clk)
+           fail other/u_ahb_slave.access_addr: u_ahb_slave.access_addr, scan_out: matches no crossing that an earlier entry has not taken
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/*: nothing fails under the pending row adm_top:routing:rules/*: remove the row
+   PASS  clocks, grid, lvs, macros, ir, power, gatesim, mutants, bench, coverage and the rest listed in the run's log
+
+The setup miss and the slew pins have one cause. The placement had already
+put repeaters on the two 268 um wires from the west edge (``wire1184``,
+``wire1186``, and ``xbar_repeater_1``), and the port ECO then put a
+``BUFx2`` at the scan_in port in front of them, which drives 34 fF:
+
+.. code-block:: text
+
+     1    0.7715    0.0120    0.0030    0.7920 ^ scan_in[3] (in)
+     1   34.3493    0.2777    0.0597    0.8517 ^ port_buffer_scan_in_3_/Y (BUFx2_ASAP7_75t_R)
+     1   12.1273    0.0423    0.3282    1.1799 ^ wire1184/Y (BUFx12f_ASAP7_75t_R)
+     1   26.6804    0.1030    0.1646    1.4031 ^ xbar_repeater_1/Y (BUFx4_ASAP7_75t_L)
+                    0.1651    0.0457    1.4488 ^ u_pipe3/scan_in (adm_pipe)
+                                       -0.0601   slack (VIOLATED)
+
+The port ECO takes one buffer size for every port; a buffer sized for its
+wire, or placed by the repeater, is the fix, and was not made in this pass.
+The crossing entry named the last flop of the ahb_clk scan chain, which the
+stitching by location now makes ``u_ahb_slave.request_wdata[11]``; the
+entry in ``signoff/adm_top.toml`` now names that register, and no run has
+judged it since. The hold round (the top's margin and 15 ps more) added
+791 cells, 13.72% of the top's cell area against the 10% limit
+(``make check-cell-mix LEVEL=adm_top``); on the top of ``b70f1cc``, without
+the added 15 ps, the figure was 3.07%.
+
+The run ended ``SIGNOFF FAIL adm_top (not signed off): 25 passed; failed:
+crossings, routing, slack; open: electrical``. Among what passed: drc (no
+marker, so the 44 router markers of the ECO left nothing that the deck
+flags), ir (0.728% VDD, 0.785% VSS at 140.3 mW with both partitions' full
+runs' power), levels (both partitions' full runs pass on the same GDS),
+mutants (29 of 30, 19 of 20 in control), and hold at the top at +1.4 ps.
+
+The project's own checks on these outputs (``make check-flat-timing``,
+``make check-clock-report``, ``make check-ir-sum``, and on each level's
+``6_final.odb`` ``make check-cell-mix``, ``make check-scan-shift`` and
+``make check-floorplan``):
+
+.. code-block:: text
+
+   flat_timing: func SS: setup -67.4 ps, hold 6.7 ps   (scan_in[3] to u_pipe3/.../SI)
+   flat_timing: func FF: setup 224.9 ps, hold 10.7 ps
+   flat_timing: scan_shift SS: setup 5006.6 ps, hold 6.7 ps
+   flat_timing: scan_shift FF: setup 5298.9 ps, hold 10.7 ps
+   flat_timing: FAIL
+   clock_report: func SS: pin to sink 529.4 ps (-65.6 ps), limit 595 ps, PASS
+   clock_report: func SS: u_pool tap to sink 328.2 ps, limit 350 ps, PASS
+   clock_report: func SS: tap spread 28.3 ps (u_pool to u_pipe0), limit 30 ps, PASS
+   clock_report: ERROR func SS: skew across the block 144.6 ps, limit 100 ps
+   clock_report: ERROR func FF: tap spread 31.0 ps (u_pool to u_pipe0), limit 30 ps
+   clock_report: ERROR layers: clknet_trunk_centre 162.3 um: M6 92.0 um, M7 60.7 um, ...; off M6-M7 away from the pins: M5 7.1 um
+   clock_report: ERROR layers: clknet_trunk_registers 112.7 um: ...; off M6-M7 away from the pins: M5 0.3 um
+   clock_report: FAIL
+   ir_sum: sum          1.373   1.450   limit 3.0
+   ir_sum: PASS
+   cell_mix: adm_pipe SLVT 15.4%, hold buffers 7.82%: PASS
+   cell_mix: adm_pool SLVT 15.4%, hold buffers 6.47%: PASS
+   cell_mix: adm_top SLVT 7.1%, hold buffers 13.72%: FAIL
+   scan_shift: PASS on adm_pipe (256 bits after 5638 cycles), adm_pool (1865) and adm_top (all seven chains)
+   check_floorplan: PASS on adm_pipe, adm_pool and adm_top
+
+The rebuilt pipe's sinks lie 169.9 to 273.9 ps from its tap at SS, where
+the pool's lie 287.1 to 328.2 ps from its own; that spread, not the trunk,
+gives the 144.6 ps across the block. It was not worked on in this pass.
