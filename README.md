@@ -12,32 +12,36 @@ built in ASAP7 at 850 MHz (1.176 ns) as four pipe partitions, one placed
 four times, around a pool partition, under a top level with its own clock
 tree.
 
-![Placed top level](runs/adm_top_place.png)
+![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-The design is **not signed off**. The RTL is frozen (below). In the closure
-pass of this commit the partitions were rebuilt from the floorplan by the
-flow of commit `800a1ee`: the pipe's ledger moved out of its M6 corridor,
-the memories' M4 supply landings widened to a legal 0.120 um, and the pipe's
-final stage gained a routed ECO of SLVT swaps and clock leaf repair. Every
-level's drop analysis now counts the memories' stated power.
+The design is **not signed off**. In the second closure pass every level
+was rebuilt from the committed files (the partitions by the flow of commit
+`605f75a`, the top on their views), then signed off in full:
 
-- `adm_pool` signs off (SIGNOFF PASS, 28 passed): drop 0.55% with its
-  memories' 12 mW (19.1 mW in all), setup +13.1 ps, hold +18.2 ps.
-- `adm_pipe` passes setup (+7.8 ps, was -7.9), clock slew, hold (+14.8 ps),
-  DRC and its drop with its memories' power (29.6 mW; the earlier pipe read
-  1.40% under that power). It fails on 2 M4 shorts at predictor bank 0's
-  pins and 18 pins at 0.3283 ns against the 0.32 ns slew limit at FF, and
-  its `record` figures (power, wire length) were renewed in
-  `runs/signoff.csv` after that run.
-- `adm_top` was not rebuilt on the new partition views in this pass. Its
-  grid and pads for the block's full power, the clock trunk on M6 and M7 and
-  the drivers sized by wire length are merged and were tried on the old
-  views only (`runs/top_closure.rst`). Its last full sign-off (top of
-  `b70f1cc`) stands in `runs/signoff_top.rst`.
+- `adm_pipe` signs off (SIGNOFF PASS, 27 passed): setup +8.0 ps, hold
+  +13.3 ps, drop 0.665% at 29.6 mW with its memories' stated power, no
+  router or DRC marker. Its M4 shorts at predictor bank 0's pins and its FF
+  slew pins are closed: the M5 stripes keep off the memories' pin columns,
+  the final ECO blocks the M4 gap beside the banks' pins and repairs slew
+  on the extracted wires (`runs/pipe_closure.rst`, "Second closure pass").
+- `adm_pool` signs off (SIGNOFF PASS, 27 passed): setup +13.1 ps, hold
+  +18.2 ps, drop 0.549% at 19.1 mW.
+- `adm_top` fails (25 passed; `runs/top_closure.rst`, "Top on the rebuilt
+  partitions"): setup -60.1 ps on one path and 3 slew pins (0.650 ns), both
+  from a BUFx2 port buffer that the final ECO put at scan_in in front of a
+  268 um wire; and a crossing entry that named the scan chain's former last
+  flop (since corrected in `signoff/adm_top.toml`, not rerun). Its drop
+  (0.785% at 140.3 mW), DRC, LVS, levels, clocks and mutants pass.
+- Own checks on those runs: the IR sum (1.45%), scan shift through every
+  chain, the floorplan check and the partitions' cell mix pass; flat timing
+  fails on the same scan_in path (-67.4 ps; hold met), the clock report on
+  skew across the block (144.6 ps at SS) and the FF tap spread (31.0 ps),
+  and the top's cell mix on hold buffers (13.72%).
 
-`make signoff` and `make handoff` exist but have not been run from a clean
-clone. Every miss stands in `signoff/pending` with its figure. Records:
-`runs/pipe_closure.rst`, `runs/top_closure.rst`, `runs/ci_time.rst`.
+`make signoff` and `make handoff` exist; neither was run from a clean clone.
+The sign-off runs above were started by hand on the built levels. Every miss
+stands in `signoff/pending` with its figure and cause. A fresh-clone CI of
+`605f75a` passed 10 of 10 in 17 min (`runs/ci_time.rst`).
 
 ## RTL freeze
 
@@ -54,23 +58,23 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pool setup +17.0 ps, hold +18.2 ps; pipe setup -7.9 ps at 4 endpoints (func, SS), hold +12.4 ps; top (on the partitions' views) setup +170.8 ps, hold +10.0 ps | `signoff run signoff/adm_LEVEL.toml` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -7.9 ps (the pipe's own miss, in all four copies), hold +19.1 ps; func FF hold +10.0 ps; scan_shift met | `make check-flat-timing` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 515.5 ps at SS; tap to sink at most 328.5 ps (pipes) and 328.1 ps (pool) | `make check-clock-report` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 59.4 ps across the block at SS (52.0 at FF); taps within 3.2 ps at SS (10.2 at FF) | same |
-| Hold buffers | under 10% of cell area | pipe 8.03%, pool 6.47%, top 3.07% | `make check-cell-mix LEVEL=...` on `6_final.odb` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | full sign-off runs |
-| SLVT share | at most 32% of cells | pipe 15.2%, pool 15.4%, top 8.0% | `make check-cell-mix` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup -60.1 ps at one scan_in path, hold +1.4 ps | `signoff run signoff/adm_LEVEL.toml`, second closure pass |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -67.4 ps (scan_in[3] into u_pipe3), hold +6.7 ps; func FF hold +10.7 ps; scan_shift met | `make check-flat-timing`, second closure pass |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 529.4 ps at SS; tap to sink at most 273.9 ps (pipes) and 328.2 ps (pool) | `make check-clock-report`, second closure pass |
+| Skew, tap arrivals | 100 ps, within 30 ps | 144.6 ps across the block at SS (61.3 at FF), missed; taps within 28.3 ps at SS and 31.0 ps at FF, missed at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 13.72% (missed) | `make check-cell-mix LEVEL=...` on `6_final.odb`, second closure pass |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | full sign-off runs, second closure pass |
+| SLVT share | at most 32% of cells | pipe 15.4%, pool 15.4%, top 7.1% | `make check-cell-mix`, second closure pass |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
 | Utilization at the start | 54% in every partition | pipe 52.9%, pool 54.4% of the free area, placed | `make check-floorplan` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | pipe 0.37%, pool 0.55%, top 1.38% (VDD); sum 1.93% VDD, 1.86% VSS | full sign-off runs, `make check-ir-sum` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | CI |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.549%, top 0.728/0.785% (VDD/VSS); sum 1.373% VDD, 1.450% VSS | full sign-off runs, `make check-ir-sum`, second closure pass |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | sign-off runs of the second closure pass |
 
-The routed sizes are 48,712 cells for a pipe, 23,943 for the pool and
-4,175 standard cells of the top's own, about 223,000 cells in all with
-28 memories (flat timing linked 222,905). The planned sizes were 24,000,
+The routed sizes are 48,314 cells for a pipe, 23,943 for the pool and
+4,913 standard cells of the top's own, about 222,000 cells in all with
+28 memories (flat timing of the second closure pass linked 222,140). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 ## Using the repository
@@ -121,27 +125,27 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-Each miss of a full sign-off run stands in `signoff/pending` with its
-figure, and `runs/signoff_partitions.rst` and `runs/signoff_top.rst` hold
-the runs' excerpts. Flat timing across the levels fails on the pipe's own
-setup miss only (`make check-flat-timing`); the clock report passes
-(`make check-clock-report`); the IR sum passes (`make check-ir-sum`); the
-scan shift through all seven chains of the top passes on the final
-databases (`make check-scan-shift LEVEL=adm_top`).
+Each miss stands in `signoff/pending` with its figure and cause;
+`runs/top_closure.rst` and `runs/pipe_closure.rst` hold the runs' excerpts.
+What is left:
 
-What is left, with its cause where one was found:
-
-- The top's 25 slew pins: BUFx2 drivers from placement on crossbar wires
-  of 150 to 180 um between the areas north and south of the pool, which a
-  35% slew margin in the top's repair did not reach. The crossbar's drivers
-  need upsizing, or repeaters where rows allow.
-- The M4.W.3 markers inside the pool's memory footprints, where its
-  0.216 um M5 stripes land on the memories' M4 supply pins (M4 shapes
-  0.096 um high). The pool's own run passed on windows that miss them, so
-  its SIGNOFF PASS does not cover those shapes. A fix changes the pool and
-  so the top.
-- The pipe's setup miss of 7.9 ps and its clock slew at TT, and its M4
-  short at predictor bank 0's pins.
+- The top's port ECO buffers every port with a BUFx2. At scan_in[3] and
+  its neighbour that buffer drives a 268 um wire whose repeaters the
+  placement had already set, which gives the top's setup miss, its three
+  slew pins and the flat setup miss. The port buffer needs sizing for its
+  load, or a place at the repeater.
+- The top's hold round adds 15 ps to the top's margin, which cost 791 cells
+  (13.72% of the top's cell area against 10%).
+- Clock skew across the block (144.6 ps at SS) comes from the rebuilt
+  pipe's own sink spread (169.9 to 273.9 ps from its tap) against the
+  pool's; the FF tap spread is 1.0 ps over its limit, and the trunk runs
+  7.1 um on M5 beside the pool's tap.
+- The top's port ECO route held 44 router markers (M1 and M2) that neither
+  sign-off's routing check nor its DRC deck flags; they were not examined
+  further.
+- The crossing entry of the ahb_clk chain's last flop was corrected after
+  the top's run and has not been judged since.
+- `make signoff` from a clean clone, `make handoff`, and the release.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
 the memories with their keep-outs), where the placed pool reads 54.4%. Its
