@@ -68,7 +68,7 @@ report, a review or a failing test. The 54% start gives this outline:
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
 | Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
-| Utilization at the start | 54% in every partition | pipe 52.9%, pool 54.4% of the free area, placed | `make check-floorplan` |
+| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan`, second closure pass |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.549%, top 0.728/0.785% (VDD/VSS); sum 1.373% VDD, 1.450% VSS | full sign-off runs, `make check-ir-sum`, second closure pass |
 | Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | sign-off runs of the second closure pass |
 
