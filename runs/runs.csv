@@ -32,3 +32,4 @@ memory landings,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,p
 second pass pin columns and ECO,adm_pipe,sign-off,8.0,0,13.3 (worst of both),0,0,48314,6344.6,pipe_closure.rst
 second pass rebuilt,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,pipe_closure.rst
 second pass on rebuilt views,adm_top,sign-off,-60.1 (scan_in[3]),-60.1,1.4 (worst of both),not measured,0 (44 router markers),4913,693.1,top_closure.rst
+second pass sized port buffers,adm_top,sign-off,-2.4 (scan_in[3]),-2.4,2.2 (worst of both),not measured,0,4913,693.6,top_closure.rst

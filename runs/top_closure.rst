@@ -328,3 +328,67 @@ The project's own checks on these outputs (``make check-flat-timing``,
 The rebuilt pipe's sinks lie 169.9 to 273.9 ps from its tap at SS, where
 the pool's lie 287.1 to 328.2 ps from its own; that spread, not the trunk,
 gives the 144.6 ps across the block. It was not worked on in this pass.
+
+Port buffers sized for their wires
+----------------------------------
+
+``flow/adm_top/final_eco.tcl`` now gives a port buffer whose output net
+spans more than 50 um a ``BUFx12f`` before the hold round, which legalizes
+and routes it again. The final stage was run again from the same route
+(35 min):
+
+.. code-block:: text
+
+   eco: port_buffer_scan_in_6_ drives 61.1 um, now BUFx12f_ASAP7_75t_R
+   eco: port_buffer_scan_in_3_ drives 98.0 um, now BUFx12f_ASAP7_75t_R
+   eco: port_buffer_scan_in_1_ drives 98.3 um, now BUFx12f_ASAP7_75t_R
+   eco: 3 port buffers sized for their wires
+   eco: 794 new or resized cells
+
+On the path of the miss, the buffer's output slew fell from 0.278 to
+0.014 ns, and the slew at the repeater's input from 0.650 to 0.537 ns,
+which is the RC of the ~100 um wire between them (35 fF):
+
+.. code-block:: text
+
+     1   35.1150    0.0138    0.0311    0.8294 v port_buffer_scan_in_3_/Y (BUFx12f_ASAP7_75t_R)
+     1   12.1256    0.0372    0.2840    1.1133 v wire1184/Y (BUFx12f_ASAP7_75t_R)
+
+Sign-off's first checks on that top read setup -2.4 ps at the same
+endpoint (was -60.1 ps), 2 slew pins (wire1184/A 0.537 ns, wire1186/A
+0.348 ns, were 0.650 and 0.624 ns) and passed crossings with the corrected
+entry. The hold buffers stay at 13.71% of the top's cell area.
+
+The full sign-off of that top (``signoff run signoff/adm_top.toml -j 14
+--record``, 33 min) gives:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        29 of 30 items passed
+   SIGNOFF OPEN adm_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open items stand in ``signoff/pending``: setup -2.4 ps at
+``scan_in[3]`` into ``u_pipe3/scan_in`` and the 2 slew pins above. All else
+passes, among it drc (no marker), routing, crossings, levels (both
+partitions' full runs), ir (0.785% at 140.3 mW), clocks, mutants (29 of 30,
+19 of 20) and hold (+2.2 ps). The own checks on its outputs:
+
+.. code-block:: text
+
+   flat_timing: func SS: setup -11.4 ps, hold 6.8 ps    (scan_in[3] to u_pipe3/.../SI)
+   flat_timing: func FF: setup 246.9 ps, hold 10.8 ps
+   flat_timing: scan_shift SS: setup 5062.7 ps, hold 6.8 ps
+   flat_timing: scan_shift FF: setup 5320.9 ps, hold 10.8 ps
+   flat_timing: FAIL
+   clock_report: ERROR func SS: skew across the block 144.5 ps, limit 100 ps
+   clock_report: ERROR func FF: tap spread 31.0 ps (u_pool to u_pipe0), limit 30 ps
+   clock_report: ERROR layers: clknet_trunk_centre ...; off M6-M7 away from the pins: M5 7.1 um
+   clock_report: ERROR layers: clknet_trunk_registers ...; off M6-M7 away from the pins: M5 0.3 um
+   clock_report: FAIL
+   ir_sum: sum          1.373   1.450   limit 3.0
+   ir_sum: PASS
+   cell_mix: hold buffers 933 cells, 95.1 of 693.6 um2, 13.71% (limit under 10%): FAIL
+
+Scan shift and the floorplan check were run on the top before its port
+buffers were resized (PASS, above) and not again.

@@ -43,6 +43,46 @@ foreach inst [$block getInsts] {
 }
 set spacers [lsort -unique $spacers]
 
+# Size the port buffers for their wires
+# The port ECO puts a BUFx2 at each port that needs one. At scan_in[3] and
+# scan_in[5] it stood in front of a 268 um wire from the west edge, whose
+# repeaters the placement had set for a port's driving cell: the BUFx2 drove
+# 34 fF, its sink's output reached 0.650 ns of slew, and setup missed by
+# 60.1 ps at the slow corner on the first top on the rebuilt partitions
+# (runs/top_closure.rst). A port buffer whose output net spans more than
+# 50 um takes a BUFx12f, which the hold round below legalizes and routes
+# again with its nets, since its master has changed.
+set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > 50} {
+    replace_cell [get_cells [$inst getName]] $strong
+    incr sized
+    puts [format "eco: %s drives %.1f um, now BUFx12f_ASAP7_75t_R" [$inst getName] $span]
+  }
+}
+puts "eco: $sized port buffers sized for their wires"
+
 # Repair hold with the top's margin and 15 ps more
 # The finish stage no longer has the flow's margin variables, so the top's
 # settings pass the margin under a name of its own. The views hide part of a

@@ -26,17 +26,17 @@ was rebuilt from the committed files (the partitions by the flow of commit
   on the extracted wires (`runs/pipe_closure.rst`, "Second closure pass").
 - `adm_pool` signs off (SIGNOFF PASS, 27 passed): setup +13.1 ps, hold
   +18.2 ps, drop 0.549% at 19.1 mW.
-- `adm_top` fails (25 passed; `runs/top_closure.rst`, "Top on the rebuilt
-  partitions"): setup -60.1 ps on one path and 3 slew pins (0.650 ns), both
-  from a BUFx2 port buffer that the final ECO put at scan_in in front of a
-  268 um wire; and a crossing entry that named the scan chain's former last
-  flop (since corrected in `signoff/adm_top.toml`, not rerun). Its drop
-  (0.785% at 140.3 mW), DRC, LVS, levels, clocks and mutants pass.
+- `adm_top` is open (SIGNOFF OPEN, 27 passed; `runs/top_closure.rst`,
+  "Top on the rebuilt partitions"): setup -2.4 ps on one path and 2 slew
+  pins (0.537 ns), both from the RC of a ~100 um wire between the scan_in[3]
+  port buffer and the placement's first repeater, listed in
+  `signoff/pending`. Its drop (0.785% at 140.3 mW), DRC, LVS, routing,
+  crossings, levels, clocks and mutants pass.
 - Own checks on those runs: the IR sum (1.45%), scan shift through every
   chain, the floorplan check and the partitions' cell mix pass; flat timing
-  fails on the same scan_in path (-67.4 ps; hold met), the clock report on
-  skew across the block (144.6 ps at SS) and the FF tap spread (31.0 ps),
-  and the top's cell mix on hold buffers (13.72%).
+  fails on the same scan_in path (-11.4 ps; hold met), the clock report on
+  skew across the block (144.5 ps at SS), the FF tap spread (31.0 ps) and
+  7.1 um of trunk on M5, and the top's cell mix on hold buffers (13.71%).
 
 `make signoff` and `make handoff` exist; neither was run from a clean clone.
 The sign-off runs above were started by hand on the built levels. Every miss
@@ -58,11 +58,11 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup -60.1 ps at one scan_in path, hold +1.4 ps | `signoff run signoff/adm_LEVEL.toml`, second closure pass |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -67.4 ps (scan_in[3] into u_pipe3), hold +6.7 ps; func FF hold +10.7 ps; scan_shift met | `make check-flat-timing`, second closure pass |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup -2.4 ps at one scan_in path, hold +2.2 ps | `signoff run signoff/adm_LEVEL.toml`, second closure pass |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -11.4 ps (scan_in[3] into u_pipe3), hold +6.8 ps; func FF hold +10.8 ps; scan_shift met | `make check-flat-timing`, second closure pass |
 | Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 529.4 ps at SS; tap to sink at most 273.9 ps (pipes) and 328.2 ps (pool) | `make check-clock-report`, second closure pass |
-| Skew, tap arrivals | 100 ps, within 30 ps | 144.6 ps across the block at SS (61.3 at FF), missed; taps within 28.3 ps at SS and 31.0 ps at FF, missed at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 13.72% (missed) | `make check-cell-mix LEVEL=...` on `6_final.odb`, second closure pass |
+| Skew, tap arrivals | 100 ps, within 30 ps | 144.5 ps across the block at SS (61.3 at FF), missed; taps within 28.3 ps at SS and 31.0 ps at FF, missed at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 13.71% (missed) | `make check-cell-mix LEVEL=...` on `6_final.odb`, second closure pass |
 | Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | full sign-off runs, second closure pass |
 | SLVT share | at most 32% of cells | pipe 15.4%, pool 15.4%, top 7.1% | `make check-cell-mix`, second closure pass |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
@@ -129,22 +129,19 @@ Each miss stands in `signoff/pending` with its figure and cause;
 `runs/top_closure.rst` and `runs/pipe_closure.rst` hold the runs' excerpts.
 What is left:
 
-- The top's port ECO buffers every port with a BUFx2. At scan_in[3] and
-  its neighbour that buffer drives a 268 um wire whose repeaters the
-  placement had already set, which gives the top's setup miss, its three
-  slew pins and the flat setup miss. The port buffer needs sizing for its
-  load, or a place at the repeater.
+- The top's scan_in[3] port buffer, now sized for its wire (BUFx12f),
+  still reaches the placement's first repeater over ~100 um (35 fF) whose
+  RC gives 0.537 ns of slew there: -2.4 ps of setup at sign-off, -11.4 ps
+  flat, and 2 slew pins. A repeater midway or a higher layer is the fix.
 - The top's hold round adds 15 ps to the top's margin, which cost 791 cells
-  (13.72% of the top's cell area against 10%).
-- Clock skew across the block (144.6 ps at SS) comes from the rebuilt
+  (13.71% of the top's cell area against 10%).
+- Clock skew across the block (144.5 ps at SS) comes from the rebuilt
   pipe's own sink spread (169.9 to 273.9 ps from its tap) against the
   pool's; the FF tap spread is 1.0 ps over its limit, and the trunk runs
   7.1 um on M5 beside the pool's tap.
 - The top's port ECO route held 44 router markers (M1 and M2) that neither
   sign-off's routing check nor its DRC deck flags; they were not examined
   further.
-- The crossing entry of the ahb_clk chain's last flop was corrected after
-  the top's run and has not been judged since.
 - `make signoff` from a clean clone, `make handoff`, and the release.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
