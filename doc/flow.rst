@@ -275,7 +275,18 @@ slow corner takes its twin, and then larger SLVT buffers until its sinks
 are under that figure. The sign-off limit is 60 ps at the typical corner,
 where the first routed pipe's clock slews were 1.15 times smaller. Then
 every cell of a path with less than 5 ps of setup slack in the functional
-mode is swapped, flops and clock cells excepted.
+mode is swapped, flops and clock cells excepted. Before that it runs
+``repair_design`` on the extracted wires at a 5% slew margin
+(``ADM_ECO_SLEW_MARGIN``), since routed wires took 18 pins past the limit
+that the global route's repair had met; on the second closure pass it
+buffered 3 nets. The extraction runs in a session of its own
+(``flow/common/eco_extract.tcl``). The pipe's final stage wraps the ECO in
+``flow/adm_pipe/final_eco.tcl``, which blocks M4 for the ECO's detailed
+route in the 0.076 um gap between each fakeregfile's obstruction and its
+pins and removes the blockages afterwards (``runs/pipe_closure.rst``,
+"Second closure pass"); the Makefile passes it to the final stage alone. The
+pipe's M5 stripes start 0.54 um in, so that none covers a memory's pin
+column.
 
 The top's global route has two hooks. The global router gives a block's M7
 no capacity wherever the block has an M6 obstruction, though M7 is the top's
@@ -286,9 +297,13 @@ of every layer; ``flow/adm_top/grt_post.tcl`` puts the views back before the
 database is written, so the detailed router and every later stage see the
 partitions' own obstructions (``runs/top_route.rst``). In the top's final
 stage ``flow/adm_top/final_eco.tcl`` runs the port ECO and then a round of
-hold repair on the extracted wires (the final report's extraction), since
-the crossbar registers missed hold by up to 24 ps once extracted on the
-first routed top.
+hold repair on the extracted wires, extracted in a session of their own,
+since the crossbar registers missed hold by up to 24 ps once extracted on
+the first routed top. The hold round adds 15 ps to the top's margin, which
+on the second closure pass cost 791 cells (13.71% of the top's cell area,
+over the 10% limit). Before it, a port buffer whose net spans more than
+50 um takes a ``BUFx12f``, since a ``BUFx2`` at scan_in in front of a
+268 um wire missed setup by 60.1 ps (``runs/top_closure.rst``).
 
 Long wires of the top
 ---------------------
