@@ -216,3 +216,11 @@ environment, beside the pipe's final stage (8 threads):
 A first run, of commit ``64bddb6``, was stopped at 575 s, when its global
 placement was killed together with a run of the pipe's final stage, and
 was not counted.
+
+Fresh clone of c176a54
+----------------------
+
+The same way on a fresh clone of commit ``c176a54`` (the records and flow
+of the second closure pass), on an otherwise idle machine: ``10 passed, 0
+failed``, ``ci exit 0 after 834 s`` (pipe_function 834 s, pool_function
+809 s, top_function 680 s).
