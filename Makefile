@@ -63,7 +63,7 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 %-cts: %-place
 	@$(STAGE) adm_$* cts --after adm_$*/place \
 	  --inputs $(call BACKEND_INPUTS,adm_$*) flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-	  $(wildcard flow/adm_$*/cts*.tcl) constraints/adm_$*.func.sdc \
+	  $(wildcard flow/adm_$*/cts*.tcl flow/adm_$*/branch*.tcl) constraints/adm_$*.func.sdc \
 	  --outputs $(call RESULTS,adm_$*)/4_cts.odb \
 	  -- $(call BACKEND,adm_$*) do-cts
 
@@ -84,7 +84,7 @@ FINAL_HOOK_adm_pipe = POST_DENSITY_FILL_TCL=flow/adm_pipe/final_eco.tcl
 
 %-final: %-route
 	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) \
-	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl) \
+	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl flow/adm_$*/eco*.tcl flow/adm_$*/branch*.tcl) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
 	  -- $(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) do-finish do-gds
 

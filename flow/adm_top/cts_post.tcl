@@ -133,6 +133,22 @@ foreach net_name $::adm_branch_nets {
   puts [format "cts: branch %s padded by %d buffers, %d registers at %.1f ps" $region $added $count $latency]
 }
 
+# Trim the branches against the partitions' views
+# The pads above bring each branch to a nominal latency; the views carry the
+# partitions' own routed latency in their arcs, and the trim takes out the
+# pads that only cost hold at the flow's hold margin
+# (flow/adm_top/branch_trim.tcl). The SDC is read again first, so that the
+# port budgets count from the padded tree.
+source $::env(ADM_SDC)
+estimate_parasitics -placement
+source flow/adm_top/branch_trim.tcl
+adm_branch_trim $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
+foreach net_name $::adm_branch_nets {
+  set region [string range $net_name [string length clknet_branch_] end]
+  lassign [branch_latency $net_name] sum count
+  puts [format "cts: branch %s registers at %.1f ps after the trim" $region [expr {$sum / $count}]]
+}
+
 # Repair with the tree in place
 # The top's input registers capture ports whose budgets count from the mean
 # arrival, and the 5% derates on about 700 ps of tree cost each such path

@@ -8,7 +8,8 @@
 # Slew is not repaired here: with no rows over the pool, the buffers that
 # repair_design put on the crossbar's long wires were legalized away from
 # them, and the worst slew rose from 0.57 to 1.02 ns.
-source flow/common/eco.tcl
+source flow/adm_top/eco_views.tcl
+source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 
@@ -17,16 +18,102 @@ set block [ord::get_db_block]
 # in the partitions' ECO: extraction orders the wires of every net, and the
 # detailed route below would then find violations on the reordered pin
 # patches and route much of the level again.
-set spef $::env(RESULTS_DIR)/6_eco.spef
-set copy $::env(RESULTS_DIR)/6_eco_extract.odb
-write_db $copy
-set ::env(ADM_EXTRACT_ODB) $copy
-set ::env(ADM_EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -exit flow/common/eco_extract.tcl >@ stdout 2>@ stderr
-file delete $copy
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc adm_top_extract {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set copy $::env(RESULTS_DIR)/${name}_extract.odb
+  write_db $copy
+  set ::env(ADM_EXTRACT_ODB) $copy
+  set ::env(ADM_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $copy
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+
+# Clock arrival at a pin at one corner, in ps
+proc adm_top_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    if {$clock eq "core_clk" && [dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  error "eco: no core_clk arrival at $pin at the $corner corner"
+}
+
+# The pipes' latest and the pool's tap arrival at each corner
+proc adm_top_taps {} {
+  set gaps {}
+  foreach corner $::env(CORNERS) {
+    set pipes [lmap name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {adm_top_arrival $name/core_clk $corner}]
+    set pool [adm_top_arrival u_pool/core_clk $corner]
+    puts [format "eco: %s taps: pipes %s, pool %.1f ps, pool %.1f ps ahead of the latest pipe" $corner \
+      [join [lmap value $pipes {format %.1f $value}] {, }] $pool [expr {[tcl::mathfunc::max {*}$pipes] - $pool}]]
+    dict set gaps $corner [expr {[tcl::mathfunc::max {*}$pipes] - $pool}]
+  }
+  return $gaps
+}
+
+# Match the pool's tap to the pipes' on the extracted wires
+# The tree step matches the taps within 12 ps on placement estimates, and the
+# pool's tap has the shortest wire from the centre. On the top of the second
+# closure pass the routed pool tap came 19.6 ps (SS) and 19.8 ps (FF) ahead
+# of the latest pipe's at their clock pins, and the clock report read a tap
+# spread of 31.0 ps at FF against 30 (runs/top_closure.rst). Buffers go in
+# ahead of the pool's tap driver, beside it, until the gap at the fast
+# corner is under 10 ps. The pool's boundary has room for a later clock: on
+# that top, flat timing read at least 422 ps of setup on paths out of the
+# pool at SS, 210 ps on paths into it, and 47.7 ps of hold into it at FF.
+# The port ECO below routes the buffers' nets.
+adm_top_extract 6_eco_taps
+set gaps [adm_top_taps]
+set fast [lindex $::env(CORNERS) end]
+set gap [dict get $gaps $fast]
+set ::adm_eco_resized {}
+set tap [$block findInst clktap_pool]
+set pads 0
+while {$gap > 10.0 && $pads < 3} {
+  incr pads
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clkbuf_tap_pool_eco_$pads]
+  set net [odb::dbNet_create $block clknet_trunk_pool_eco_$pads]
+  $net setSigType CLOCK
+  set input [$tap findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $net
+  $input connect $net
+  lassign [$tap getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  lappend ::adm_eco_resized $pad
+  set delay [expr {[adm_top_arrival clkbuf_tap_pool_eco_$pads/Y $fast] - [adm_top_arrival clkbuf_tap_pool_eco_$pads/A $fast]}]
+  set gap [expr {$gap - $delay}]
+  puts [format "eco: clkbuf_tap_pool_eco_%d ahead of clktap_pool, %.1f ps at the %s corner, gap now about %.1f ps" \
+    $pads $delay $fast $gap]
+}
+global_connect
+
+# Take padding out of the top's register branches where it only costs hold
+# (flow/adm_top/branch_trim.tcl), on the extracted wires and at the final
+# hold round's margin. The drivers of trimmed branches are routed again
+# with their nets.
+source flow/adm_top/branch_trim.tcl
+foreach driver [adm_branch_trim [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] {}] {
+  if {[lsearch -exact $::adm_eco_resized $driver] < 0} {
+    lappend ::adm_eco_resized $driver
+  }
+}
+
+# Buffer the ports and route the changed nets
+source flow/common/eco.tcl
+set block [ord::get_db_block]
+
+# Extract the routed wires again for the hold round
+adm_top_extract 6_eco
+adm_top_taps
 puts [format "eco: %d slew violations, worst hold slack %.1f ps on the extracted wires" \
   [sta::max_slew_violation_count] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -90,14 +177,19 @@ puts "eco: $sized port buffers sized for their wires"
 # -3.5 ps of hold at the slow corner from u_pipe2's xbar_adj_data[7] straight
 # into u_crossbar.eadj_data[59], where the top's sign-off read +10.1 ps.
 remove_fillers
+adm_eco_views on
 global_route -start_incremental
 repair_timing -hold -hold_margin [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] -max_buffer_percent 20 -verbose
 
 # Legalize the new and resized cells only, and route their nets again
 set moved {}
 set locked {}
+# The partitions carry their global-route views here, and are no new cells.
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend moved $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -126,8 +218,7 @@ foreach net $nets {
   }
 }
 puts "eco: [llength $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1
+adm_eco_route $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
 filler_placement $spacers
 global_connect
 check_placement

@@ -6,7 +6,11 @@ source flow/common/eco_route.tcl
 set block [ord::get_db_block]
 
 # Swap cells to faster flavours on the extracted wires, where the level asks
-set ::adm_eco_resized {}
+# A level's own hook may have listed cells already, whose nets are routed
+# again here with the rest.
+if {![info exists ::adm_eco_resized]} {
+  set ::adm_eco_resized {}
+}
 if {[info exists ::env(ADM_ECO_TIMING)] && $::env(ADM_ECO_TIMING)} {
   source flow/common/eco_timing.tcl
 }
@@ -61,6 +65,7 @@ foreach inst [$block getInsts] {
 
 # Open the routing for incremental changes
 remove_fillers
+adm_eco_views_on
 global_route -start_incremental
 
 # Buffer each of those ports beside its pin

@@ -10,6 +10,7 @@ proc adm_eco_route {report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set start [file size $log]
     global_route -end_incremental
+    adm_eco_views_off
     if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
       return
     }
@@ -24,6 +25,7 @@ proc adm_eco_route {report} {
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 4} {
       error "eco: detailed route failed: $message"
     }
+    adm_eco_views_on
     global_route -start_incremental
     foreach {match inst_name pin_name} $pins {
       set inst [$block findInst $inst_name]
@@ -36,6 +38,21 @@ proc adm_eco_route {report} {
       }
       puts "eco: $inst_name/$pin_name has no access point, [$net getName] opened again"
     }
+  }
+}
+
+# Views for the global route
+# A level whose global route needs other views of its blocks than the
+# detailed route defines adm_eco_views (flow/adm_top/eco_views.tcl); on the
+# other levels these do nothing.
+proc adm_eco_views_on {} {
+  if {[info procs ::adm_eco_views] ne ""} {
+    adm_eco_views on
+  }
+}
+proc adm_eco_views_off {} {
+  if {[info procs ::adm_eco_views] ne ""} {
+    adm_eco_views off
   }
 }
 
