@@ -224,7 +224,18 @@ registers (the west and east bands and the areas north and south of the
 pool). The tree builder is given only the branch nets and ``ahb_clk``.
 ``flow/adm_top/cts_post.tcl`` then pads each branch with buffers ahead of
 its driver until its registers' mean arrival equals the mean tap arrival
-plus the partitions' 300 ps.
+plus the partitions' 300 ps. The routed pipes reach their registers sooner
+than that (246.6 ps after their clock pin on average, against the pool's
+294.1 ps, in the clock report of the second closure pass), so the padding
+left the top's registers late against the pipes' launch and cost hold
+buffers. ``flow/adm_top/branch_trim.tcl`` therefore takes pads out of each
+branch again, one at a time from the driver's end, while the hold
+shortfall at the flow's margin (the total negative hold slack with the
+margin added to the hold uncertainty, both corners) falls by more than 2%,
+no more endpoints come within 20 ps of setup, and the branch's registers
+stay within 29.4 ps of the mean of all the top's registers, half of the
+window that sign-off gives registers on port paths (5% of the period). The
+first pad of each branch stays.
 
 The trunk and the taps route on M6 and M7, the top's clock layers. The
 global router gives those layers to every clock net above the registers
@@ -295,15 +306,36 @@ each partition copy, for global routing only, a master that is its view
 without the M6 obstruction, blocks those M6 areas at the top, and keeps 95%
 of every layer; ``flow/adm_top/grt_post.tcl`` puts the views back before the
 database is written, so the detailed router and every later stage see the
-partitions' own obstructions (``runs/top_route.rst``). In the top's final
-stage ``flow/adm_top/final_eco.tcl`` runs the port ECO and then a round of
-hold repair on the extracted wires, extracted in a session of their own,
-since the crossbar registers missed hold by up to 24 ps once extracted on
-the first routed top. The hold round adds 15 ps to the top's margin, which
-on the second closure pass cost 791 cells (13.71% of the top's cell area,
-over the 10% limit). Before it, a port buffer whose net spans more than
-50 um takes a ``BUFx12f``, since a ``BUFx2`` at scan_in in front of a
-268 um wire missed setup by 60.1 ps (``runs/top_closure.rst``).
+partitions' own obstructions (``runs/top_route.rst``). The ECO's incremental global routes in the top's final stage swap the same
+stand-in views in and out (``flow/adm_top/eco_views.tcl``, called through
+``adm_eco_views_on`` and ``adm_eco_views_off`` in
+``flow/common/eco_route.tcl``, which do nothing on the partitions), and
+route clock nets on M6 and M7. Without them the port ECO's new net from
+scan_in[3]'s port buffer, on M7 before the ECO, came back on M2 and M3
+along the west edge (264 and 98 um), with 0.537 ns of slew at its sink and
+-2.4 ps of setup at sign-off.
+
+In the top's final stage ``flow/adm_top/final_eco.tcl`` first extracts the
+routed wires and measures each partition's tap arrival. The pool's tap has
+the shortest wire from the centre, and the tree step matches the taps on
+placement estimates, so routed it came about 20 ps ahead of the pipes';
+buffers go in ahead of the pool's tap driver until it is within 10 ps of
+the latest pipe's at the fast corner. The branch trim then runs again on
+the extracted wires at the final hold round's margin. The port ECO routes
+the nets of both, and then a round of hold repair runs on the wires
+extracted again, in a session of their own, since the crossbar registers
+missed hold by up to 24 ps once extracted on the first routed top. The
+hold round adds 15 ps to the top's 10 ps margin, since the partitions'
+views hide part of a partition's launch: with no addition, flat timing
+read -3.5 ps of hold where the top's sign-off read +10.1 ps. The addition
+cost 791 cells on the second closure pass (13.71% of the top's cell area,
+over the 10% limit) and 636 on the top with trimmed branches (11.53%),
+where flat timing then read +14.4 ps of hold; a trial with 8 ps and a
+route of the nets left in a short stopped in the detailed router
+(``runs/top_closure.rst``, "Third closure pass of the top"). Before the
+round, a port buffer whose net spans more than 50 um takes a ``BUFx12f``,
+since a ``BUFx2`` at scan_in in front of a 268 um wire missed setup by
+60.1 ps.
 
 Long wires of the top
 ---------------------

@@ -204,6 +204,9 @@ signs off and every check passes.
    * - ``SIGNOFF_CHECKS``
      - ``all``
      - the check targets to run, such as ``check-ir-sum``. A skipped check keeps the run from passing.
+   * - ``SIGNOFF_RECORD``
+     - 0
+     - 1 runs each level's sign-off with ``--record``, which writes its figures to ``runs/signoff.csv`` in place of comparing them with the recorded ones (the ``record`` check is then not applicable)
    * - ``SIGNOFF_PARTITION_JOBS``, ``SIGNOFF_TOP_JOBS``
      - 4, 8
      - ``-j`` of each partition's sign-off and of the top's, whose DRC takes longest

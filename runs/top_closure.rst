@@ -392,3 +392,147 @@ partitions' full runs), ir (0.785% at 140.3 mW), clocks, mutants (29 of 30,
 
 Scan shift and the floorplan check were run on the top before its port
 buffers were resized (PASS, above) and not again.
+
+Third closure pass of the top
+=============================
+
+The partitions stay those of the second closure pass. Three changes to the
+top, each judged on a trial before the next, from the same placement:
+
+1. The ECO's incremental global routes now run on the partitions' stand-in
+   views without their M6 obstructions, as the main global route does, and
+   route clock nets on M6 and M7 (``flow/adm_top/eco_views.tcl``). On the
+   top of the second closure pass, ``port_buffer_scan_in_3__net`` had come
+   back from the ECO on M2 (264 um) and M3 (98 um); the route before the
+   ECO had that wire on M7 (95.6 um). The global router gives no M7
+   capacity over a block with an M6 obstruction, so the ECO's new net could
+   not cross ``u_pipe2``.
+2. Before the port ECO, the final stage extracts the routed wires, reads
+   each partition's tap arrival, and puts a ``BUFx2`` ahead of the pool's
+   tap driver while the pool's tap is more than 10 ps ahead of the latest
+   pipe's at the fast corner.
+3. ``flow/adm_top/branch_trim.tcl`` takes pads out of the top's register
+   branches, at the tree step and again in the final stage, while the hold
+   shortfall falls by more than 2%, no more endpoints come within 20 ps of
+   setup, and each branch stays within 29.4 ps of the mean of the top's
+   registers (half of sign-off's port-register window of 5% of the period).
+
+Trial 1: stand-in views in the ECO and the pool's tap pad
+---------------------------------------------------------
+
+The final stage alone was run again (``make top-final``, 41 min):
+
+.. code-block:: text
+
+   eco: slow taps: pipes 207.8, 203.7, 207.5, 203.9, pool 190.3 ps, pool 17.5 ps ahead of the latest pipe
+   eco: fast taps: pipes 140.9, 137.2, 140.6, 137.4, pool 123.6 ps, pool 17.3 ps ahead of the latest pipe
+   eco: clkbuf_tap_pool_eco_1 ahead of clktap_pool, 12.5 ps at the fast corner, gap now about 4.8 ps
+   eco: slow taps: pipes 209.0, 204.9, 208.7, 205.1, pool 208.2 ps, pool 0.9 ps ahead of the latest pipe
+   eco: fast taps: pipes 142.0, 138.3, 141.7, 138.4, pool 133.6 ps, pool 8.4 ps ahead of the latest pipe
+   eco: 0 slew violations, worst hold slack -13.1 ps on the extracted wires
+   eco: 793 new or resized cells
+
+``port_buffer_scan_in_3__net`` now runs 97.5 um on M7. Sign-off of that top
+(``signoff run signoff/adm_top.toml -j 6``, into a folder of its own, not
+recorded) read setup +89.9 ps (was -2.4 ps) and no slew pin at the old
+places, and failed on three items:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst place2858/Y 0.3209 ns (at most 0.32)
+   fail hold/func/FF: -0.000972 ns (at least 0), credit1_data[15] to u_east.pipe_credit_valid[1]$_SDFF_PP0_/D
+   fail rules/Short/M6: 1 in .../routing/violations.txt: egr_data[21] and inst:u_pipe1 at 204.041 175.504 um
+   fail shorts: 1 shorts: adj_data[39] to egr_data[21]
+   SIGNOFF FAIL adm_top (not signed off): 25 passed; failed: routing, lvs, slack, record; open: electrical
+
+The hold miss lies on a port path into the east branch's registers, which
+the tree step had padded to 526.1 ps against 504 to 506 ps on the other
+branches; in the sign-off of the second closure pass, on the same tree,
+the reference register of the port budgets, chosen near the mean, sat
+59.5 ps ahead of ``u_east.pipe_credit_valid[1]`` at FF. The
+short is one of the violations that the ECO's detailed route left: the
+hold round's route ended with 23, and the port ECO's had ended with 23
+before it. place2858 drives a 320 um net on M2 and M3 along the channel,
+routed again by the hold round.
+
+Trial 2: branch trim at the tree step
+-------------------------------------
+
+From the tree step on (``make top-final``: tree 1.2 min, global route
+1.3 min, detailed route 16 min, final 43 min). The tree step's trim:
+
+.. code-block:: text
+
+   branch trim: hold shortfall 4787.7 ps at a 10 ps margin, 0 endpoints within 20 ps of setup
+   branch trim: east without clkbuf_branch_pad_18, hold shortfall 3085.6 ps, 7.0 ps from the mean
+   branch trim: east without clkbuf_branch_pad_17, hold shortfall 1528.0 ps, 18.7 ps from the mean
+   branch trim: east keeps clkbuf_branch_pad_16 (without it: hold shortfall 89.6 ps, 0 endpoints near setup, 37.4 ps from the mean)
+   branch trim: north without clkbuf_branch_pad_27, hold shortfall 1329.5 ps, 9.6 ps from the mean
+   cts: branch west registers at 504.3 ps after the trim
+   cts: branch east registers at 478.8 ps after the trim
+   cts: branch north registers at 483.4 ps after the trim
+   cts: branch south registers at 505.0 ps after the trim
+
+A first version of the trim had no bound on a branch's distance from the
+mean and took the east branch to 432.7 ps, 94 ps ahead of its padding; it
+was stopped in the global route, since sign-off holds the registers on
+port paths within 58.8 ps of the mean. The final stage's trim took two
+pads off the south branch (hold shortfall at 25 ps from 5553.7 to
+4453.2 ps), and its hold round added 636 cells (793 before). On that top,
+``signoff run --only slack,electrical,clocks`` and flat timing on its
+outputs read:
+
+.. code-block:: text
+
+   setup/func/SS | 0.059928 ns (at least 0), credit2_valid to u_east.pipe_credit_valid[2]$_SDFF_PP0_/D
+   hold/func/FF | 0.016287 ns (at least 0), depart0_data[15] to u_east.pipe_depart_valid[0]$_SDFF_PP0_/D
+   slew/func/SS | 0 pins over; worst place2857/Y 0.3187 ns (at most 0.32)
+   port_skew/func/SS/core_clk | 0.0099326 ns (at most 0.0588), ...; 0 of 164 port registers over
+   flat_timing:   func  FF      301.9  0.0        14.4  0.0       0
+   flat_timing:   func  SS      8.0    0.0        18.4  0.0       0
+   cell_mix: hold buffers 767 cells, 78.0 of 676.5 um2, 11.53% (limit under 10%): FAIL
+
+The egr_data[21] short on M6 at u_pipe1's edge was again in the report of
+the hold round's route. On that top's routed database, before the hold
+round, the endpoints under each hold margin were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (ps)
+     - Endpoints under it
+     - Hold shortfall (ps)
+   * - 10
+     - 68
+     - 657.5
+   * - 15
+     - 222
+     - 971.4
+   * - 18
+     - 427
+     - 1,685.8
+   * - 20
+     - 523
+     - 2,617.6
+   * - 25
+     - 648
+     - 5,606.1
+
+Flat and sign-off hold sat 10.6 and 8.7 ps under the round's 25 ps, so the
+round's addition to the top's 10 ps margin went from 15 to 8 ps, which
+should leave about 7 ps flat with about 200 fewer buffers. The final stage
+now also routes again the nets that the ECO's routes left with a violation.
+
+Trial 3: 8 ps more hold margin and a route of the violating nets
+----------------------------------------------------------------
+
+From the same route. The final stage's trim took one pad off the south
+branch (hold shortfall at 18 ps from 1640.3 to 1119.1 ps), and the hold
+round added 397 cells (636 at 15 ps more). The first version of the route
+after the hold round opened every signal and clock net of the hold
+round's violation report (9 nets: five clock nets in M1 and M2 spacing
+violations beside the rails, ``scan_out[2]`` and
+``port_buffer_scan_in_2__net`` in M2 shorts, and ``net2830`` in a short on
+M6 with ``u_pool``'s obstruction). The detailed router stopped on signal 11
+in its guide processing (``Start 4th guides tiles iteration``), 51.5 min
+into the stage. The route now opens only the signal nets in a short.

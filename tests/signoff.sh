@@ -10,6 +10,11 @@ partition_jobs=${SIGNOFF_PARTITION_JOBS:-4}
 top_jobs=${SIGNOFF_TOP_JOBS:-8}
 flat_jobs=${FLAT_JOBS:-4}
 wanted=${SIGNOFF_CHECKS:-all}
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv
+# (signoff run --record), in place of comparing them with the recorded ones
+recording=${SIGNOFF_RECORD:-0}
+record_flag=
+[ "$recording" = 1 ] && record_flag=--record
 out=build/signoff
 checks=$out/checks
 start=$SECONDS
@@ -76,7 +81,7 @@ signoff_level() {
   local level=$1 jobs=$2
   local begin=$SECONDS
   echo "signoff: $level sign-off started with -j $jobs, log in $out/$level.log"
-  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" > "$out/$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" $record_flag > "$out/$level.log" 2>&1
   echo "signoff: $level sign-off finished in $(((SECONDS - begin) / 60)) min"
 }
 
@@ -185,6 +190,7 @@ seconds=$((SECONDS - start))
 {
   echo "sign-off of every level, $(git rev-parse --short HEAD 2> /dev/null || echo "no commit")"
   [ "$build" = 1 ] || echo "no build and no sign-off run (SIGNOFF_BUILD=$build), the reports in $out were read as found"
+  [ "$build" = 1 ] && [ "$recording" = 1 ] && echo "each sign-off run wrote its figures to runs/signoff.csv (--record), so none compared them with recorded ones"
   printf "%s\n" "${lines[@]}"
   echo "total: $passed passed, $open open, $failed failed, $skipped skipped of ${#lines[@]}"
   echo "wall time: $((seconds / 60)) min $((seconds % 60)) s"
