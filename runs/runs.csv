@@ -33,3 +33,6 @@ second pass pin columns and ECO,adm_pipe,sign-off,8.0,0,13.3 (worst of both),0,0
 second pass rebuilt,adm_pool,sign-off,13.1,0,18.2 (worst of both),0,0,23943,2928.5,pipe_closure.rst
 second pass on rebuilt views,adm_top,sign-off,-60.1 (scan_in[3]),-60.1,1.4 (worst of both),not measured,0 (44 router markers),4913,693.1,top_closure.rst
 second pass sized port buffers,adm_top,sign-off,-2.4 (scan_in[3]),-2.4,2.2 (worst of both),not measured,0,4913,693.6,top_closure.rst
+third pass trial 1 ECO views and pool tap pad,adm_top,sign-off,89.9,0,-1.0 (FF; credit1_data[15]),not measured,0 (1 M6 short in routing and LVS),not counted,693.6,top_closure.rst
+third pass trial 2 branch trim,adm_top,quick sign-off (slack electrical clocks),59.9,0,16.3 (FF),not measured,not judged (1 M6 short in the router's report),4744,676.5,top_closure.rst
+third pass trial 3 margin 8 and reroute,adm_top,final stage stopped (detailed router signal 11),not measured,not measured,not measured,not measured,not measured,not measured,not measured,top_closure.rst

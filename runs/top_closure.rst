@@ -536,3 +536,22 @@ violations beside the rails, ``scan_out[2]`` and
 M6 with ``u_pool``'s obstruction). The detailed router stopped on signal 11
 in its guide processing (``Start 4th guides tiles iteration``), 51.5 min
 into the stage. The route now opens only the signal nets in a short.
+
+A second run of the stage, with the route limited to the three signal
+nets in a short (``scan_out[2]``, ``port_buffer_scan_in_2__net`` and
+``net2830``), stopped the same way, 50.6 min in:
+
+.. code-block:: text
+
+   eco: round 1, 3 signal nets in a short after the ECO's route: scan_out[2], port_buffer_scan_in_2__net, net2830
+   eco: partition views for global routing on, 5 copies swapped, 14 M6 blockages at the top
+   eco: partition views for global routing off, 5 copies swapped, 0 M6 blockages at the top
+   Signal 11 received
+
+So the crash does not depend on which nets are opened: it comes with a
+third incremental global and detailed route in the same session. The
+flow was returned to the final stage of trial 2 (15 ps more margin, no
+second route), whose database is the one that ``make signoff`` judged
+below; its stamp was rewritten by hand, since the stage's inputs are again
+those that built it. What is left open there: the hold buffers at 11.53%,
+the M6 short at ``u_pipe1``'s edge, and the skew across the block.
