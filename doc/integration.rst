@@ -10,9 +10,9 @@ what you need to place it, feed it and connect it. What the ports and
 registers do is specified in "Bisoke-ADM interface", and these notes refer to
 it wherever it already has the table.
 
-The block is not signed off. Closure is in progress, so each figure below is
-that of the run it names, and the figures will be updated as new runs land.
-The runs quoted are these:
+The partitions are signed off and the top is not (release 1.0, "README",
+and ``runs/release_1_0.rst``). Each figure below is that of the run it
+names. The runs quoted are these:
 
 .. list-table::
    :header-rows: 1
@@ -20,19 +20,16 @@ The runs quoted are these:
    * - Name in these notes
      - What was run
      - What it judged
+   * - release run
+     - ``make signoff`` from a clean clone of commit ``774ae08``: the
+       sign-off of each level and the own checks (flat timing, clock
+       report, IR sum, scan shift, four-state, cell mix, floorplan)
+     - ``adm_pipe`` and ``adm_pool`` of the second closure pass and
+       ``adm_top`` of the third, as built by that commit's flow
    * - top run 82495d7
-     - ``signoff run signoff/adm_top.toml``, recorded in commit ``82495d7``,
-       then ``make check-clock-report``, ``check-ir-sum``,
-       ``check-flat-timing`` and ``check-scan-shift LEVEL=adm_top`` on its
-       outputs and databases
-     - ``adm_top`` built by ``make top-final`` with the flow of commit
-       ``b70f1cc``, on the partitions of the two runs below
-   * - pipe run 61dfc0a
-     - ``signoff run signoff/adm_pipe.toml``, recorded in commit ``61dfc0a``
-     - ``adm_pipe`` built with the flow of commit ``53fca0a``
-   * - pool run d684a8d
-     - ``signoff run signoff/adm_pool.toml``, recorded in commit ``d684a8d``
-     - ``adm_pool`` built with the flow of commit ``53fca0a``
+     - ``signoff run signoff/adm_top.toml``, recorded in commit ``82495d7``
+     - an earlier ``adm_top``, built with the flow of commit ``b70f1cc``;
+       quoted below only for the pin table
 
 The kit ships each of the three memory types with a typical Liberty file
 only, so the slow and fast views are scaled from its typical figures
@@ -258,35 +255,33 @@ partition, because the drops of the two levels add.
      - Limit (%)
      - Run
    * - ``adm_top``
-     - 1.380
-     - 1.314
+     - 0.728
+     - 0.785
      - 2.2
-     - top run 82495d7
+     - release run
    * - ``adm_pipe``
-     - 0.317
-     - 0.371
+     - 0.645
+     - 0.665
      - 0.8
-     - pipe run 61dfc0a
+     - release run
    * - ``adm_pool``
      - 0.548
-     - 0.548
+     - 0.549
      - 0.8
-     - pool run d684a8d
+     - release run
    * - top and worst partition (``make check-ir-sum``)
-     - 1.928
-     - 1.863
+     - 1.373
+     - 1.450
      - 3.0
-     - on the outputs of the three runs
+     - release run
 
-The top run drew 60.0 mW at TT from the bench's workload, with each pipe at
-the 12.56 mW of its own run and the pool at its 7.08 mW. In those runs the
-memories draw only what their estimated Liberty views state, 0.78 mW for the
-six of a pipe and 0.52 mW for the four of the pool. The specification takes
-2 mW for each single-port memory and 3 mW for each 1R1W memory, 80 mW for
-the 28, and that figure entered the sign-off limits after these runs (commit
-``ca3489f``). The drop figures above therefore leave it out. A static drop
-grows with the current drawn, so expect them to rise when the next runs
-apply it.
+The top drew 140.3 mW at TT from the bench's workload, with each pipe at
+the 29.6 mW of its own run and the pool at its 19.1 mW. Each level's
+memories draw the specification's figures, 2 mW for each single-port
+memory and 3 mW for each 1R1W memory (80 mW for the 28), given in the
+sign-off limits. The worst VDD point of the top lies over ``u_pool`` and
+the worst VSS point over ``u_pipe3``; in the pipe both lie at
+``u_ingress/u_released_a``.
 
 Clocks
 ------
@@ -296,7 +291,9 @@ from a root buffer at the entry along the west band to a centre buffer north
 of the pool, which drives a tap buffer between each pair of pipe clock pins,
 a tap beside the pool's clock pin and one branch for each region of the top's
 own registers ("Physical flow", section "Clock trees"). Each partition then
-reaches its registers 300 ps after its clock pin, on average at SS.
+is padded to reach its registers 300 ps after its clock pin on average at
+SS, as estimated at the tree step; routed, the pipes reach them 247 ps and
+the pool 294 ps after the first cell behind the pin (release run).
 
 The specification bounds the insertion delay at 595 ps from the ``core_clk``
 pin to any sink, with at most 350 ps of it inside a partition, and the skew
@@ -306,7 +303,7 @@ registers at the other end of the port paths are clocked with the block's
 registers. The port budgets count from that mean.
 
 The figures below come from ``make check-clock-report`` on the outputs of the
-top run 82495d7. The report takes each arrival midway between early and
+release run. The report takes each arrival midway between early and
 late, which removes the 5% derates, and counts from the ``core_clk`` pin with
 the pin driven by ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among
 the sinks, so these figures are estimates.
@@ -319,48 +316,51 @@ the sinks, so these figures are estimates.
      - FF
      - Limit
    * - pin to sink, latest
-     - 515.5
-     - 327.1
+     - 533.8
+     - 324.2
      - 595
    * - pin to sink, mean
-     - 482.6
-     - 306.3
+     - 463.7
+     - 298.7
      -
    * - pin to sink, earliest
-     - 456.2
-     - 275.1
+     - 380.4
+     - 254.0
      -
    * - skew across the block
-     - 59.4
-     - 52.0
+     - 153.3 (missed)
+     - 70.2
      - 100
    * - pin to partition tap
-     - 183.8 to 187.0
-     - 119.2 to 129.4
+     - 205.5 to 216.4
+     - 131.7 to 153.6
      - 245 (budget)
    * - tap spread
-     - 3.2
-     - 10.2
+     - 10.8
+     - 21.9
      - 30
    * - tap to sink inside a partition, latest
-     - 328.5
-     - 197.7
+     - 328.2
+     - 192.5
      - 350
 
+The earliest sinks are the pipes' memory clock pins, 169.7 ps after a
+pipe's tap at SS against 246 to 247 ps on average for its registers.
+
 Sign-off measures the mean arrival at the top's own registers, which is the
-reference of the port budgets, as 479.6 ps at SS, 354.6 ps at TT and
-281.9 ps at FF (top run 82495d7).
+reference of the port budgets, as 478.1 ps at SS, 355.8 ps at TT and
+284.5 ps at FF (release run).
 
 Note that 595 ps is the specification's bound and not the figure to balance
-to. A tree balanced to 595 ps would clock the block's registers about 112 ps
-(595 less the mean of 482.6 ps, at SS) ahead of yours. That comes out of
+to. A tree balanced to 595 ps would clock the block's registers about 131 ps
+(595 less the mean of 463.7 ps, at SS) ahead of yours. That comes out of
 every input budget, and your registers that capture the block's outputs would
 need as much more hold margin.
 
 ``ahb_clk`` enters on the west edge next to ``core_clk`` and drives a small
 tree of 113 sinks in the west band. The clock report of the same run gives
-100.6 to 102.0 ps from the pin (mean 101.2 ps) at SS and 56.0 to 57.7 ps
-(mean 56.8 ps) at FF. The clock is asynchronous to ``core_clk`` and every
+100.4 to 102.0 ps from the pin (mean 101.1 ps) at SS and 55.6 to 57.4 ps
+(mean 56.5 ps) at FF. The clock is asynchronous to ``core_clk`` and every
 crossing between the two is inside the block, so balance ``ahb_clk`` only
 against the AHB fabric that drives the block.
 
@@ -446,10 +446,11 @@ function. Sign-off reads ``constraints/func_test_off.sdc`` after the
 functional SDC for that reason, and the 250 ps apply only to the flow's hold
 repair on the shift paths.
 
-In the top run 82495d7, timed on the partitions' views at SS, the worst setup
-path of the top level is a port path, from ``credit1_data[11]`` to the east
-registers, with 170.8 ps of slack. The worst output is ``pool_status[14]``
-with 253.6 ps.
+In the release run, timed on the partitions' views at SS, the worst setup
+path of the top level is a port path, from ``credit2_valid`` to the east
+registers, with 59.9 ps of slack, and the worst hold path at FF is also
+one, from ``depart0_data[15]``, with 16.3 ps. The worst output is
+``verdict0_data[23]`` with 212.2 ps of setup at SS.
 
 Resets
 ------
@@ -529,7 +530,7 @@ Every flop of the block is a scan flop. Each partition copy has its own
 chain, and the top has one chain for each clock domain (``SCAN_CHAINS`` in
 ``flow/adm_top/config.mk``). Chains never cross a partition boundary. The
 table comes from ``make check-scan-shift LEVEL=adm_top`` on the final
-databases of the top run 82495d7, which passed.
+databases of the release run, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +571,9 @@ during shift.
 
 The shift check proves that each chain connects its own pins with the traced
 length and polarity. It does not prove capture or test coverage. Shift timing
-is covered by sign-off's ``scan_shift`` mode. The flat timing of the top run
-82495d7 met it at SS (setup +5390.4 ps, hold +19.1 ps) and at FF (hold
-+10.0 ps), figures that include the memories' estimated views. "Scan chains"
+is covered by sign-off's ``scan_shift`` mode. The flat timing of the
+release run met it at SS (setup +5318.3 ps, hold +18.4 ps) and at FF (hold
++14.4 ps), figures that include the memories' estimated views. "Scan chains"
 describes the stitch and the check.
 
 Register map
@@ -660,10 +661,8 @@ write.
 Known limitations
 -----------------
 
-These are the open items of the named runs. The first six are rows of
-``signoff/pending`` with the same figures, and the memory views are among the
-README's open items. Closure is in progress, and the figures will be updated
-by the next runs.
+These are the open items of the release run. The first three are rows of
+``signoff/pending`` with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -671,45 +670,29 @@ by the next runs.
    * - Item
      - Figure
      - Run
-   * - Pipe setup at SS
-     - -7.9 ps at 4 of 11,823 endpoints in ``func`` (TNS -11.0 ps), from
-       ``u_egress/key[3]`` to ``u_egress/batch_effective[16]``, and -7.9 ps
-       (TNS -44.2 ps) in flat timing, the same miss in the four copies
-     - pipe run 61dfc0a, flat timing on the outputs of top run 82495d7
-   * - Pipe clock slew at TT
-     - 63.1 ps against 60 ps at 3 of 5,638 clock pins, both modes
-     - pipe run 61dfc0a
-   * - Pipe M4 short
-     - 1 short at predictor bank 0's pins (8.204, 73.836 um in the pipe),
-       present in each of the four copies
-     - pipe run 61dfc0a
-   * - Top slew
-     - 25 pins over 0.32 ns at SS (worst ``_2245_/C`` 0.408 ns) and 1 at TT
-       (0.331 ns), both modes, on BUFx2 drivers of crossbar wires of 150 to
-       180 um between the areas north and south of the pool
-     - top run 82495d7
-   * - Top DRC
-     - 534 M4.W.3 markers in the sampled windows, all inside the pool's
-       memory footprints, where the pool's M5 stripes land on the memories'
-       M4 supply pins
-     - top run 82495d7
-   * - Levels
-     - the top's sign-off fails on the pipe's own verdict
-     - top run 82495d7
-   * - Memory power in the drop analysis
-     - 3.6 mW for the 28 memories (estimate) against the 80 mW that the
-       specification takes
-     - all three runs
+   * - Top routing
+     - 1 short on M6 between the top's net ``egr_data[21]`` and ``u_pipe1``'s
+       obstruction at the partition's west edge (204.041, 176.720 um); the
+       trace of the GDS finds no short there
+     - release run
+   * - Skew across the block
+     - 153.3 ps at SS against 100 ps (70.2 ps at FF); two trunk nets off
+       M6-M7 (19.6 um of ``clknet_tap_west`` on M3, 0.3 um of
+       ``clknet_trunk_registers`` on M5)
+     - release run
+   * - Top hold buffers
+     - 11.53% of the top's cell area against under 10%
+     - release run
    * - Memory views
      - slow and fast Liberty scaled from the kit's typical figures, so every
        figure through a memory is an estimate
-     - all three runs
+     - all runs
 
 Apart from these, the runs left the following unchecked:
 
 * The DRC deck ran on 157 of the top's 782 windows (36 of 140 in the pipe and
-  36 of 78 in the pool). At the top, the 99,617 markers in 18 rules that
-  stock blocks also break were not judged.
+  36 of 78 in the pool). At the top, the 148,058 markers in 19 rules that
+  stock blocks also break were not judged (release run).
 * The kit has no LVS deck and no antenna rules. Sign-off traced the metal and
   vias to the cell pins without extracting devices, and at the top it did not
   look inside the partitions.

@@ -185,3 +185,18 @@ Not checked
   block on them was compared with the flat timing.
 - The memories' cells are empty in the GDS files, and the memories' Liberty
   views are estimates.
+
+Hand-off of release 1.0
+-----------------------
+
+``make handoff`` in the working tree, on the databases and sign-off outputs
+of the release run (``runs/release_1_0.rst``; ``build`` is the same cache),
+after that ``make signoff`` had ended. Every stage was up to date, so the
+views come from the databases that the release run judged. It took 143 s
+and ended:
+
+.. code-block:: text
+
+   handoff: manifest in build/handoff/manifest.txt
+   handoff: took 143 s
+   handoff: PASS

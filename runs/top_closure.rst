@@ -555,3 +555,51 @@ second route), whose database is the one that ``make signoff`` judged
 below; its stamp was rewritten by hand, since the stage's inputs are again
 those that built it. What is left open there: the hold buffers at 11.53%,
 the M6 short at ``u_pipe1``'s edge, and the skew across the block.
+
+The top judged by make signoff
+------------------------------
+
+``make signoff`` from a clean clone of ``774ae08`` judged trial 2's
+database (``runs/release_1_0.rst``). Before and after the third closure
+pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second closure pass
+     - Third closure pass (release run)
+   * - setup, func SS (views)
+     - -2.4 ps
+     - +59.9 ps
+   * - hold, worst corner (views)
+     - +2.2 ps
+     - +16.3 ps
+   * - slew pins over 0.32 ns
+     - 2 (worst 0.537 ns)
+     - 0 (worst 0.3187 ns)
+   * - flat timing, func SS setup / hold
+     - -11.4 / +6.8 ps
+     - +8.0 / +18.4 ps
+   * - tap spread SS / FF
+     - 28.3 / 31.0 ps
+     - 10.8 / 21.9 ps
+   * - skew across the block SS
+     - 144.5 ps
+     - 153.3 ps
+   * - trunk off M6-M7
+     - 7.1 um (centre) and 0.3 um
+     - 19.6 um (``clknet_tap_west`` on M3) and 0.3 um
+   * - hold buffers of the top's cell area
+     - 13.71%
+     - 11.53%
+   * - routing
+     - pass (44 router markers unflagged)
+     - 1 M6 short at ``u_pipe1``'s edge (open)
+   * - drop VDD / VSS
+     - 0.728 / 0.785%
+     - 0.728 / 0.785%
+
+The skew grew by the pool tap's pad: the pool's registers are the latest
+sinks of the block after it, and the pipes' memory clock pins stay the
+earliest (169.7 ps after their tap at SS).

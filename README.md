@@ -14,34 +14,55 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-The design is **not signed off**. In the second closure pass every level
-was rebuilt from the committed files (the partitions by the flow of commit
-`605f75a`, the top on their views), then signed off in full:
+**Version 1.0.** The partitions are signed off; the top is not. `make
+signoff` from a clean clone of commit `774ae08` (runs/release_1_0.rst)
+built nothing anew (every stage was up to date in the shared build cache)
+and gave, in 80 min 48 s:
 
-- `adm_pipe` signs off (SIGNOFF PASS, 27 passed): setup +8.0 ps, hold
-  +13.3 ps, drop 0.665% at 29.6 mW with its memories' stated power, no
-  router or DRC marker. Its M4 shorts at predictor bank 0's pins and its FF
-  slew pins are closed: the M5 stripes keep off the memories' pin columns,
-  the final ECO blocks the M4 gap beside the banks' pins and repairs slew
-  on the extracted wires (`runs/pipe_closure.rst`, "Second closure pass").
-- `adm_pool` signs off (SIGNOFF PASS, 27 passed): setup +13.1 ps, hold
-  +18.2 ps, drop 0.549% at 19.1 mW.
-- `adm_top` is open (SIGNOFF OPEN, 27 passed; `runs/top_closure.rst`,
-  "Top on the rebuilt partitions"): setup -2.4 ps on one path and 2 slew
-  pins (0.537 ns), both from the RC of a ~100 um wire between the scan_in[3]
-  port buffer and the placement's first repeater, listed in
-  `signoff/pending`. Its drop (0.785% at 140.3 mW), DRC, LVS, routing,
-  crossings, levels, clocks and mutants pass.
-- Own checks on those runs: the IR sum (1.45%), scan shift through every
-  chain, the floorplan check and the partitions' cell mix pass; flat timing
-  fails on the same scan_in path (-11.4 ps; hold met), the clock report on
-  skew across the block (144.5 ps at SS), the FF tap spread (31.0 ps) and
-  7.1 um of trunk on M5, and the top's cell mix on hold buffers (13.71%).
+- `adm_pipe`: SIGNOFF PASS (26 passed): setup +8.0 ps, hold +13.3 ps, drop
+  0.645/0.665% (VDD/VSS) at 29.6 mW with its memories' stated power,
+  48,314 cells.
+- `adm_pool`: SIGNOFF PASS (26 passed): setup +13.1 ps, hold +18.2 ps,
+  drop 0.548/0.549% at 19.1 mW, 23,943 cells.
+- `adm_top`: not signed off (26 passed; open: routing, 1 short on M6
+  between `egr_data[21]` and `u_pipe1`'s obstruction, listed in
+  `signoff/pending`; failed: lvs, on a pending row for a GDS short that
+  this run did not find, since removed). Setup +59.9 ps, hold +16.3 ps, no
+  slew pin, drop 0.728/0.785% at 140.3 mW, DRC clean, mutants 29 of 30 and
+  19 of 20.
+- Own checks: flat timing (func SS setup +8.0 ps, hold +18.4 ps; FF hold
+  +14.4 ps), the IR sum (1.373/1.450%), scan shift through every chain,
+  the four-state run, the partitions' cell mix and the floorplan check on
+  every level pass. Open, in `signoff/pending`: the clock report (skew
+  across the block 153.3 ps at SS against 100) and the top's hold buffers
+  (11.53% against under 10%).
 
-`make signoff` and `make handoff` exist; neither was run from a clean clone.
-The sign-off runs above were started by hand on the built levels. Every miss
-stands in `signoff/pending` with its figure and cause. A fresh-clone CI of
-`605f75a` passed 10 of 10 in 17 min (`runs/ci_time.rst`).
+A second `make signoff`, on the commit without the stale LVS row, is
+recorded in runs/release_1_0.rst if it finished before this session
+ended. What changed in the third closure pass of the top, with each
+trial's figures, is in `runs/top_closure.rst`.
+
+### Release note, 1.0
+
+Signed off: `adm_pipe` and `adm_pool` at every target of their own
+limits. Still in `signoff/pending`, with best figure and cause:
+
+- `adm_top:routing:rules/Short/M6`: 1 short on M6 between the top's net
+  `egr_data[21]` and `u_pipe1`'s obstruction at the partition's edge, left
+  by the final stage's ECO detailed route on every trial; the trace of the
+  GDS finds no short there. A second route of the nets in a short, in the
+  same session, stopped the detailed router on signal 11 twice.
+- `clock_report`: skew across the block 153.3 ps at SS (70.2 ps at FF;
+  limit 100 ps). Each pipe clocks its memories 60 to 90 ps ahead of its
+  flops, which keeps their inputs' hold (22.7 ps left at FF), and the
+  pool's tree is about 48 ps longer than the pipes'. Moving either is a
+  rebuild of the pipe's tree. Two trunk nets leave M6-M7 (19.6 um of
+  `clknet_tap_west` on M3, 0.3 um on M5). Tap spread (10.8/21.9 ps),
+  insertion (533.8 ps) and tap to sink (328.2 ps) pass.
+- `cell_mix:adm_top`: hold buffers 11.53% of the top's cell area (from
+  13.71%); the final hold round's 15 ps over the top's margin covers the
+  launch that the partitions' views hide. A trial with 8 ps stopped in the
+  detailed router.
 
 ## RTL freeze
 
@@ -58,23 +79,23 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup -2.4 ps at one scan_in path, hold +2.2 ps | `signoff run signoff/adm_LEVEL.toml`, second closure pass |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup -11.4 ps (scan_in[3] into u_pipe3), hold +6.8 ps; func FF hold +10.8 ps; scan_shift met | `make check-flat-timing`, second closure pass |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 529.4 ps at SS; tap to sink at most 273.9 ps (pipes) and 328.2 ps (pool) | `make check-clock-report`, second closure pass |
-| Skew, tap arrivals | 100 ps, within 30 ps | 144.5 ps across the block at SS (61.3 at FF), missed; taps within 28.3 ps at SS and 31.0 ps at FF, missed at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 13.71% (missed) | `make check-cell-mix LEVEL=...` on `6_final.odb`, second closure pass |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | full sign-off runs, second closure pass |
-| SLVT share | at most 32% of cells | pipe 15.4%, pool 15.4%, top 7.1% | `make check-cell-mix`, second closure pass |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup +59.9 ps, hold +16.3 ps | `make signoff` of `774ae08` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +18.4 ps; func FF hold +14.4 ps; scan_shift SS setup +5318.3 ps, hold +14.4 ps at FF | `make check-flat-timing` in `make signoff` of `774ae08` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 533.8 ps at SS; tap to sink at most 274.8 ps (pipes) and 328.2 ps (pool) | `make check-clock-report` in `make signoff` of `774ae08` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 153.3 ps across the block at SS (70.2 at FF), missed; taps within 10.8 ps at SS and 21.9 ps at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 11.53% (missed) | `make check-cell-mix` in `make signoff` of `774ae08` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `774ae08` |
+| SLVT share | at most 32% of cells | pipe 15.4%, pool 15.4%, top 7.3% | `make check-cell-mix` in `make signoff` of `774ae08` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` |
-| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan`, second closure pass |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.549%, top 0.728/0.785% (VDD/VSS); sum 1.373% VDD, 1.450% VSS | full sign-off runs, `make check-ir-sum`, second closure pass |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | sign-off runs of the second closure pass |
+| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `774ae08` |
+| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `774ae08` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.549%, top 0.728/0.785% (VDD/VSS); sum 1.373% VDD, 1.450% VSS | `make signoff` of `774ae08`, `make check-ir-sum` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | `make signoff` of `774ae08` |
 
 The routed sizes are 48,314 cells for a pipe, 23,943 for the pool and
-4,913 standard cells of the top's own, about 222,000 cells in all with
-28 memories (flat timing of the second closure pass linked 222,140). The planned sizes were 24,000,
+4,744 standard cells of the top's own, about 222,000 cells in all with
+28 memories (flat timing in `make signoff` of `774ae08` linked 221,971). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 ## Using the repository
@@ -125,24 +146,21 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause;
-`runs/top_closure.rst` and `runs/pipe_closure.rst` hold the runs' excerpts.
-What is left:
+Each miss stands in `signoff/pending` with its figure and cause, and the
+release note above lists them: the top's M6 short at `u_pipe1`'s edge,
+the skew across the block, two trunk nets off M6-M7, and the top's hold
+buffers. Also open:
 
-- The top's scan_in[3] port buffer, now sized for its wire (BUFx12f),
-  still reaches the placement's first repeater over ~100 um (35 fF) whose
-  RC gives 0.537 ns of slew there: -2.4 ps of setup at sign-off, -11.4 ps
-  flat, and 2 slew pins. A repeater midway or a higher layer is the fix.
-- The top's hold round adds 15 ps to the top's margin, which cost 791 cells
-  (13.71% of the top's cell area against 10%).
-- Clock skew across the block (144.5 ps at SS) comes from the rebuilt
-  pipe's own sink spread (169.9 to 273.9 ps from its tap) against the
-  pool's; the FF tap spread is 1.0 ps over its limit, and the trunk runs
-  7.1 um on M5 beside the pool's tap.
-- The top's port ECO route held 44 router markers (M1 and M2) that neither
+- The final ECO's detailed route of the top ends with about 22 router
+  violations (M2 shorts between `scan_out[2]` and the scan_in[2] port
+  buffer's net, M1/M2 spacing of clock nets to the rails) that neither
   sign-off's routing check nor its DRC deck flags; they were not examined
   further.
-- `make signoff` from a clean clone, `make handoff`, and the release.
+- A third incremental route in the top's final session crashes the
+  detailed router (signal 11); the cause was not found.
+- `make handoff` was run on the release run's databases and outputs
+  (`runs/handoff.rst`, "Hand-off of release 1.0") in the working tree, not
+  in the clean clone.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
 the memories with their keep-outs), where the placed pool reads 54.4%. Its
