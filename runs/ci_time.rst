@@ -224,3 +224,26 @@ The same way on a fresh clone of commit ``c176a54`` (the records and flow
 of the second closure pass), on an otherwise idle machine: ``10 passed, 0
 failed``, ``ci exit 0 after 834 s`` (pipe_function 834 s, pool_function
 809 s, top_function 680 s).
+
+Fresh clone of 7475f2f
+----------------------
+
+The same way on a fresh clone of the release commit ``7475f2f``, with an
+empty ``HOME``, beside the partitions' sign-off runs of the second
+``make signoff`` (10 threads):
+
+.. code-block:: text
+
+   ci: own_checks passed in 35 s
+   ci: top_early passed in 84 s
+   ci: pool_early passed in 164 s
+   ci: pipe_flow passed in 568 s
+   ci: own_faults passed in 96 s
+   ci: pipe_targets passed in 109 s
+   ci: pipe_early passed in 114 s
+   ci: top_function passed in 835 s
+   ci: pool_function passed in 935 s
+   ci: pipe_function passed in 979 s
+   ci: all jobs ended after 979 s
+   10 passed, 0 failed
+   ci exit 0 after 979 s

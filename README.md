@@ -37,10 +37,11 @@ and gave, in 80 min 48 s:
   across the block 153.3 ps at SS against 100) and the top's hold buffers
   (11.53% against under 10%).
 
-A second `make signoff`, on the commit without the stale LVS row, is
-recorded in runs/release_1_0.rst if it finished before this session
-ended. What changed in the third closure pass of the top, with each
-trial's figures, is in `runs/top_closure.rst`.
+A second `make signoff` runs on commit `bd1eaa6`, without the stale LVS
+row; runs/release_1_0.rst holds its result if it ended before this
+session did. A fresh-clone CI of the release commit `7475f2f` passed 10
+of 10 in 979 s (`runs/ci_time.rst`). What changed in the third closure
+pass of the top, with each trial's figures, is in `runs/top_closure.rst`.
 
 ### Release note, 1.0
 
