@@ -83,3 +83,35 @@ The own checks' figures:
 
 No level gave SIGNOFF PASS at the top, so ``signoff run --release`` was not
 run on any level.
+
+Second make signoff, clean clone of bd1eaa6
+--------------------------------------------
+
+A clone made at ``44f7da0`` and fast-forwarded to ``bd1eaa6`` before the run, with no other change, its ``build`` a folder of its own whose level folders link to the cache (so that its sign-off outputs did not touch the first run's), then ``make signoff SIGNOFF_RECORD=1 SIGNOFF_PARTITION_JOBS=5 SIGNOFF_TOP_JOBS=12 FLAT_JOBS=4``. It ran beside the end of the first run, ``make handoff`` and the fresh-clone CI. ``bd1eaa6`` differs from the release commit only in the text of the records, the README, ``doc/`` and of the clock report's pending row, none of which any check reads. Nothing was built anew. Its summary:
+
+.. code-block:: text
+
+   sign-off of every level, bd1eaa6
+   each sign-off run wrote its figures to runs/signoff.csv (--record), so none compared them with recorded ones
+   build                      PASS  every level is built to its GDS
+   adm_pipe                   PASS  SIGNOFF PASS adm_pipe: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   adm_pool                   PASS  SIGNOFF PASS adm_pool: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   adm_top                    OPEN  SIGNOFF OPEN adm_top (not signed off): 27 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   check-flat-timing          PASS  flat_timing: PASS
+   check-clock-report         OPEN  clock_report: FAIL (pending)
+   check-ir-sum               PASS  ir_sum: PASS
+   check-scan-shift adm_pipe  PASS  scan_shift: PASS
+   check-scan-shift adm_pool  PASS  scan_shift: PASS
+   check-scan-shift adm_top   PASS  scan_shift: PASS
+   check-four-state           PASS  four_state: PASS
+   check-cell-mix adm_pipe    PASS  cell_mix: PASS
+   check-cell-mix adm_pool    PASS  cell_mix: PASS
+   check-cell-mix adm_top     OPEN  cell_mix: FAIL (pending)
+   check-floorplan adm_pipe   PASS  check_floorplan: PASS
+   check-floorplan adm_pool   PASS  check_floorplan: PASS
+   check-floorplan adm_top    PASS  check_floorplan: PASS
+   total: 14 passed, 3 open, 0 failed, 0 skipped of 17
+   wall time: 89 min 45 s
+   threads: build pipe 8 and pool 4 side by side, top 8; sign-off -j 5 for each partition side by side, -j 12 for the top; flat timing and clock report 4 sessions of 1 thread; every other check 1
+
+Its figures in ``runs/signoff.csv`` equal the first run's. ``adm_top`` is open on the one routing short of ``signoff/pending`` alone; no level failed. No level other than the partitions gave SIGNOFF PASS, so ``signoff run --release`` was not run.

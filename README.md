@@ -37,9 +37,12 @@ and gave, in 80 min 48 s:
   across the block 153.3 ps at SS against 100) and the top's hold buffers
   (11.53% against under 10%).
 
-A second `make signoff` runs on commit `bd1eaa6`, without the stale LVS
-row; runs/release_1_0.rst holds its result if it ended before this
-session did. A fresh-clone CI of the release commit `7475f2f` passed 10
+A second `make signoff`, from a clean clone of `bd1eaa6` (without the
+stale LVS row; it differs from the release commit only in records and
+docs), gave adm_pipe and adm_pool SIGNOFF PASS, adm_top SIGNOFF OPEN (27
+passed; open: routing, the one M6 short), and the own checks 14 passed,
+3 open, 0 failed, in 89 min 45 s, with the same figures
+(runs/release_1_0.rst). A fresh-clone CI of the release commit `7475f2f` passed 10
 of 10 in 979 s (`runs/ci_time.rst`). What changed in the third closure
 pass of the top, with each trial's figures, is in `runs/top_closure.rst`.
 
