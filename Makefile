@@ -63,7 +63,7 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 %-cts: %-place
 	@$(STAGE) adm_$* cts --after adm_$*/place \
 	  --inputs $(call BACKEND_INPUTS,adm_$*) flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-	  $(wildcard flow/adm_$*/cts*.tcl flow/adm_$*/branch*.tcl) constraints/adm_$*.func.sdc \
+	  $(wildcard flow/adm_$*/cts*.tcl flow/adm_$*/branch*.tcl) $(CLOCK_EDIT_cts_adm_$*) constraints/adm_$*.func.sdc \
 	  --outputs $(call RESULTS,adm_$*)/4_cts.odb \
 	  -- $(call BACKEND,adm_$*) do-cts
 
@@ -77,6 +77,28 @@ BACKEND_INPUTS = flow/common/backend.mk $(wildcard flow/$(1)/backend.mk)
 	  --outputs $(call RESULTS,adm_$*)/5_route.odb \
 	  -- $(call BACKEND,adm_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The levels whose tree or final stage pad clocks read the common clock
+# procedures (flow/common/clock_edit.tcl). They are named for each level
+# and stage, so that the others keep their keys.
+CLOCK_EDIT_cts_adm_top = flow/common/clock_edit.tcl
+CLOCK_EDIT_final_adm_top = flow/common/clock_edit.tcl
+CLOCK_EDIT_final_adm_pipe = flow/common/clock_edit.tcl
+
+# The top's final stage repairs the shorts that its ECO's route leaves in a
+# session of its own (flow/adm_top/final_fix.tcl), between the ECO and the
+# final report: ORFS's finish steps with that session between them.
+FINAL_GOALS_adm_top = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	run RUN_SCRIPT=flow/adm_top/final_fix.tcl RUN_LOG_NAME_STEM=6_2_fix do-6_report elapsed do-gds
+
+# The pool's final stage repairs slew on its extracted wires as the pipe's
+# does (flow/common/eco_timing.tcl, with the pipe's settings of
+# flow/adm_pipe/backend.mk). On the pool with the 260 ps tree, one BUFx10
+# from placement drove scan_en to 67 flops across u_stats, u_check and the
+# adjust registers, and sign-off read 0.3754 ns of slew at 43 of them
+# against 0.32 ns. The settings are given here, not in a backend.mk of the
+# pool's, so that its earlier back-end stages keep their keys.
+FINAL_HOOK_adm_pool = ADM_ECO_TIMING=1 ADM_ECO_SETUP_MARGIN_PS=5 ADM_ECO_CLOCK_SLEW_PS=66 ADM_ECO_SLEW_MARGIN=5
+
 # The pipe's final stage wraps the ECO in its own hook. It is given here,
 # not in flow/adm_pipe/backend.mk, so that the pipe's earlier back-end
 # stages keep their keys.
@@ -85,8 +107,9 @@ FINAL_HOOK_adm_pipe = POST_DENSITY_FILL_TCL=flow/adm_pipe/final_eco.tcl
 %-final: %-route
 	@$(STAGE) adm_$* final --after adm_$*/route --inputs $(call BACKEND_INPUTS,adm_$*) \
 	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl flow/adm_$*/eco*.tcl flow/adm_$*/branch*.tcl) \
+	  $(CLOCK_EDIT_final_adm_$*) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
-	  -- $(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) do-finish do-gds
+	  -- $(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) $(or $(FINAL_GOALS_adm_$*),do-finish do-gds)
 
 # Partition views for the top, one session for each corner
 # The views come from the routed partition with its extracted parasitics.

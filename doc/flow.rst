@@ -204,10 +204,16 @@ from the net that drives the nearest leaf buffer, so that the memory is
 clocked at the leaves' depth. A memory's two clock pins load a leaf as much
 as 80 flops do, and hung straight on a leaf they came 50 to 80 ps late.
 
-Every partition reaches its registers 300 ps after its clock pin, on average
-at the slow corner (``ADM_TREE_LATENCY_PS``). A tree that comes in earlier
-gets buffers between the clock pin and its root until it reaches that
-latency, so that the top's matched taps give matched registers. The SDC is
+Every partition reaches its registers a set latency after its clock pin,
+on average at the slow corner (``ADM_TREE_LATENCY_PS``, 300 ps). A tree that
+comes in earlier gets buffers between the clock pin and its root until it
+reaches that latency, so that the top's matched taps give matched
+registers. The latency is estimated on placement parasitics, and the
+estimate reads the routed trees unevenly: at 300 ps the pool took four pads
+and its routed registers came 294.1 ps after the first cell behind its
+clock pin, against the pipes' 246.6 ps, at SS in the clock report of
+release 1.0. The pool's own ``flow/adm_pool/backend.mk`` therefore sets
+260 ps, which stops the padding after two pads (264.2 ps estimated). The SDC is
 then read again with ``::clock_tree_built`` set, so that the port budgets
 count from the tree's mean arrival, and only then does the resizer repair
 setup and hold. The stock repair inside the tree step is skipped
@@ -291,13 +297,33 @@ mode is swapped, flops and clock cells excepted. Before that it runs
 (``ADM_ECO_SLEW_MARGIN``), since routed wires took 18 pins past the limit
 that the global route's repair had met; on the second closure pass it
 buffered 3 nets. The extraction runs in a session of its own
-(``flow/common/eco_extract.tcl``). The pipe's final stage wraps the ECO in
+(``flow/common/eco_extract.tcl``). The pool's final stage runs the same
+step with the pipe's settings, given in the Makefile
+(``FINAL_HOOK_adm_pool``) so that its earlier stages keep their keys: on the
+pool with the 260 ps tree, one ``BUFx10`` from placement drove scan_en to 67
+flops, and sign-off read 0.3754 ns of slew at 43 of them. The pipe's final stage wraps the ECO in
 ``flow/adm_pipe/final_eco.tcl``, which blocks M4 for the ECO's detailed
 route in the 0.076 um gap between each fakeregfile's obstruction and its
 pins and removes the blockages afterwards (``runs/pipe_closure.rst``,
 "Second closure pass"); the Makefile passes it to the final stage alone. The
 pipe's M5 stripes start 0.54 um in, so that none covers a memory's pin
 column.
+
+After the ECO, the pipe's final stage pads its memories' clocks in a round
+of its own (``flow/adm_pipe/final_memory_clocks.tcl``). The tree step hangs
+each memory's buffer one level above the leaves, so the routed memories
+were clocked 29 to 42 ps before the earliest register and 60 to 90 ps
+before most of them, and the pipe's own clock sinks spanned 104 ps at SS,
+more than the 100 ps that the whole block may span. On the extracted wires,
+and after the ECO's clock repair has swapped the memory buffers to SLVT,
+each memory buffer gets pads of its own master behind it, between it and
+its memory, until the memory comes within half a pad's delay of the
+earliest register at the slow corner. A pad ahead of the buffer would put a
+new pin on the tree net above, which then routes again as a whole; on a
+first trial that cost 8.6 ps at the latest register. The memories' inputs
+lose that much of the head start that covered their 50 ps hold time, so a
+hold round at a 10 ps margin follows; the round legalizes the new cells
+alone and routes their nets, as the top's hold round does.
 
 The top's global route has two hooks. The global router gives a block's M7
 no capacity wherever the block has an M6 obstruction, though M7 is the top's
@@ -316,26 +342,39 @@ along the west edge (264 and 98 um), with 0.537 ns of slew at its sink and
 -2.4 ps of setup at sign-off.
 
 In the top's final stage ``flow/adm_top/final_eco.tcl`` first extracts the
-routed wires and measures each partition's tap arrival. The pool's tap has
-the shortest wire from the centre, and the tree step matches the taps on
-placement estimates, so routed it came about 20 ps ahead of the pipes';
-buffers go in ahead of the pool's tap driver until it is within 10 ps of
-the latest pipe's at the fast corner. The branch trim then runs again on
-the extracted wires at the final hold round's margin. The port ECO routes
-the nets of both, and then a round of hold repair runs on the wires
-extracted again, in a session of their own, since the crossbar registers
-missed hold by up to 24 ps once extracted on the first routed top. The
-hold round adds 15 ps to the top's 10 ps margin, since the partitions'
+routed wires, and the branch trim runs again on them at the final hold
+round's margin. The port ECO routes the trimmed drivers' nets with its own.
+A round then runs on the wires extracted again, in a session of their own.
+It measures each partition's tap arrival: the pool's tap has the shortest
+wire from the centre, and the tree step matches the taps on placement
+estimates, so routed it came about 20 ps ahead of the pipes', and buffers
+go in ahead of the pool's tap driver until it is within 10 ps of the latest
+pipe's at the fast corner. They go in once the round's incremental global
+route has begun, since a new net made before it gets no global route (four
+of the pipe's first memory clock pads came out open so). Then the round
+repairs hold, since the crossbar registers missed hold by up to 24 ps once
+extracted on the first routed top. The
+hold round adds 8 ps to the top's 10 ps margin, since the partitions'
 views hide part of a partition's launch: with no addition, flat timing
-read -3.5 ps of hold where the top's sign-off read +10.1 ps. The addition
-cost 791 cells on the second closure pass (13.71% of the top's cell area,
-over the 10% limit) and 636 on the top with trimmed branches (11.53%),
-where flat timing then read +14.4 ps of hold; a trial with 8 ps and a
-route of the nets left in a short stopped in the detailed router
+read -3.5 ps of hold where the top's sign-off read +10.1 ps. An addition
+of 15 ps cost 791 cells on the second closure pass (13.71% of the top's
+cell area, over the 10% limit) and 636 on the top with trimmed branches
+(11.53%), where flat timing then read +14.4 ps of hold
 (``runs/top_closure.rst``, "Third closure pass of the top"). Before the
 round, a port buffer whose net spans more than 50 um takes a ``BUFx12f``,
 since a ``BUFx2`` at scan_in in front of a 268 um wire missed setup by
 60.1 ps.
+
+The ECO's second route left a short on M6 on every trial of that pass,
+which its own report did not list, and a third route in the same session
+stopped the detailed router on signal 11. Between the ECO and the final
+report, the top's final stage therefore runs
+``flow/adm_top/final_fix.tcl`` in a session of its own: the router's check
+over the whole top lists the shorts, the signal nets in them are routed
+again on the stand-in views and the partitions' own, and the check runs
+again, for up to three rounds. The Makefile gives the top's final stage
+ORFS's finish steps with that session between them
+(``FINAL_GOALS_adm_top``).
 
 Long wires of the top
 ---------------------

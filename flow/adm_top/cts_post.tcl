@@ -7,15 +7,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Slow-corner clock arrival at a pin, in ps
+source flow/common/clock_edit.tcl
 proc slow_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    if {$clock eq "core_clk" && [dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e12}]
-    }
-  }
-  error "cts: no core_clk arrival at $pin"
+  adm_clock_arrival $pin slow
 }
 
 # Sum and count of the slow-corner arrivals at a branch's registers
@@ -40,23 +34,6 @@ proc branch_latency {net_name} {
     }
   }
   return [list $sum $count]
-}
-
-# Put a buffer ahead of a driver's input, beside the driver
-proc pad_ahead {driver name master net_name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  set input [$driver findITerm A]
-  set feed [$input getNet]
-  $input disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $input connect $net
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
 }
 
 proc settle {} {
@@ -90,7 +67,7 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   incr pads
-  pad_ahead [$block findInst $earliest] clkbuf_tap_pad_$pads BUFx2_ASAP7_75t_L clknet_trunk_pad_$pads
+  adm_clock_pad [$block findInst $earliest] clkbuf_tap_pad_$pads BUFx2_ASAP7_75t_L clknet_trunk_pad_$pads
   settle
 }
 
@@ -120,7 +97,7 @@ foreach net_name $::adm_branch_nets {
   while {$latency < $target - 8.0 && $added < 60} {
     incr pads
     incr added
-    pad_ahead $driver clkbuf_branch_pad_$pads BUFx2_ASAP7_75t_R clkbuf_branch_pad_${pads}_net
+    adm_clock_pad $driver clkbuf_branch_pad_$pads BUFx2_ASAP7_75t_R clkbuf_branch_pad_${pads}_net
     if {$added % 4 == 0 || $latency > $target - 60.0} {
       settle
       lassign [branch_latency $net_name] sum count

@@ -1,7 +1,8 @@
 # adm_top routed database changes
 
-# The port ECO of every level runs first. Then the top gets a round of hold
-# repair on its extracted wires: on the first routed top the crossbar
+# The register branches' trim and the port ECO of every level run first.
+# Then the top gets a round on its extracted wires that matches the pool's
+# tap to the pipes' and repairs hold: on the first routed top the crossbar
 # registers missed hold by up to 24 ps at the slow corner once extracted,
 # while the global route's repair had met it. The extraction is the final
 # report's, which gave the same figures as sign-off (runs/top_route.rst).
@@ -9,46 +10,21 @@
 # repair_design put on the crossbar's long wires were legalized away from
 # them, and the worst slew rose from 0.57 to 1.02 ns.
 source flow/adm_top/eco_views.tcl
-source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 
-# Extract the routed wires and time both corners with them
-# The extraction runs in a session of its own on a copy of the database, as
-# in the partitions' ECO: extraction orders the wires of every net, and the
-# detailed route below would then find violations on the reordered pin
-# patches and route much of the level again.
-proc adm_top_extract {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  set copy $::env(RESULTS_DIR)/${name}_extract.odb
-  write_db $copy
-  set ::env(ADM_EXTRACT_ODB) $copy
-  set ::env(ADM_EXTRACT_SPEF) $spef
-  exec openroad -no_init -no_splash -exit flow/common/eco_extract.tcl >@ stdout 2>@ stderr
-  file delete $copy
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+# The final hold round's margin above the top's (see the round below)
+set ::adm_hold_extra 8.0
 
-# Clock arrival at a pin at one corner, in ps
-proc adm_top_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    if {$clock eq "core_clk" && [dict exists $corners $corner]} {
-      return [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  error "eco: no core_clk arrival at $pin at the $corner corner"
-}
+# Extraction, clock arrivals and clock pads (flow/common/clock_edit.tcl)
+source flow/common/clock_edit.tcl
 
 # The pipes' latest and the pool's tap arrival at each corner
 proc adm_top_taps {} {
   set gaps {}
   foreach corner $::env(CORNERS) {
-    set pipes [lmap name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {adm_top_arrival $name/core_clk $corner}]
-    set pool [adm_top_arrival u_pool/core_clk $corner]
+    set pipes [lmap name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {adm_clock_arrival $name/core_clk $corner}]
+    set pool [adm_clock_arrival u_pool/core_clk $corner]
     puts [format "eco: %s taps: pipes %s, pool %.1f ps, pool %.1f ps ahead of the latest pipe" $corner \
       [join [lmap value $pipes {format %.1f $value}] {, }] $pool [expr {[tcl::mathfunc::max {*}$pipes] - $pool}]]
     dict set gaps $corner [expr {[tcl::mathfunc::max {*}$pipes] - $pool}]
@@ -56,52 +32,16 @@ proc adm_top_taps {} {
   return $gaps
 }
 
-# Match the pool's tap to the pipes' on the extracted wires
-# The tree step matches the taps within 12 ps on placement estimates, and the
-# pool's tap has the shortest wire from the centre. On the top of the second
-# closure pass the routed pool tap came 19.6 ps (SS) and 19.8 ps (FF) ahead
-# of the latest pipe's at their clock pins, and the clock report read a tap
-# spread of 31.0 ps at FF against 30 (runs/top_closure.rst). Buffers go in
-# ahead of the pool's tap driver, beside it, until the gap at the fast
-# corner is under 10 ps. The pool's boundary has room for a later clock: on
-# that top, flat timing read at least 422 ps of setup on paths out of the
-# pool at SS, 210 ps on paths into it, and 47.7 ps of hold into it at FF.
-# The port ECO below routes the buffers' nets.
-adm_top_extract 6_eco_taps
-set gaps [adm_top_taps]
-set fast [lindex $::env(CORNERS) end]
-set gap [dict get $gaps $fast]
+# Extract the routed wires for the branch trim
+adm_eco_extract 6_eco_taps
 set ::adm_eco_resized {}
-set tap [$block findInst clktap_pool]
-set pads 0
-while {$gap > 10.0 && $pads < 3} {
-  incr pads
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clkbuf_tap_pool_eco_$pads]
-  set net [odb::dbNet_create $block clknet_trunk_pool_eco_$pads]
-  $net setSigType CLOCK
-  set input [$tap findITerm A]
-  set feed [$input getNet]
-  $input disconnect
-  [$pad findITerm A] connect $feed
-  [$pad findITerm Y] connect $net
-  $input connect $net
-  lassign [$tap getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  lappend ::adm_eco_resized $pad
-  set delay [expr {[adm_top_arrival clkbuf_tap_pool_eco_$pads/Y $fast] - [adm_top_arrival clkbuf_tap_pool_eco_$pads/A $fast]}]
-  set gap [expr {$gap - $delay}]
-  puts [format "eco: clkbuf_tap_pool_eco_%d ahead of clktap_pool, %.1f ps at the %s corner, gap now about %.1f ps" \
-    $pads $delay $fast $gap]
-}
-global_connect
 
 # Take padding out of the top's register branches where it only costs hold
 # (flow/adm_top/branch_trim.tcl), on the extracted wires and at the final
 # hold round's margin. The drivers of trimmed branches are routed again
 # with their nets.
 source flow/adm_top/branch_trim.tcl
-foreach driver [adm_branch_trim [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] {}] {
+foreach driver [adm_branch_trim [expr {$::env(ADM_ECO_HOLD_MARGIN) + $::adm_hold_extra}] {}] {
   if {[lsearch -exact $::adm_eco_resized $driver] < 0} {
     lappend ::adm_eco_resized $driver
   }
@@ -111,9 +51,8 @@ foreach driver [adm_branch_trim [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] {}] {
 source flow/common/eco.tcl
 set block [ord::get_db_block]
 
-# Extract the routed wires again for the hold round
-adm_top_extract 6_eco
-adm_top_taps
+# Extract the routed wires again for the tap match and the hold round
+adm_eco_extract 6_eco
 puts [format "eco: %d slew violations, worst hold slack %.1f ps on the extracted wires" \
   [sta::max_slew_violation_count] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -170,16 +109,53 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sized port buffers sized for their wires"
 
-# Repair hold with the top's margin and 15 ps more
+# Open the round: fillers out, stand-in views in, incremental global route
+remove_fillers
+adm_eco_views on
+global_route -start_incremental
+
+# Match the pool's tap to the pipes' on the extracted wires
+# The tree step matches the taps within 12 ps on placement estimates, and the
+# pool's tap has the shortest wire from the centre. On the top of the second
+# closure pass the routed pool tap came 19.6 ps (SS) and 19.8 ps (FF) ahead
+# of the latest pipe's at their clock pins, and the clock report read a tap
+# spread of 31.0 ps at FF against 30 (runs/top_closure.rst). Buffers go in
+# ahead of the pool's tap driver, beside it, until the gap at the fast
+# corner is under 10 ps. The pool's boundary has room for a later clock: on
+# that top, flat timing read at least 422 ps of setup on paths out of the
+# pool at SS, 210 ps on paths into it, and 47.7 ps of hold into it at FF.
+# The buffers go in once the incremental global route has begun, so that
+# their new nets get a global route: in the pipe's memory clock step, four
+# pads made before it were left with neither guides nor wires and came out
+# open at sign-off. The hold round legalizes and routes them with its own.
+set gaps [adm_top_taps]
+set fast [lindex $::env(CORNERS) end]
+set gap [dict get $gaps $fast]
+set tap [$block findInst clktap_pool]
+set pads 0
+while {$gap > 10.0 && $pads < 3} {
+  incr pads
+  set pad [adm_clock_pad $tap clkbuf_tap_pool_eco_$pads BUFx2_ASAP7_75t_L clknet_trunk_pool_eco_$pads]
+  set delay [expr {[adm_clock_arrival clkbuf_tap_pool_eco_$pads/Y $fast] - [adm_clock_arrival clkbuf_tap_pool_eco_$pads/A $fast]}]
+  set gap [expr {$gap - $delay}]
+  puts [format "eco: clkbuf_tap_pool_eco_%d ahead of clktap_pool, %.1f ps at the %s corner, gap now about %.1f ps" \
+    $pads $delay $fast $gap]
+}
+global_connect
+
+# Repair hold with the top's margin and 8 ps more
 # The finish stage no longer has the flow's margin variables, so the top's
 # settings pass the margin under a name of its own. The views hide part of a
 # partition's launch: with this round at the top's 10 ps, flat timing read
 # -3.5 ps of hold at the slow corner from u_pipe2's xbar_adj_data[7] straight
 # into u_crossbar.eadj_data[59], where the top's sign-off read +10.1 ps.
-remove_fillers
-adm_eco_views on
-global_route -start_incremental
-repair_timing -hold -hold_margin [expr {$::env(ADM_ECO_HOLD_MARGIN) + 15}] -max_buffer_percent 20 -verbose
+# With 15 ps more, the round added 636 cells, hold buffers came to 11.53%
+# of the top's cell area against under 10%, and flat timing read +14.4 ps
+# at FF (runs/top_closure.rst). Before that round, 222 endpoints lay under
+# 15 ps of slack and 427 under 18 ps, against 648 under 25 ps. With 8 ps
+# more, the round's 18 ps stand about 4 ps above the 13.6 ps that the views
+# hid on that path.
+repair_timing -hold -hold_margin [expr {$::env(ADM_ECO_HOLD_MARGIN) + $::adm_hold_extra}] -max_buffer_percent 20 -verbose
 
 # Legalize the new and resized cells only, and route their nets again
 set moved {}

@@ -3,10 +3,13 @@
 # Route the open nets again, and once more past pins without access
 # The detailed router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO did not touch. The net's wires go, and
-# the route runs again with it open.
-proc adm_eco_route {report} {
+# the route runs again with it open. The router's messages are read back
+# from the session's log, by default the final stage's ECO log.
+proc adm_eco_route {report {log ""}} {
   set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/6_1_fill.tmp.log
+  if {$log eq ""} {
+    set log $::env(LOG_DIR)/6_1_fill.tmp.log
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set start [file size $log]
     global_route -end_incremental
