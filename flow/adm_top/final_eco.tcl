@@ -47,7 +47,10 @@ foreach driver [adm_branch_trim [expr {$::env(ADM_ECO_HOLD_MARGIN) + $::adm_hold
   }
 }
 
-# Buffer the ports and route the changed nets
+# Buffer the ports and route the changed nets, with the scan enable nets
+# open (flow/adm_top/eco_scan_enables.tcl)
+source flow/adm_top/eco_scan_enables.tcl
+adm_open_scan_enables
 source flow/common/eco.tcl
 set block [ord::get_db_block]
 
@@ -194,6 +197,7 @@ foreach net $nets {
   }
 }
 puts "eco: [llength $nets] nets routed again"
+adm_open_scan_enables
 adm_eco_route $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
 filler_placement $spacers
 global_connect

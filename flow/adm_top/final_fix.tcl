@@ -20,6 +20,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/common/eco_route.tcl
 source flow/adm_top/eco_views.tcl
+source flow/adm_top/eco_scan_enables.tcl
 set block [ord::get_db_block]
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 
@@ -73,6 +74,7 @@ for {set round 1} {1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  adm_open_scan_enables
   adm_eco_route $::env(REPORTS_DIR)/6_2_fix_drc_$round.rpt $log
 }
 
