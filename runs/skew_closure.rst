@@ -1,0 +1,134 @@
+Fourth closure pass: skew across the block, the top's short and hold buffers
+============================================================================
+
+Release 1.0 left three misses (``runs/release_1_0.rst``): 153.3 ps of skew
+across the block at SS against 100 ps, one M6 short at ``u_pipe1``'s edge,
+and the top's hold buffers at 11.53% of its cell area against under 10%.
+This pass rebuilt the pool from its tree step, the pipe's final stage and
+the whole top (``make pool-abstract``, ``make pipe-abstract``,
+``make top-final``; 4, 8 and 8 threads).
+
+Cause of the skew
+-----------------
+
+The clock report of release 1.0 read the earliest sinks in the pipes and
+the latest in the pool (SS, from the first cell behind each partition's
+clock pin):
+
+.. code-block:: text
+
+   clock_report: func SS: all: 25071 sinks, tap -, max 533.8, min 380.4, mean 463.7 ps
+   clock_report: func SS: u_pipe0: 5644 sinks, tap 216.4, max 274.8, min 170.7, mean 247.2 ps
+   clock_report: func SS: u_pool: 1869 sinks, tap 205.5, max 328.2, min 287.1, mean 294.1 ps
+
+A timing session on the pipe's sign-off netlist and SPEF (OpenSTA, SS,
+``constraints/adm_pipe.func.sdc``) split the pipe's sinks:
+
+.. code-block:: text
+
+   MEMCLK u_ingress/u_released_a/u_macro/rclk 212.1
+   MEMCLK u_ingress/u_released_b/u_macro/rclk 210.6
+   MEMCLK u_ingress/u_reserved/u_macro/rclk 209.0
+   MEMCLK u_ledger/u_ledger/u_macro/clk 216.7
+   MEMCLK u_predictor/g_bank[0].u_bank/u_macro/rclk 212.2
+   MEMCLK u_predictor/g_bank[1].u_bank/u_macro/rclk 222.0
+   FLOPS n=5638 min 251.4 p5 274.1 p50 285.2 p95 301.0 max 313.0
+
+So the pipe alone spanned 104 ps: its memory buffers hang one level above
+the leaves (``flow/common/cts_post.tcl``), and the memories came 29 to
+42 ps before the earliest register. The pool's registers came about 47 ps
+after the pipes' because its tree step padded its root to the common
+300 ps on placement estimates, which read the pool's routed tree 19 ps
+long and the pipe's 54 ps.
+
+Fixes
+-----
+
+- Pool: ``flow/adm_pool/backend.mk`` sets the tree target to 260 ps. The
+  tree step then stopped after two root pads instead of four:
+
+  .. code-block:: text
+
+     cts: mean register latency 222.4 ps at the slow corner, target 260.0 ps
+     cts: 1 root buffers, mean register latency 239.7 ps
+     cts: 2 root buffers, mean register latency 264.1 ps
+
+  The rebuilt pool's first sign-off failed only on slew: one ``BUFx10``
+  from placement drove scan_en to 67 flops (``fail slew/func/SS: 43 pins
+  over; worst u_stats.g_bank[2].u_bank.forward_data[2]$_DFFE_PP_/SE
+  0.3754 ns (at most 0.32)``). The pool's final stage now runs the pipe's
+  slew repair on extracted wires (``FINAL_HOOK_adm_pool``): ``eco: 43 slew
+  violations before the repair`` / ``eco: 1 new or resized cells, 0 slew
+  violations after the repair``.
+- Pipe: ``flow/adm_pipe/final_memory_clocks.tcl`` pads each memory buffer
+  after the port ECO. A first trial put ``BUFx2`` pads ahead of the
+  buffers before the ECO's incremental global route began: sign-off then
+  read ``fail opens: 4 of 48471 nets open: clknet_clkbuf_memory_1_pad_1
+  (clkbuf_memory_1/A on M1 at 22.177 93.186 um does not reach
+  clkbuf_memory_1_pad_1/Y), ...`` (the new nets had neither guides nor
+  wires), the memories moved only to 229.4 to 239.4 ps, since the ECO's
+  clock repair then swapped their buffers to SLVT, and the tree net above
+  them, routed again as a whole, took the latest register from 313.0 to
+  321.6 ps. The step as committed pads behind the buffers, with their own
+  master, after that swap, in a round of its own with a hold round at
+  10 ps:
+
+  .. code-block:: text
+
+     memory clocks: earliest register 251.4 ps at the slow corner
+     memory clocks: clkbuf_memory_3 from 209.0 to 247.2 ps with 2 pads of BUFx8_ASAP7_75t_SL, -4.1 ps from the earliest register
+     memory clocks: clkbuf_memory_4 from 216.7 to 261.1 ps with 2 pads of BUFx8_ASAP7_75t_L, +9.7 ps from the earliest register
+     memory clocks: 12 pads
+     memory clocks: worst hold slack -12.3 ps before the hold round
+     [INFO RSZ-0032] Inserted 75 hold buffers.
+
+  On the sign-off netlist and SPEF the memories then came at 251.4 to
+  263.9 ps and the registers at 251.4 to 313.0 ps (61.6 ps across the
+  pipe at SS, 31.5 ps at FF). The cost is the pipe's hold: sign-off read
+  4.3 ps at worst (13.3 ps before), at ``u_ingress/u_reserved/u_macro``'s
+  ``waddr_in[2]`` at FF, where the round's estimate had 10.0 ps; flat
+  timing on these partitions read 4.5 ps there.
+- Top: the pool's tap pads go in after the hold round's incremental
+  global route has begun, for the reason of the pipe's open nets; the hold
+  round adds 8 ps to the top's 10 ps margin instead of 15; and
+  ``flow/adm_top/final_fix.tcl`` routes the nets of any short again in a
+  session of its own before the final report. The first top on the new
+  partitions stopped in the port ECO's route: ``[ERROR DRT-1231] Pin
+  u_bridge_core.cfg_write$_DFFE_PP_/SE does not have access point``, then
+  in the second run ``[INFO DRT-0195] Start 4th guides tiles iteration.`` /
+  ``Signal 11 received``. Every ECO route of the top now opens the 21 scan
+  enable nets of the top's own cells first, keeping their guides
+  (``flow/adm_top/eco_scan_enables.tcl``); the final stage then ran through
+  in 38.0 min:
+
+  .. code-block:: text
+
+     eco: fast taps: pipes 140.9, 137.6, 141.1, 137.7, pool 122.8 ps, pool 18.3 ps ahead of the latest pipe
+     eco: clkbuf_tap_pool_eco_1 ahead of clktap_pool, 12.5 ps at the fast corner, gap now about 5.8 ps
+     [INFO RSZ-0046] Found 378 endpoints with hold violations.
+     [INFO RSZ-0032] Inserted 378 hold buffers.
+     eco: worst hold slack 18.0 ps after the repair, before extraction
+     fix: round 1 check: 13 Metal Spacing, 9 Lef58SpacingEndOfLine, 61 Lef58EolKeepOut, 5 Corner Spacing
+
+  The router's check found no short, so the fix session routed nothing.
+
+Sign-off of the partitions
+--------------------------
+
+``signoff run`` on the rebuilt partitions (``-j 4``, trial folders):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ps)
+     - Power (mW)
+   * - adm_pipe
+     - SIGNOFF PASS, 28 passed
+     - +8.0 / +4.3
+     - 29.67
+   * - adm_pool
+     - SIGNOFF PASS, 28 passed
+     - +14.5 / +16.7
+     - 19.07

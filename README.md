@@ -14,6 +14,25 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
+**After 1.0: fourth closure pass** (`runs/skew_closure.rst`). The pool's
+tree now targets 260 ps and its final stage repairs slew on extracted
+wires; the pipe's final stage pads its memories' clocks to the earliest
+register; the top's final stage opens its scan enable nets for each ECO
+route, matches the pool's tap inside its hold round, adds 8 ps (not 15)
+to its hold margin, and routes any short again in a session of its own.
+Figures of the rebuilt levels, each from the run named: `adm_pipe` and
+`adm_pool` SIGNOFF PASS in trial runs of `signoff run` (pipe setup
++8.0 ps, hold +4.3 ps; pool +14.5 / +16.7 ps); on the top's quick run
+(slack, electrical, clocks) with those partitions, skew across the block
+74.0 ps at SS and 43.0 ps at FF (from 153.3 and 70.2), tap spread 10.4 /
+20.9 ps, pin to sink 499.2 ps, flat timing func SS setup +8.0 ps, hold
++6.1 ps, FF hold +4.7 ps, and the top's hold buffers 8.18% of its cell
+area (from 11.53%). New miss: one slew pin at the top (place2820/Y
+0.3577 ns against 0.32). Still open: the clock report's layer check
+(clknet_trunk_registers and clknet_tap_west leave M6-M7 for 0.3 to 3.2
+um). The `make signoff` of this pass is recorded in
+`runs/skew_closure.rst`.
+
 **Version 1.0.** The partitions are signed off; the top is not. `make
 signoff` from a clean clone of commit `774ae08` (runs/release_1_0.rst)
 built nothing anew (every stage was up to date in the shared build cache)
