@@ -36,3 +36,6 @@ second pass sized port buffers,adm_top,sign-off,-2.4 (scan_in[3]),-2.4,2.2 (wors
 third pass trial 1 ECO views and pool tap pad,adm_top,sign-off,89.9,0,-1.0 (FF; credit1_data[15]),not measured,0 (1 M6 short in routing and LVS),not counted,693.6,top_closure.rst
 third pass trial 2 branch trim,adm_top,quick sign-off (slack electrical clocks),59.9,0,16.3 (FF),not measured,not judged (1 M6 short in the router's report),4744,676.5,top_closure.rst
 third pass trial 3 margin 8 and reroute,adm_top,final stage stopped (detailed router signal 11),not measured,not measured,not measured,not measured,not measured,not measured,not measured,top_closure.rst
+fourth pass pool tree 260 ps and slew repair,adm_pool,sign-off (trial),14.5,0,16.7 (worst of both),not measured,0,not counted,2921.8,skew_closure.rst
+fourth pass memory clock pads,adm_pipe,sign-off (trial),8.0,0,4.3 (FF; u_reserved waddr_in[2]),not measured,0,not counted,6354.3,skew_closure.rst
+fourth pass top on rebuilt partitions,adm_top,quick sign-off (slack electrical clocks),not recorded,0,not recorded,not measured,not judged,4473,647.6,skew_closure.rst
