@@ -38,4 +38,4 @@ third pass trial 2 branch trim,adm_top,quick sign-off (slack electrical clocks),
 third pass trial 3 margin 8 and reroute,adm_top,final stage stopped (detailed router signal 11),not measured,not measured,not measured,not measured,not measured,not measured,not measured,top_closure.rst
 fourth pass pool tree 260 ps and slew repair,adm_pool,sign-off (trial),14.5,0,16.7 (worst of both),not measured,0,not counted,2921.8,skew_closure.rst
 fourth pass memory clock pads,adm_pipe,sign-off (trial),8.0,0,4.3 (FF; u_reserved waddr_in[2]),not measured,0,not counted,6354.3,skew_closure.rst
-fourth pass top on rebuilt partitions,adm_top,quick sign-off (slack electrical clocks),not recorded,0,not recorded,not measured,not judged,4473,647.6,skew_closure.rst
+fourth pass top on rebuilt partitions,adm_top,quick sign-off (slack electrical clocks),197.2,0,14.8 (FF),not measured,not judged,4473,647.6,skew_closure.rst
