@@ -132,3 +132,62 @@ Sign-off of the partitions
      - SIGNOFF PASS, 28 passed
      - +14.5 / +16.7
      - 19.07
+
+The top on the rebuilt partitions
+---------------------------------
+
+``signoff run signoff/adm_top.toml --only slack,electrical,clocks -j 4``
+on the top's final database, then ``make check-cell-mix LEVEL=adm_top``,
+and the flat timing and clock report scripts with the top from that run
+and the partitions from their trial sign-offs (``FLAT_TOP_DIR``,
+``FLAT_PIPE_DIR``, ``FLAT_POOL_DIR``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 24 s
+   FAIL  electrical   11 of 13 items passed, 24 s
+           fail slew/func/SS: 1 pins over; worst place2820/Y 0.3577 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed, 44 s
+   cell_mix: hold buffers 521 cells, 52.9 of 647.6 um2, 8.18% (limit under 10%): PASS
+   flat_timing:   func  FF      340.2  0.0        4.7   0.0       0
+   flat_timing:   func  SS      8.0    0.0        6.1   0.0       0
+   clock_report: func SS: all: 25071 sinks, tap -, max 499.2, min 425.2, mean 461.6 ps
+   clock_report: func SS: u_pool tap to sink 275.8 ps, limit 350 ps, PASS
+   clock_report: func SS: tap spread 10.4 ps (u_pool to u_pipe0), limit 30 ps, PASS
+   clock_report: func SS: skew across the block 74.0 ps, limit 100 ps, PASS
+   clock_report: func FF: skew across the block 43.0 ps, limit 100 ps, PASS
+   clock_report: ERROR layers: clknet_tap_west 23.6 um: M6 2.9 um, M7 19.1 um, ...; off M6-M7 away from the pins: M5 0.3 um
+   clock_report: ERROR layers: clknet_trunk_registers 113.9 um: ...; off M6-M7 away from the pins: M5 3.2 um, M3 0.3 um, M2 3.2 um
+
+The top's setup was +197.2 ps and hold +14.8 ps at FF on its views. A
+first run of the clock report by mistake took the release's partition
+exports (it read 152.9 ps across the block); the figures above name the
+rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Fourth closure pass
+   * - skew across the block SS / FF
+     - 153.3 / 70.2 ps
+     - 74.0 / 43.0 ps
+   * - pin to sink SS
+     - 533.8 ps
+     - 499.2 ps
+   * - pool tap to sink SS (max)
+     - 328.2 ps
+     - 275.8 ps
+   * - top hold buffers of its cell area
+     - 11.53% (767 cells)
+     - 8.18% (521 cells)
+   * - flat func SS setup / hold, FF hold
+     - +8.0 / +18.4 / +14.4 ps
+     - +8.0 / +6.1 / +4.7 ps
+   * - pipe hold (alone)
+     - +13.3 ps
+     - +4.3 ps
+   * - top slew pins over 0.32 ns
+     - 0
+     - 1 (place2820/Y, 0.3577 ns)
