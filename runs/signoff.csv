@@ -1,44 +1,44 @@
 name,figure,value
 adm_pipe,bench_descriptors_per_pipe_cycle,1
 adm_pipe,bench_sop_latency_cycles,15
-adm_pipe,cell_area_um2,6344.57
+adm_pipe,cell_area_um2,6354.33
 adm_pipe,core_area_um2,12501.9
 adm_pipe,die_area_um2,12645.6
 adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,4
-adm_pipe,hold_slack_ns,0.013267
+adm_pipe,hold_slack_ns,0.004298
 adm_pipe,period_ns,1.176
-adm_pipe,power_mw,29.6025
+adm_pipe,power_mw,29.6718
 adm_pipe,setup_slack_ns,0.008034
 adm_pipe,synth_cells,41538
 adm_pipe,timed_endpoints,24085
-adm_pipe,wire_length_um,288202
+adm_pipe,wire_length_um,288314
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
-adm_pool,cell_area_um2,2928.48
+adm_pool,cell_area_um2,2921.8
 adm_pool,core_area_um2,6836.04
 adm_pool,die_area_um2,6897.62
 adm_pool,excepted_endpoints,0
 adm_pool,exceptions,4
-adm_pool,hold_slack_ns,0.018207
+adm_pool,hold_slack_ns,0.016738
 adm_pool,period_ns,1.176
-adm_pool,power_mw,19.0821
-adm_pool,setup_slack_ns,0.013062
+adm_pool,power_mw,19.0715
+adm_pool,setup_slack_ns,0.014508
 adm_pool,synth_cells,20642
 adm_pool,timed_endpoints,8258
-adm_pool,wire_length_um,118380
+adm_pool,wire_length_um,118228
 adm_top,bench_descriptors_per_pipe_cycle,1
 adm_top,bench_sop_latency_cycles,15
-adm_top,cell_area_um2,676.512
+adm_top,cell_area_um2,647.556
 adm_top,core_area_um2,75330.8
 adm_top,die_area_um2,75694.7
 adm_top,excepted_endpoints,400
 adm_top,exceptions,12
-adm_top,hold_slack_ns,0.016287
+adm_top,hold_slack_ns,0.014812
 adm_top,max_delays_ns,13.176
 adm_top,period_ns,1.176
-adm_top,power_mw,140.284
-adm_top,setup_slack_ns,0.059928
+adm_top,power_mw,140.534
+adm_top,setup_slack_ns,0.197174
 adm_top,synth_cells,2532
 adm_top,timed_endpoints,5876
-adm_top,wire_length_um,203124
+adm_top,wire_length_um,201883

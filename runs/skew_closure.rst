@@ -191,3 +191,35 @@ rebuilt ones.
    * - top slew pins over 0.32 ns
      - 0
      - 1 (place2820/Y, 0.3577 ns)
+
+make signoff of 47d4888
+-----------------------
+
+``make signoff SIGNOFF_RECORD=1`` from a clean clone of ``47d4888`` (build
+cache shared, nothing rebuilt), 97 min 54 s:
+
+.. code-block:: text
+
+   signoff: adm_pipe                   PASS  SIGNOFF PASS adm_pipe: 26 passed
+   signoff: adm_pool                   PASS  SIGNOFF PASS adm_pool: 26 passed
+   signoff: adm_top                    FAIL  SIGNOFF FAIL adm_top (not signed off): 25 passed; failed: crossings, routing, electrical
+   signoff: check-flat-timing          PASS  flat_timing: PASS
+   signoff: check-clock-report         OPEN  clock_report: FAIL (pending)
+   signoff: check-cell-mix adm_top     PASS  cell_mix: PASS
+   signoff: total: 15 passed, 1 open, 1 failed, 0 skipped of 17
+
+The top's three failures:
+
+- routing: ``nothing fails under the pending row
+  adm_top:routing:rules/Short/M6: remove the row``. The M6 short is gone;
+  the row is removed after this run.
+- electrical: ``slew/func/SS: 1 pins over; worst place2820/Y 0.3577 ns``,
+  now a pending row.
+- crossings: ``1 crossings with no [[crossing]] entry:
+  u_ahb_slave.access_addr[2] (ahb_clk) to scan_out[6] (core_clk)``, and the
+  listed ``other/u_ahb_slave.request_wdata`` entry matches nothing. The
+  rebuilt top's chain 6 ends on an ahb_clk register. Now a pending row;
+  not mended.
+
+With the pending file after this run the top would stay not signed off
+(crossings and electrical listed as open); that was not run again.

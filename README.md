@@ -30,8 +30,12 @@ Figures of the rebuilt levels, each from the run named: `adm_pipe` and
 area (from 11.53%). New miss: one slew pin at the top (place2820/Y
 0.3577 ns against 0.32). Still open: the clock report's layer check
 (clknet_trunk_registers and clknet_tap_west leave M6-M7 for 0.3 to 3.2
-um). The `make signoff` of this pass is recorded in
-`runs/skew_closure.rst`.
+um). `make signoff` from a clean clone of `47d4888` (97 min 54 s): adm_pipe
+and adm_pool SIGNOFF PASS; adm_top SIGNOFF FAIL on electrical (that slew
+pin), crossings (a new unlisted crossing from u_ahb_slave.access_addr[2]
+to scan_out[6]) and a pending row for the M6 short, which no longer
+fails and is removed; own checks 15 passed, 1 open (clock report
+layers), 1 failed (adm_top) of 17 (`runs/skew_closure.rst`).
 
 **Version 1.0.** The partitions are signed off; the top is not. `make
 signoff` from a clean clone of commit `774ae08` (runs/release_1_0.rst)
