@@ -451,6 +451,21 @@ keeps the wire shortest, sized for the wire beyond it. A net with several
 sinks is left to the resizer, which buffers it at its branches inside the
 regions.
 
+That gap showed in make signoff of commit ``47d4888``: ``eadj_data[44]``
+goes from the crossbar beside the pool to both ``u_pipe2`` and ``u_pipe3``,
+the resizer put a ``BUFx2`` (``place2820``) at the branch north of the pool,
+and that buffer drove about 160 um of wire and 53.1 fF down to the two
+pipes, 0.3577 ns of slew at the slow corner against 0.32 ns. The top's
+final stage therefore sizes drivers on the extracted wires as well
+(``flow/adm_top/eco_slew.tcl``, called from ``flow/adm_top/final_eco.tcl``
+before the hold round): a buffer or an inverter outside the clock nets
+whose output slew exceeds 272 ps (15% under the limit) takes the smallest
+buffer or inverter of its kind and threshold voltage that brings it to
+224 ps, and the hold round legalizes it and routes its nets again. It adds
+no cell, since the repair's new buffers on these wires were legalized away
+from them (see above). On that top's sign-off extraction at the slow corner
+it sized seven drivers from 274 to 358 ps down to 146 to 190 ps.
+
 Partition views
 ---------------
 

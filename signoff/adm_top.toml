@@ -89,9 +89,9 @@ reason = "reserved read-back bits 20 to 31 and the clamped sign bit 32 of each e
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.request_wdata"]
+from = ["u_ahb_slave.*"]
 to = ["scan_out"]
-reason = "the last flop of the ahb_clk scan chain drives scan_out[6], whose output budget counts from core_clk; scan_en is held low in func, so the path carries no data there, and it is timed in scan_shift. The chain is stitched by location after global placement, so its last flop follows the placement: u_ahb_slave.access_addr on the top of b70f1cc, u_ahb_slave.request_wdata[11] on the top rebuilt on the partitions of 605f75a"
+reason = "the last flop of the ahb_clk scan chain (chain 6, all of whose flops are in u_ahb_slave) drives scan_out[6], whose output budget counts from core_clk; scan_en is held low in func, so the path carries no data there, and it is timed in scan_shift. The chain is stitched by location after global placement, so which u_ahb_slave flop ends it follows the placement: u_ahb_slave.access_addr[2] on the top built for make signoff of 47d4888, u_ahb_slave.request_wdata[11] on an earlier build"
 
 # The AHB slave decodes only the transfer's active bit
 [[allow]]

@@ -112,6 +112,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sized port buffers sized for their wires"
 
+# Size the drivers of long wires by their extracted slew
+# (flow/adm_top/eco_slew.tcl). The trigger stands 15% under sign-off's
+# 0.32 ns, and the target at 70% of it, for the reroute and for the loads
+# that the hold round below adds. Tried on the top of make signoff of
+# 47d4888, with its sign-off extraction at the slow corner, this sized seven
+# drivers between 274 and 358 ps to 146 to 190 ps.
+source flow/adm_top/eco_slew.tcl
+set slew_sized [adm_slew_size 272 224]
+
 # Open the round: fillers out, stand-in views in, incremental global route
 remove_fillers
 adm_eco_views on
