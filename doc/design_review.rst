@@ -209,5 +209,9 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        wide as the wire, which the router does not build, and M6 and the
        taps keep the stock rule, since under the M7 stripes the rails' via
        stacks leave no M6 track at double spacing. The clock report gives
-       each trunk and tap net's layers and wire length.
+       each trunk and tap net's layers and wire length. Still open: the
+       final ECO's route takes ``clknet_trunk_registers`` under a VSS/VDD
+       pair of M7 stripes on M5, M3 and M2 (5.5 um on the top of the fifth
+       closure pass, ``runs/skew_closure.rst``), and ``clknet_tap_west``
+       0.3 um onto M5; listed in ``signoff/pending``.
      - ``make check-clock-report``

@@ -10,9 +10,11 @@ what you need to place it, feed it and connect it. What the ports and
 registers do is specified in "Bisoke-ADM interface", and these notes refer to
 it wherever it already has the table.
 
-The partitions are signed off and the top is not (release 1.0, "README",
-and ``runs/release_1_0.rst``). Each figure below is that of the run it
-names. The runs quoted are these:
+At release 1.0 the partitions were signed off and the top was not
+("README", and ``runs/release_1_0.rst``). In ``make signoff`` of commit
+``499d134`` every level gave SIGNOFF PASS, with the clock report's layer
+check still open ("README", and ``runs/skew_closure.rst``). Each figure
+below is that of the run it names. The runs quoted are these:
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +28,12 @@ names. The runs quoted are these:
        report, IR sum, scan shift, four-state, cell mix, floorplan)
      - ``adm_pipe`` and ``adm_pool`` of the second closure pass and
        ``adm_top`` of the third, as built by that commit's flow
+   * - fifth pass run
+     - ``make signoff`` from a clean clone of commit ``499d134``: the same
+       sign-offs and own checks
+     - the levels of the fourth and fifth closure passes: the pool with its
+       260 ps tree, the pipe with its memory clocks padded, and the top
+       rebuilt on them
    * - top run 82495d7
      - ``signoff run signoff/adm_top.toml``, recorded in commit ``82495d7``
      - an earlier ``adm_top``, built with the flow of commit ``b70f1cc``;
@@ -291,9 +299,12 @@ from a root buffer at the entry along the west band to a centre buffer north
 of the pool, which drives a tap buffer between each pair of pipe clock pins,
 a tap beside the pool's clock pin and one branch for each region of the top's
 own registers ("Physical flow", section "Clock trees"). Each partition then
-is padded to reach its registers 300 ps after its clock pin on average at
-SS, as estimated at the tree step; routed, the pipes reach them 247 ps and
-the pool 294 ps after the first cell behind the pin (release run).
+is padded at the tree step to reach its registers a set time after its
+clock pin on average at SS: 300 ps in the pipe, 260 ps in the pool, a
+target lowered to bring the pool's registers to the pipes'
+(``runs/skew_closure.rst``). Routed, the partitions'
+sinks are reached 245.7 to 246.6 ps on average after the partition's tap
+at SS (fifth pass run).
 
 The specification bounds the insertion delay at 595 ps from the ``core_clk``
 pin to any sink, with at most 350 ps of it inside a partition, and the skew
@@ -303,7 +314,7 @@ registers at the other end of the port paths are clocked with the block's
 registers. The port budgets count from that mean.
 
 The figures below come from ``make check-clock-report`` on the outputs of the
-release run. The report takes each arrival midway between early and
+fifth pass run. The report takes each arrival midway between early and
 late, which removes the 5% derates, and counts from the ``core_clk`` pin with
 the pin driven by ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among
 the sinks, so these figures are estimates.
@@ -316,51 +327,53 @@ the sinks, so these figures are estimates.
      - FF
      - Limit
    * - pin to sink, latest
-     - 533.8
-     - 324.2
+     - 498.5
+     - 316.8
      - 595
    * - pin to sink, mean
-     - 463.7
-     - 298.7
+     - 461.8
+     - 297.1
      -
    * - pin to sink, earliest
-     - 380.4
-     - 254.0
+     - 425.3
+     - 273.8
      -
    * - skew across the block
-     - 153.3 (missed)
-     - 70.2
+     - 73.2
+     - 43.0
      - 100
    * - pin to partition tap
-     - 205.5 to 216.4
-     - 131.7 to 153.6
+     - 207.6 to 218.0
+     - 132.8 to 153.7
      - 245 (budget)
    * - tap spread
-     - 10.8
-     - 21.9
+     - 10.4
+     - 20.9
      - 30
    * - tap to sink inside a partition, latest
-     - 328.2
-     - 192.5
+     - 275.8
+     - 163.1
      - 350
 
-The earliest sinks are the pipes' memory clock pins, 169.7 ps after a
-pipe's tap at SS against 246 to 247 ps on average for its registers.
+Each pipe's memory clock pins are padded to its earliest register
+("Physical flow"), so they no longer stand ahead of the registers as at
+release 1.0, where they came 169.7 ps after the tap against 246 to 247 ps
+for the registers.
 
 Sign-off measures the mean arrival at the top's own registers, which is the
-reference of the port budgets, as 478.1 ps at SS, 355.8 ps at TT and
-284.5 ps at FF (release run).
+reference of the port budgets, as 481.1 ps at SS, 357.3 ps at TT and
+285.3 ps at FF (fifth pass run).
 
 Note that 595 ps is the specification's bound and not the figure to balance
-to. A tree balanced to 595 ps would clock the block's registers about 131 ps
-(595 less the mean of 463.7 ps, at SS) ahead of yours. That comes out of
+to. A tree balanced to 595 ps would clock the block's registers about 133 ps
+(595 less the mean of 461.8 ps, at SS) ahead of yours. That comes out of
 every input budget, and your registers that capture the block's outputs would
 need as much more hold margin.
 
 ``ahb_clk`` enters on the west edge next to ``core_clk`` and drives a small
 tree of 113 sinks in the west band. The clock report of the same run gives
-100.4 to 102.0 ps from the pin (mean 101.1 ps) at SS and 55.6 to 57.4 ps
-(mean 56.5 ps) at FF. The clock is asynchronous to ``core_clk`` and every
+99.3 to 102.4 ps from the pin (mean 100.6 ps) at SS and 54.6 to 58.0 ps
+(mean 56.1 ps) at FF. The clock is asynchronous to ``core_clk`` and every
 crossing between the two is inside the block, so balance ``ahb_clk`` only
 against the AHB fabric that drives the block.
 
@@ -661,8 +674,10 @@ write.
 Known limitations
 -----------------
 
-These are the open items of the release run. The first three are rows of
-``signoff/pending`` with the same figures.
+These are the open items of the fifth pass run. The first is the row of
+``signoff/pending`` with the same figures; the release run's short on M6,
+its skew across the block (153.3 ps) and its top hold buffers (11.53%) are
+closed there (73.2 ps, 8.17%).
 
 .. list-table::
    :header-rows: 1
@@ -670,19 +685,11 @@ These are the open items of the release run. The first three are rows of
    * - Item
      - Figure
      - Run
-   * - Top routing
-     - 1 short on M6 between the top's net ``egr_data[21]`` and ``u_pipe1``'s
-       obstruction at the partition's west edge (204.041, 176.720 um); the
-       trace of the GDS finds no short there
-     - release run
-   * - Skew across the block
-     - 153.3 ps at SS against 100 ps (70.2 ps at FF); two trunk nets off
-       M6-M7 (19.6 um of ``clknet_tap_west`` on M3, 0.3 um of
-       ``clknet_trunk_registers`` on M5)
-     - release run
-   * - Top hold buffers
-     - 11.53% of the top's cell area against under 10%
-     - release run
+   * - Clock trunk layers
+     - ``clknet_trunk_registers`` off M6-M7 for 5.5 um (M5 2.4, M3 0.3, M2
+       2.8 um) under a VSS/VDD pair of M7 stripes north of the pool, and
+       ``clknet_tap_west`` for 0.3 um on M5
+     - fifth pass run
    * - Memory views
      - slow and fast Liberty scaled from the kit's typical figures, so every
        figure through a memory is an estimate
@@ -692,7 +699,8 @@ Apart from these, the runs left the following unchecked:
 
 * The DRC deck ran on 157 of the top's 782 windows (36 of 140 in the pipe and
   36 of 78 in the pool). At the top, the 148,058 markers in 19 rules that
-  stock blocks also break were not judged (release run).
+  stock blocks also break were not judged (release run; the fifth pass run
+  also ran the deck on 157 of the top's 782 windows).
 * The kit has no LVS deck and no antenna rules. Sign-off traced the metal and
   vias to the cell pins without extracting devices, and at the top it did not
   look inside the partitions.

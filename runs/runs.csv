@@ -39,3 +39,7 @@ third pass trial 3 margin 8 and reroute,adm_top,final stage stopped (detailed ro
 fourth pass pool tree 260 ps and slew repair,adm_pool,sign-off (trial),14.5,0,16.7 (worst of both),not measured,0,not counted,2921.8,skew_closure.rst
 fourth pass memory clock pads,adm_pipe,sign-off (trial),8.0,0,4.3 (FF; u_reserved waddr_in[2]),not measured,0,not counted,6354.3,skew_closure.rst
 fourth pass top on rebuilt partitions,adm_top,quick sign-off (slack electrical clocks),197.2,0,14.8 (FF),not measured,not judged,4473,647.6,skew_closure.rst
+fifth pass slew sizing on extracted wires,adm_top,quick sign-off (slack electrical clocks),196.7,0,15.4 (FF),not measured,not judged,4473,647.7,skew_closure.rst
+make signoff of 499d134,adm_pipe,sign-off (PASS),8.0,0,33.2/4.3,not measured,0,48401,6354.3,skew_closure.rst
+make signoff of 499d134,adm_pool,sign-off (PASS),14.5,0,43.9/16.7,not measured,0,23851,2921.8,skew_closure.rst
+make signoff of 499d134,adm_top,sign-off (PASS),196.7,0,19.6/15.4,not measured,0,4473,647.75,skew_closure.rst

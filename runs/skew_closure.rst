@@ -223,3 +223,161 @@ The top's three failures:
 
 With the pending file after this run the top would stay not signed off
 (crossings and electrical listed as open); that was not run again.
+
+Fifth pass: the top's slew pin, the scan_out crossing, the trunk's layers
+-------------------------------------------------------------------------
+
+Slew pin. A timing session on the top of ``make signoff`` of ``47d4888``
+(OpenROAD, sign-off's slow-corner libraries, its ``SS.spef``,
+``constraints/adm_top.func.sdc``) read the net behind ``place2820``:
+
+.. code-block:: text
+
+   place2820 BUFx2_ASAP7_75t_L  A eadj_data[44]  Y net2816
+     sink u_pipe3/xbar_eadj_data[44]  (203.9, 49.6)
+     sink u_pipe2/xbar_eadj_data[44]  (133.0, 49.6)
+     driver at (172.0, 174.2)
+   Net net2816  Pin capacitance: 2.980  Wire capacitance: 50.149  Total capacitance: 53.129
+     2   53.129  357.667  118.919  253.287 ^ place2820/Y (BUFx2_ASAP7_75t_L)
+                 428.186   88.606  341.893 ^ u_pipe2/xbar_eadj_data[44] (adm_pipe)
+   slack (MET) 639.074 (setup, SS)
+
+The net has two sinks, so the placement's long-wire plan
+(``flow/adm_top/detail_place.tcl``) left it to the resizer, which put a
+``BUFx2`` at the branch north of the pool for about 160 um of wire. 23
+drivers stood over 250 ps, the next three ``BUFx3`` at 297 to 305 ps.
+
+Fix: ``flow/adm_top/eco_slew.tcl``, called in the top's final stage on the
+extracted wires before the hold round, gives each buffer or inverter outside
+the clock nets whose slew exceeds 272 ps the smallest cell of its kind and
+threshold voltage that brings it to 224 ps; the hold round legalizes it and
+routes its nets again. In the final stage's log of this pass:
+
+.. code-block:: text
+
+   eco: slew _1993_ INVx4_ASAP7_75t_R 286.8 ps, now INVx6_ASAP7_75t_R 188.0 ps
+   eco: slew _2535_ INVx4_ASAP7_75t_R 272.7 ps, now INVx5_ASAP7_75t_R 216.4 ps
+   eco: slew _2623_ INVx1_ASAP7_75t_R 274.4 ps, now INVx2_ASAP7_75t_R 146.4 ps
+   eco: slew place2707 BUFx3_ASAP7_75t_R 305.6 ps, now BUFx5_ASAP7_75t_R 187.1 ps
+   eco: slew place2802 BUFx2_ASAP7_75t_L 279.1 ps, now BUFx3_ASAP7_75t_L 190.2 ps
+   eco: slew place2684 BUFx3_ASAP7_75t_R 300.5 ps, now BUFx5_ASAP7_75t_R 180.1 ps
+   eco: slew place2696 BUFx3_ASAP7_75t_R 297.0 ps, now BUFx5_ASAP7_75t_R 185.7 ps
+   eco: slew place2820 BUFx2_ASAP7_75t_L 358.2 ps, now BUFx4_ASAP7_75t_L 187.0 ps
+   eco: 8 drivers over 272 ps of slew sized, 0 left: none
+
+The top's final stage (``make top-final``, 8 threads) took 41 min 14 s.
+
+Crossing. The ahb_clk chain (chain 6) is stitched by location after global
+placement, so which ``u_ahb_slave`` flop ends it follows the placement. The
+``[[crossing]]`` entry of ``signoff/adm_top.toml`` now names
+``u_ahb_slave.*`` to ``scan_out`` with that reason. ``signoff run
+signoff/adm_top.toml --only crossings`` on the top of ``47d4888`` then
+passed every item but the stale pending row, which is removed.
+
+Clock trunk layers. The layer check's strays, printed with
+``FLAT_LAYERS_VERBOSE=1`` on ``5_route.odb`` and ``6_final.odb`` of the
+top of ``47d4888``:
+
+.. code-block:: text
+
+   5_route:  clknet_trunk_registers M5 132.108 119.44 to 132.108 119.696
+   6_final:  clknet_tap_west M5 133.308 115.536 to 133.308 115.856
+             clknet_trunk_registers M5 151.548 173.456 to 151.548 173.776
+             clknet_trunk_registers M3 160.353 173.151 to 160.353 173.436
+             clknet_trunk_registers M5 160.188 173.436 to 160.188 173.84
+             clknet_trunk_registers M5 132.108 119.44 to 132.108 119.696
+             clknet_trunk_registers M5 152.844 173.456 to 152.844 173.84
+             clknet_trunk_registers M5 163.548 173.148 to 163.548 174.992
+             clknet_trunk_registers M2 160.353 173.151 to 163.521 173.151
+
+The trunk runs west on M6 at y 173.84 um. At x 160.3 to 161.9 um it crosses
+a VSS and a VDD stripe of M7, 1.1 um apart, whose via stacks down to the
+rails put M6 pads at y 173.853 to 173.907 (VSS) and 174.123 to 174.177
+(VDD), on and beside that track. The main route left no stray there; the
+final ECO's route, with two of its new hold buffers under it (``hold3626`` and
+``hold3803`` at y 173.88, beside ``hold3319`` from the main flow), took it under both stripes on M5,
+M4 and M2 for 3.8 um. The check allows a dip under one stripe, not a pair.
+Tried in a scratch session on the final database: both nets' wires
+destroyed and routed again alone (incremental global route on the
+stand-in views, detailed route, 23 min 46 s at 4 threads). That cleared
+``clknet_tap_west`` and gave ``clknet_trunk_registers`` the same detour
+(M5 1.0 um, M4 1.3 um, M2 2.3 um). The row stays in ``signoff/pending``.
+The top of this pass reads M5 2.4 um, M3 0.3 um and M2 2.8 um on
+``clknet_trunk_registers`` and 0.3 um of M5 on ``clknet_tap_west``.
+
+make signoff of 499d134
+-----------------------
+
+``make signoff SIGNOFF_RECORD=1`` from a clean clone of ``499d134`` (build
+cache shared; every stage was up to date, the top's final stage having run
+in the working tree with the same inputs), 128 min 59 s, threads as printed:
+
+.. code-block:: text
+
+   signoff: build                      PASS  every level is built to its GDS
+   signoff: adm_pipe                   PASS  SIGNOFF PASS adm_pipe: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff: adm_pool                   PASS  SIGNOFF PASS adm_pool: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff: adm_top                    PASS  SIGNOFF PASS adm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: check-flat-timing          PASS  flat_timing: PASS
+   signoff: check-clock-report         OPEN  clock_report: FAIL (pending)
+   signoff: check-ir-sum               PASS  ir_sum: PASS
+   signoff: check-scan-shift adm_pipe  PASS  scan_shift: PASS
+   signoff: check-scan-shift adm_pool  PASS  scan_shift: PASS
+   signoff: check-scan-shift adm_top   PASS  scan_shift: PASS
+   signoff: check-four-state           PASS  four_state: PASS
+   signoff: check-cell-mix adm_pipe    PASS  cell_mix: PASS
+   signoff: check-cell-mix adm_pool    PASS  cell_mix: PASS
+   signoff: check-cell-mix adm_top     PASS  cell_mix: PASS
+   signoff: check-floorplan adm_pipe   PASS  check_floorplan: PASS
+   signoff: check-floorplan adm_pool   PASS  check_floorplan: PASS
+   signoff: check-floorplan adm_top    PASS  check_floorplan: PASS
+   signoff: total: 16 passed, 1 open, 0 failed, 0 skipped of 17
+   signoff: wall time: 128 min 59 s
+   signoff: threads: build pipe 8 and pool 4 side by side, top 8; sign-off -j 4 for each partition side by side, -j 8 for the top; flat timing and clock report 4 sessions of 1 thread; every other check 1
+
+``make signoff`` exits 1 while an item is open. The partitions' sign-offs
+took 62 (pipe) and 55 min (pool) side by side, the top's 50 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - adm_pipe
+     - adm_pool
+     - adm_top
+   * - setup (worst of modes and corners)
+     - +8.0 ps (func SS)
+     - +14.5 ps (func SS)
+     - +196.7 ps (func SS)
+   * - hold
+     - +4.3 ps (FF)
+     - +16.7 ps (FF)
+     - +15.4 ps (FF)
+   * - power, with the memories' stated power
+     - 29.67 mW
+     - 19.07 mW
+     - 140.54 mW
+   * - static drop, VDD / VSS
+     - 0.645 / 0.665%
+     - 0.548 / 0.548%
+     - 0.728 / 0.835%
+   * - mutants, all / control
+     - 93.3% / 85.0%
+     - 90.0% / 75.0%
+     - 96.7% / 95.0%
+   * - placed standard cells
+     - 48,401
+     - 23,851
+     - 4,473
+   * - hold buffers, SLVT (cell mix)
+     - 7.93%, 15.3%
+     - 6.26%, 15.4%
+     - 8.17%, 7.6%
+
+The IR sum is 1.373% (VDD) and 1.500% (VSS) against 3%. Flat timing: func
+SS setup +8.0 ps, hold +6.6 ps; func FF hold +4.7 ps; scan_shift SS setup
++5401.0 ps, FF hold +4.7 ps. Clock report: skew across the block 73.2 ps
+at SS and 43.0 ps at FF, tap spread 10.4 and 20.9 ps, pin to sink
+498.5 ps, tap to sink at most 275.8 ps; its layer check fails on the two
+nets above (listed). The top's sign-off read no slew pin (electrical 13 of
+13) and no unlisted crossing (crossings 8 of 8).

@@ -14,28 +14,27 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**After 1.0: fourth closure pass** (`runs/skew_closure.rst`). The pool's
-tree now targets 260 ps and its final stage repairs slew on extracted
-wires; the pipe's final stage pads its memories' clocks to the earliest
-register; the top's final stage opens its scan enable nets for each ECO
-route, matches the pool's tap inside its hold round, adds 8 ps (not 15)
-to its hold margin, and routes any short again in a session of its own.
-Figures of the rebuilt levels, each from the run named: `adm_pipe` and
-`adm_pool` SIGNOFF PASS in trial runs of `signoff run` (pipe setup
-+8.0 ps, hold +4.3 ps; pool +14.5 / +16.7 ps); on the top's quick run
-(slack, electrical, clocks) with those partitions, skew across the block
-74.0 ps at SS and 43.0 ps at FF (from 153.3 and 70.2), tap spread 10.4 /
-20.9 ps, pin to sink 499.2 ps, flat timing func SS setup +8.0 ps, hold
-+6.1 ps, FF hold +4.7 ps, and the top's hold buffers 8.18% of its cell
-area (from 11.53%). New miss: one slew pin at the top (place2820/Y
-0.3577 ns against 0.32). Still open: the clock report's layer check
-(clknet_trunk_registers and clknet_tap_west leave M6-M7 for 0.3 to 3.2
-um). `make signoff` from a clean clone of `47d4888` (97 min 54 s): adm_pipe
-and adm_pool SIGNOFF PASS; adm_top SIGNOFF FAIL on electrical (that slew
-pin), crossings (a new unlisted crossing from u_ahb_slave.access_addr[2]
-to scan_out[6]) and a pending row for the M6 short, which no longer
-fails and is removed; own checks 15 passed, 1 open (clock report
-layers), 1 failed (adm_top) of 17 (`runs/skew_closure.rst`).
+**Status: every level SIGNOFF PASS** (`runs/skew_closure.rst`). `make
+signoff` from a clean clone of commit `499d134` (128 min 59 s; build
+cache shared, nothing rebuilt) gave `adm_pipe`, `adm_pool` and `adm_top`
+SIGNOFF PASS, and of the own checks 16 passed, 1 open, 0 failed of 17.
+The open one is the clock report's layer check: `clknet_trunk_registers`
+leaves M6-M7 for 5.5 um (M5 2.4, M3 0.3, M2 2.8 um) where the final ECO's
+route takes it under a VSS/VDD pair of M7 stripes, and `clknet_tap_west`
+for 0.3 um on M5; the row in `signoff/pending` gives the cause and what was
+tried. Skew across the block (73.2 ps at SS), tap spread, insertion and
+tap to sink pass in the same report. `make signoff` exits 1 while that
+item is open.
+
+Since release 1.0 (fourth and fifth closure passes): the pool's tree
+targets 260 ps and its final stage repairs slew on extracted wires; the
+pipe's final stage pads its memories' clocks to the earliest register;
+the top's final stage opens its scan enable nets for each ECO route,
+matches the pool's tap inside its hold round, adds 8 ps (not 15) to its
+hold margin, sizes the drivers of long wires by their extracted slew
+(`flow/adm_top/eco_slew.tcl`), and routes any short again in a session of
+its own. The `[[crossing]]` entry for the end of the `ahb_clk` chain names
+any `u_ahb_slave` flop, since the stitch by location picks the last one.
 
 **Version 1.0.** The partitions are signed off; the top is not. `make
 signoff` from a clean clone of commit `774ae08` (runs/release_1_0.rst)
@@ -106,23 +105,23 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +13.3 ps; pool setup +13.1 ps, hold +18.2 ps; top (on the partitions' views) setup +59.9 ps, hold +16.3 ps | `make signoff` of `774ae08` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +18.4 ps; func FF hold +14.4 ps; scan_shift SS setup +5318.3 ps, hold +14.4 ps at FF | `make check-flat-timing` in `make signoff` of `774ae08` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 533.8 ps at SS; tap to sink at most 274.8 ps (pipes) and 328.2 ps (pool) | `make check-clock-report` in `make signoff` of `774ae08` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 153.3 ps across the block at SS (70.2 at FF), missed; taps within 10.8 ps at SS and 21.9 ps at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.82%, pool 6.47%, top 11.53% (missed) | `make check-cell-mix` in `make signoff` of `774ae08` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `774ae08` |
-| SLVT share | at most 32% of cells | pipe 15.4%, pool 15.4%, top 7.3% | `make check-cell-mix` in `make signoff` of `774ae08` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; pool setup +14.5 ps, hold +16.7 ps; top (on the partitions' views) setup +196.7 ps, hold +15.4 ps | `make signoff` of `499d134` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +6.6 ps; func FF hold +4.7 ps; scan_shift SS setup +5401.0 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `499d134` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 498.5 ps at SS; tap to sink at most 274.0 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `499d134` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 73.2 ps across the block at SS (43.0 at FF); taps within 10.4 ps at SS and 20.9 ps at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26%, top 8.17% | `make check-cell-mix` in `make signoff` of `499d134` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `499d134` |
+| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4%, top 7.6% | `make check-cell-mix` in `make signoff` of `499d134` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `774ae08` |
-| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `774ae08` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.549%, top 0.728/0.785% (VDD/VSS); sum 1.373% VDD, 1.450% VSS | `make signoff` of `774ae08`, `make check-ir-sum` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8% | `make signoff` of `774ae08` |
+| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `499d134` |
+| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `499d134` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.728/0.835% (VDD/VSS); sum 1.373% VDD, 1.500% VSS | `make signoff` of `499d134`, `make check-ir-sum` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4% | `make signoff` of `499d134` |
 
-The routed sizes are 48,314 cells for a pipe, 23,943 for the pool and
-4,744 standard cells of the top's own, about 222,000 cells in all with
-28 memories (flat timing in `make signoff` of `774ae08` linked 221,971). The planned sizes were 24,000,
+The routed sizes are 48,401 cells for a pipe, 23,851 for the pool and
+4,473 standard cells of the top's own, about 222,000 cells in all with
+28 memories (the clock report in `make signoff` of `499d134` linked 221,956). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 ## Using the repository
