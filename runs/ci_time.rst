@@ -247,3 +247,22 @@ empty ``HOME``, beside the partitions' sign-off runs of the second
    ci: all jobs ended after 979 s
    10 passed, 0 failed
    ci exit 0 after 979 s
+
+A fresh-clone CI of commit ``5f03c46`` (clean clone, ``env -i`` with
+PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME, ``.ci/run``) took
+15 min 41 s of wall time:
+
+.. code-block:: text
+
+   ci: own_checks passed in 15 s
+   ci: top_early passed in 70 s
+   ci: pool_early passed in 160 s
+   ci: pipe_flow passed in 449 s
+   ci: own_faults passed in 85 s
+   ci: pipe_targets passed in 87 s
+   ci: pipe_early passed in 91 s
+   ci: top_function passed in 778 s
+   ci: pool_function passed in 918 s
+   ci: pipe_function passed in 941 s
+   ci: all jobs ended after 941 s
+   10 passed, 0 failed
