@@ -155,8 +155,9 @@ The hand-off takes the sign-off outputs of the same databases, so you run
 ``make signoff`` first. From a clean checkout it builds the memory views,
 then ``adm_pipe`` and ``adm_pool`` side by side to their GDS and views, then
 the top on them. It runs ``signoff run signoff/<level>.toml`` for each level
-with ``--out build/signoff/<level>``, the partitions side by side
-and then the top, which reads their verdicts. It ends with the own checks.
+with ``--out build/signoff/<level>``, each partition as soon as it is built
+and the top last, since it reads their verdicts. It ends with the own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +209,19 @@ signs off and every check passes.
      - 0
      - 1 runs each level's sign-off with ``--record``, which writes its figures to ``runs/signoff.csv`` in place of comparing them with the recorded ones (the ``record`` check is then not applicable)
    * - ``SIGNOFF_PARTITION_JOBS``, ``SIGNOFF_TOP_JOBS``
-     - 4, 8
+     - 6, 12
      - ``-j`` of each partition's sign-off and of the top's, whose DRC takes longest
    * - ``FLAT_JOBS``
      - 4
      - flat timing sessions at once, one thread and about 6 GB each
 
 The build uses the flow's fixed threads, 8 for the pipe and 4 for the pool
-side by side and then 8 for the top.
+side by side and then 8 for the top. Each partition's sign-off starts as
+soon as that partition is built, so the pool's runs beside the pipe's
+build and the pipe's beside the top's. The top's sign-off reads the
+partitions' verdicts and starts once the top is built and both partitions
+are judged. At the default ``-j`` about 14 of the 15 cores are busy while
+a build and a sign-off run side by side.
 
 Running the hand-off
 --------------------

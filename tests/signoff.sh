@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 
 levels="adm_pipe adm_pool adm_top"
 build=${SIGNOFF_BUILD:-1}
-partition_jobs=${SIGNOFF_PARTITION_JOBS:-4}
-top_jobs=${SIGNOFF_TOP_JOBS:-8}
+partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
+top_jobs=${SIGNOFF_TOP_JOBS:-12}
 flat_jobs=${FLAT_JOBS:-4}
 wanted=${SIGNOFF_CHECKS:-all}
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv
@@ -51,46 +51,56 @@ build_level() {
   return $status
 }
 
+# Run sign-off on one level into its own folder
+signoff_level() {
+  local level=$1 jobs=$2
+  local begin=$SECONDS
+  echo "signoff: $level sign-off started with -j $jobs at $(((SECONDS - start) / 60)) min, log in $out/$level.log"
+  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" $record_flag > "$out/$level.log" 2>&1
+  echo "signoff: $level sign-off finished in $(((SECONDS - begin) / 60)) min"
+}
+
 # Build every level to its GDS, the partitions side by side, then the top on their views
 # Each partition runs in its own make, because the stages' ORFS calls must
-# not share a job server.
+# not share a job server. The top's sign-off reads the partitions' verdicts,
+# so it starts once both of theirs are done.
 built=1
 if [ "$build" = 1 ]; then
   echo "signoff: building the memory views"
   build_level macros macros || built=0
   echo "signoff: building adm_pipe and adm_pool side by side, logs in $out/build_*.log"
-  build_level adm_pipe pipe-final pipe-abstract &
+  for level in $levels; do
+    rm -rf "$out/$level" "$out/$level.log" "$out/$level.built"
+  done
+  ( build_level adm_pipe pipe-final pipe-abstract && touch "$out/adm_pipe.built" && signoff_level adm_pipe "$partition_jobs" ) &
   pipe=$!
-  build_level adm_pool pool-final pool-abstract &
+  ( build_level adm_pool pool-final pool-abstract && touch "$out/adm_pool.built" && signoff_level adm_pool "$partition_jobs" ) &
   pool=$!
-  wait $pipe || built=0
-  wait $pool || built=0
-  echo "signoff: building adm_top"
-  build_level adm_top top-final || built=0
+  while [ ! -e "$out/adm_pipe.built" ] || [ ! -e "$out/adm_pool.built" ]; do
+    if ! kill -0 $pipe 2> /dev/null && [ ! -e "$out/adm_pipe.built" ]; then
+      built=0
+      break
+    fi
+    if ! kill -0 $pool 2> /dev/null && [ ! -e "$out/adm_pool.built" ]; then
+      built=0
+      break
+    fi
+    sleep 10
+  done
+  if [ $built = 1 ]; then
+    echo "signoff: building adm_top at $(((SECONDS - start) / 60)) min"
+    build_level adm_top top-final || built=0
+  fi
+  wait $pipe
+  wait $pool
   if [ $built = 1 ]; then
     record build PASS "every level is built to its GDS"
+    signoff_level adm_top "$top_jobs"
   else
     record build FAIL "the build stopped, see $out/build_*.log"
   fi
 else
   echo "signoff: SIGNOFF_BUILD=$build, so no level is built and no sign-off run is started"
-fi
-
-# Run sign-off on one level into its own folder
-signoff_level() {
-  local level=$1 jobs=$2
-  local begin=$SECONDS
-  echo "signoff: $level sign-off started with -j $jobs, log in $out/$level.log"
-  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" $record_flag > "$out/$level.log" 2>&1
-  echo "signoff: $level sign-off finished in $(((SECONDS - begin) / 60)) min"
-}
-
-# Sign off the partitions side by side, then the top, which reads their verdicts
-if [ "$build" = 1 ]; then
-  signoff_level adm_pipe "$partition_jobs" &
-  signoff_level adm_pool "$partition_jobs" &
-  wait
-  signoff_level adm_top "$top_jobs"
 fi
 
 # Judge a level on its report and the last line of its log
@@ -197,7 +207,7 @@ seconds=$((SECONDS - start))
   if [ "$build" = 1 ]; then
     cores() { sed -n "s/^CORES_$1 = //p" Makefile; }
     echo "threads: build pipe $(cores adm_pipe) and pool $(cores adm_pool) side by side, top $(cores adm_top);" \
-      "sign-off -j $partition_jobs for each partition side by side, -j $top_jobs for the top;" \
+      "sign-off -j $partition_jobs for each partition once it is built, -j $top_jobs for the top;" \
       "flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"
   else
     echo "threads: flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"
