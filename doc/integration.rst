@@ -743,5 +743,18 @@ the built files is kept in the repository.
        Liberty views, with each partition's ``6_final.v`` and ``6_final.spef``
      - the partitions, in their own results folders
 
-The flow builds no Liberty view of ``adm_top``. For chip timing, read the
-netlists with the SPEF of each level, as ``make check-flat-timing`` does.
+``make handoff`` adds to these, in ``build/handoff/adm_top/``, a Liberty
+view of ``adm_top`` at each corner (``adm_top_slow.lib``, ``adm_top_typical.lib``
+and ``adm_top_fast.lib``) and its LEF abstract ``adm_top.lef``, written
+from the final database on the partitions' views of the same corner
+(``flow/handoff/block_views.tcl``), and it copies each level's SPEF from
+sign-off under the name of each corner. The SPEF files of the three corners are one extraction, since
+the kit has a single RC set, so the corners differ only in their cells'
+Liberty. You can time the block in the chip on its Liberty views, or read
+the netlists with each level's SPEF, as ``make check-flat-timing`` does.
+
+The slimmest margin through a memory is the pipe's hold at FF, 4.3 ps at
+``u_ingress/u_reserved/u_macro`` pin ``waddr_in[2]`` (``make signoff`` of
+``499d134``). It rests on the memory views, whose fast figures are scaled
+from the kit's typical ones, so check it against your memory compiler's
+views before you rely on it.

@@ -181,10 +181,12 @@ Running the bench
 -----------------
 
 The signoff bench check builds and runs every entry. To run one by hand,
-build from the project root with the kit's model of the clock gate cell:
+build from the project root with the kit's model of the clock gate cell.
+Verilator does not create the folder, so make it first:
 
 .. code-block:: sh
 
+   mkdir -p build/bench
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
      --x-initial unique --x-assign unique --top-module adm_tb -Mdir build/bench \
      rtl/adm_pkg.sv $(ls rtl/*.sv | grep -v adm_pkg) macros/model/*.v \

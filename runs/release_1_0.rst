@@ -115,3 +115,64 @@ A clone made at ``44f7da0`` and fast-forwarded to ``bd1eaa6`` before the run, wi
    threads: build pipe 8 and pool 4 side by side, top 8; sign-off -j 5 for each partition side by side, -j 12 for the top; flat timing and clock report 4 sessions of 1 thread; every other check 1
 
 Its figures in ``runs/signoff.csv`` equal the first run's. ``adm_top`` is open on the one routing short of ``signoff/pending`` alone; no level failed. No level other than the partitions gave SIGNOFF PASS, so ``signoff run --release`` was not run.
+
+Status at release
+-----------------
+
+The README of the release commit gave this status, which later passes have
+changed (see ``runs/skew_closure.rst`` and the README's status).
+
+The partitions are signed off; the top is not. ``make
+signoff`` from a clean clone of commit ``774ae08`` (above)
+built nothing anew (every stage was up to date in the shared build cache)
+and gave, in 80 min 48 s:
+
+* ``adm_pipe``: SIGNOFF PASS (26 passed): setup +8.0 ps, hold +13.3 ps, drop
+  0.645/0.665% (VDD/VSS) at 29.6 mW with its memories' stated power,
+  48,314 cells.
+* ``adm_pool``: SIGNOFF PASS (26 passed): setup +13.1 ps, hold +18.2 ps,
+  drop 0.548/0.549% at 19.1 mW, 23,943 cells.
+* ``adm_top``: not signed off (26 passed; open: routing, 1 short on M6
+  between ``egr_data[21]`` and ``u_pipe1``'s obstruction, listed in
+  ``signoff/pending``; failed: lvs, on a pending row for a GDS short that
+  this run did not find, since removed). Setup +59.9 ps, hold +16.3 ps, no
+  slew pin, drop 0.728/0.785% at 140.3 mW, DRC clean, mutants 29 of 30 and
+  19 of 20.
+* Own checks: flat timing (func SS setup +8.0 ps, hold +18.4 ps; FF hold
+  +14.4 ps), the IR sum (1.373/1.450%), scan shift through every chain,
+  the four-state run, the partitions' cell mix and the floorplan check on
+  every level pass. Open, in ``signoff/pending``: the clock report (skew
+  across the block 153.3 ps at SS against 100) and the top's hold buffers
+  (11.53% against under 10%).
+
+A second ``make signoff``, from a clean clone of ``bd1eaa6`` (without the
+stale LVS row; it differs from the release commit only in records and
+docs), gave adm_pipe and adm_pool SIGNOFF PASS, adm_top SIGNOFF OPEN (27
+passed; open: routing, the one M6 short), and the own checks 14 passed,
+3 open, 0 failed, in 89 min 45 s, with the same figures
+(above). A fresh-clone CI of the release commit ``7475f2f`` passed 10 of
+10 in 979 s (``runs/ci_time.rst``). What changed in the third closure
+pass of the top, with each trial's figures, is in ``runs/top_closure.rst``.
+
+Release note
+------------
+
+Signed off: ``adm_pipe`` and ``adm_pool`` at every target of their own
+limits. Still in ``signoff/pending``, with best figure and cause:
+
+* ``adm_top:routing:rules/Short/M6``: 1 short on M6 between the top's net
+  ``egr_data[21]`` and ``u_pipe1``'s obstruction at the partition's edge, left
+  by the final stage's ECO detailed route on every trial; the trace of the
+  GDS finds no short there. A second route of the nets in a short, in the
+  same session, stopped the detailed router on signal 11 twice.
+* ``clock_report``: skew across the block 153.3 ps at SS (70.2 ps at FF;
+  limit 100 ps). Each pipe clocks its memories 60 to 90 ps ahead of its
+  flops, which keeps their inputs' hold (22.7 ps left at FF), and the
+  pool's tree is about 48 ps longer than the pipes'. Moving either is a
+  rebuild of the pipe's tree. Two trunk nets leave M6-M7 (19.6 um of
+  ``clknet_tap_west`` on M3, 0.3 um on M5). Tap spread (10.8/21.9 ps),
+  insertion (533.8 ps) and tap to sink (328.2 ps) pass.
+* ``cell_mix:adm_top``: hold buffers 11.53% of the top's cell area (from
+  13.71%); the final hold round's 15 ps over the top's margin covers the
+  launch that the partitions' views hide. A trial with 8 ps stopped in the
+  detailed router.
