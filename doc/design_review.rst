@@ -209,9 +209,10 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        wide as the wire, which the router does not build, and M6 and the
        taps keep the stock rule, since under the M7 stripes the rails' via
        stacks leave no M6 track at double spacing. The clock report gives
-       each trunk and tap net's layers and wire length. Still open: the
-       final ECO's route takes ``clknet_trunk_registers`` under a VSS/VDD
-       pair of M7 stripes on M5, M3 and M2 (5.5 um on the top of the fifth
-       closure pass, ``runs/skew_closure.rst``), and ``clknet_tap_west``
-       0.3 um onto M5; listed in ``signoff/pending``.
+       each trunk and tap net's layers and wire length. The final fix
+       session removes the rails' via stacks under the stripes wherever a
+       trunk or tap net left M6 and M7, and routes it again. Still open:
+       ``clknet_trunk_registers`` runs 3.5 um on M5 and M2 north of the
+       pool, where the crossbar's nets fill every M6 track
+       (``runs/trunk_layers.rst``); listed in ``signoff/pending``.
      - ``make check-clock-report``

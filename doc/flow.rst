@@ -360,10 +360,32 @@ read -3.5 ps of hold where the top's sign-off read +10.1 ps. An addition
 of 15 ps cost 791 cells on the second closure pass (13.71% of the top's
 cell area, over the 10% limit) and 636 on the top with trimmed branches
 (11.53%), where flat timing then read +14.4 ps of hold
-(``runs/top_closure.rst``, "Third closure pass of the top"). Before the
-round, a port buffer whose net spans more than 50 um takes a ``BUFx12f``,
+(``runs/top_closure.rst``, "Third closure pass of the top"). While the
+round places its buffers, a hard placement blockage covers every wire of the
+trunk and tap nets and 0.54 um (two rows) around it
+(``flow/adm_top/eco_keepout.tcl``), so that the detailed placer legalizes
+the new cells off the trunk's rows. The blockages go before the filler
+placement and the placement check, which would count the cells under them
+as off the rows. On the top of ``make signoff`` of ``499d134`` two of the
+round's buffers stood under the trunk north of the pool, and the ECO's
+route took the trunk under a VSS/VDD pair of M7 stripes on M5, M4 and M2.
+With the keep-outs the ECO's route still took it down there, because the
+crossbar's and the port buffers' nets fill every M6 track over the pool's
+north edge (``runs/trunk_layers.rst``).
+Before the round, a port buffer whose net spans more than 50 um takes a ``BUFx12f``,
 since a ``BUFx2`` at scan_in in front of a 268 um wire missed setup by
 60.1 ps.
+
+Under every M7 stripe, the rails' via stacks put an M6 pad 0.054 um high
+on each rail of the stripe's supply, and the kit spaces a wire 0.072 um
+from a shape that wide, so a pair of stripes leaves the trunk a window of
+0.04 um in each 0.27 um. Where the router finds no track in it, the trunk
+leaves M6 and M7. Before its rounds on shorts, the final fix session
+(``flow/adm_top/final_trunk.tcl``) finds every wire of a trunk or tap net
+below M6, longer than 0.2 um and more than 2 um from the net's pins,
+removes the rails' stacks (V2 to V6 and their pads) under the M7 stripes
+within 1.2 um of it, and routes the net again. A rail keeps its stacks
+under every other stripe, so it is still fed from both sides.
 
 The ECO's second route left a short on M6 on every trial of that pass,
 which its own report did not list, and a third route in the same session

@@ -674,7 +674,8 @@ write.
 Known limitations
 -----------------
 
-These are the open items of the fifth pass run. The first is the row of
+These are the open items of the fifth pass run, with the trunk's layers
+as the top of ``runs/trunk_layers.rst`` has them. The first is the row of
 ``signoff/pending`` with the same figures; the release run's short on M6,
 its skew across the block (153.3 ps) and its top hold buffers (11.53%) are
 closed there (73.2 ps, 8.17%).
@@ -686,10 +687,9 @@ closed there (73.2 ps, 8.17%).
      - Figure
      - Run
    * - Clock trunk layers
-     - ``clknet_trunk_registers`` off M6-M7 for 5.5 um (M5 2.4, M3 0.3, M2
-       2.8 um) under a VSS/VDD pair of M7 stripes north of the pool, and
-       ``clknet_tap_west`` for 0.3 um on M5
-     - fifth pass run
+     - ``clknet_trunk_registers`` off M6-M7 for 3.5 um (M5 1.1, M2 2.4 um)
+       north of the pool, where the crossbar's nets fill every M6 track
+     - top of ``runs/trunk_layers.rst``
    * - Memory views
      - slow and fast Liberty scaled from the kit's typical figures, so every
        figure through a memory is an estimate

@@ -167,6 +167,10 @@ global_connect
 # 15 ps of slack and 427 under 18 ps, against 648 under 25 ps. With 8 ps
 # more, the round's 18 ps stand about 4 ps above the 13.6 ps that the views
 # hid on that path.
+source flow/adm_top/eco_keepout.tcl
+set keepouts [adm_trunk_keepouts 0.54]
+
+# Repair hold and keep the new buffers off the trunk's rows until they are legalized
 repair_timing -hold -hold_margin [expr {$::env(ADM_ECO_HOLD_MARGIN) + $::adm_hold_extra}] -max_buffer_percent 20 -verbose
 
 # Legalize the new and resized cells only, and route their nets again
@@ -187,6 +191,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $moved] new or resized cells"
 detailed_placement
+adm_trunk_keepouts_remove $keepouts
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

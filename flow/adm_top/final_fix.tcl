@@ -1,4 +1,4 @@
-# adm_top shorts left by the final ECO's route
+# adm_top shorts and trunk layers after the final ECO's route
 
 # The final stage's ECO (flow/adm_top/final_eco.tcl) routes its changes
 # twice in one session. On every trial of the top's third closure pass the
@@ -14,8 +14,10 @@
 # (incremental global route on the partitions' stand-in views, then the
 # detailed route on their own views, flow/common/eco_route.tcl), and the
 # check runs again, for up to three rounds. Other classes of the check's
-# markers are counted and left as they are. The database goes back to
-# 6_1_fill.odb for the final report.
+# markers are counted and left as they are. Before those rounds, the rails'
+# via stacks go from under any stretch where a trunk or tap net left M6 and
+# M7, and those nets are routed again (flow/adm_top/final_trunk.tcl). The
+# database goes back to 6_1_fill.odb for the final report.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/common/eco_route.tcl
@@ -54,6 +56,11 @@ proc adm_fix_shorts {report} {
   return [list $nets $classes]
 }
 
+# Clear the grid where the trunk left M6 and M7, and route those nets again
+source flow/adm_top/final_trunk.tcl
+adm_trunk_crossings $::env(REPORTS_DIR)/6_2_fix_trunk_drc.rpt $log
+
+# Route the nets of every short again
 for {set round 1} {1} {incr round} {
   set report $::env(REPORTS_DIR)/6_2_fix_check_$round.rpt
   drt::check_drc -output_file $report
