@@ -43,3 +43,6 @@ fifth pass slew sizing on extracted wires,adm_top,quick sign-off (slack electric
 make signoff of 499d134,adm_pipe,sign-off (PASS),8.0,0,33.2/4.3,not measured,0,48401,6354.3,skew_closure.rst
 make signoff of 499d134,adm_pool,sign-off (PASS),14.5,0,43.9/16.7,not measured,0,23851,2921.8,skew_closure.rst
 make signoff of 499d134,adm_top,sign-off (PASS),196.7,0,19.6/15.4,not measured,0,4473,647.75,skew_closure.rst
+build from an empty folder of 244f956,adm_pipe,sign-off (PASS),8.0,0,not read/4.3,not measured,0,48401,6354.3,trunk_layers.rst
+build from an empty folder of 244f956,adm_pool,sign-off (PASS),14.5,0,not read/16.7,not measured,0,23851,2921.8,trunk_layers.rst
+trunk crossings of 80c7c0b,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,trunk_layers.rst

@@ -14,81 +14,29 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**Status: every level SIGNOFF PASS** (`runs/skew_closure.rst`). `make
-signoff` from a clean clone of commit `499d134` (128 min 59 s; build
-cache shared, nothing rebuilt) gave `adm_pipe`, `adm_pool` and `adm_top`
-SIGNOFF PASS, and of the own checks 16 passed, 1 open, 0 failed of 17.
-The open one is the clock report's layer check: `clknet_trunk_registers`
-leaves M6-M7 for 5.5 um (M5 2.4, M3 0.3, M2 2.8 um) where the final ECO's
-route takes it under a VSS/VDD pair of M7 stripes, and `clknet_tap_west`
-for 0.3 um on M5; the row in `signoff/pending` gives the cause and what was
-tried. Skew across the block (73.2 ps at SS), tap spread, insertion and
-tap to sink pass in the same report. `make signoff` exits 1 while that
-item is open.
+**Status: every level SIGNOFF PASS; release 1.1 is not yet recorded.**
+`make signoff` from a clean clone of `499d134` (`runs/skew_closure.rst`)
+gave `adm_pipe`, `adm_pool` and `adm_top` SIGNOFF PASS, and of the own
+checks 16 passed, 1 open, 0 failed of 17. The open one is the clock
+report's layer check, in `signoff/pending`. Its cause was found since
+(`runs/trunk_layers.rst`): under a VSS/VDD pair of M7 stripes the rails'
+via stacks leave the trunk an M6 window of 0.04 um in each 0.27 um. The
+top's final stage now removes those stacks wherever a trunk or tap net
+left M6 and M7 and routes the net again (`flow/adm_top/final_trunk.tcl`).
+On the top built so, `clknet_trunk_registers` runs off M6-M7
+for 3.5 um (M5 1.1, M2 2.4 um, from 5.5 um) north of the pool, where the
+crossbar's nets fill every M6 track, and no other trunk or tap net leaves
+them. That top gave SIGNOFF PASS (setup +196.5 ps, hold +13.9 ps, drop
+0.844% on VDD, which was 0.728% before the VDD stacks went), with both
+partitions signed off beside it, and every own check but the layer check
+passed on the three levels.
 
-Since release 1.0 (fourth and fifth closure passes): the pool's tree
-targets 260 ps and its final stage repairs slew on extracted wires; the
-pipe's final stage pads its memories' clocks to the earliest register;
-the top's final stage opens its scan enable nets for each ECO route,
-matches the pool's tap inside its hold round, adds 8 ps (not 15) to its
-hold margin, sizes the drivers of long wires by their extracted slew
-(`flow/adm_top/eco_slew.tcl`), and routes any short again in a session of
-its own. The `[[crossing]]` entry for the end of the `ahb_clk` chain names
-any `u_ahb_slave` flop, since the stitch by location picks the last one.
-
-**Version 1.0.** The partitions are signed off; the top is not. `make
-signoff` from a clean clone of commit `774ae08` (runs/release_1_0.rst)
-built nothing anew (every stage was up to date in the shared build cache)
-and gave, in 80 min 48 s:
-
-- `adm_pipe`: SIGNOFF PASS (26 passed): setup +8.0 ps, hold +13.3 ps, drop
-  0.645/0.665% (VDD/VSS) at 29.6 mW with its memories' stated power,
-  48,314 cells.
-- `adm_pool`: SIGNOFF PASS (26 passed): setup +13.1 ps, hold +18.2 ps,
-  drop 0.548/0.549% at 19.1 mW, 23,943 cells.
-- `adm_top`: not signed off (26 passed; open: routing, 1 short on M6
-  between `egr_data[21]` and `u_pipe1`'s obstruction, listed in
-  `signoff/pending`; failed: lvs, on a pending row for a GDS short that
-  this run did not find, since removed). Setup +59.9 ps, hold +16.3 ps, no
-  slew pin, drop 0.728/0.785% at 140.3 mW, DRC clean, mutants 29 of 30 and
-  19 of 20.
-- Own checks: flat timing (func SS setup +8.0 ps, hold +18.4 ps; FF hold
-  +14.4 ps), the IR sum (1.373/1.450%), scan shift through every chain,
-  the four-state run, the partitions' cell mix and the floorplan check on
-  every level pass. Open, in `signoff/pending`: the clock report (skew
-  across the block 153.3 ps at SS against 100) and the top's hold buffers
-  (11.53% against under 10%).
-
-A second `make signoff`, from a clean clone of `bd1eaa6` (without the
-stale LVS row; it differs from the release commit only in records and
-docs), gave adm_pipe and adm_pool SIGNOFF PASS, adm_top SIGNOFF OPEN (27
-passed; open: routing, the one M6 short), and the own checks 14 passed,
-3 open, 0 failed, in 89 min 45 s, with the same figures
-(runs/release_1_0.rst). A fresh-clone CI of the release commit `7475f2f` passed 10
-of 10 in 979 s (`runs/ci_time.rst`). What changed in the third closure
-pass of the top, with each trial's figures, is in `runs/top_closure.rst`.
-
-### Release note, 1.0
-
-Signed off: `adm_pipe` and `adm_pool` at every target of their own
-limits. Still in `signoff/pending`, with best figure and cause:
-
-- `adm_top:routing:rules/Short/M6`: 1 short on M6 between the top's net
-  `egr_data[21]` and `u_pipe1`'s obstruction at the partition's edge, left
-  by the final stage's ECO detailed route on every trial; the trace of the
-  GDS finds no short there. A second route of the nets in a short, in the
-  same session, stopped the detailed router on signal 11 twice.
-- `clock_report`: skew across the block 153.3 ps at SS (70.2 ps at FF;
-  limit 100 ps). Each pipe clocks its memories 60 to 90 ps ahead of its
-  flops, which keeps their inputs' hold (22.7 ps left at FF), and the
-  pool's tree is about 48 ps longer than the pipes'. Moving either is a
-  rebuild of the pipe's tree. Two trunk nets leave M6-M7 (19.6 um of
-  `clknet_tap_west` on M3, 0.3 um on M5). Tap spread (10.8/21.9 ps),
-  insertion (533.8 ps) and tap to sink (328.2 ps) pass.
-- `cell_mix:adm_top`: hold buffers 11.53% of the top's cell area (from
-  13.71%); the final hold round's 15 ps over the top's margin covers the
-  launch that the partitions' views hide. A trial with 8 ps stopped in the
-  detailed router.
+The partitions were built again from an empty build folder on this
+machine (`runs/trunk_layers.rst`) and signed off with the same figures as
+`499d134` (pipe setup +8.034 ps, hold +4.298 ps, 29.672 mW; pool +14.508
+and +16.738 ps, 19.071 mW). The release record, `make signoff` of the
+release commit from an empty build folder, will be `runs/release_1_1.rst`.
+Release 1.0 and its status at the time are in `runs/release_1_0.rst`.
 
 ## RTL freeze
 
@@ -172,21 +120,20 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause, and the
-release note above lists them: the top's M6 short at `u_pipe1`'s edge,
-the skew across the block, two trunk nets off M6-M7, and the top's hold
-buffers. Also open:
-
-- The final ECO's detailed route of the top ends with about 22 router
-  violations (M2 shorts between `scan_out[2]` and the scan_in[2] port
-  buffer's net, M1/M2 spacing of clock nets to the rails) that neither
-  sign-off's routing check nor its DRC deck flags; they were not examined
-  further.
-- A third incremental route in the top's final session crashes the
-  detailed router (signal 11); the cause was not found.
-- `make handoff` was run on the release run's databases and outputs
-  (`runs/handoff.rst`, "Hand-off of release 1.0") in the working tree, not
-  in the clean clone.
+- The clock report's layer check (`signoff/pending`, `clock_report`):
+  `clknet_trunk_registers` runs 3.5 um on M5 and M2 at x 160.3 to
+  162.7 um, y 173.4 to 174.2 um, where every M6 track over the pool's
+  north edge carries a signal. Reserving M6 tracks for the trunk there, or
+  moving its east-west run away from the pool's edge, was not tried.
+- Release 1.1 has no record yet: `make signoff` of the release commit
+  from an empty build folder, then `make handoff` in that clone and
+  `signoff run --release` on each level. `runs/handoff.rst` still gives
+  the first hand-off's figures.
+- The detailed router's bare check (`drt::check_drc`) lists markers on the
+  final top (77 on the top of `runs/trunk_layers.rst`) that sign-off's
+  routing check does not count. Every one lies within 0.03 um of an edge of
+  the check's 3.99 um tiles (`flow/adm_top/read_markers.tcl`), so none was
+  fixed.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
 the memories with their keep-outs), where the placed pool reads 54.4%. Its
