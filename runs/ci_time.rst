@@ -266,3 +266,22 @@ PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME, ``.ci/run``) took
    ci: pipe_function passed in 941 s
    ci: all jobs ended after 941 s
    10 passed, 0 failed
+
+A fresh-clone CI of commit ``80c7c0b`` (clean clone, ``env -i`` with PATH,
+FLOW_HOME and an empty HOME, ``.ci/run``) took 15 min 10 s of wall time,
+beside no other job:
+
+.. code-block:: text
+
+   ci: own_checks passed in 13 s
+   ci: top_early passed in 77 s
+   ci: pool_early passed in 158 s
+   ci: pipe_flow passed in 401 s
+   ci: own_faults passed in 56 s
+   ci: pipe_targets passed in 60 s
+   ci: pipe_early passed in 82 s
+   ci: top_function passed in 723 s
+   ci: pool_function passed in 885 s
+   ci: pipe_function passed in 910 s
+   ci: all jobs ended after 910 s
+   10 passed, 0 failed
