@@ -14,29 +14,34 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**Status: every level SIGNOFF PASS; release 1.1 is not yet recorded.**
+**Version 1.1.** Status: every level SIGNOFF PASS on the working build;
+the release record, `make signoff` of this commit from a clean clone with
+an empty build folder, is `runs/release_1_1.rst`, written after that run.
 `make signoff` from a clean clone of `499d134` (`runs/skew_closure.rst`)
 gave `adm_pipe`, `adm_pool` and `adm_top` SIGNOFF PASS, and of the own
 checks 16 passed, 1 open, 0 failed of 17. The open one is the clock
-report's layer check, in `signoff/pending`. Its cause was found since
-(`runs/trunk_layers.rst`): under a VSS/VDD pair of M7 stripes the rails'
-via stacks leave the trunk an M6 window of 0.04 um in each 0.27 um. The
-top's final stage now removes those stacks wherever a trunk or tap net
-left M6 and M7 and routes the net again (`flow/adm_top/final_trunk.tcl`).
-On the top built so, `clknet_trunk_registers` runs off M6-M7
-for 3.5 um (M5 1.1, M2 2.4 um, from 5.5 um) north of the pool, where the
-crossbar's nets fill every M6 track, and no other trunk or tap net leaves
-them. That top gave SIGNOFF PASS (setup +196.5 ps, hold +13.9 ps, drop
-0.844% on VDD, which was 0.728% before the VDD stacks went), with both
-partitions signed off beside it, and every own check but the layer check
-passed on the three levels.
+report's layer check, in `signoff/pending`: on the top of this commit
+(`runs/trunk_layers.rst`) `clknet_trunk_registers` runs off M6-M7 for
+3.5 um (M5 1.1, M2 2.4 um) north of the pool, where the crossbar's nets
+fill every M6 track, and no other trunk or tap net leaves them. That top
+gave SIGNOFF PASS (setup +196.5 ps, hold +13.9 ps, drop 0.844% on VDD),
+with both partitions signed off beside it at `499d134`'s figures (pipe
+setup +8.034 ps, hold +4.298 ps, 29.672 mW; pool +14.508 and +16.738 ps,
+19.071 mW), built again from an empty build folder.
 
-The partitions were built again from an empty build folder on this
-machine (`runs/trunk_layers.rst`) and signed off with the same figures as
-`499d134` (pipe setup +8.034 ps, hold +4.298 ps, 29.672 mW; pool +14.508
-and +16.738 ps, 19.071 mW). The release record, `make signoff` of the
-release commit from an empty build folder, will be `runs/release_1_1.rst`.
-Release 1.0 and its status at the time are in `runs/release_1_0.rst`.
+Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
+- Function, ports, registers and reset values are unchanged.
+- The clock tree's skew across the block is within 100 ps and the taps
+  within 30 ps at SS and FF (`runs/skew_closure.rst`); the top's final
+  stage keeps the hold round's cells off the trunk's rows and routes the
+  trunk and tap nets again where the rails' via stacks under the M7
+  stripes pushed them off M6-M7 (`runs/trunk_layers.rst`).
+- The detailed router's bare-check markers on the final top all lie on
+  the check's tile edges (`flow/adm_top/read_markers.tcl`).
+- `make signoff` signs off each partition as soon as it is built, and
+  `make handoff` writes Liberty views and a LEF of `adm_top`
+  (`doc/integration.rst`).
+- Open: the clock report's layer check (above).
 
 ## RTL freeze
 
@@ -125,10 +130,8 @@ the paths into the partitions unjudged.
   162.7 um, y 173.4 to 174.2 um, where every M6 track over the pool's
   north edge carries a signal. Reserving M6 tracks for the trunk there, or
   moving its east-west run away from the pool's edge, was not tried.
-- Release 1.1 has no record yet: `make signoff` of the release commit
-  from an empty build folder, then `make handoff` in that clone and
-  `signoff run --release` on each level. `runs/handoff.rst` still gives
-  the first hand-off's figures.
+- Until `runs/release_1_1.rst` lands, `runs/handoff.rst` gives the first
+  hand-off's figures.
 - The detailed router's bare check (`drt::check_drc`) lists markers on the
   final top (77 on the top of `runs/trunk_layers.rst`) that sign-off's
   routing check does not count. Every one lies within 0.03 um of an edge of
