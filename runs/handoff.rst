@@ -1,6 +1,55 @@
 Hand-off of the routed levels
 =============================
 
+Release 1.1
+-----------
+
+``make handoff`` ran in the clean clone of ``5e5c9bd`` after its
+``make signoff`` (``runs/release_1_1.rst``), on the databases that run
+built from an empty build folder and judged. Every stage was up to date, so
+nothing was built again. It took 177 s and ended with ``handoff: PASS``.
+The read-back slack below comes from OpenSTA on the hand-off netlist, SPEF
+and SDC of each level, not from sign-off, and the three SPEF files of a
+level are one extraction (``doc/integration.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal pins in, out
+     - Liberty arcs setup, hold, clock-to-output
+     - Liberty area (um2)
+     - Cells linked
+     - Read-back func setup / hold, slow and fast (ps)
+   * - ``adm_pipe``
+     - 133.056 x 95.040
+     - 309, 241
+     - 240, 240, 225
+     - 7,308.3
+     - 48,407 with 6 memories
+     - 8.0 / 33.2, 287.2 / 4.3
+   * - ``adm_pool``
+     - 57.024 x 120.960
+     - 354, 78
+     - 337, 337, 78
+     - 4,045.9
+     - 23,855 with 4 memories
+     - 14.5 / 43.7, 279.3 / 16.8
+   * - ``adm_top``
+     - 336.960 x 224.640
+     - 417, 173
+     - 415, 415, 173
+     - 33,927.2
+     - 4,478 with 4 pipes and the pool
+     - 198.4 / 19.5, 371.6 / 16.9
+
+The top's GDS places ``adm_pipe`` four times (orientations m0, m90, r0 and
+r180) and ``adm_pool`` once, each with the layout of its own GDS. Every
+port of both partitions has a budget in the budget SDC. The sections below
+record the earlier hand-offs, whose figures are those of their own
+databases.
+
 First hand-off
 --------------
 

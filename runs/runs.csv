@@ -46,3 +46,6 @@ make signoff of 499d134,adm_top,sign-off (PASS),196.7,0,19.6/15.4,not measured,0
 build from an empty folder of 244f956,adm_pipe,sign-off (PASS),8.0,0,not read/4.3,not measured,0,48401,6354.3,trunk_layers.rst
 build from an empty folder of 244f956,adm_pool,sign-off (PASS),14.5,0,not read/16.7,not measured,0,23851,2921.8,trunk_layers.rst
 trunk crossings of 80c7c0b,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,trunk_layers.rst
+make signoff of 5e5c9bd from an empty folder,adm_pipe,sign-off (PASS),8.0,0,not read/4.3,not measured,0,48401,6354.3,release_1_1.rst
+make signoff of 5e5c9bd from an empty folder,adm_pool,sign-off (PASS),14.5,0,not read/16.7,not measured,0,23851,2921.8,release_1_1.rst
+make signoff of 5e5c9bd from an empty folder,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,release_1_1.rst

@@ -34,11 +34,11 @@ adm_top,core_area_um2,75330.8
 adm_top,die_area_um2,75694.7
 adm_top,excepted_endpoints,400
 adm_top,exceptions,12
-adm_top,hold_slack_ns,0.015425
+adm_top,hold_slack_ns,0.013948
 adm_top,max_delays_ns,13.176
 adm_top,period_ns,1.176
-adm_top,power_mw,140.535
-adm_top,setup_slack_ns,0.196727
+adm_top,power_mw,140.534
+adm_top,setup_slack_ns,0.196523
 adm_top,synth_cells,2532
 adm_top,timed_endpoints,5876
-adm_top,wire_length_um,201907
+adm_top,wire_length_um,201901

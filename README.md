@@ -14,20 +14,17 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**Version 1.1.** Status: every level SIGNOFF PASS on the working build;
-the release record, `make signoff` of this commit from a clean clone with
-an empty build folder, is `runs/release_1_1.rst`, written after that run.
-`make signoff` from a clean clone of `499d134` (`runs/skew_closure.rst`)
-gave `adm_pipe`, `adm_pool` and `adm_top` SIGNOFF PASS, and of the own
-checks 16 passed, 1 open, 0 failed of 17. The open one is the clock
-report's layer check, in `signoff/pending`: on the top of this commit
-(`runs/trunk_layers.rst`) `clknet_trunk_registers` runs off M6-M7 for
-3.5 um (M5 1.1, M2 2.4 um) north of the pool, where the crossbar's nets
-fill every M6 track, and no other trunk or tap net leaves them. That top
-gave SIGNOFF PASS (setup +196.5 ps, hold +13.9 ps, drop 0.844% on VDD),
-with both partitions signed off beside it at `499d134`'s figures (pipe
-setup +8.034 ps, hold +4.298 ps, 29.672 mW; pool +14.508 and +16.738 ps,
-19.071 mW), built again from an empty build folder.
+**Version 1.1** (commit `5e5c9bd`). Status: `adm_pipe`, `adm_pool` and
+`adm_top` SIGNOFF PASS, and of the own checks 16 passed, 1 open, 0 failed
+of 17, in `make signoff` of a clean clone of `5e5c9bd` that built every
+level from an empty build folder in 303 min 45 s (`runs/release_1_1.rst`).
+The open check is the clock report's layer check, in `signoff/pending`:
+`clknet_trunk_registers` runs off M6-M7 for 3.5 um (M5 1.1, M2 2.4 um)
+north of the pool, where the crossbar's nets fill every M6 track
+(`runs/trunk_layers.rst`). No other trunk or tap net leaves M6-M7. Every
+figure below comes from that run unless its row names another. In the same
+clone, `signoff run --release` gave SIGNOFF PASS at every level, and
+`make handoff` passed (`runs/handoff.rst`).
 
 Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
 - Function, ports, registers and reset values are unchanged.
@@ -58,23 +55,23 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; pool setup +14.5 ps, hold +16.7 ps; top (on the partitions' views) setup +196.7 ps, hold +15.4 ps | `make signoff` of `499d134` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +6.6 ps; func FF hold +4.7 ps; scan_shift SS setup +5401.0 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `499d134` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 498.5 ps at SS; tap to sink at most 274.0 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `499d134` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 73.2 ps across the block at SS (43.0 at FF); taps within 10.4 ps at SS and 20.9 ps at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26%, top 8.17% | `make check-cell-mix` in `make signoff` of `499d134` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `499d134` |
-| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4%, top 7.6% | `make check-cell-mix` in `make signoff` of `499d134` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; pool setup +14.5 ps, hold +16.7 ps; top (on the partitions' views) setup +196.5 ps, hold +13.9 ps | `make signoff` of `5e5c9bd` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `5e5c9bd` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `5e5c9bd` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26%, top 8.17% | `make check-cell-mix` in `make signoff` of `5e5c9bd` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `5e5c9bd` |
+| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4%, top 7.6% | `make check-cell-mix` in `make signoff` of `5e5c9bd` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `499d134` |
-| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `499d134` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.728/0.835% (VDD/VSS); sum 1.373% VDD, 1.500% VSS | `make signoff` of `499d134`, `make check-ir-sum` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4% | `make signoff` of `499d134` |
+| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `5e5c9bd` |
+| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `5e5c9bd` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.844/0.833% (VDD/VSS); sum 1.488% VDD, 1.499% VSS | `make signoff` of `5e5c9bd`, `make check-ir-sum` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4% | `make signoff` of `5e5c9bd` |
 
 The routed sizes are 48,401 cells for a pipe, 23,851 for the pool and
 4,473 standard cells of the top's own, about 222,000 cells in all with
-28 memories (the clock report in `make signoff` of `499d134` linked 221,956). The planned sizes were 24,000,
+28 memories (the flat timing in `make signoff` of `5e5c9bd` linked 221,956). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 ## Using the repository
@@ -130,8 +127,6 @@ the paths into the partitions unjudged.
   162.7 um, y 173.4 to 174.2 um, where every M6 track over the pool's
   north edge carries a signal. Reserving M6 tracks for the trunk there, or
   moving its east-west run away from the pool's edge, was not tried.
-- Until `runs/release_1_1.rst` lands, `runs/handoff.rst` gives the first
-  hand-off's figures.
 - The detailed router's bare check (`drt::check_drc`) lists markers on the
   final top (77 on the top of `runs/trunk_layers.rst`) that sign-off's
   routing check does not count. Every one lies within 0.03 um of an edge of
