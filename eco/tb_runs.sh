@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 tree=$PWD
 out=${ECO_TB_DIR:-build/eco/bench}
+out=$(mkdir -p "$out" && cd "$out" && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 runs=("+test=workload" "+test=tight +seed=2" "+test=core_reset" "+test=ahb_reset" "+test=directed_a"
   "+test=directed_b" "+test=registers" "+test=directed_c")
