@@ -692,7 +692,15 @@ def main():
         # Only released nets that read no more than the target may take part
         reads = patched_support[target_net]
         allowed = numpy.array([support.get(name, 0) & ~reads == 0 for name in names])
-        literals = resubstitute(simulations["patched"].net(target_net), names, matrix, depth, allowed, arguments.literals)
+        # Take the shallowest released nets that still make the target, since
+        # the new gates add their delay after the deepest of them
+        target = simulations["patched"].net(target_net)
+        literals = None
+        levels = numpy.array([depth.get(name, 0) for name in names])
+        for cap in sorted(set(levels[allowed].tolist())):
+            literals = resubstitute(target, names, matrix, depth, allowed & (levels <= cap), arguments.literals)
+            if literals is not None:
+                break
         if literals is None:
             print(f"cone_patch: {register}: no AND of at most {arguments.literals} released nets", flush=True)
             continue
