@@ -597,6 +597,7 @@ def main():
     parser.add_argument("--literals", type=int, default=8,
                         help="most released nets that one resubstitution may combine, 0 to copy cones only")
     parser.add_argument("--flavour", default="SL", help="threshold flavour of the resubstitution's gates")
+    parser.add_argument("--arrivals", help="latest arrival of each released net at the slow corner, in ps (NET RISE FALL)")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="outputs that the flow adds after synthesis, which are not compared")
     arguments = parser.parse_args()
@@ -678,6 +679,13 @@ def main():
     matrix = numpy.array(rows)
     ids = {}
     depth, support = structure(released, ids)
+    cost = dict(depth)
+    if arguments.arrivals:
+        cost = {}
+        for line in open(arguments.arrivals):
+            net, rise, fall = line.split()
+            cost[net.replace("\\", "")] = max(float(rise), float(fall))
+        print(f"cone_patch: arrivals of {len(cost)} released nets read from {arguments.arrivals}")
     patched_depth, patched_support = structure(patched, ids)
     gates = {}
     cuts = {}
@@ -696,7 +704,7 @@ def main():
         # the new gates add their delay after the deepest of them
         target = simulations["patched"].net(target_net)
         literals = None
-        levels = numpy.array([depth.get(name, 0) for name in names])
+        levels = numpy.array([cost.get(name, 0) for name in names])
         for cap in sorted(set(levels[allowed].tolist())):
             literals = resubstitute(target, names, matrix, depth, allowed & (levels <= cap), arguments.literals)
             if literals is not None:
@@ -716,7 +724,8 @@ def main():
             cuts[f"lit:{net}"] = {"released": net, "inverted": False}
         resubstituted.append(register)
         print(f"cone_patch: {register} = AND of " + ", ".join(("!" if inverted else "") + net for net, inverted in literals)
-              + f" (depths {', '.join(str(depth.get(net, 0)) for net, inverted in literals)})", flush=True)
+              + f" (depths {', '.join(str(depth.get(net, 0)) for net, inverted in literals)};"
+              + f" latest {max(cost.get(net, 0) for net, inverted in literals):.0f})", flush=True)
 
     # Walk back from each other changed register and stop at a proved match
     for register in changed:
