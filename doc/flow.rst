@@ -511,6 +511,64 @@ and over M6 outside the two corridors. The top routes its own wires and its
 clock tree through the corridors and on M7. ``signoff/adm_top.toml`` names
 the views as macros.
 
+Functional ECO of the pool
+--------------------------
+
+Release 1.2 changes bit 7 of each ``pool_status`` byte (``doc/interface.rst``,
+"Pool status") on the routed pool of release 1.1, without a new placement.
+The released sources, flow scripts and databases stay as they are, so that
+``make`` still rebuilds release 1.1. Every change to the sources is a patch in
+``eco/``, and ``make eco`` runs these stages of ``flow/eco/eco.mk``, each in
+its own build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+   * - ``eco-src``
+     - ``eco/apply.sh`` copies ``rtl``, ``model`` and ``tb`` to ``build/eco/src`` and applies ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``; ``eco/designs.py`` writes the ECO levels' design files to ``build/eco/designs``
+   * - ``pool-eco-synth``
+     - the patched pool synthesized with the released pool's settings into ``build/adm_pool_eco``
+   * - ``pool-eco-start``
+     - the released pool's ``6_final.odb``, SDC and SPEF copied as the start (``5_route.odb``)
+   * - ``pool-eco-patch``
+     - ``flow/eco/cone_patch.py`` finds the registers whose next state differs and the gates that make their new data, written to ``patch.json``
+   * - ``pool-eco-final``
+     - ``flow/eco/apply_patch.tcl``, in ORFS's fill step, applies the patch on the routed database, then ORFS extracts, reports and streams the GDS
+   * - ``pool-eco-abstract``
+     - the ECO'd pool's LEF and Liberty views, one session a corner
+   * - ``top-eco-gds``
+     - the released top's database copied unchanged to ``build/adm_top_eco`` and streamed again with the ECO'd pool's GDS
+
+``cone_patch.py`` simulates both netlists on 16,384 random vectors, with
+``scan_en`` and ``scan_mode`` held low, and compares the next state of every
+register, every output and every memory input. A changed register's new
+data is first sought as an AND of at most eight released nets, each maybe
+inverted, that read nothing outside the new data's own support. The search
+takes the set whose latest net settles earliest at the slow corner (the
+arrivals of the released pool with its SPEF, ``pool-eco-patch``'s first
+step). The choice stands only once z3 proves it for every input. The AND is
+then built from NAND, NOR and inverter gates, picking the grouping that
+gives the earliest output by the released arrivals and the Liberty delays.
+Where no such AND exists, the patched netlist's cone is copied back to the
+nearest nets that z3 proves equal to released ones.
+
+``apply_patch.tcl`` adds the gates, moves each changed register's ``D`` to
+its new net and removes the gates that then drive nothing, walking back
+from the old data nets. It places the new cells at the centre of their pins
+and legalizes them with every other instance locked, so that no released
+cell moves. Only the nets with a changed pin are routed again, by the same
+incremental route as the partitions' final ECO (``flow/common/eco_route.tcl``).
+
+``signoff/adm_pool_eco.toml`` and ``signoff/adm_top_eco.toml`` share the
+released levels' locked limits and settings (``signoff/adm_pool.common.toml``
+and ``signoff/adm_top.common.toml``). Their ``[frozen]`` tables start from
+release 1.1's databases. The pool keeps its ports, pins, pin order, outline,
+placement and clock tree, with the removed gates listed as exceptions, and
+its goals give the cells added, removed and resized, the cells moved and the
+nets routed again. The top keeps all of its own database.
+
 Flow check
 ----------
 

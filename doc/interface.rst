@@ -233,10 +233,22 @@ Pool status
 -----------
 
 Byte ``p`` of ``pool_status`` (bits ``8p+7`` to ``8p``) belongs to service pool
-``p``. Bit 7 is set when the pool has no free space. Bits 6 to 0 are the free
-space in units of 64 cells, ``min(127, free >> 6)``. Free space is defined under
-"Service pools". The status in cycle ``t`` shows the pool occupancy after every
-update at or before the edge that ends cycle ``t - 3``.
+``p``. Bits 6 to 0 are the free space in units of 64 cells,
+``min(127, free >> 6)``. Free space is defined under "Service pools". Bit 7 is
+the pool's full flag:
+
+- Release 1.2 (the pool_status ECO) and later: bit 7 is set whenever the
+  pool's free space is under 64 cells, that is whenever bits 6 to 0 read zero:
+  ``bit7 = (free < 64)``.
+- Releases 1.0 and 1.1: bit 7 is set only when the pool has no free space,
+  ``bit7 = (free == 0)``, so a pool with 1 to 63 free cells reads bits 6 to 0
+  as zero with bit 7 clear.
+
+The status in cycle ``t`` shows the pool occupancy after every update at or
+before the edge that ends cycle ``t - 3``, in every release. The reset value of
+``pool_status`` is each pool's status at the reset pool size by the same rule
+of its release; the reset pool size of this block is 8,192 cells (bits 6 to 0
+read 127 and bit 7 reads 0), so the reset value is the same in both.
 
 Accounts
 --------

@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 
 levels="adm_pipe adm_pool adm_top"
 build=${SIGNOFF_BUILD:-1}
+# SIGNOFF_ECO=1 also builds and signs off the pool status ECO's levels
+eco=${SIGNOFF_ECO:-1}
+judged=$levels
+[ "$eco" = 1 ] && judged="$levels adm_pool_eco adm_top_eco"
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
 top_jobs=${SIGNOFF_TOP_JOBS:-12}
 flat_jobs=${FLAT_JOBS:-4}
@@ -74,7 +78,17 @@ if [ "$build" = 1 ]; then
   done
   ( build_level adm_pipe pipe-final pipe-abstract && touch "$out/adm_pipe.built" && signoff_level adm_pipe "$partition_jobs" ) &
   pipe=$!
-  ( build_level adm_pool pool-final pool-abstract && touch "$out/adm_pool.built" && signoff_level adm_pool "$partition_jobs" ) &
+  for level in adm_pool_eco adm_top_eco; do
+    rm -rf "$out/$level" "$out/$level.log" "$out/$level.built"
+  done
+  # The ECO'd pool starts from the released pool's database, so it follows
+  # that pool's sign-off while the pipe still builds
+  (
+    build_level adm_pool pool-final pool-abstract && touch "$out/adm_pool.built" && signoff_level adm_pool "$partition_jobs" || exit 1
+    if [ "$eco" = 1 ]; then
+      build_level adm_pool_eco pool-eco-abstract && touch "$out/adm_pool_eco.built" && signoff_level adm_pool_eco "$partition_jobs"
+    fi
+  ) &
   pool=$!
   while [ ! -e "$out/adm_pipe.built" ] || [ ! -e "$out/adm_pool.built" ]; do
     if ! kill -0 $pipe 2> /dev/null && [ ! -e "$out/adm_pipe.built" ]; then
@@ -93,9 +107,25 @@ if [ "$build" = 1 ]; then
   fi
   wait $pipe
   wait $pool
+  eco_built=0
+  if [ $built = 1 ] && [ "$eco" = 1 ] && [ -e "$out/adm_pool_eco.built" ] && build_level adm_top_eco top-eco-gds; then
+    eco_built=1
+  fi
   if [ $built = 1 ]; then
-    record build PASS "every level is built to its GDS"
-    signoff_level adm_top "$top_jobs"
+    record build PASS "every released level is built to its GDS"
+    if [ "$eco" = 1 ] && [ $eco_built = 1 ]; then
+      record eco-build PASS "the ECO'd pool and the top's GDS over it are built"
+    elif [ "$eco" = 1 ]; then
+      record eco-build FAIL "the ECO's build stopped, see $out/build_adm_pool_eco.log and build_adm_top_eco.log"
+    fi
+    # The released and the ECO'd top share the machine
+    if [ $eco_built = 1 ]; then
+      signoff_level adm_top "$((top_jobs / 2))" &
+      signoff_level adm_top_eco "$((top_jobs / 2))"
+      wait
+    else
+      signoff_level adm_top "$top_jobs"
+    fi
   else
     record build FAIL "the build stopped, see $out/build_*.log"
   fi
@@ -106,7 +136,7 @@ fi
 # Judge a level on its report and the last line of its log
 # Both must be there and agree, so that a run that stopped early or a stale
 # report never counts.
-for level in $levels; do
+for level in $judged; do
   report=$out/$level/report.json
   log=$out/$level.log
   line=$(grep "^SIGNOFF " "$log" 2> /dev/null | tail -n 1)
@@ -117,7 +147,7 @@ try:
     report = json.load(open(path))
 except (OSError, ValueError) as error:
     sys.exit(f"unreadable {path}: {error}")
-if not isinstance(report, dict) or report.get("top") != level:
+if not isinstance(report, dict) or report.get("name") != level:
     sys.exit(f"{path} is not a report of {level}")
 if report.get("not_run"):
     sys.exit(f"{path} lists checks that did not run: {report['not_run']}")

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -537,51 +538,121 @@ def resubstitute(target, names, matrix, depth, allowed, limit):
     return None if numpy.any(remaining) else chosen
 
 
-def and_gates(literals, output, tag, flavour):
-    """Gates that make the AND of literals on the net named output."""
-    gates = []
-    count = [0]
+def gate_delays(paths, flavour):
+    """Slow-corner delay of each gate that the AND trees may use, in ps.
 
-    def gate(cell, inputs, net=None):
-        count[0] += 1
-        net = net or f"{tag}:{count[0]}"
-        pins = dict(zip("ABCDE", inputs))
+    The figure is the worst arc of the Liberty table at an input slew of
+    20 ps and a load of 2.88 fF, about one gate input and its wire."""
+    wanted = {f"{name}_ASAP7_75t_{flavour}": name for name in TREE_CELLS.values()}
+    delays = {}
+    for path in paths:
+        text = liberty_text(path)
+        for cell, body in groups(text, "cell"):
+            if cell not in wanted:
+                continue
+            worst = 0.0
+            for kind in ("cell_rise", "cell_fall"):
+                for _, table in groups(body, kind):
+                    rows = re.search(r'values\s*\(([^;]*)\)\s*;', table).group(1)
+                    values = [[float(value) for value in row.split(",")]
+                              for row in re.findall(r'"([^"]*)"', rows)]
+                    worst = max(worst, values[2][2])
+            delays[wanted[cell]] = worst
+    missing = sorted(set(TREE_CELLS.values()) - set(delays))
+    if missing:
+        raise SystemExit(f"cone_patch: ERROR no Liberty delay for {', '.join(missing)} in flavour {flavour}")
+    return delays
+
+
+# The cells of the AND trees, by function and number of inputs
+TREE_CELLS = {("INV", 1): "INVx1", ("NAND", 2): "NAND2x1", ("NAND", 3): "NAND3x1", ("NAND", 4): "NAND4xp75",
+              ("NOR", 2): "NOR2x1", ("NOR", 3): "NOR3x1", ("NOR", 4): "NOR4xp75",
+              ("AND", 2): "AND2x2", ("AND", 3): "AND3x1", ("AND", 4): "AND4x1",
+              ("OR", 2): "OR2x2", ("OR", 3): "OR3x1", ("OR", 4): "OR4x1"}
+
+
+def partitions(items, most):
+    """Every split of items into 2 to most unordered, non-empty blocks."""
+    def split(rest, blocks):
+        if not rest:
+            if 2 <= len(blocks) <= most:
+                yield [list(block) for block in blocks]
+            return
+        first, others = rest[0], rest[1:]
+        for block in blocks:
+            block.append(first)
+            yield from split(others, blocks)
+            block.pop()
+        if len(blocks) < most:
+            blocks.append([first])
+            yield from split(others, blocks)
+            blocks.pop()
+    yield from split(list(items), [])
+
+
+def and_gates(literals, output, tag, flavour, arrival, delays):
+    """Gates that make the AND of literals on the net named output, latest arrival first.
+
+    Each literal is a released net, maybe inverted. The tree is chosen over
+    every grouping of the literals by the arrival that it gives at the
+    output: the released net's slow-corner arrival plus the Liberty delay of
+    each gate on the way (gate_delays), fewer gates breaking a tie. A net
+    stands for the AND of its literals (positive) or its NAND (negative)."""
+    count = len(literals)
+    best = {}
+
+    def better(old, new):
+        return old is None or (new[0], new[1]) < (old[0], old[1])
+
+    for size in range(1, count + 1):
+        for subset in itertools.combinations(range(count), size):
+            key = frozenset(subset)
+            if size == 1:
+                net, inverted = literals[subset[0]]
+                leaf = (arrival(net), 0, ("leaf", net))
+                inverter = (arrival(net) + delays["INVx1"], 1, ("INV", [("leaf", net)]))
+                best[key, True] = inverter if inverted else leaf
+                best[key, False] = leaf if inverted else inverter
+                continue
+            for positive, kinds in ((True, ("NOR", "AND")), (False, ("NAND", "OR"))):
+                choice = None
+                for blocks in partitions(subset, 4):
+                    for kind in kinds:
+                        # NOR and NAND take the inputs' inverse, AND and OR the same sense
+                        wanted = kind in ("AND", "NAND")
+                        inputs = [best[frozenset(block), wanted] for block in blocks]
+                        option = (max(item[0] for item in inputs) + delays[TREE_CELLS[kind, len(blocks)]],
+                                  1 + sum(item[1] for item in inputs), (kind, [item[2] for item in inputs]))
+                        if better(choice, option):
+                            choice = option
+                best[key, positive] = choice
+            for positive in (True, False):
+                inverse = best[key, not positive]
+                option = (inverse[0] + delays["INVx1"], inverse[1] + 1, ("INV", [inverse[2]]))
+                if better(best[key, positive], option):
+                    best[key, positive] = option
+
+    gates = []
+    number = [0]
+
+    def emit(node, net=None):
+        if node[0] == "leaf":
+            if net is None:
+                return f"lit:{node[1]}"
+            node = ("AND", [node])
+        kind, children = node
+        inputs = [emit(child) for child in children]
+        number[0] += 1
+        net = net or f"{tag}:{number[0]}"
+        cell = "BUFx2" if kind == "AND" and len(inputs) == 1 else TREE_CELLS[kind, len(inputs)]
+        pins = dict(zip("ABCD", inputs))
         pins["Y"] = net
-        gates.append({"instance": f"{tag}_{count[0]}", "cell": f"{cell}_ASAP7_75t_{flavour}", "output": "Y", "pins": pins})
+        gates.append({"instance": f"{tag}_{number[0]}", "cell": f"{cell}_ASAP7_75t_{flavour}", "output": "Y", "pins": pins})
         return net
 
-    def tree(kind, nets, final=None):
-        sizes = {"OR": (2, 5), "AND": (2, 5)}[kind]
-        cells = {("OR", 2): "OR2x2", ("OR", 3): "OR3x1", ("OR", 4): "OR4x1", ("OR", 5): "OR5x1",
-                 ("AND", 2): "AND2x2", ("AND", 3): "AND3x1", ("AND", 4): "AND4x1", ("AND", 5): "AND5x1"}
-        while len(nets) > sizes[1]:
-            groups = [nets[index:index + sizes[1]] for index in range(0, len(nets), sizes[1])]
-            nets = [group[0] if len(group) == 1 else gate(cells[(kind, len(group))], group) for group in groups]
-        return nets[0] if len(nets) == 1 and final is None else gate(cells[(kind, len(nets))], nets, final)
-
-    positive = [f"lit:{net}" for net, inverted in literals if not inverted]
-    negative = [f"lit:{net}" for net, inverted in literals if inverted]
-    if negative and len(negative) <= 3 and not positive:
-        gate({1: "INVx1", 2: "NOR2x1", 3: "NOR3x1"}[len(negative)], negative, output)
-    elif negative and not positive:
-        groups = [negative[index:index + 5] for index in range(0, len(negative), 5)] if len(negative) > 5 else \
-            [negative[:(len(negative) + 1) // 2], negative[(len(negative) + 1) // 2:]]
-        ors = [group[0] if len(group) == 1 else tree("OR", group) for group in groups]
-        if len(ors) > 3:
-            ors = [tree("OR", ors)]
-            gate("INVx1", ors, output)
-        else:
-            gate({1: "INVx1", 2: "NOR2x1", 3: "NOR3x1"}[len(ors)], ors, output)
-    elif positive and not negative:
-        if len(positive) == 1:
-            gate("BUFx2", positive, output)
-        else:
-            tree("AND", positive, output)
-    else:
-        either = tree("OR", negative) if len(negative) > 1 else negative[0]
-        inverse = gate("INVx1", [either])
-        tree("AND", positive + [inverse], output)
-    return gates
+    arrival_out, _, tree = best[frozenset(range(count)), True]
+    emit(tree, output)
+    return gates, arrival_out
 
 
 # The patch
@@ -603,6 +674,8 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.liberty)
+    delays = gate_delays(arguments.liberty, arguments.flavour)
+    print("cone_patch: tree gate delays " + ", ".join(f"{cell} {delay:.1f}" for cell, delay in sorted(delays.items())), flush=True)
     print(f"cone_patch: {len(cells)} cells in {len(arguments.liberty)} Liberty files", flush=True)
     released = Netlist(arguments.released, cells)
     patched = Netlist(arguments.patched, cells)
@@ -718,14 +791,17 @@ def main():
             continue
         proofs["proved"] += 1
         tag = "resub_" + re.sub(r"[^A-Za-z0-9]", "_", register)
-        for gate in and_gates(literals, target_net, tag, arguments.flavour):
+        tree, estimate = and_gates(literals, target_net, tag, arguments.flavour,
+                                   lambda net: cost.get(net, 0.0), delays)
+        for gate in tree:
             gates[gate["pins"][gate["output"]]] = gate
         for net, inverted in literals:
             cuts[f"lit:{net}"] = {"released": net, "inverted": False}
         resubstituted.append(register)
         print(f"cone_patch: {register} = AND of " + ", ".join(("!" if inverted else "") + net for net, inverted in literals)
               + f" (depths {', '.join(str(depth.get(net, 0)) for net, inverted in literals)};"
-              + f" latest {max(cost.get(net, 0) for net, inverted in literals):.0f})", flush=True)
+              + f" latest {max(cost.get(net, 0) for net, inverted in literals):.0f});"
+              + f" {len(tree)} gates, {estimate:.0f} estimated at the output", flush=True)
 
     # Walk back from each other changed register and stop at a proved match
     for register in changed:
