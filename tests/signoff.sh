@@ -225,6 +225,25 @@ for level in $levels; do
     $make check-floorplan FLOORPLAN_LEVELS=$level
 done
 
+# Run the same checks on the ECO'd block
+# The released paths exported above would win over ECO=1, so they are
+# cleared for these calls.
+if [ "$eco" = 1 ]; then
+  eco_env="env -u SCAN_ODB_ADM_PIPE -u SCAN_ODB_ADM_POOL -u SCAN_ODB_ADM_TOP ECO=1"
+  run_check "check-flat-timing eco" flat_timing flat_timing $eco_env FLAT_JOBS="$flat_jobs" $make check-flat-timing
+  run_check "check-clock-report eco" clock_report clock_report $eco_env FLAT_JOBS="$flat_jobs" $make check-clock-report
+  run_check "check-ir-sum eco" ir_sum ir_sum $eco_env $make check-ir-sum
+  for level in adm_pool adm_top; do
+    run_check "check-scan-shift ${level}_eco" "scan_shift:${level}_eco" scan_shift $eco_env $make check-scan-shift LEVEL=$level
+  done
+  run_check "check-four-state eco" four_state four_state $eco_env $make check-four-state
+  for level in adm_pool adm_top; do
+    run_check "check-cell-mix ${level}_eco" "cell_mix:${level}_eco" cell_mix $eco_env $make check-cell-mix LEVEL=$level
+    run_check "check-floorplan ${level}_eco" "check_floorplan:${level}_eco" check_floorplan \
+      $eco_env $make check-floorplan FLOORPLAN_LEVELS=$level
+  done
+fi
+
 # Print the summary and keep a copy
 seconds=$((SECONDS - start))
 {

@@ -5,7 +5,7 @@ ECO_POOL_RESULTS = $(ECO_POOL)/results/asap7/adm_pool/base
 ECO_TOP = build/adm_top_eco
 ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/adm_top/base
 ECO_SOURCES = $(shell git ls-files rtl model tb 2> /dev/null || find rtl model tb -type f)
-ECO_CORES = 4
+ECO_CORES = 2
 ORFS_ECO_POOL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/adm_pool/config.mk \
 	WORK_HOME=$(ECO_POOL) DONT_USE_CELLS="$(DONT_USE)"
 BACKEND_ECO_POOL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/common/backend.mk \

@@ -268,7 +268,11 @@ class Design:
                 yield f"{path}{instance}", pins, (stack, module, path)
 
 
-def write_models(design, work, macro_models):
+def leaf_cells(modules):
+    return {cell for module in modules.values() for cell, _, _ in module.instances if cell not in modules}
+
+
+def write_models(cells, work, macro_models):
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     kit_paths = [kit / name for name in KIT_FILES]
     missing = [str(path) for path in kit_paths if not path.is_file()]
@@ -276,8 +280,7 @@ def write_models(design, work, macro_models):
         raise RuntimeError(f"no kit cell models at {', '.join(missing)}")
     _, texts = read_models(kit_paths)
     macro_names = {path.stem for path in macro_models}
-    cells = sorted({cell for module in design.modules.values() for cell, _, _ in module.instances
-                    if cell not in design.modules})
+    cells = sorted(cells)
     parts = ["`timescale 1ns/10ps"] + primitives(kit_paths)
     macros = []
     for cell in cells:
@@ -387,7 +390,7 @@ def prepare(arguments):
         report(f"{held} scan flops are on no chain and hold their state in shift")
 
     # Write the cell models and the bench
-    count, macros = write_models(design, work, [Path(path) for path in macro_models])
+    count, macros = write_models(leaf_cells(modules), work, [Path(path) for path in macro_models])
     report(f"models of {count} cells and {len(macros)} memories")
     lengths = [chain["length"] for chain in chains]
     if None in lengths:
