@@ -85,7 +85,7 @@ pool-eco-abstract: pool-eco-final
 top-eco-gds: pool-eco-final top-final
 	@$(STAGE) adm_top_eco gds --after adm_top/final adm_pool_eco/final \
 	  --outputs $(ECO_TOP_RESULTS)/6_final.gds \
-	  -- sh -c "rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) \
+	  -- sh -c "rm -rf $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/objects && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/logs/asap7/adm_top/base \
 	  && cp $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc,$(call RESULTS,adm_top)/$(file)) $(ECO_TOP_RESULTS)/ \
 	  && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/common/backend.mk \
 	  LEVEL_CONFIG=flow/adm_top/config.mk BACKEND_CORES=$(ECO_CORES) WORK_HOME=$(ECO_TOP) DONT_USE_CELLS=\"$(DONT_USE)\" \
