@@ -26,6 +26,18 @@ figure below comes from that run unless its row names another. In the same
 clone, `signoff run --release` gave SIGNOFF PASS at every level, and
 `make handoff` passed (`runs/handoff.rst`).
 
+**Release 1.2, in progress.** The pool status ECO (bit 7 of each
+`pool_status` byte set below 64 free cells, `doc/interface.rst`) is a
+scripted stage on release 1.1's routed pool (`make eco`, `doc/flow.rst`,
+"Functional ECO of the pool"). Release 1.1's sources and flow are
+unchanged, and `make` still rebuilds its databases. On the working build
+the ECO added 17 cells, removed 39, moved none and routed 199 nets again.
+Its sign-off passed every check but `record`, which has no recorded row
+yet (setup +14.5 ps, hold +16.8 ps, `runs/eco_pool_status.rst`). The top's
+sign-off over the ECO'd pool, `make signoff` with the ECO levels from a
+clean clone, and the hand-off of the ECO'd views have not been run, so
+release 1.2 is not signed off.
+
 Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
 - Function, ports, registers and reset values are unchanged.
 - The clock tree's skew across the block is within 100 ps and the taps
@@ -92,7 +104,9 @@ judges every level. `make` builds every result from the committed files into
 | `make check-flat-timing`, `make check-clock-report`, `make check-ir-sum` | the own checks across the levels, on every level's sign-off outputs |
 | `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
-| `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already) |
+| `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already, `SIGNOFF_ECO=0` leaves out the ECO levels) |
+| `make eco` | the pool status ECO on the released pool's routed database, its views, and the top's GDS merged again over it (`flow/eco/eco.mk`) |
+| `signoff run signoff/adm_pool_eco.toml` | sign-off of the ECO'd pool (also `adm_top_eco`) |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff` |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
