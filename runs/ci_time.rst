@@ -285,3 +285,23 @@ beside no other job:
    ci: pipe_function passed in 910 s
    ci: all jobs ended after 910 s
    10 passed, 0 failed
+
+A fresh-clone CI of commit ``d35ed13``, the first with the pool status ECO's
+stages (clean clone, ``env -i`` with PATH and an empty HOME, ``.ci/run``),
+took 18 min 16 s of wall time. It ran beside a sign-off of the top over the
+ECO'd pool at ``-j 8``:
+
+.. code-block:: text
+
+   ci: own_checks passed in 18 s
+   ci: top_early passed in 91 s
+   ci: pool_early passed in 179 s
+   ci: pipe_flow passed in 586 s
+   ci: pipe_early passed in 115 s
+   ci: pipe_targets passed in 118 s
+   ci: own_faults passed in 120 s
+   ci: top_function passed in 860 s
+   ci: pool_function passed in 1079 s
+   ci: pipe_function passed in 1096 s
+   ci: all jobs ended after 1096 s
+   10 passed, 0 failed

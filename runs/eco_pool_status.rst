@@ -157,7 +157,12 @@ Not yet run or checked
 
 - ``make signoff`` with the ECO levels, from a clean clone, with
   ``--record`` for the ECO levels' first rows of ``runs/signoff.csv``.
-- ``signoff/adm_top_eco.toml``: the top's sign-off over the ECO'd pool
-  (started on this build, see below if it ended).
+- A whole run of ``signoff/adm_top_eco.toml``. The first run on this build
+  failed ``frozen``, because its start was the released ``6_final.odb``, of
+  which the ECO's top database is a byte copy, and sign-off refuses a start
+  equal to the final layout. With release 1.1's ``6_final.def`` as the start,
+  ``signoff run signoff/adm_top_eco.toml --only frozen`` passed 8 of 8
+  items (ports, netlist, clock tree, placement, base layers, pins, pin order
+  and outline). The whole run with that start has not been made.
 - The own checks with ``ECO=1`` on the sign-off outputs of the ECO levels.
 - ``make handoff`` of the ECO'd views.
