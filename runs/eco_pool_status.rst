@@ -163,6 +163,16 @@ Not yet run or checked
   equal to the final layout. With release 1.1's ``6_final.def`` as the start,
   ``signoff run signoff/adm_top_eco.toml --only frozen`` passed 8 of 8
   items (ports, netlist, clock tree, placement, base layers, pins, pin order
-  and outline). The whole run with that start has not been made.
+  and outline). The whole run with that start has not been made. The
+  first whole run (``-j 8``, 56 min) ended::
+
+     SIGNOFF FAIL adm_top_eco (not signed off): 28 passed; failed: frozen, levels, record; not applicable: antenna, rebuilt, faults
+
+  Besides ``frozen``, ``levels`` failed because the ECO'd pool's own run
+  above failed on ``record``, and ``record`` because ``runs/signoff.csv``
+  has no row of ``adm_top_eco``. Slack, electrical, crossings, LVS,
+  routing, drop, the bench with the new test, gate simulation, coverage and
+  mutants passed, with setup +196.5 ps, hold +13.9 ps and 140.53 mW, the
+  figures of release 1.1's top.
 - The own checks with ``ECO=1`` on the sign-off outputs of the ECO levels.
 - ``make handoff`` of the ECO'd views.

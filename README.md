@@ -34,9 +34,10 @@ unchanged, and `make` still rebuilds its databases. On the working build
 the ECO added 17 cells, removed 39, moved none and routed 199 nets again.
 Its sign-off passed every check but `record`, which has no recorded row
 yet (setup +14.5 ps, hold +16.8 ps, `runs/eco_pool_status.rst`). The top's
-sign-off over the ECO'd pool, `make signoff` with the ECO levels from a
-clean clone, and the hand-off of the ECO'd views have not been run, so
-release 1.2 is not signed off.
+sign-off over the ECO'd pool failed only on `frozen` (since fixed),
+`levels` and `record` for the same missing rows. `make signoff` with the ECO
+levels from a clean clone and the hand-off of the ECO'd views have not been
+run, so release 1.2 is not signed off.
 
 Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
 - Function, ports, registers and reset values are unchanged.
