@@ -26,18 +26,33 @@ figure below comes from that run unless its row names another. In the same
 clone, `signoff run --release` gave SIGNOFF PASS at every level, and
 `make handoff` passed (`runs/handoff.rst`).
 
-**Release 1.2, in progress.** The pool status ECO (bit 7 of each
-`pool_status` byte set below 64 free cells, `doc/interface.rst`) is a
-scripted stage on release 1.1's routed pool (`make eco`, `doc/flow.rst`,
-"Functional ECO of the pool"). Release 1.1's sources and flow are
-unchanged, and `make` still rebuilds its databases. On the working build
-the ECO added 17 cells, removed 39, moved none and routed 199 nets again.
-Its sign-off passed every check but `record`, which has no recorded row
-yet (setup +14.5 ps, hold +16.8 ps, `runs/eco_pool_status.rst`). The top's
-sign-off over the ECO'd pool failed only on `frozen` (since fixed),
-`levels` and `record` for the same missing rows. `make signoff` with the ECO
-levels from a clean clone and the hand-off of the ECO'd views have not been
-run, so release 1.2 is not signed off.
+**Version 1.2** is the pool status ECO on release 1.1: bit 7 of each
+`pool_status` byte is set whenever the pool has fewer than 64 free cells
+(`doc/interface.rst`). Its record is `make signoff` of a clean clone of the
+release 1.2 commit with an empty build folder, which builds and signs off
+the released levels and the ECO levels and runs the own checks on both
+(`runs/release_1_2.rst`). Until that record has landed, the status above
+and the figures below are release 1.1's.
+
+Release note, 1.2 (against 1.1):
+- Function: bit 7 of byte `p` of `pool_status` reads 1 whenever service
+  pool `p` has under 64 free cells, that is whenever bits 6 to 0 read 0;
+  release 1.1 set it only at no free space. The reset value follows the
+  same rule. Bits 6 to 0, the three-cycle visibility and every other
+  output are unchanged.
+- Layout: the change is a scripted ECO on release 1.1's routed pool
+  (`make eco`, `doc/flow.rst`, "Functional ECO of the pool"): the
+  changed registers' new fan-in gates are added and the gates that drive
+  nothing any more removed, without moving or resizing any other cell,
+  and only the touched nets are routed again. The top's database is
+  release 1.1's; its GDS is merged again over the ECO'd pool.
+- Sign-off: `signoff/adm_pool_eco.toml` and `signoff/adm_top_eco.toml`
+  include the same locked limits as the released levels, with `[frozen]`
+  tables that start from release 1.1's databases and goals from the
+  patch. Release 1.1's sources and flow are unchanged, and `make` still
+  rebuilds its databases.
+- Open: the clock report's layer check stays in `signoff/pending`, as in
+  release 1.1; the ECO changes no wire of the top.
 
 Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
 - Function, ports, registers and reset values are unchanged.
