@@ -536,6 +536,12 @@ the database in memory only.
    * - ``floorplan_cells_added.tcl``
      - Adds ``BUFx2`` cells of a tenth of the cell area of ``adm_pipe``
      - ``of the free area is more than 2 points from 54%``
+   * - ``handoff_eco/manifest.txt``
+     - An ECO'd hand-off's manifest without the pool's LEF, against ``handoff_reference/manifest.txt`` (``flow/handoff/changes.py``)
+     - ``1 views of the reference are missing: adm_pool/adm_pool.lef``
+   * - ``handoff_unparsed/manifest.txt``
+     - A manifest line without a checksum
+     - ``unparsed line in tests/cases/handoff_unparsed/manifest.txt``
 
 IR sum
 ~~~~~~

@@ -35,7 +35,7 @@ if {[dict get $dropped driver] != 2 || [dict get $dropped derate] != 4} {
 # Load the routed top on the partitions' views of this corner
 # The kit puts timing groups on some output pins, and every read warns of them.
 suppress_msg 1212
-read_db $build/adm_top/results/asap7/adm_top/base/6_final.odb
+read_db $::env(HANDOFF_TOP_ODB)
 foreach file [kit_liberty $corner] {
   read_liberty $file
 }

@@ -13,6 +13,17 @@ fail() {
 build=${1:-build}
 out=${2:-$build/handoff}
 jobs=${HANDOFF_JOBS:-3}
+# HANDOFF_ECO=1 takes the pool and the top from the pool status ECO (the
+# pipe is the released one), and HANDOFF_REFERENCE names the released
+# hand-off, whose manifest tells which views the ECO changed
+eco=${HANDOFF_ECO:-0}
+reference=${HANDOFF_REFERENCE:-}
+case $eco in
+  0) suffix= ;;
+  1) suffix=_eco ;;
+  *) fail "HANDOFF_ECO must be 0 or 1, not '$eco'" ;;
+esac
+[ -z "$reference" ] || [ -f "$reference/manifest.txt" ] || fail "no manifest.txt in the reference hand-off $reference"
 levels="adm_pipe adm_pool adm_top"
 partitions="adm_pipe adm_pool"
 corners="slow typical fast"
@@ -21,12 +32,20 @@ command -v openroad > /dev/null || fail "no openroad on the path"
 command -v sta > /dev/null || fail "no sta on the path"
 command -v klayout > /dev/null || fail "no klayout on the path"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-echo "handoff: views of $build into $out, $jobs sessions at once"
+echo "handoff: views of $build into $out, $jobs sessions at once$([ "$eco" = 1 ] && echo ", the pool and the top from the ECO")"
 start=$SECONDS
 
-results() {
-  echo "$build/$1/results/asap7/$1/base"
+# A level's build and sign-off folders: the pipe's are always the released ones
+folder() {
+  if [ "$1" = adm_pipe ]; then echo "$1"; else echo "$1$suffix"; fi
 }
+results() {
+  echo "$build/$(folder "$1")/results/asap7/$1/base"
+}
+signed() {
+  echo "$build/signoff/$(folder "$1")"
+}
+flat=$build/flat$suffix
 kit_corner() {
   case $1 in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac
 }
@@ -37,10 +56,10 @@ kit_corner() {
 inputs=("$(results adm_top)/6_final.odb")
 for level in $levels; do
   inputs+=("$(results $level)/6_final.gds" "$(results $level)/6_final.v")
-  inputs+=("$build/signoff/$level/report.json" "$build/signoff/$level/layout/final.v")
-  inputs+=("$build/signoff/$level/ir/VDD.log" "$build/signoff/$level/ir/VSS.log")
+  inputs+=("$(signed $level)/report.json" "$(signed $level)/layout/final.v")
+  inputs+=("$(signed $level)/ir/VDD.log" "$(signed $level)/ir/VSS.log")
   for corner in $corners; do
-    inputs+=("$build/signoff/$level/parasitics/$(kit_corner $corner).spef")
+    inputs+=("$(signed $level)/parasitics/$(kit_corner $corner).spef")
   done
 done
 for corner in $corners; do
@@ -53,10 +72,10 @@ for level in $partitions; do
   done
 done
 for session in func_slow func_fast scan_shift_slow scan_shift_fast; do
-  inputs+=("$build/flat/check/flat_timing/$session.log" "$build/flat/check/flat_timing/$session.tsv")
+  inputs+=("$flat/check/flat_timing/$session.log" "$flat/check/flat_timing/$session.tsv")
 done
 for session in func_slow func_fast; do
-  inputs+=("$build/flat/check/clock_report/$session.log" "$build/flat/check/clock_report/$session.tsv")
+  inputs+=("$flat/check/clock_report/$session.log" "$flat/check/clock_report/$session.tsv")
 done
 missing=0
 for file in "${inputs[@]}"; do
@@ -71,7 +90,7 @@ echo "handoff: all ${#inputs[@]} inputs found"
 # Make sure that sign-off judged these very databases and views
 # Each report lists the checksum of every file that its run read. The
 # netlist is not among them, so it is compared with sign-off's own export.
-python3 - "$build" $levels << 'EOF' || fail "the sign-off outputs in $build/signoff are not of these databases, run make signoff again"
+python3 - "$build" $(for level in $levels; do folder $level; done) << 'EOF' || fail "the sign-off outputs in $build/signoff are not of these databases, run make signoff again"
 import hashlib, json, sys
 build, levels = sys.argv[1], sys.argv[2:]
 stale = 0
@@ -97,7 +116,7 @@ for level in levels:
 sys.exit(1 if stale else 0)
 EOF
 for level in $levels; do
-  cmp -s "$(results $level)/6_final.v" "$build/signoff/$level/layout/final.v" \
+  cmp -s "$(results $level)/6_final.v" "$(signed $level)/layout/final.v" \
     || fail "$(results $level)/6_final.v differs from the netlist that sign-off wrote from the same database"
 done
 
@@ -126,7 +145,7 @@ for level in $levels; do
   take "$(results $level)/6_final.gds" "$out/$level/$level.gds"
   take "$(results $level)/6_final.v" "$out/$level/$level.v"
   for corner in $corners; do
-    take "$build/signoff/$level/parasitics/$(kit_corner $corner).spef" "$out/$level/${level}_$corner.spef"
+    take "$(signed $level)/parasitics/$(kit_corner $corner).spef" "$out/$level/${level}_$corner.spef"
   done
 done
 
@@ -140,13 +159,23 @@ done
 echo "handoff: copied GDS, netlists, SPEF and the partitions' views"
 
 # Join each mode's SDC files in the order that sign-off reads them
+# The modes may stand in a file that the configuration includes.
 for level in $levels; do
-  python3 - "$level" "$out/$level" "$sources" << 'EOF' || fail "cannot write the SDC of $level"
+  python3 - "$level" "$out/$level" "$sources" "signoff/$(folder $level).toml" << 'EOF' || fail "cannot write the SDC of $level"
 import sys, tomllib
-level, folder, sources = sys.argv[1:]
-config = tomllib.load(open(f"signoff/{level}.toml", "rb"))
+level, folder, sources, path = sys.argv[1:]
+def modes(path):
+    config = tomllib.load(open(path, "rb"))
+    found = list(config.get("mode", []))
+    included = config.get("include", [])
+    for included in [included] if isinstance(included, str) else included:
+        found += modes(included)
+    return found
+found = modes(path)
+if not found:
+    sys.exit(f"handoff: ERROR {path} and its includes name no mode")
 with open(sources, "a") as record:
-    for mode in config["mode"]:
+    for mode in found:
         target = f"{folder}/{level}.{mode['name']}.sdc"
         with open(target, "w") as output:
             output.write(f"# {level} {mode['name']}, joined by flow/handoff/run.sh from {', '.join(mode['sdc'])}\n")
@@ -178,22 +207,22 @@ while [ $index -lt ${#scripts[@]} ]; do
   done
   index=$((index + 1))
 done
-for file in "$build"/flat/check/clock_report/func_*.log "$build"/flat/check/clock_report/func_*.tsv; do
+for file in "$flat"/check/clock_report/func_*.log "$flat"/check/clock_report/func_*.tsv; do
   take "$file" "$out/clock/report/$(basename "$file")"
 done
 echo "handoff: clock trunk scripts ${scripts[*]} and the clock report copied"
 
 # Copy the flat timing reports and the static IR reports, and sum the drops
-for file in "$build"/flat/check/flat_timing/*.log "$build"/flat/check/flat_timing/*.tsv; do
+for file in "$flat"/check/flat_timing/*.log "$flat"/check/flat_timing/*.tsv; do
   take "$file" "$out/timing/$(basename "$file")"
 done
 for level in $levels; do
   for rail in VDD VSS; do
-    take "$build/signoff/$level/ir/$rail.log" "$out/ir/${level}_$rail.log"
+    take "$(signed $level)/ir/$rail.log" "$out/ir/${level}_$rail.log"
   done
 done
-python3 tests/ir_sum.py --top "$build/signoff/adm_top/report.json" --pipe "$build/signoff/adm_pipe/report.json" \
-  --pool "$build/signoff/adm_pool/report.json" > "$out/ir/ir_sum.txt" 2>&1
+python3 tests/ir_sum.py --top "$(signed adm_top)/report.json" --pipe "$(signed adm_pipe)/report.json" \
+  --pool "$(signed adm_pool)/report.json" > "$out/ir/ir_sum.txt" 2>&1
 grep -qE "^ir_sum: (PASS|FAIL)$" "$out/ir/ir_sum.txt" || fail "the IR sum gave no verdict, see $out/ir/ir_sum.txt"
 echo "$out/ir/ir_sum.txt written by tests/ir_sum.py" >> "$sources"
 echo "handoff: flat timing and IR reports copied, $(tail -n 1 "$out/ir/ir_sum.txt")"
@@ -238,6 +267,7 @@ judge() {
 # Write the block's Liberty view of each corner and its abstract
 for corner in $corners; do
   session "block_views_$corner" env HANDOFF_BUILD="$build" HANDOFF_OUT="$out" HANDOFF_CORNER=$corner \
+    HANDOFF_TOP_ODB="$(results adm_top)/6_final.odb" \
     openroad -threads 1 -no_init -no_splash -exit flow/handoff/block_views.tcl
 done
 judge
@@ -285,6 +315,13 @@ for folder, _, files in sorted(os.walk(out)):
         print(f"{relative:44} {os.path.getsize(path):>11}  {digest}  {origin.get(path, '')}")
 EOF
 echo "handoff: manifest in $out/manifest.txt"
+
+# Name the views that differ from the reference hand-off's
+if [ -n "$reference" ]; then
+  python3 flow/handoff/changes.py "$reference/manifest.txt" "$out/manifest.txt" > "$out/changes.txt" \
+    || fail "cannot compare $out/manifest.txt with $reference/manifest.txt, see $out/changes.txt"
+  echo "handoff: against $reference: $(tail -n 1 "$out/changes.txt"), list in $out/changes.txt"
+fi
 echo "handoff: took $((SECONDS - start)) s"
 
 if [ $failed -ne 0 ]; then

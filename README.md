@@ -123,7 +123,7 @@ judges every level. `make` builds every result from the committed files into
 | `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already, `SIGNOFF_ECO=0` leaves out the ECO levels) |
 | `make eco` | the pool status ECO on the released pool's routed database, its views, and the top's GDS merged again over it (`flow/eco/eco.mk`) |
 | `signoff run signoff/adm_pool_eco.toml` | sign-off of the ECO'd pool (also `adm_top_eco`) |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff` |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff`; then the ECO'd block's in `build/handoff_eco/`, with `changes.txt` naming the files that differ from the released ones (`HANDOFF_ECO=0` leaves it out) |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
