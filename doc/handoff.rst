@@ -156,8 +156,15 @@ The hand-off takes the sign-off outputs of the same databases, so you run
 then ``adm_pipe`` and ``adm_pool`` side by side to their GDS and views, then
 the top on them. It runs ``signoff run signoff/<level>.toml`` for each level
 with ``--out build/signoff/<level>``, each partition as soon as it is built
-and the top last, since it reads their verdicts. It ends with the own
-checks.
+and the top last, since it reads their verdicts. With ``SIGNOFF_ECO=1`` (the
+default) it also builds the pool status ECO once the released pool is signed
+off (``make pool-eco-abstract``, beside the pipe's build), signs off
+``adm_pool_eco``, merges the top's GDS over the ECO'd pool once the top is
+built (``make top-eco-gds``), and signs off ``adm_top`` and ``adm_top_eco``
+side by side at half the top's ``-j`` each. It ends with the own checks,
+first on the released block and then, with ``ECO=1``, on the ECO'd one
+(the pipe is the same in both): flat timing, clock report, IR sum, four-state,
+and scan shift, cell mix and floorplan of the pool and the top.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +212,9 @@ signs off and every check passes.
    * - ``SIGNOFF_CHECKS``
      - ``all``
      - the check targets to run, such as ``check-ir-sum``. A skipped check keeps the run from passing.
+   * - ``SIGNOFF_ECO``
+     - 1
+     - 0 leaves out the ECO levels and the own checks on the ECO'd block
    * - ``SIGNOFF_RECORD``
      - 0
      - 1 runs each level's sign-off with ``--record``, which writes its figures to ``runs/signoff.csv`` in place of comparing them with the recorded ones (the ``record`` check is then not applicable)
