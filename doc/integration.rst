@@ -147,9 +147,10 @@ of the block is on the kit's Pad layer, which is left for the bumps.
 The sign-off routing check of the top run found no signal net above M7.
 Treat every metal layer from M1 to M9 as blocked over the whole outline.
 
-The flow writes no LEF abstract of ``adm_top``. You can make one with
-OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` on the final
-database. Run on the top run's ``6_final.odb``, it gives one obstruction over
+``make handoff`` writes the LEF abstract of ``adm_top``
+(``build/handoff/adm_top/adm_top.lef``) with OpenROAD's
+``write_abstract_lef -bloat_occupied_layers`` on the final database. Run on
+the top run's ``6_final.odb``, the same command gives one obstruction over
 the whole outline on each metal layer from M1 to M9 (and on the threshold
 voltage implant layers), the signal pins above, and the VDD and VSS pins on
 the M9 straps. The supply pins also carry small shapes on M1, M2 and M8,
@@ -735,7 +736,7 @@ the built files is kept in the repository.
    * - ``6_final.sdc``
      - the functional constraints as the final stage wrote them
    * - ``6_final.odb``
-     - the database, from which you can write a LEF abstract as above
+     - the database, from which ``make handoff`` writes the LEF abstract
    * - ``constraints/adm_top.func.sdc``, ``adm_top.scan_shift.sdc``,
        ``func_test_off.sdc``
      - the constraints of both modes, in the repository
