@@ -3,10 +3,13 @@ Pool status ECO
 
 The ECO sets bit 7 of each ``pool_status`` byte whenever the pool has fewer
 than 64 free cells, where release 1.1 sets it only at zero
-(``doc/interface.rst``, "Pool status"). It was applied by ``make eco`` to
-release 1.1's routed pool, as built by the working build of ``80c7c0b``,
-whose databases equal those of the release run (``runs/release_1_1.rst``).
-This record gives that trial. Release 1.2 is not signed off yet.
+(``doc/interface.rst``, "Pool status"). It is applied by ``make eco`` to
+release 1.1's routed pool. This record gives the ECO as the release 1.2
+run built it: ``make signoff SIGNOFF_RECORD=1`` of a clean clone of
+``9642eb8`` with an empty build folder (``runs/release_1_2.rst``), which
+built release 1.1's levels, then the ECO, and signed off both. Its patch,
+cells and nets equal those of the first trial on the working build of
+``80c7c0b`` (``patch.json`` byte for byte).
 
 Patch
 -----
@@ -88,41 +91,58 @@ from NAND and NOR gates by arrival gives these slacks (OpenSTA on the ECO'd
 Steps
 -----
 
+The slacks above are OpenSTA's on the first trial's ECO'd database; the
+release run's ECO gave the same sign-off figures to the last digit. Its
+steps took, from the run's log:
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Minutes
+   * - ``eco-src`` (patched copy of the sources, design files)
+     - 0.0
    * - ``pool-eco-synth``
-     - 1.7
-   * - ``pool-eco-patch`` (arrivals 0.4, patch search about 4)
-     - 4.4
-   * - ``pool-eco-final`` at 2 threads
-     - 24.5
+     - 1.8
+   * - ``pool-eco-start`` (copy of the released pool's final database)
+     - 0.0
+   * - ``pool-eco-patch`` (arrivals 0.4, patch search 3.6)
+     - 4.0
+   * - ``pool-eco-final`` at 2 threads, beside the pipe's route
+     - 27.8
    * - ``pool-eco-abstract``, three sessions
-     - 1.2
+     - 1.0
    * - ``top-eco-gds``
-     - 0.6
+     - 0.5
+   * - ``signoff run signoff/adm_pool_eco.toml -j 6``
+     - 37
+   * - ``signoff run signoff/adm_top_eco.toml -j 6``, beside the released top's
+     - 67
 
 Sign-off
 --------
 
-``signoff run signoff/adm_pool_eco.toml -j 3`` on this ECO'd pool, into a
-folder of its own (``build/eco_try/adm_pool_eco``), took 72 min beside the
-release runs:
+Both ECO levels gave SIGNOFF PASS in the release run (``--record``, so
+``record`` was not applicable; the lock check was not applicable in a
+clone without a lock folder):
 
 .. code-block:: text
 
-   figures: ... cell_area_um2=2919.2 wire_length_um=1.1811e+05 power_mw=19.072 period_ns=1.176 setup_slack_ns=0.014522 hold_slack_ns=0.016813 ...
-   SIGNOFF FAIL adm_pool_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS adm_pool_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS adm_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-Every check passed but ``record``, which fails because ``runs/signoff.csv``
-has no row of ``adm_pool_eco`` yet (a run with ``--record`` writes them).
-Among the passes are ``frozen`` (ports, pins, pin order, outline and clock
-tree unchanged; placement with the 39 listed removals), ``goals`` (the
-figures of the table above), ``equiv`` against the patched synthesis,
-``rtl`` against the patched RTL, the bench with its new ``pool_status``
-entry, and the mutants and coverage on the patched RTL.
+For the pool, ``frozen`` passed 7 of 7 (ports, pins, pin order, outline and
+clock tree unchanged; placement with the 39 listed removals), ``goals`` 8
+of 8 (17 added, 39 removed, 0 resized, 0 moved, 199 nets routed again),
+``equiv`` against the patched synthesis, ``rtl`` against the patched RTL,
+the bench with its new ``pool_status`` entry, and the mutants and coverage
+on the patched RTL. For the top, ``frozen`` passed 8 of 8 against release
+1.1's DEF (ports, netlist, clock tree, placement, base layers, pins, pin
+order, outline), ``levels`` 2 of 2 on the ECO'd pool's and the pipe's
+verdicts, and ``goals`` 3 of 3 (throughput, latency and die area, the
+locked limits' goals).
+
+Slack and drop before and after, each level as sign-off gave it:
 
 .. list-table::
    :header-rows: 1
@@ -130,49 +150,79 @@ entry, and the mutants and coverage on the patched RTL.
    * - Figure
      - Release 1.1 pool
      - ECO'd pool
+     - Release 1.1 top
+     - Top over the ECO'd pool
    * - Setup slack (ns)
      - 0.014508
      - 0.014522
+     - 0.196523
+     - 0.196523
    * - Hold slack (ns)
      - 0.016738
      - 0.016813
+     - 0.013948
+     - 0.013948
    * - Power (mW)
      - 19.071
      - 19.072
+     - 140.534
+     - 140.534
    * - Drop VDD / VSS (%)
      - 0.548 / 0.548
      - 0.548 / 0.548
+     - 0.844 / 0.833
+     - 0.844 / 0.833
    * - Cell area (um2)
      - 2,921.8
      - 2,919.2
+     - 647.75
+     - 647.75
    * - Mutants caught, all and control
      - 27 of 30, 15 of 20
      - 27 of 30, 15 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
    * - Line and branch coverage (%)
      - 100, 98.8
      - 100, 98.8
+     - 99.8, 99.4
+     - 99.8, 99.4
 
-Not yet run or checked
-----------------------
+The pipe is not changed by the ECO (setup +8.034 ps, hold +4.298 ps). The
+own checks on the ECO'd block, with ``ECO=1``:
 
-- ``make signoff`` with the ECO levels, from a clean clone, with
-  ``--record`` for the ECO levels' first rows of ``runs/signoff.csv``.
-- A whole run of ``signoff/adm_top_eco.toml``. The first run on this build
-  failed ``frozen``, because its start was the released ``6_final.odb``, of
-  which the ECO's top database is a byte copy, and sign-off refuses a start
-  equal to the final layout. With release 1.1's ``6_final.def`` as the start,
-  ``signoff run signoff/adm_top_eco.toml --only frozen`` passed 8 of 8
-  items (ports, netlist, clock tree, placement, base layers, pins, pin order
-  and outline). The whole run with that start has not been made. The
-  first whole run (``-j 8``, 56 min) ended::
+.. code-block:: text
 
-     SIGNOFF FAIL adm_top_eco (not signed off): 28 passed; failed: frozen, levels, record; not applicable: antenna, rebuilt, faults
+   check-flat-timing eco      PASS  flat_timing: PASS
+   check-clock-report eco     OPEN  clock_report: FAIL (pending)
+   check-ir-sum eco           PASS  ir_sum: PASS
+   check-scan-shift adm_pool_eco PASS  scan_shift: PASS
+   check-scan-shift adm_top_eco PASS  scan_shift: PASS
+   check-four-state eco       PASS  four_state: PASS
+   check-cell-mix adm_pool_eco PASS  cell_mix: PASS
+   check-floorplan adm_pool_eco PASS  check_floorplan: PASS
+   check-cell-mix adm_top_eco PASS  cell_mix: PASS
+   check-floorplan adm_top_eco PASS  check_floorplan: PASS
 
-  Besides ``frozen``, ``levels`` failed because the ECO'd pool's own run
-  above failed on ``record``, and ``record`` because ``runs/signoff.csv``
-  has no row of ``adm_top_eco``. Slack, electrical, crossings, LVS,
-  routing, drop, the bench with the new test, gate simulation, coverage and
-  mutants passed, with setup +196.5 ps, hold +13.9 ps and 140.53 mW, the
-  figures of release 1.1's top.
-- The own checks with ``ECO=1`` on the sign-off outputs of the ECO levels.
-- ``make handoff`` of the ECO'd views.
+Flat timing of the ECO'd block: func SS setup +8.0 ps, hold +6.2 ps; FF
+hold +4.7 ps (``runs/release_1_2.rst`` has the table). The ECO'd pool has
+15.5% SLVT cells (15.4% released: all 17 new gates are SLVT, and 6 of
+the 39 removed ones were) and 6.26% hold buffers.
+
+Unchecked or open
+-----------------
+
+- The clock report's layer check is open on the ECO'd block as on the
+  released one (``signoff/pending``); the ECO changes no wire of the top.
+- ``make check-floorplan`` with ``ECO=1`` reads the pool's routed database,
+  so it prints the pool's utilization there and does not judge it: the 54%
+  start is a figure of the placed database, which the ECO does not have.
+- The upper bound of the ``nets_rerouted`` goal, 199, was read from the
+  first trial, whose count this run repeated. The patch touches 130 nets;
+  the incremental route moved the wires of neighbouring nets as well.
+- The ECO's route is pinned at 2 threads (``ECO_CORES``), the count that
+  was measured; another count may route differently.
+- The top's GDS merge takes KLayout's LEF views from the released pool's
+  views, whose pins and outline the ECO'd pool keeps.
+- The top's ECO configuration adds no goals of cell counts, since its
+  database is release 1.1's; ``frozen`` shows that nothing of it moved.

@@ -1,6 +1,60 @@
 Hand-off of the routed levels
 =============================
 
+Release 1.2
+-----------
+
+``make handoff`` ran in the clean clone of release 1.2 after its
+``make signoff`` (``runs/release_1_2.rst``), with the clone moved on to
+``6fcb9ec``: the release commit ``9642eb8`` still read the sign-off modes
+from the configurations themselves, which since the split into
+``*.common.toml`` hold them only by include, and it had no ECO'd
+hand-off. The commits between change no stage's inputs, and every stage
+was up to date, so nothing was built again. It wrote the released
+hand-off into ``build/handoff`` (148 s) and the ECO'd one into
+``build/handoff_eco`` (157 s), both ending with ``handoff: PASS``, in
+5 min 14 s with three sessions at once. The released hand-off's figures
+equal release 1.1's (below).
+
+The ECO'd hand-off's ``changes.txt`` against the released one: 25 files
+changed and 33 the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed
+     - Files
+   * - ``adm_pool``
+     - ``adm_pool.gds``, ``adm_pool.v``, the three Liberty views and the
+       three SPEF files
+   * - ``adm_top``
+     - ``adm_top.gds``, the three Liberty views
+   * - reports
+     - the clock report (``func_fast`` and ``func_slow``, log and table),
+       the flat timing (both modes' logs and tables, except
+       ``func_slow.tsv`` and ``scan_shift_slow.tsv``, whose figures are
+       equal), the pool's IR reports and ``ir_sum.txt``
+
+The same in both: every ``adm_pipe`` file, both LEF abstracts of the pool
+and the block, the block's netlist and its three SPEF files, every SDC and
+budget SDC, and the clock trunk scripts. The read-back of the ECO'd views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Liberty area (um2)
+     - Cells linked
+     - Read-back func setup / hold, slow and fast (ps)
+   * - ``adm_pool``, ECO'd
+     - 4,043.2 (released 4,045.9)
+     - 23,833 with 4 memories (released 23,855)
+     - 14.5 / 43.8, 279.2 / 16.8
+   * - ``adm_top`` over it
+     - 33,924.5 (released 33,927.2)
+     - 4,478 with 4 pipes and the pool
+     - 198.4 / 19.5, 371.6 / 16.9
+
 Release 1.1
 -----------
 

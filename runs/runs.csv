@@ -49,3 +49,8 @@ trunk crossings of 80c7c0b,adm_top,sign-off (PASS),196.5,0,not read/13.9,not mea
 make signoff of 5e5c9bd from an empty folder,adm_pipe,sign-off (PASS),8.0,0,not read/4.3,not measured,0,48401,6354.3,release_1_1.rst
 make signoff of 5e5c9bd from an empty folder,adm_pool,sign-off (PASS),14.5,0,not read/16.7,not measured,0,23851,2921.8,release_1_1.rst
 make signoff of 5e5c9bd from an empty folder,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,release_1_1.rst
+make signoff of 9642eb8 from an empty folder,adm_pipe,sign-off (PASS),8.0,0,not read/4.3,not measured,0,48401,6354.3,release_1_2.rst
+make signoff of 9642eb8 from an empty folder,adm_pool,sign-off (PASS),14.5,0,not read/16.7,not measured,0,23851,2921.8,release_1_2.rst
+make signoff of 9642eb8 from an empty folder,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,release_1_2.rst
+make signoff of 9642eb8 from an empty folder,adm_pool_eco,sign-off (PASS),14.5,0,not read/16.8,not measured,0,23829,2919.2,eco_pool_status.rst
+make signoff of 9642eb8 from an empty folder,adm_top_eco,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,eco_pool_status.rst

@@ -27,6 +27,20 @@ adm_pool,setup_slack_ns,0.014508
 adm_pool,synth_cells,20642
 adm_pool,timed_endpoints,8258
 adm_pool,wire_length_um,118228
+adm_pool_eco,bench_descriptors_per_pipe_cycle,1
+adm_pool_eco,bench_sop_latency_cycles,15
+adm_pool_eco,cell_area_um2,2919.16
+adm_pool_eco,core_area_um2,6836.04
+adm_pool_eco,die_area_um2,6897.62
+adm_pool_eco,excepted_endpoints,0
+adm_pool_eco,exceptions,4
+adm_pool_eco,hold_slack_ns,0.016813
+adm_pool_eco,period_ns,1.176
+adm_pool_eco,power_mw,19.0718
+adm_pool_eco,setup_slack_ns,0.014522
+adm_pool_eco,synth_cells,21158
+adm_pool_eco,timed_endpoints,8258
+adm_pool_eco,wire_length_um,118111
 adm_top,bench_descriptors_per_pipe_cycle,1
 adm_top,bench_sop_latency_cycles,15
 adm_top,cell_area_um2,647.746
@@ -42,3 +56,18 @@ adm_top,setup_slack_ns,0.196523
 adm_top,synth_cells,2532
 adm_top,timed_endpoints,5876
 adm_top,wire_length_um,201901
+adm_top_eco,bench_descriptors_per_pipe_cycle,1
+adm_top_eco,bench_sop_latency_cycles,15
+adm_top_eco,cell_area_um2,647.746
+adm_top_eco,core_area_um2,75330.8
+adm_top_eco,die_area_um2,75694.7
+adm_top_eco,excepted_endpoints,400
+adm_top_eco,exceptions,12
+adm_top_eco,hold_slack_ns,0.013948
+adm_top_eco,max_delays_ns,13.176
+adm_top_eco,period_ns,1.176
+adm_top_eco,power_mw,140.534
+adm_top_eco,setup_slack_ns,0.196523
+adm_top_eco,synth_cells,2532
+adm_top_eco,timed_endpoints,5876
+adm_top_eco,wire_length_um,201901

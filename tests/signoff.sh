@@ -256,7 +256,8 @@ seconds=$((SECONDS - start))
   if [ "$build" = 1 ]; then
     cores() { sed -n "s/^CORES_$1 = //p" Makefile; }
     echo "threads: build pipe $(cores adm_pipe) and pool $(cores adm_pool) side by side, top $(cores adm_top);" \
-      "sign-off -j $partition_jobs for each partition once it is built, -j $top_jobs for the top;" \
+      "sign-off -j $partition_jobs for each partition once it is built," \
+      "$([ "${eco_built:-0}" = 1 ] && echo "-j $((top_jobs / 2)) for each of the two tops side by side;" || echo "-j $top_jobs for the top;")" \
       "flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"
   else
     echo "threads: flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"

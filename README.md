@@ -14,25 +14,22 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**Version 1.1** (commit `5e5c9bd`). Status: `adm_pipe`, `adm_pool` and
-`adm_top` SIGNOFF PASS, and of the own checks 16 passed, 1 open, 0 failed
-of 17, in `make signoff` of a clean clone of `5e5c9bd` that built every
-level from an empty build folder in 303 min 45 s (`runs/release_1_1.rst`).
-The open check is the clock report's layer check, in `signoff/pending`:
-`clknet_trunk_registers` runs off M6-M7 for 3.5 um (M5 1.1, M2 2.4 um)
-north of the pool, where the crossbar's nets fill every M6 track
-(`runs/trunk_layers.rst`). No other trunk or tap net leaves M6-M7. Every
-figure below comes from that run unless its row names another. In the same
-clone, `signoff run --release` gave SIGNOFF PASS at every level, and
-`make handoff` passed (`runs/handoff.rst`).
-
-**Version 1.2** is the pool status ECO on release 1.1: bit 7 of each
-`pool_status` byte is set whenever the pool has fewer than 64 free cells
-(`doc/interface.rst`). Its record is `make signoff` of a clean clone of the
-release 1.2 commit with an empty build folder, which builds and signs off
-the released levels and the ECO levels and runs the own checks on both
-(`runs/release_1_2.rst`). Until that record has landed, the status above
-and the figures below are release 1.1's.
+**Version 1.2** (commit `9642eb8`) is the pool status ECO on release 1.1:
+bit 7 of each `pool_status` byte is set whenever the pool has fewer than
+64 free cells (`doc/interface.rst`). Status: the released levels
+`adm_pipe`, `adm_pool` and `adm_top` and the ECO levels `adm_pool_eco`
+and `adm_top_eco` SIGNOFF PASS, and of the own checks 28 passed, 2 open, 0 failed of 30 (each check on the released and on the ECO'd block), in
+`make signoff` of a clean clone of `9642eb8` that built every level from
+an empty build folder in 404 min 14 s (`runs/release_1_2.rst`). The open
+check is the clock report's layer check, on the released and the ECO'd
+block alike, in `signoff/pending`: `clknet_trunk_registers` runs off
+M6-M7 for 3.5 um (M5 1.1, M2 2.4 um) north of the pool, where the
+crossbar's nets fill every M6 track (`runs/trunk_layers.rst`). No other
+trunk or tap net leaves M6-M7. Every figure below comes from that run
+unless its row names another. `make handoff` of the same build (at
+`6fcb9ec`, whose flow equals the release's) wrote both
+hand-offs (`runs/handoff.rst`). Release 1.1's record is
+`runs/release_1_1.rst`.
 
 Release note, 1.2 (against 1.1):
 - Function: bit 7 of byte `p` of `pool_status` reads 1 whenever service
@@ -51,6 +48,14 @@ Release note, 1.2 (against 1.1):
   tables that start from release 1.1's databases and goals from the
   patch. Release 1.1's sources and flow are unchanged, and `make` still
   rebuilds its databases.
+- Record: in `make signoff` of a clean clone of `9642eb8`, every level,
+  released and ECO'd, gave SIGNOFF PASS; the ECO added 17 cells, removed
+  39, moved and resized none and routed 199 nets again; the ECO'd pool
+  has setup +14.5 ps and hold +16.8 ps, and the top over it the released
+  top's +196.5 and +13.9 ps (`runs/eco_pool_status.rst`).
+- Hand-off: `make handoff` also writes the ECO'd block's views into
+  `build/handoff_eco/` and names the files that changed
+  (`runs/handoff.rst`).
 - Open: the clock report's layer check stays in `signoff/pending`, as in
   release 1.1; the ECO changes no wire of the top.
 
@@ -83,23 +88,24 @@ report, a review or a failing test. The 54% start gives this outline:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; pool setup +14.5 ps, hold +16.7 ps; top (on the partitions' views) setup +196.5 ps, hold +13.9 ps | `make signoff` of `5e5c9bd` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `5e5c9bd` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `5e5c9bd` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; ECO'd pool setup +14.5 ps, hold +16.8 ps (released pool +14.5 and +16.7 ps); top over the ECO'd pool (on the partitions' views) setup +196.5 ps, hold +13.9 ps, as over the released pool | `make signoff` of `9642eb8` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | ECO'd block: func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF (the released block's equal these) | `make check-flat-timing` in `make signoff` of `9642eb8` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `9642eb8` |
 | Skew, tap arrivals | 100 ps, within 30 ps | 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26%, top 8.17% | `make check-cell-mix` in `make signoff` of `5e5c9bd` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19 | `make signoff` of `5e5c9bd` |
-| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4%, top 7.6% | `make check-cell-mix` in `make signoff` of `5e5c9bd` |
+| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26% (ECO'd 6.26%), top 8.17% | `make check-cell-mix` in `make signoff` of `9642eb8` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19, on the released and on the patched RTL alike | `make signoff` of `9642eb8` |
+| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4% (ECO'd 15.5%), top 7.6% | `make check-cell-mix` in `make signoff` of `9642eb8` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `5e5c9bd` |
-| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `5e5c9bd` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.844/0.833% (VDD/VSS); sum 1.488% VDD, 1.499% VSS | `make signoff` of `5e5c9bd`, `make check-ir-sum` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4% | `make signoff` of `5e5c9bd` |
+| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `9642eb8` |
+| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `9642eb8` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.844/0.833% (VDD/VSS); sum 1.488% VDD, 1.499% VSS | `make signoff` of `9642eb8`, `make check-ir-sum` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4%, on the released and on the patched RTL alike | `make signoff` of `9642eb8` |
 
-The routed sizes are 48,401 cells for a pipe, 23,851 for the pool and
-4,473 standard cells of the top's own, about 222,000 cells in all with
-28 memories (the flat timing in `make signoff` of `5e5c9bd` linked 221,956). The planned sizes were 24,000,
+The routed sizes are 48,401 cells for a pipe, 23,851 for the pool
+(23,829 after the ECO) and 4,473 standard cells of the top's own, about
+222,000 cells in all with 28 memories (the flat timing in `make signoff`
+of `9642eb8` linked 221,956 cells, and 221,934 for the ECO'd block). The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 ## Using the repository
@@ -162,6 +168,13 @@ the paths into the partitions unjudged.
   routing check does not count. Every one lies within 0.03 um of an edge of
   the check's 3.99 um tiles (`flow/adm_top/read_markers.tcl`), so none was
   fixed.
+
+The ECO's own items, listed in `runs/eco_pool_status.rst`: the floorplan
+check prints but does not judge the ECO'd pool's utilization (it reads the
+routed database); the upper bound of the `nets_rerouted` goal (199) was
+read from the first ECO trial, which the release run repeated; the ECO's
+route is pinned at 2 threads. `signoff run --release` was not run on
+release 1.2's levels.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
 the memories with their keep-outs), where the placed pool reads 54.4%. Its
