@@ -305,3 +305,23 @@ ECO'd pool at ``-j 8``:
    ci: pipe_function passed in 1096 s
    ci: all jobs ended after 1096 s
    10 passed, 0 failed
+
+A fresh-clone CI of commit ``d8be799`` (the release 1.2 record; clean clone,
+``env -i`` with PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME,
+``.ci/run``) passed 10 of 10 in 1041 s, with the two new bad manifests in
+``own_faults``:
+
+.. code-block:: text
+
+   ci: own_checks passed in 18 s
+   ci: top_early passed in 72 s
+   ci: pool_early passed in 161 s
+   ci: pipe_flow passed in 505 s
+   ci: own_faults passed in 66 s
+   ci: pipe_targets passed in 73 s
+   ci: pipe_early passed in 97 s
+   ci: top_function passed in 829 s
+   ci: pool_function passed in 1022 s
+   ci: pipe_function passed in 1041 s
+   ci: all jobs ended after 1041 s
+   10 passed, 0 failed
