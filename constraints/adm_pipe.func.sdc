@@ -29,7 +29,7 @@ set_output_delay {*}$outside -max 600 $top_port
 set_output_delay {*}$outside -min 0 $top_port
 
 # Reset, credits, departures and configuration from top registers
-set top_register [get_ports {core_rst_n credit_* depart_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set top_register [get_ports {core_rst_n credit_* depart_* cfg_hold cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 700 $top_register
 set_input_delay {*}$outside -min 0 $top_register
 set top_register [get_ports {cfg_rvalid cfg_rdata[*]}]

@@ -56,7 +56,8 @@
       "+test=directed_a",
       "+test=directed_b",
       "+test=registers",
-      "+test=directed_c"
+      "+test=directed_c",
+      "+test=pool_status"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_pipe0"

@@ -10,6 +10,7 @@
     "rtl/adm_pipe.sv",
     "rtl/adm_pool.sv",
     "rtl/adm_reset.sv",
+    "rtl/adm_epoch.sv",
     "rtl/adm_sync.sv",
     "rtl/adm_egress.sv",
     "rtl/adm_ingress.sv",
@@ -60,7 +61,8 @@
       "+test=directed_a",
       "+test=directed_b",
       "+test=registers",
-      "+test=directed_c"
+      "+test=directed_c",
+      "+test=pool_status"
     ],
     "timescale": "1ns/1ps"
   },

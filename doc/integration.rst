@@ -534,14 +534,27 @@ after ``core_rst_n`` rises may end with ERROR, without effect. After an AHB
 reset, an access in the first ``ahb_clk`` cycle after ``ahb_rst_n`` rises is
 served normally.
 
-The epoch bit (``verdictN_data[23]``) inverts at the end of every core
-reset. The cell buffer manager must copy the epoch of a packet's SOP verdict
-into bit 15 of each credit and departure for that packet, and the block
-discards releases of the other epoch, so that cells admitted before a core
-reset are never released twice. When ``ahb_rst_n`` is low at any time during
-a core reset, the epoch becomes 0 instead of inverting. The epoch flop has no
-other reset, so it stays unknown until the first core reset that overlaps an
-AHB reset.
+The cell buffer manager must copy the epoch bit of a packet's SOP verdict
+(``verdictN_data[23]``) into bit 15 of each credit and departure for that
+packet, and return each admitted packet once: credits that total its actual
+cells with ``last`` set on the final one, and departures that total the same
+cells. The block discards releases of any epoch but the current one, so that
+cells admitted before a core reset are never released twice. It counts, for
+each epoch value, the admitted packets not yet returned by a last credit and
+the cells credited less the cells departed, over every transfer since
+power-on, so it knows when the buffer holds no cell of a value. At the end of
+a core reset the epoch inverts if the buffer holds no cell of the other
+value. Otherwise the block holds: it drops every SOP (``reason`` 1) and
+discards every release until the buffer holds no cell of one value, and the
+epoch then takes that value (interface, "Resets"). A core reset after which
+the buffer still holds cells of both values, as after two core resets with
+cells admitted before each, so costs admission until the buffer manager has
+returned one value's cells. A credit or departure that the buffer manager
+loses, or one it invents, leaves a count off for good, and the hold that
+then follows the next such reset ends only at a power-on. When ``ahb_rst_n``
+is low at any time during a core reset, the epoch becomes 0 and both values'
+counts are cleared. The epoch, the hold and the counts have no other reset,
+so they stay unknown until the first core reset that overlaps an AHB reset.
 
 At power-on:
 
@@ -563,9 +576,9 @@ be as short as one cycle. A core reset alone returns every configuration
 register to its reset value, so software must write the configuration again.
 An AHB reset alone leaves the traffic untouched. Assert ``ahb_rst_n`` during
 a core reset only at power-on, or when the buffer holds no cell that this
-block admitted. Otherwise the epoch can come out of the reset unchanged
-(0 before and after), and the releases of cells admitted before the reset
-would then be taken from the new balances.
+block admitted. Otherwise the counts are cleared and the epoch set to 0
+while the buffer still holds cells, and the releases of those cells admitted
+with epoch 0 would then be taken from the new balances.
 
 Scan
 ----

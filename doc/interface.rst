@@ -226,8 +226,9 @@ Credit and departure
      - ``cells`` returned
      - ``cells`` departed in 9:0
 
-A credit or departure whose ``epoch`` differs from the current epoch is
-discarded. The buffer manager copies the epoch from the packet's SOP verdict.
+A credit or departure whose ``epoch`` differs from the current epoch, or
+that arrives during the epoch hold ("Resets"), is discarded. The buffer
+manager copies the epoch from the packet's SOP verdict.
 
 Pool status
 -----------
@@ -293,7 +294,9 @@ Ingress check
    - ``guaranteed = occ + c <= ING_GUARANTEE[g]``
    - ``admit = pkts < ING_PACKETS[g] and (guaranteed or occ + c <= ING_LIMIT[g])``
 
-   An admitted SOP adds ``c`` cells and one packet to its account.
+   An admitted SOP adds ``c`` cells and one packet to its account. During the
+   epoch hold ("Resets"), every SOP is dropped as by this check (``reason``
+   1), whatever the balances.
 
 Egress check
    With ``q`` the clamped balance of the queue's egress account:
@@ -550,10 +553,32 @@ Core reset
    the statistics counters, and returns the configuration registers to their
    reset values. The SRAMs keep their contents but read as zero until written.
 
-   The epoch inverts at the end of every core reset, so the credits and
-   departures of cells that were admitted before the reset are discarded. When
-   an AHB reset is active at any time during a core reset (the power-on case),
-   the epoch is 0 after it.
+   Epoch. For each epoch value ``v`` the block keeps two counts over every
+   transfer on its ports since the last power-on, also during a core reset
+   and also the discarded ones: the SOP verdicts with ``admit`` 1 and epoch
+   ``v`` less the credits with ``last`` 1 and epoch ``v``, and the cells of
+   the credits with epoch ``v`` less the cells of the departures with epoch
+   ``v``. Value ``v`` is free in cycle ``k`` when no such transfer carries it
+   in cycle ``k - 1`` and both counts over the cycles before ``k`` are zero,
+   that is, when the buffer holds no cell admitted with it. With ``L`` the
+   last cycle in which ``core_rst_n`` is low:
+
+   - When an AHB reset is active at any time during the core reset (the
+     power-on case), the epoch is 0 from cycle ``L + 4`` and both counts of
+     both values are cleared.
+   - Otherwise, if the other value is free in cycle ``L + 3``, the epoch
+     inverts from cycle ``L + 4``.
+   - Otherwise the epoch hold starts in cycle ``L + 4``. In each cycle ``k``
+     of the hold outside a core reset, if the other value is free in ``k``
+     the epoch inverts, else if the current value is free the epoch stays,
+     and in both cases the hold ends from cycle ``k + 1``.
+
+   During the hold, every credit and departure on its port is discarded, and
+   an SOP on its port in cycle ``s`` is dropped (``reason`` 1, with its
+   ``flag`` and ``cells`` as usual) when the hold is on in cycle ``s + 1``.
+   So a release is taken from the balances only when it carries the epoch of
+   a check after the last core reset: cells admitted before any earlier core
+   reset never share it, however many resets come between.
 
    An AHB access to the core that is waiting when the core reset acts ends with
    ERROR. Accesses that start while the core is in reset, or within 12

@@ -6,6 +6,7 @@ module adm_east
   input  logic                                      core_clk,
   input  logic                                      core_reset,
   input  logic                                      epoch,
+  input  logic                                      hold,
   input  logic [PIPES-1:0]                          credit_valid,
   input  logic [PIPES-1:0][CREDIT_BITS-1:0]         credit_data,
   input  logic [PIPES-1:0]                          depart_valid,
@@ -18,13 +19,13 @@ module adm_east
   output logic [PIPES-1:0][POOL_DEPART_BITS-1:0]    pool_depart_data
 );
 
-  // Drop transfers of another epoch
+  // Drop transfers of another epoch, and every transfer during the hold
   logic [PIPES-1:0] credit_current;
   logic [PIPES-1:0] depart_current;
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : gen_epoch
-    assign credit_current[pipe] = credit_valid[pipe] & (credit_data[pipe][CREDIT_BITS-1] == epoch);
-    assign depart_current[pipe] = depart_valid[pipe] & (depart_data[pipe][DEPART_BITS-1] == epoch);
+    assign credit_current[pipe] = credit_valid[pipe] & ~hold & (credit_data[pipe][CREDIT_BITS-1] == epoch);
+    assign depart_current[pipe] = depart_valid[pipe] & ~hold & (depart_data[pipe][DEPART_BITS-1] == epoch);
   end
 
   always_ff @(posedge core_clk) begin

@@ -11,6 +11,7 @@ module adm_ingress
   input  logic [GROUPS-1:0][15:0] ing_guarantee,
   input  logic [GROUPS-1:0][19:0] ing_limit,
   input  logic [GROUPS-1:0][11:0] ing_packets,
+  input  logic hold,
 
   input  logic lookup_valid,
   input  logic [4:0] lookup_account,
@@ -230,14 +231,17 @@ module adm_ingress
     for (int k = 0; k < 2; k++) begin
       fits_guarantee[k] = negative[k] ? small_guarantee : guarantee_gap[k][X-1];
       fits_limit[k] = negative[k] ? small_limit : limit_gap[k][X-1];
-      packets_ok[k] = check_base_packets[k][W-1] || check_base_packets[k][W-2:0] < (W-1)'(check_packets);
+      // a negative packet balance counts as zero
+      packets_ok[k] = check_base_packets[k][W-1] ? check_packets != '0
+                                                 : check_base_packets[k][W-2:0] < (W-1)'(check_packets);
     end
   end
 
   // pick the candidate once the previous decision is known
   assign bypass = check_pending & last_commit;
   assign check_guaranteed = bypass ? fits_guarantee[1] : fits_guarantee[0];
-  assign check_admit = check_valid & (bypass ? packets_ok[1] & (fits_guarantee[1] | fits_limit[1])
+  // the hold drops every SOP
+  assign check_admit = check_valid & ~hold & (bypass ? packets_ok[1] & (fits_guarantee[1] | fits_limit[1])
                                              : packets_ok[0] & (fits_guarantee[0] | fits_limit[0]));
   assign commit = check_admit & ~rst;
 

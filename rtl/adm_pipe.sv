@@ -32,6 +32,7 @@ module adm_pipe
   input  logic [PIPES-1:0] xbar_eadj_valid,
   input  logic [PIPES-1:0][ADJ_BITS-1:0] xbar_eadj_data,
 
+  input  logic cfg_hold,
   input  logic cfg_valid,
   input  logic cfg_write,
   input  logic [CFG_ADDR_BITS-1:0] cfg_addr,
@@ -122,9 +123,12 @@ module adm_pipe
   logic [CELL_BITS-1:0] train_count;
   logic [1:0] train_confidence;
 
-  // register the reset once more
+  // register the reset and the hold once more
+  logic hold;
+
   always_ff @(posedge core_clk) begin
     rst <= ~core_rst_n;
+    hold <= cfg_hold;
   end
 
   // tie off the scan output until the flow stitches the chains
@@ -218,6 +222,7 @@ module adm_pipe
     .ing_guarantee(ing_guarantee),
     .ing_limit(ing_limit),
     .ing_packets(ing_packets),
+    .hold(hold),
     .lookup_valid(stage1_sop),
     .lookup_account({stage1_in_port, stage1_group}),
     .lookup_cells(stage2_count),

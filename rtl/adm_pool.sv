@@ -180,7 +180,7 @@ module adm_pool
       end else begin
         free = '0;
       end
-      xbar_status[8 * index +: 8] <= {free == '0, free[19:13] != '0 ? 7'd127 : free[12:6]};
+      xbar_status[8 * index +: 8] <= {free[19:6] == '0, free[19:13] != '0 ? 7'd127 : free[12:6]};
     end
   end
 

@@ -1,4 +1,4 @@
-// Core reset pipeline and epoch
+// Core reset pipeline
 
 module adm_reset (
   input  logic core_clk,
@@ -8,7 +8,8 @@ module adm_reset (
   output logic core_reset,
   output logic core_reset_any,
   output logic ahb_reset,
-  output logic epoch
+  output logic reset_end,
+  output logic power_on
 );
 
   // Register the pin twice for the partitions and once more for the top
@@ -40,14 +41,9 @@ module adm_reset (
     end
   end
 
-  // Invert the epoch in the last reset cycle, or clear it at power-on.
-  // The epoch is not reset like other flops, because it must survive a
-  // core reset; it becomes known at the first reset that overlaps an AHB
-  // reset.
-  always_ff @(posedge core_clk) begin
-    if (core_reset & partition_rst_n) begin
-      epoch <= (ahb_reset_seen | ahb_reset) ? 1'b0 : ~epoch;
-    end
-  end
+  // The last cycle of the core reset, and whether an AHB reset was active
+  // during it (the power-on case); the epoch is set in that cycle
+  assign reset_end = core_reset & partition_rst_n;
+  assign power_on = ahb_reset_seen | ahb_reset;
 
 endmodule

@@ -90,7 +90,10 @@ module adm_top
   logic core_reset_any;
   logic ahb_reset;
   logic ahb_reset_level;
+  logic reset_end;
+  logic power_on;
   logic epoch;
+  logic hold;
 
   adm_reset u_reset (
     .core_clk       (core_clk),
@@ -100,7 +103,23 @@ module adm_top
     .core_reset     (core_reset),
     .core_reset_any (core_reset_any),
     .ahb_reset      (ahb_reset),
-    .epoch          (epoch)
+    .reset_end      (reset_end),
+    .power_on       (power_on)
+  );
+
+  adm_epoch u_epoch (
+    .core_clk     (core_clk),
+    .core_reset   (core_reset),
+    .reset_end    (reset_end),
+    .power_on     (power_on),
+    .verdict_valid(verdict_valid),
+    .verdict_data (verdict_data),
+    .credit_valid (credit_valid),
+    .credit_data  (credit_data),
+    .depart_valid (depart_valid),
+    .depart_data  (depart_data),
+    .epoch        (epoch),
+    .hold         (hold)
   );
 
   // Verdicts carry the epoch on top
@@ -126,6 +145,7 @@ module adm_top
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .epoch            (epoch),
+    .hold             (hold),
     .credit_valid     (credit_valid),
     .credit_data      (credit_data),
     .depart_valid     (depart_valid),
@@ -253,7 +273,7 @@ module adm_top
 
   // Pool status register, reset to the status of empty pools
   localparam int EMPTY_FREE = (RESET_POOL_SIZE >> 6) > 127 ? 127 : (RESET_POOL_SIZE >> 6);
-  localparam logic [7:0] EMPTY_STATUS = {RESET_POOL_SIZE == 0, 7'(EMPTY_FREE)};
+  localparam logic [7:0] EMPTY_STATUS = {RESET_POOL_SIZE < 64, 7'(EMPTY_FREE)};
 
   logic [31:0] pool_xbar_status;
 
@@ -263,6 +283,13 @@ module adm_top
     end else begin
       pool_status <= pool_xbar_status;
     end
+  end
+
+  // The hold, registered for each pipe
+  logic [PIPES-1:0] pipe_hold;
+
+  always_ff @(posedge core_clk) begin
+    pipe_hold <= {PIPES{hold}};
   end
 
   // Partitions
@@ -294,6 +321,7 @@ module adm_top
     .xbar_adj_data  (adj_data[0]),
     .xbar_eadj_valid(eadj_valid[0]),
     .xbar_eadj_data (eadj_data),
+    .cfg_hold       (pipe_hold[0]),
     .cfg_valid      (cfg_valid[0]),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -329,6 +357,7 @@ module adm_top
     .xbar_adj_data  (adj_data[1]),
     .xbar_eadj_valid(eadj_valid[1]),
     .xbar_eadj_data (eadj_data),
+    .cfg_hold       (pipe_hold[1]),
     .cfg_valid      (cfg_valid[1]),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -364,6 +393,7 @@ module adm_top
     .xbar_adj_data  (adj_data[2]),
     .xbar_eadj_valid(eadj_valid[2]),
     .xbar_eadj_data (eadj_data),
+    .cfg_hold       (pipe_hold[2]),
     .cfg_valid      (cfg_valid[2]),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -399,6 +429,7 @@ module adm_top
     .xbar_adj_data  (adj_data[3]),
     .xbar_eadj_valid(eadj_valid[3]),
     .xbar_eadj_data (eadj_data),
+    .cfg_hold       (pipe_hold[3]),
     .cfg_valid      (cfg_valid[3]),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
