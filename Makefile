@@ -193,7 +193,6 @@ include tests/ir_sum.mk
 include tests/flat_timing.mk
 include tests/signoff.mk
 include flow/handoff.mk
-include flow/eco/eco.mk
 
 # Continuous integration
 .PHONY: ci

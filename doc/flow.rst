@@ -514,10 +514,13 @@ the views as macros.
 Functional ECO of the pool
 --------------------------
 
-Release 1.2 changes bit 7 of each ``pool_status`` byte (``doc/interface.rst``,
-"Pool status") on the routed pool of release 1.1, without a new placement.
-The released sources, flow scripts and databases stay as they are, so that
-``make`` still rebuilds release 1.1. Every change to the sources is a patch in
+The sources in ``rtl/``, ``model/`` and ``tb/`` contain the release 1.2 rule
+for bit 7 of each ``pool_status`` byte (``doc/interface.rst``, "Pool
+status"), and ``make`` builds every level from them. The databases of
+release 1.2 come from a functional ECO instead, which changed that bit on the
+routed pool of release 1.1 without a new placement. The ECO's scripts and
+patches are kept in ``eco/`` and ``flow/eco/``, outside the build, and run at
+commit ``368bcfb``. At that commit every change to the sources is a patch in
 ``eco/``, and ``make eco`` runs these stages of ``flow/eco/eco.mk``, each in
 its own build folder:
 
@@ -561,9 +564,10 @@ and legalizes them with every other instance locked, so that no released
 cell moves. Only the nets with a changed pin are routed again, by the same
 incremental route as the partitions' final ECO (``flow/common/eco_route.tcl``).
 
-``signoff/adm_pool_eco.toml`` and ``signoff/adm_top_eco.toml`` share the
-released levels' locked limits and settings (``signoff/adm_pool.common.toml``
-and ``signoff/adm_top.common.toml``). Their ``[frozen]`` tables start from
+The ECO levels' sign-off configurations, ``eco/signoff/adm_pool_eco.toml``
+and ``eco/signoff/adm_top_eco.toml``, include the locked limits and the
+shared settings of the pool and the top (``signoff/adm_pool.common.toml`` and
+``signoff/adm_top.common.toml``). Their ``[frozen]`` tables start from
 release 1.1's databases. The pool keeps its ports, pins, pin order, outline,
 placement and clock tree, with the removed gates listed as exceptions, and
 its goals give the cells added, removed and resized, the cells moved and the

@@ -156,15 +156,8 @@ The hand-off takes the sign-off outputs of the same databases, so you run
 then ``adm_pipe`` and ``adm_pool`` side by side to their GDS and views, then
 the top on them. It runs ``signoff run signoff/<level>.toml`` for each level
 with ``--out build/signoff/<level>``, each partition as soon as it is built
-and the top last, since it reads their verdicts. With ``SIGNOFF_ECO=1`` (the
-default) it also builds the pool status ECO once the released pool is signed
-off (``make pool-eco-abstract``, beside the pipe's build), signs off
-``adm_pool_eco``, merges the top's GDS over the ECO'd pool once the top is
-built (``make top-eco-gds``), and signs off ``adm_top`` and ``adm_top_eco``
-side by side at half the top's ``-j`` each. It ends with the own checks,
-first on the released block and then, with ``ECO=1``, on the ECO'd one
-(the pipe is the same in both): flat timing, clock report, IR sum, four-state,
-and scan shift, cell mix and floorplan of the pool and the top.
+and the top last, since it reads their verdicts. It ends with the own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +205,6 @@ signs off and every check passes.
    * - ``SIGNOFF_CHECKS``
      - ``all``
      - the check targets to run, such as ``check-ir-sum``. A skipped check keeps the run from passing.
-   * - ``SIGNOFF_ECO``
-     - 1
-     - 0 leaves out the ECO levels and the own checks on the ECO'd block
    * - ``SIGNOFF_RECORD``
      - 0
      - 1 runs each level's sign-off with ``--record``, which writes its figures to ``runs/signoff.csv`` in place of comparing them with the recorded ones (the ``record`` check is then not applicable)
@@ -237,16 +227,12 @@ Running the hand-off
 --------------------
 
 ``make handoff`` depends on ``pipe-abstract``, ``pool-abstract`` and
-``top-final``, and with ``HANDOFF_ECO=1`` (the default) on ``pool-eco-abstract``
-and ``top-eco-gds`` as well. It needs the outputs of ``make signoff`` but
-does not start it. It writes the released block's hand-off into
-``build/handoff/`` and then the ECO'd block's into ``build/handoff_eco/``
-(below). You can run the script on any build folder:
+``top-final``. It needs the outputs of ``make signoff`` but does not start
+it. You can run the script on any build folder:
 
 .. code-block:: text
 
    flow/handoff/run.sh BUILD OUT
-   HANDOFF_ECO=1 HANDOFF_REFERENCE=BUILD/handoff flow/handoff/run.sh BUILD OUT
 
 Before it copies anything, the script checks that each level's sign-off
 report lists the same checksums as the databases and views in the build
@@ -288,29 +274,3 @@ arise: the kit's timing groups on output pins (1212) and its arcs that one
 corner's file lacks (1111) when the kit's Liberty is read, and the
 timing-time note that ``core_clk`` and ``ahb_clk`` have no common period
 (1010). The script ends with ``handoff: PASS`` or ``handoff: FAIL``.
-
-The ECO'd block's hand-off
---------------------------
-
-The pool status ECO (*Physical flow*, section *Functional ECO of the pool*)
-changes the pool's layout and, through it, the block's GDS and timing
-views. ``HANDOFF_ECO=1`` makes the script take the pool from
-``build/adm_pool_eco`` and its sign-off from ``build/signoff/adm_pool_eco``,
-the top from ``build/adm_top_eco`` (release 1.1's database, with its GDS
-merged again over the ECO'd pool) and its sign-off from
-``build/signoff/adm_top_eco``, and the flat timing and clock report from
-``build/flat_eco``, which ``make signoff`` writes with ``ECO=1``. The pipe
-is the released one. The SDC files are joined from the modes of
-``signoff/adm_pool_eco.toml`` and ``signoff/adm_top_eco.toml`` and the files
-that they include. The block's Liberty views are written again on the
-ECO'd pool's views. The checks and the read-back are the same as for the
-released hand-off.
-
-With ``HANDOFF_REFERENCE`` naming the released hand-off, the script ends by
-comparing the two manifests with ``flow/handoff/changes.py`` and writes
-``changes.txt``: each file as ``same``, ``changed``, ``new`` or
-``same-but-date`` (a SPEF whose only difference is its ``*DATE`` line, as
-for the top's, which sign-off extracts again from the same wires), and a
-total. A file of the reference that the ECO'd hand-off lacks, or a
-manifest line that it cannot parse, fails the hand-off;
-``make check-own-faults`` shows both on bad manifests in ``tests/cases/``.

@@ -536,12 +536,6 @@ the database in memory only.
    * - ``floorplan_cells_added.tcl``
      - Adds ``BUFx2`` cells of a tenth of the cell area of ``adm_pipe``
      - ``of the free area is more than 2 points from 54%``
-   * - ``handoff_eco/manifest.txt``
-     - An ECO'd hand-off's manifest without the pool's LEF, against ``handoff_reference/manifest.txt`` (``flow/handoff/changes.py``)
-     - ``1 views of the reference are missing: adm_pool/adm_pool.lef``
-   * - ``handoff_unparsed/manifest.txt``
-     - A manifest line without a checksum
-     - ``unparsed line in tests/cases/handoff_unparsed/manifest.txt``
 
 IR sum
 ~~~~~~
@@ -695,24 +689,3 @@ is read.
    * - ``FLAT_POOL_DIR=tests/cases``
      - No netlist or parasitics for ``adm_pool``
      - ``missing tests/cases/layout/final.v``
-
-The ECO'd block
-~~~~~~~~~~~~~~~
-
-To run an own check on the block after the pool ECO of ``flow/eco/eco.mk``,
-add ``ECO=1`` to ``make check-flat-timing``, ``check-clock-report``,
-``check-ir-sum``, ``check-scan-shift``, ``check-four-state``,
-``check-cell-mix`` or ``check-floorplan``, or set it in the environment.
-The check then takes the pool from ``build/adm_pool_eco`` and
-``build/signoff/adm_pool_eco`` and the top from ``build/adm_top_eco`` and
-``build/signoff/adm_top_eco``, keeps the released pipe, and writes its logs
-to ``build/flat_eco``, ``build/scan_eco`` or ``build/checks_eco`` instead of
-the released folders. The ECO places nothing again, so the scan, cell mix and
-floorplan checks read the ECO's ``6_final.odb``, and the floorplan check
-prints the pool's utilization from that routed database without judging it.
-The four-state check elaborates the patched RTL in ``build/eco/src/rtl`` and
-simulates it twice, once as it is and once with the ECO'd pool's
-``6_final.v`` in place of the pool's RTL. A missing ECO file fails the check.
-A path that you name yourself, such as ``SCAN_ODB_ADM_POOL``,
-``CELL_MIX_ODB`` or ``FLAT_POOL_DIR``, still overrides the ECO's. Without
-``ECO``, or with ``ECO=0``, every check reads the released levels as before.

@@ -1,6 +1,5 @@
-# adm_pool sign-off settings shared by the released pool (adm_pool.toml) and
-# the ECO'd pool (adm_pool_eco.toml): budgets, modes, memories, scan and
-# the listed exceptions. Each level's own file names its design and files.
+# adm_pool sign-off settings: budgets, modes, memories, scan and the listed
+# exceptions. adm_pool.toml names the design and its files.
 
 # Port budgets, derived in doc/budgets.rst
 [[timing.port]]

@@ -2,29 +2,13 @@
 
 set level $::env(LEVEL)
 set results build/$level/results/asap7/$level/base
-set stages {6_final 5_route 4_cts 3_place}
-
-# Choose the released or the ECO'd block
-# ECO=1 takes the pool and the top from their ECO folders. The pool's keeps
-# the released pool's final database as 5_route.odb, so only 6_final.odb
-# stands for either level.
-set eco [expr {[info exists ::env(ECO)] ? $::env(ECO) : ""}]
-if {$eco ni {"" 0 1}} {
-  puts "cell_mix: ERROR ECO must be 0 or 1, not '$eco'"
-  puts "cell_mix: FAIL"
-  exit 1
-}
-if {$eco eq "1" && $level ne "adm_pipe"} {
-  set results build/${level}_eco/results/asap7/$level/base
-  set stages {6_final}
-}
 
 # Take the furthest database of the level
 set database {}
 if {[info exists ::env(CELL_MIX_ODB)] && $::env(CELL_MIX_ODB) ne ""} {
   set database $::env(CELL_MIX_ODB)
 } else {
-  foreach stage $stages {
+  foreach stage {6_final 5_route 4_cts 3_place} {
     if {[file exists $results/$stage.odb]} {
       set database $results/$stage.odb
       break
@@ -32,7 +16,7 @@ if {[info exists ::env(CELL_MIX_ODB)] && $::env(CELL_MIX_ODB) ne ""} {
   }
 }
 if {$database eq "" || ![file exists $database]} {
-  puts "cell_mix: ERROR no database for $level[expr {$eco eq "1" ? " in $results" : ""}]"
+  puts "cell_mix: ERROR no database for $level"
   puts "cell_mix: FAIL"
   exit 1
 }

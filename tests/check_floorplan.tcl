@@ -339,22 +339,6 @@ set level $::env(LEVEL)
 set expected [dict get $expectations $level]
 set stage_file [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "global" ? "3_3_place_gp" : "3_place"}]
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/results/asap7/$level/base/$stage_file.odb"}]
-
-# Take the pool and the top of the ECO'd block with ECO=1
-# The ECO patched the released pool's routed database and placed nothing
-# again, so its folder holds no placed database. The pool's utilization is
-# then printed from the routed one, whose hold and tree buffers put it above
-# the 54% start, and is not judged.
-set eco [expr {[info exists ::env(ECO)] ? $::env(ECO) : ""}]
-if {$eco ni {"" 0 1}} {
-  fail_item setup "ECO must be 0 or 1, not '$eco'"
-  finish
-}
-set routed_eco 0
-if {$eco eq "1" && $level ne "adm_pipe" && ![info exists ::env(ODB)]} {
-  set odb_file build/${level}_eco/results/asap7/$level/base/6_final.odb
-  set routed_eco 1
-}
 if {![file exists $odb_file]} {
   fail_item setup "no database $odb_file"
   finish
@@ -411,10 +395,7 @@ foreach inst [$block getInsts] {
 # Judge utilization on the free area
 set utilization [measure_utilization]
 set target [dict get $expected utilization]
-if {$routed_eco} {
-  puts [format "check_floorplan: utilization of the ECO's routed database not judged, the %.0f%% start is that of the released placement" \
-    [expr {100 * $target}]]
-} elseif {abs($utilization - $target) > $utilization_tolerance} {
+if {abs($utilization - $target) > $utilization_tolerance} {
   fail_item utilization [format "%.1f%% of the free area is more than %.0f points from %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * $utilization_tolerance}] [expr {100 * $target}]]
 } else {

@@ -30,7 +30,7 @@ expect_failure() {
 set_name=${1:-design}
 total=0
 if [ "$set_name" = design ]; then
-total=12
+total=10
 expect_failure classes_no_guard "check_classes: ERROR EGRESS_CLASSES = 5 elaborates" \
   env CLASSES_PATCH=tests/cases/classes_no_guard.sed tests/check_classes.sh
 
@@ -65,12 +65,6 @@ expect_failure ir_top_over "ir_sum: ERROR VDD sum 3.170% is above the 3.0% limit
 
 expect_failure ir_pool_missing "ir_sum: ERROR adm_pool has no figure ir_drop_pct" \
   python3 tests/ir_sum.py --top tests/cases/ir_top.json --pipe tests/cases/ir_pipe.json --pool tests/cases/ir_pool_missing.json
-
-expect_failure handoff_view_missing "handoff: ERROR 1 views of the reference are missing: adm_pool/adm_pool.lef" \
-  python3 flow/handoff/changes.py tests/cases/handoff_reference/manifest.txt tests/cases/handoff_eco/manifest.txt
-
-expect_failure handoff_manifest_unparsed "handoff: ERROR unparsed line in tests/cases/handoff_unparsed/manifest.txt" \
-  python3 flow/handoff/changes.py tests/cases/handoff_reference/manifest.txt tests/cases/handoff_unparsed/manifest.txt
 
 elif [ "$set_name" = layout ]; then
 total=4

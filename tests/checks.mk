@@ -4,12 +4,6 @@
 
 FLOORPLAN_LEVELS = adm_pipe adm_pool adm_top
 
-# ECO=1 runs the checks on the ECO'd block
-# The pool and the top come from the folders named with this suffix, and the
-# logs go to build/checks_eco, build/scan_eco and build/flat_eco. The error
-# stops only the targets that use the suffix.
-ECO_SUFFIX = $(if $(filter-out 0 1,$(ECO)),$(error ECO must be 0 or 1, not '$(ECO)'),$(if $(filter 1,$(ECO)),_eco))
-
 checks: check-classes check-four-state check-floorplan check-own-faults
 
 check-classes:
@@ -20,10 +14,10 @@ check-four-state:
 
 # A run passes only on its PASS line, so a Tcl error in the check fails it
 check-floorplan:
-	@mkdir -p build/checks$(ECO_SUFFIX)
+	@mkdir -p build/checks
 	@status=0; \
 	for level in $(FLOORPLAN_LEVELS); do \
-	  log=build/checks$(ECO_SUFFIX)/floorplan_$$level.log; \
+	  log=build/checks/floorplan_$$level.log; \
 	  LEVEL=$$level openroad -no_init -no_splash -exit tests/check_floorplan.tcl 2>&1 | tee $$log; \
 	  if ! grep -qx "check_floorplan: PASS" $$log; then \
 	    status=1; \

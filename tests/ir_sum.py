@@ -4,7 +4,6 @@
 import argparse
 import json
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -66,17 +65,10 @@ def rail_drops(level, path, errors):
 
 
 def main():
-    # Take the ECO's reports of the pool and the top with ECO=1
-    eco = os.environ.get("ECO", "")
-    if eco not in ("", "0", "1"):
-        say(f"ERROR ECO must be 0 or 1, not {eco!r}")
-        say("FAIL")
-        return 1
-    suffix = "_eco" if eco == "1" else ""
     parser = argparse.ArgumentParser(description="Sum the static IR drop of the top and the partitions")
-    parser.add_argument("--top", default=f"build/signoff/adm_top{suffix}/report.json")
+    parser.add_argument("--top", default="build/signoff/adm_top/report.json")
     parser.add_argument("--pipe", default="build/signoff/adm_pipe/report.json")
-    parser.add_argument("--pool", default=f"build/signoff/adm_pool{suffix}/report.json")
+    parser.add_argument("--pool", default="build/signoff/adm_pool/report.json")
     arguments = parser.parse_args()
 
     # Collect the drops of every level

@@ -7,8 +7,8 @@ check-scan-shift:
 
 # A run passes only on its PASS line, so a Tcl error in the check fails it
 check-cell-mix:
-	@mkdir -p build/scan$(ECO_SUFFIX)
-	@log=build/scan$(ECO_SUFFIX)/cell_mix_$(LEVEL).log; \
+	@mkdir -p build/scan
+	@log=build/scan/cell_mix_$(LEVEL).log; \
 	LEVEL=$(LEVEL) openroad -no_init -no_splash -exit tests/cell_mix.tcl > $$log 2>&1; \
 	grep "^cell_mix:" $$log; \
 	if ! grep -qx "cell_mix: PASS" $$log; then \

@@ -5,13 +5,10 @@
 # SIGNOFF_BUILD=0 judges the databases and reports already in build/,
 # SIGNOFF_CHECKS names the own checks to run (all by default), and
 # SIGNOFF_RECORD=1 has each sign-off run write its figures to
-# runs/signoff.csv, and SIGNOFF_ECO=0 leaves out the pool status ECO's
-# levels
+# runs/signoff.csv
 SIGNOFF_BUILD ?= 1
 SIGNOFF_CHECKS ?= all
 SIGNOFF_RECORD ?= 0
-SIGNOFF_ECO ?= 1
 
 signoff:
-	@SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" SIGNOFF_RECORD="$(SIGNOFF_RECORD)" \
-	  SIGNOFF_ECO="$(SIGNOFF_ECO)" tests/signoff.sh
+	@SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" SIGNOFF_RECORD="$(SIGNOFF_RECORD)" tests/signoff.sh

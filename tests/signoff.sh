@@ -6,10 +6,6 @@ cd "$(dirname "$0")/.."
 
 levels="adm_pipe adm_pool adm_top"
 build=${SIGNOFF_BUILD:-1}
-# SIGNOFF_ECO=1 also builds and signs off the pool status ECO's levels
-eco=${SIGNOFF_ECO:-1}
-judged=$levels
-[ "$eco" = 1 ] && judged="$levels adm_pool_eco adm_top_eco"
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
 top_jobs=${SIGNOFF_TOP_JOBS:-12}
 flat_jobs=${FLAT_JOBS:-4}
@@ -78,17 +74,7 @@ if [ "$build" = 1 ]; then
   done
   ( build_level adm_pipe pipe-final pipe-abstract && touch "$out/adm_pipe.built" && signoff_level adm_pipe "$partition_jobs" ) &
   pipe=$!
-  for level in adm_pool_eco adm_top_eco; do
-    rm -rf "$out/$level" "$out/$level.log" "$out/$level.built"
-  done
-  # The ECO'd pool starts from the released pool's database, so it follows
-  # that pool's sign-off while the pipe still builds
-  (
-    build_level adm_pool pool-final pool-abstract && touch "$out/adm_pool.built" && signoff_level adm_pool "$partition_jobs" || exit 1
-    if [ "$eco" = 1 ]; then
-      build_level adm_pool_eco pool-eco-abstract && touch "$out/adm_pool_eco.built" && signoff_level adm_pool_eco "$partition_jobs"
-    fi
-  ) &
+  ( build_level adm_pool pool-final pool-abstract && touch "$out/adm_pool.built" && signoff_level adm_pool "$partition_jobs" ) &
   pool=$!
   while [ ! -e "$out/adm_pipe.built" ] || [ ! -e "$out/adm_pool.built" ]; do
     if ! kill -0 $pipe 2> /dev/null && [ ! -e "$out/adm_pipe.built" ]; then
@@ -107,25 +93,9 @@ if [ "$build" = 1 ]; then
   fi
   wait $pipe
   wait $pool
-  eco_built=0
-  if [ $built = 1 ] && [ "$eco" = 1 ] && [ -e "$out/adm_pool_eco.built" ] && build_level adm_top_eco top-eco-gds; then
-    eco_built=1
-  fi
   if [ $built = 1 ]; then
-    record build PASS "every released level is built to its GDS"
-    if [ "$eco" = 1 ] && [ $eco_built = 1 ]; then
-      record eco-build PASS "the ECO'd pool and the top's GDS over it are built"
-    elif [ "$eco" = 1 ]; then
-      record eco-build FAIL "the ECO's build stopped, see $out/build_adm_pool_eco.log and build_adm_top_eco.log"
-    fi
-    # The released and the ECO'd top share the machine
-    if [ $eco_built = 1 ]; then
-      signoff_level adm_top "$((top_jobs / 2))" &
-      signoff_level adm_top_eco "$((top_jobs / 2))"
-      wait
-    else
-      signoff_level adm_top "$top_jobs"
-    fi
+    record build PASS "every level is built to its GDS"
+    signoff_level adm_top "$top_jobs"
   else
     record build FAIL "the build stopped, see $out/build_*.log"
   fi
@@ -136,7 +106,7 @@ fi
 # Judge a level on its report and the last line of its log
 # Both must be there and agree, so that a run that stopped early or a stale
 # report never counts.
-for level in $judged; do
+for level in $levels; do
   report=$out/$level/report.json
   log=$out/$level.log
   line=$(grep "^SIGNOFF " "$log" 2> /dev/null | tail -n 1)
@@ -225,25 +195,6 @@ for level in $levels; do
     $make check-floorplan FLOORPLAN_LEVELS=$level
 done
 
-# Run the same checks on the ECO'd block
-# The released paths exported above would win over ECO=1, so they are
-# cleared for these calls.
-if [ "$eco" = 1 ]; then
-  eco_env="env -u SCAN_ODB_ADM_PIPE -u SCAN_ODB_ADM_POOL -u SCAN_ODB_ADM_TOP ECO=1"
-  run_check "check-flat-timing eco" flat_timing flat_timing $eco_env FLAT_JOBS="$flat_jobs" $make check-flat-timing
-  run_check "check-clock-report eco" clock_report clock_report $eco_env FLAT_JOBS="$flat_jobs" $make check-clock-report
-  run_check "check-ir-sum eco" ir_sum ir_sum $eco_env $make check-ir-sum
-  for level in adm_pool adm_top; do
-    run_check "check-scan-shift ${level}_eco" "scan_shift:${level}_eco" scan_shift $eco_env $make check-scan-shift LEVEL=$level
-  done
-  run_check "check-four-state eco" four_state four_state $eco_env $make check-four-state
-  for level in adm_pool adm_top; do
-    run_check "check-cell-mix ${level}_eco" "cell_mix:${level}_eco" cell_mix $eco_env $make check-cell-mix LEVEL=$level
-    run_check "check-floorplan ${level}_eco" "check_floorplan:${level}_eco" check_floorplan \
-      $eco_env $make check-floorplan FLOORPLAN_LEVELS=$level
-  done
-fi
-
 # Print the summary and keep a copy
 seconds=$((SECONDS - start))
 {
@@ -256,8 +207,7 @@ seconds=$((SECONDS - start))
   if [ "$build" = 1 ]; then
     cores() { sed -n "s/^CORES_$1 = //p" Makefile; }
     echo "threads: build pipe $(cores adm_pipe) and pool $(cores adm_pool) side by side, top $(cores adm_top);" \
-      "sign-off -j $partition_jobs for each partition once it is built," \
-      "$([ "${eco_built:-0}" = 1 ] && echo "-j $((top_jobs / 2)) for each of the two tops side by side;" || echo "-j $top_jobs for the top;")" \
+      "sign-off -j $partition_jobs for each partition once it is built, -j $top_jobs for the top;" \
       "flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"
   else
     echo "threads: flat timing and clock report $flat_jobs sessions of 1 thread; every other check 1"

@@ -13,17 +13,6 @@ fail() {
 build=${1:-build}
 out=${2:-$build/handoff}
 jobs=${HANDOFF_JOBS:-3}
-# HANDOFF_ECO=1 takes the pool and the top from the pool status ECO (the
-# pipe is the released one), and HANDOFF_REFERENCE names the released
-# hand-off, whose manifest tells which views the ECO changed
-eco=${HANDOFF_ECO:-0}
-reference=${HANDOFF_REFERENCE:-}
-case $eco in
-  0) suffix= ;;
-  1) suffix=_eco ;;
-  *) fail "HANDOFF_ECO must be 0 or 1, not '$eco'" ;;
-esac
-[ -z "$reference" ] || [ -f "$reference/manifest.txt" ] || fail "no manifest.txt in the reference hand-off $reference"
 levels="adm_pipe adm_pool adm_top"
 partitions="adm_pipe adm_pool"
 corners="slow typical fast"
@@ -32,20 +21,17 @@ command -v openroad > /dev/null || fail "no openroad on the path"
 command -v sta > /dev/null || fail "no sta on the path"
 command -v klayout > /dev/null || fail "no klayout on the path"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-echo "handoff: views of $build into $out, $jobs sessions at once$([ "$eco" = 1 ] && echo ", the pool and the top from the ECO")"
+echo "handoff: views of $build into $out, $jobs sessions at once"
 start=$SECONDS
 
-# A level's build and sign-off folders: the pipe's are always the released ones
-folder() {
-  if [ "$1" = adm_pipe ]; then echo "$1"; else echo "$1$suffix"; fi
-}
+# A level's results and sign-off folders
 results() {
-  echo "$build/$(folder "$1")/results/asap7/$1/base"
+  echo "$build/$1/results/asap7/$1/base"
 }
 signed() {
-  echo "$build/signoff/$(folder "$1")"
+  echo "$build/signoff/$1"
 }
-flat=$build/flat$suffix
+flat=$build/flat
 kit_corner() {
   case $1 in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac
 }
@@ -90,7 +76,7 @@ echo "handoff: all ${#inputs[@]} inputs found"
 # Make sure that sign-off judged these very databases and views
 # Each report lists the checksum of every file that its run read. The
 # netlist is not among them, so it is compared with sign-off's own export.
-python3 - "$build" $(for level in $levels; do folder $level; done) << 'EOF' || fail "the sign-off outputs in $build/signoff are not of these databases, run make signoff again"
+python3 - "$build" $levels << 'EOF' || fail "the sign-off outputs in $build/signoff are not of these databases, run make signoff again"
 import hashlib, json, sys
 build, levels = sys.argv[1], sys.argv[2:]
 stale = 0
@@ -161,7 +147,7 @@ echo "handoff: copied GDS, netlists, SPEF and the partitions' views"
 # Join each mode's SDC files in the order that sign-off reads them
 # The modes may stand in a file that the configuration includes.
 for level in $levels; do
-  python3 - "$level" "$out/$level" "$sources" "signoff/$(folder $level).toml" << 'EOF' || fail "cannot write the SDC of $level"
+  python3 - "$level" "$out/$level" "$sources" "signoff/$level.toml" << 'EOF' || fail "cannot write the SDC of $level"
 import sys, tomllib
 level, folder, sources, path = sys.argv[1:]
 def modes(path):
@@ -315,13 +301,6 @@ for folder, _, files in sorted(os.walk(out)):
         print(f"{relative:44} {os.path.getsize(path):>11}  {digest}  {origin.get(path, '')}")
 EOF
 echo "handoff: manifest in $out/manifest.txt"
-
-# Name the views that differ from the reference hand-off's
-if [ -n "$reference" ]; then
-  python3 flow/handoff/changes.py "$reference/manifest.txt" "$out/manifest.txt" > "$out/changes.txt" \
-    || fail "cannot compare $out/manifest.txt with $reference/manifest.txt, see $out/changes.txt"
-  echo "handoff: against $reference: $(tail -n 1 "$out/changes.txt"), list in $out/changes.txt"
-fi
 echo "handoff: took $((SECONDS - start)) s"
 
 if [ $failed -ne 0 ]; then

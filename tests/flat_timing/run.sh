@@ -27,19 +27,10 @@ fail() {
   exit 1
 }
 
-# Choose the released or the ECO'd block
-# ECO=1 takes the pool and the top from their ECO sign-off folders and works
-# under build/flat_eco. The pipe is the released one.
-case ${ECO:-0} in
-  0) suffix= ;;
-  1) suffix=_eco ;;
-  *) fail "ECO must be 0 or 1, not '$ECO'" ;;
-esac
-
 # Inputs, by default sign-off's layout outputs of each level
-export FLAT_TOP_DIR=${FLAT_TOP_DIR:-build/signoff/adm_top$suffix}
+export FLAT_TOP_DIR=${FLAT_TOP_DIR:-build/signoff/adm_top}
 export FLAT_PIPE_DIR=${FLAT_PIPE_DIR:-build/signoff/adm_pipe}
-export FLAT_POOL_DIR=${FLAT_POOL_DIR:-build/signoff/adm_pool$suffix}
+export FLAT_POOL_DIR=${FLAT_POOL_DIR:-build/signoff/adm_pool}
 export FLAT_CASE=${FLAT_CASE:-}
 echo "$name: adm_top from $FLAT_TOP_DIR, adm_pipe from $FLAT_PIPE_DIR, adm_pool from $FLAT_POOL_DIR"
 
@@ -48,8 +39,8 @@ command -v openroad > /dev/null || fail "no openroad on the path"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -z "$FLAT_CASE" ] || [ -f "$FLAT_CASE" ] || fail "no case $FLAT_CASE"
 
-work=build/flat$suffix/check/$name
-[ -n "$FLAT_CASE" ] && work=build/flat$suffix/check/$(basename "$FLAT_CASE" .tcl)
+work=build/flat/check/$name
+[ -n "$FLAT_CASE" ] && work=build/flat/check/$(basename "$FLAT_CASE" .tcl)
 rm -rf "$work"
 mkdir -p "$work/liberty" || fail "cannot create $work"
 echo "$name: working in $work"

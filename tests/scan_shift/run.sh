@@ -16,22 +16,10 @@ case $level in
   *) fail "LEVEL must be adm_pipe, adm_pool or adm_top, not '$level'" ;;
 esac
 
-# Choose the released or the ECO'd block
-# ECO=1 takes the pool and the top from their ECO folders and works under
-# build/scan_eco. The pool's folder keeps the released pool's final database
-# as 5_route.odb, so only 6_final.odb stands for either level.
-case ${ECO:-0} in
-  0) suffix= ;;
-  1) suffix=_eco ;;
-  *) fail "ECO must be 0 or 1, not '$ECO'" ;;
-esac
-
 # Take the final database, or the placed one before routing
 database() {
   local results=build/$1/results/asap7/$1/base
-  if [ -n "$suffix" ] && [ "$1" != adm_pipe ]; then
-    echo "build/$1$suffix/results/asap7/$1/base/6_final.odb"
-  elif [ -f "$results/6_final.odb" ]; then
+  if [ -f "$results/6_final.odb" ]; then
     echo "$results/6_final.odb"
   else
     echo "$results/3_place.odb"
@@ -40,9 +28,9 @@ database() {
 
 patch=${SCAN_SHIFT_PATCH:-}
 if [ -n "$patch" ]; then
-  work=build/scan$suffix/shift_$(basename "$patch" .sed)
+  work=build/scan/shift_$(basename "$patch" .sed)
 else
-  work=build/scan$suffix/shift_$level
+  work=build/scan/shift_$level
 fi
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot create $work"
