@@ -64,12 +64,15 @@ module adm_bridge_core
   // Raise the flag on a core reset and drop it only once the AHB side has
   // acknowledged it with its request low. A reset during the tail of the
   // previous handshake waits as pending, so the AHB side never misses a flag.
+  // An AHB reset holds the acknowledge low and leaves no access to refuse,
+  // so it stands for the acknowledge: a flag whose core reset is over drops
+  // during the AHB reset and is not up when the AHB side leaves it.
   logic flag_raise;
   logic flag_lower;
   logic pending;
 
   assign flag_raise = (core_reset_any | pending) & ~flag_ack_seen;
-  assign flag_lower = flag & flag_ack_seen & ~request_seen & ~core_reset_any;
+  assign flag_lower = flag & (flag_ack_seen | ahb_reset) & ~request_seen & ~core_reset_any;
 
   always_ff @(posedge core_clk) begin
     if (flag_raise) begin
