@@ -1,18 +1,4 @@
 // Epoch and release hold
-//
-// The block counts, for each epoch value, the packets admitted with it that
-// no last credit has returned yet, and the cells credited with it less the
-// cells departed with it. Every admitted packet returns its actual cells once
-// in credits and once in departures, so an epoch value has no cell in the
-// buffer exactly when both counts are zero. The counts take every credit and
-// departure on the ports, also during a core reset and also those that the
-// east registers discard, and only a power-on clears them.
-//
-// At the end of a core reset the epoch inverts when the other value has no
-// cell in the buffer. Otherwise the hold is set: every SOP is dropped and
-// every release discarded until one value has no cell in the buffer, and the
-// epoch then takes that value (the other one first). Cells admitted before a
-// core reset can so never share the epoch of a later check.
 
 module adm_epoch
   import adm_pkg::*;
@@ -35,7 +21,10 @@ module adm_epoch
   localparam int CREDIT_CELLS = 9;
   localparam int DEPART_CELLS = 10;
 
-  // Cycle 1: the ports' transfers, registered without the core reset
+  // Register the ports' transfers
+  // The counts take every transfer, also during a core reset and also those
+  // that the east registers discard, because they must match the buffer's
+  // contents across any number of core resets. Only a power-on clears them.
   logic [PIPES-1:0] admit_seen;
   logic             admit_epoch;
   logic [PIPES-1:0] credit_seen;
@@ -71,7 +60,9 @@ module adm_epoch
     end
   end
 
-  // Cycle 2: both counts of each epoch value
+  // Count each epoch value's packets and cells in the buffer
+  // A value is drained when both counts are zero and no transfer of it waits
+  // in the registers above.
   logic [1:0][COUNT_BITS-1:0] packets;
   logic [1:0][COUNT_BITS-1:0] cells;
   logic [1:0] pending;
@@ -89,39 +80,45 @@ module adm_epoch
     end
   end
 
+  // Sum each value's changes of the cycle before adding them
+  logic [1:0][3:0] packet_change;
+  logic [1:0][12:0] cell_change;
+
+  always_comb begin
+    for (int value = 0; value < 2; value++) begin
+      packet_change[value] = '0;
+      cell_change[value] = '0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (admit_seen[pipe] & (admit_epoch == value[0])) begin
+          packet_change[value] = packet_change[value] + 4'd1;
+        end
+        if (credit_seen[pipe] & (credit_epoch[pipe] == value[0])) begin
+          packet_change[value] = packet_change[value] - 4'(credit_last[pipe]);
+          cell_change[value] = cell_change[value] + 13'(credit_cells[pipe]);
+        end
+        if (depart_seen[pipe] & (depart_epoch[pipe] == value[0])) begin
+          cell_change[value] = cell_change[value] - 13'(depart_cells[pipe]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (power_on & reset_end) begin
       packets <= '0;
       cells <= '0;
     end else begin
       for (int value = 0; value < 2; value++) begin
-        logic [COUNT_BITS-1:0] packet_sum;
-        logic [COUNT_BITS-1:0] cell_sum;
-        packet_sum = packets[value];
-        cell_sum = cells[value];
-        for (int pipe = 0; pipe < PIPES; pipe++) begin
-          if (admit_seen[pipe] & (admit_epoch == value[0])) begin
-            packet_sum = packet_sum + 1'b1;
-          end
-          if (credit_seen[pipe] & (credit_epoch[pipe] == value[0])) begin
-            packet_sum = packet_sum - COUNT_BITS'(credit_last[pipe]);
-            cell_sum = cell_sum + COUNT_BITS'(credit_cells[pipe]);
-          end
-          if (depart_seen[pipe] & (depart_epoch[pipe] == value[0])) begin
-            cell_sum = cell_sum - COUNT_BITS'(depart_cells[pipe]);
-          end
-        end
-        packets[value] <= packet_sum;
-        cells[value] <= cell_sum;
+        packets[value] <= packets[value] + COUNT_BITS'(signed'(packet_change[value]));
+        cells[value] <= cells[value] + COUNT_BITS'(signed'(cell_change[value]));
       end
     end
   end
 
-  // The epoch and the hold. A power-on clears the epoch; the end of any
-  // other core reset inverts it when the other value is drained, and sets the
-  // hold otherwise. Outside a core reset, the hold ends in the first cycle in
-  // which a value is drained, the other value first. The epoch flop is not
-  // reset like the others, because it must survive a core reset.
+  // Choose the epoch at the end of a core reset
+  // Without a drained value the hold starts, and it ends in the first cycle
+  // outside a core reset with one, the other value first. The epoch and the
+  // hold survive a core reset, so only a power-on resets them.
   always_ff @(posedge core_clk) begin
     if (reset_end) begin
       if (power_on) begin
