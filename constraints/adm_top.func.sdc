@@ -54,11 +54,16 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 # the flow times their paths at speed and repairs hold on the shift paths.
 # The 250 ps outside leave the top about 450 ps to spread them over the die
 # within the 700 ps that the partitions assume at their scan pins.
-set ports [get_ports {scan_en scan_mode scan_in[*]}]
+# scan_in[6] and scan_out[6] belong to the ahb_clk chain and count from
+# ahb_clk (below).
+set ahb_scan_in [get_ports {scan_in[6]}]
+set ahb_scan_out [get_ports {scan_out[6]}]
+set ports [delete_from_list [get_ports {scan_en scan_mode scan_in[*]}] $ahb_scan_in]
 set_input_delay {*}$core_outside -max 250 $ports
 set_input_delay {*}$core_outside -min 0 $ports
-set_output_delay {*}$core_outside -max 250 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set ports [delete_from_list [get_ports {scan_out[*]}] $ahb_scan_out]
+set_output_delay {*}$core_outside -max 250 $ports
+set_output_delay {*}$core_outside -min 0 $ports
 
 # ahb_clk: AHB-Lite slave
 set ports [get_ports {ahb_hsel ahb_haddr[*] ahb_hwrite ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
@@ -72,13 +77,28 @@ set_output_delay {*}$ahb_outside -min 0 $ports
 set_input_delay {*}$ahb_outside -max 1000 [get_ports ahb_rst_n]
 set_input_delay {*}$ahb_outside -min 0 [get_ports ahb_rst_n]
 
+# ahb_clk: the ports of the ahb_clk scan chain
+# Chain 6 (SCAN_CHAINS in flow/adm_top/config.mk) runs through ahb_clk flops
+# only: scan_in[6] feeds its first flop, and scan_out[6] is its last flop's
+# QN, which toggles in this mode too. Counted from ahb_clk, both port paths
+# stay on one clock and keep their hold checks, which the hold false paths
+# between the clocks below would otherwise cut. They take the 250 ps of the
+# other scan ports.
+set_input_delay {*}$ahb_outside -max 250 $ahb_scan_in
+set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
+set_output_delay {*}$ahb_outside -max 250 $ahb_scan_out
+set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
+
 # Crossings between core_clk and ahb_clk
 # A level crosses through the two-flop synchronizer of rtl/adm_sync.sv. The
 # request bus of the AHB side and the read data of the core side are loaded
 # with their level and then held, so each is stable for at least two cycles
 # of the receiving clock before the synchronized level qualifies it. Each
 # direction is bounded to one period of the receiving clock, which keeps a
-# bus settled a full cycle before its level is seen.
+# bus settled a full cycle before its level is seen. Every port counts from
+# the clock of the registers behind it, so no port path is a crossing, except
+# scan_en, held at 0 in sign-off, whose at-speed paths in the flow also reach
+# the ahb_clk flops' scan enables.
 
 # AHB to core within one core_clk period
 set_max_delay -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk] 1176

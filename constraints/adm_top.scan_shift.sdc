@@ -36,17 +36,32 @@ set ports [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$ahb_outside -max 4000 $ports
 set_output_delay {*}$ahb_outside -min 0 $ports
 
+# The ahb_clk scan chain's ports at 40% of the shift period
+# Chain 6 (SCAN_CHAINS in flow/adm_top/config.mk) runs through ahb_clk flops
+# only: scan_in[6] feeds its first flop, and scan_out[6] is its last flop's
+# QN. Counted from ahb_clk, both port paths stay on one clock and keep their
+# hold checks, which the hold false paths between the clocks below would
+# otherwise cut.
+set ahb_scan_in [get_ports {scan_in[6]}]
+set ahb_scan_out [get_ports {scan_out[6]}]
+set_input_delay {*}$ahb_outside -max 4000 $ahb_scan_in
+set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
+set_output_delay {*}$ahb_outside -max 4000 $ahb_scan_out
+set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
+
 # Every other port at 40% of the shift period
-set ports [delete_from_list [all_inputs] [concat $clock_ports $ahb_ports [get_ports {scan_en scan_mode}]]]
+set ports [delete_from_list [all_inputs] [concat $clock_ports $ahb_ports $ahb_scan_in [get_ports {scan_en scan_mode}]]]
 set_input_delay {*}$core_outside -max 4000 $ports
 set_input_delay {*}$core_outside -min 0 $ports
-set ports [get_ports {verdict*_valid verdict*_data[*] pool_status[*] scan_out[*]}]
+set ports [delete_from_list [get_ports {verdict*_valid verdict*_data[*] pool_status[*] scan_out[*]}] $ahb_scan_out]
 set_output_delay {*}$core_outside -max 4000 $ports
 set_output_delay {*}$core_outside -min 0 $ports
 
 # Crossings between core_clk and ahb_clk
 # The functional crossings keep their synchronizers in shift, and the two
 # clocks stay asynchronous. Each direction is bounded to one shift period.
+# Every port counts from the clock of the registers behind it, so no port
+# path is a crossing.
 
 # AHB to core within one shift period
 set_max_delay -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk] 10000

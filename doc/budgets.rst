@@ -125,11 +125,16 @@ from the mean clock arrival of each port's clock. Every minimum delay is
      - in
      - 588
      - 4000
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
      - in, out
      - 250
      - 4000 (``scan_en`` and ``scan_mode`` held at 1)
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``ahb_clk``
+     - in, out
+     - 250
+     - 4000
    * - ``ahb_*`` but the reset
      - ``ahb_clk``
      - in, out
@@ -150,6 +155,15 @@ within the 700 ps that their own constraints assume. At 470 ps (40% of the
 period) ``scan_en`` missed the east registers by 82 ps and ``scan_mode`` the
 pool's scan pin by 70 ps at placement.
 
+Each scan chain's ports count from the clock of its flops (``SCAN_CHAINS``
+in ``flow/adm_top/config.mk``). Chains 0 to 5 run on ``core_clk``. Chain 6
+is the 107 ``ahb_clk`` flops of the AHB slave: ``scan_in[6]`` feeds its
+first flop and ``scan_out[6]`` is its last flop's output, so both count from
+``ahb_clk`` and their paths keep a hold check. Counted from ``core_clk``
+they were crossings, whose hold the false paths below remove, and
+``scan_out[6]`` then changed about 380 ps (SS) and 230 ps (FF), less its
+clock-to-output, before the edge from which its 0 ps minimum counted.
+
 Paths between ``core_clk`` and ``ahb_clk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock
 (1176 ps into the core, 2000 ps into the AHB side, 10 ns in ``scan_shift``),
@@ -157,4 +171,8 @@ with no hold check. A level crosses through a two-flop synchronizer. The
 held request bus and read data are stable for at least two cycles of the
 receiving clock before the synchronized level qualifies them, so the bound
 keeps a bus settled a full cycle before its level is seen.
+No port path is among them, since every port counts from the clock of the
+registers behind it. Only ``scan_en``, which sign-off holds in both modes,
+also reaches the ``ahb_clk`` flops' scan enables in the flow's timing of
+``func``.
 

@@ -1,7 +1,6 @@
-# adm_top sign-off settings shared by the released top (adm_top.toml) and
-# the top over the ECO'd pool (adm_top_eco.toml): budgets, modes, memories,
-# the pipe's views, crossings and the listed exceptions. Each file names its
-# design, its files and the pool's views.
+# adm_top sign-off settings: budgets, modes, memories, the pipe's views,
+# crossings and the listed exceptions. adm_top.toml names the design, its
+# files and the pool's views.
 
 # Budgets that the top's limits leave to the implementation, in doc/budgets.rst
 [[timing.port]]
@@ -76,12 +75,6 @@ scheme = "static"
 from = ["u_pipe*.cfg_rdata", "u_pipe*.xbar_res_data"]
 to = ["u_bridge_core.read_data", "u_crossbar.merge_data"]
 reason = "reserved read-back bits 20 to 31 and the clamped sign bit 32 of each egress result, tied inside the pipe (its [[allow]] constant_output entries), so the pipe's view gives them no clock"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.*"]
-to = ["scan_out"]
-reason = "the last flop of the ahb_clk scan chain (chain 6, all of whose flops are in u_ahb_slave) drives scan_out[6], whose output budget counts from core_clk; scan_en is held low in func, so the path carries no data there, and it is timed in scan_shift. The chain is stitched by location after global placement, so which u_ahb_slave flop ends it follows the placement: u_ahb_slave.access_addr[2] on the top built for make signoff of 47d4888, u_ahb_slave.request_wdata[11] on an earlier build"
 
 # The AHB slave decodes only the transfer's active bit
 [[allow]]
