@@ -409,7 +409,11 @@ crossing between the two is inside the block, so balance ``ahb_clk`` only
 against the AHB fabric that drives the block.
 
 In scan shift both clocks run at 10 ns with the same waveform, so drive them
-in phase from one tester clock.
+in phase from one tester clock. The ``ahb_clk`` chain's ports,
+``scan_in[6]`` and ``scan_out[6]``, count from the mean ``ahb_clk`` arrival
+above, and the other scan ports from ``core_clk``'s, about 380 ps (SS) and
+230 ps (FF) later: from one tester clock, ``scan_out[6]`` changes that much
+earlier than the other scan outputs ("Port budgets").
 
 Port budgets
 ------------
@@ -470,10 +474,15 @@ budgets", section "Top-level ports", derives them.
      - 1000 in
      - 4000
      - your reset register on ``ahb_clk``
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
      - 250 in and out
      - 4000, with ``scan_en`` and ``scan_mode`` held at 1
+     - test controller
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``ahb_clk``
+     - 250 in and out
+     - 4000
      - test controller
 
 Every port also assumes the following outside the block:
@@ -490,6 +499,11 @@ function. Sign-off reads ``constraints/func_test_off.sdc`` after the
 functional SDC for that reason, and the 250 ps apply only to the flow's hold
 repair on the shift paths.
 
+``scan_in[6]`` and ``scan_out[6]`` carry the ``ahb_clk`` chain ("Scan"), so
+their edge is the block's mean ``ahb_clk`` arrival, not its ``core_clk``
+one: ``scan_out[6]`` may change from that edge on, so capture it with a
+register clocked there, and drive ``scan_in[6]`` against it too.
+
 In the release run, timed on the partitions' views at SS, the worst setup
 path of the top level is a port path, from ``credit2_valid`` to the east
 registers, with 59.9 ps of slack, and the worst hold path at FF is also
@@ -502,8 +516,9 @@ Resets
 Both resets are active low and synchronous to their own clock, and the
 block has no asynchronous reset. Keep both clocks running whenever a
 reset is low, and drive each reset from a register on its own clock, within
-the budget above. "Bisoke-ADM interface", section "Resets", gives the exact
-cycle rules.
+the budget above. Outside reset, either clock may stop between transfers. An
+access to a core register waits while ``core_clk`` is stopped.
+"Bisoke-ADM interface", section "Resets", gives the exact cycle rules.
 
 .. list-table::
    :header-rows: 1
@@ -526,13 +541,12 @@ cycle rules.
 
 After a core reset, a descriptor, credit or departure is accepted from the
 fourth cycle after the last low cycle of ``core_rst_n``. ``pool_status`` is
-undefined from the first cycle in which the reset acts until the sixth cycle
-after the pin rises, so the egress scheduler must ignore it then. An AHB
-access to a core register that is waiting when the core reset acts ends with
-ERROR, and one that starts during the reset or within 12 ``ahb_clk`` cycles
-after ``core_rst_n`` rises may end with ERROR, without effect. After an AHB
-reset, an access in the first ``ahb_clk`` cycle after ``ahb_rst_n`` rises is
-served normally.
+undefined in cycles ``t + 3`` to ``L + 5``, where ``t`` is the first and ``L``
+the last cycle in which ``core_rst_n`` is low, so the egress scheduler must
+ignore it then. Around a core reset, an AHB access to a core register may end
+with ERROR, without effect (interface, "Resets", gives the window). After an
+AHB reset, an access in the first ``ahb_clk`` cycle after ``ahb_rst_n`` rises
+is served normally.
 
 The cell buffer manager must copy the epoch bit of a packet's SOP verdict
 (``verdictN_data[23]``) into bit 15 of each credit and departure for that
@@ -552,9 +566,10 @@ cells admitted before each, so costs admission until the buffer manager has
 returned one value's cells. A credit or departure that the buffer manager
 loses, or one it invents, leaves a count off for good, and the hold that
 then follows the next such reset ends only at a power-on. When ``ahb_rst_n``
-is low at any time during a core reset, the epoch becomes 0 and both values'
-counts are cleared. The epoch, the hold and the counts have no other reset,
-so they stay unknown until the first core reset that overlaps an AHB reset.
+is low for at least two ``core_clk`` periods plus one ``ahb_clk`` period, all
+while ``core_rst_n`` is low, the epoch becomes 0 and both values' counts are
+cleared. The epoch, the hold and the counts have no other reset, so they stay
+unknown until the first core reset that contains such an AHB reset.
 
 At power-on:
 
@@ -567,18 +582,19 @@ At power-on:
    the overlap has already set the epoch.
 4. Read ``ID`` at any time after ``ahb_rst_n`` rises, since the AHB side
    answers it alone. Access the other registers from 12 ``ahb_clk`` cycles
-   after ``core_rst_n`` rises.
+   or 5 ``core_clk`` cycles after ``core_rst_n`` rises, whichever is later.
 5. Send traffic from the fourth core cycle after the last low cycle of
    ``core_rst_n``.
 
 Later, you can reset either domain alone at any time, and a core reset can
 be as short as one cycle. A core reset alone returns every configuration
 register to its reset value, so software must write the configuration again.
-An AHB reset alone leaves the traffic untouched. Assert ``ahb_rst_n`` during
-a core reset only at power-on, or when the buffer holds no cell that this
-block admitted. Otherwise the counts are cleared and the epoch set to 0
-while the buffer still holds cells, and the releases of those cells admitted
-with epoch 0 would then be taken from the new balances.
+An AHB reset alone leaves the traffic untouched. Keep ``ahb_rst_n`` high
+from one ``ahb_clk`` cycle before ``core_rst_n`` falls until one ``core_clk``
+cycle after it rises, except at power-on or when the buffer holds no cell
+that this block admitted. Otherwise the counts can be cleared and the epoch
+set to 0 while the buffer still holds cells, and the releases of those cells
+admitted with epoch 0 would then be taken from the new balances.
 
 Scan
 ----
@@ -645,11 +661,10 @@ get a zero-wait OKAY, and SEQ is served as NONSEQ. The slave has no
 ``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs.
 
 ``ID`` is answered by the AHB side alone. Every other access waits for the
-core domain with ``ahb_hreadyout`` low, and a statistics read can wait for
-about 70 core cycles while its bank is busy with updates. Unused bits read as
-zero and ignore writes. "Bisoke-ADM interface", section "Configuration
-registers", gives the meaning of each field and the landing window of a
-write.
+core domain with ``ahb_hreadyout`` low. Unused bits read as zero and ignore
+writes. "Bisoke-ADM interface", section "Configuration
+registers", gives the meaning of each field, the longest data phase and the
+landing window of a write.
 
 .. list-table::
    :header-rows: 1
@@ -750,9 +765,8 @@ Apart from these, the runs left the following unchecked:
   look inside the partitions.
 * The memories are black boxes in the GDS, taken as their LEF pins, because
   the kit ships no layout for them.
-* Two crossing entries (the pipes' tied read-back bits and the end of the
-  ``ahb_clk`` chain at ``scan_out[6]``) are listed with a reason and were not
-  proved by sign-off.
+* One crossing entry (the pipes' tied read-back bits) is listed with a reason
+  and was not proved by sign-off.
 * Power comes from a simulation without cell delays, so glitch power is left
   out.
 * The clock report covers SS and FF, not TT.

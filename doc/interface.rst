@@ -9,7 +9,9 @@ number of cycles later. This document gives what you see at the ports and
 registers, in enough detail to predict every verdict, counter and status bit.
 
 All cycle numbers are ``core_clk`` cycles. A value "in cycle ``t``" is on the
-port during cycle ``t`` and is sampled at the rising edge that ends it.
+port during cycle ``t`` and is sampled at the rising edge that ends it. The
+rules hold at any ratio of the two clock periods, and where the ratio
+matters, a rule counts cycles of both clocks.
 
 Ports
 -----
@@ -409,7 +411,8 @@ port. The SOPs that enter all four pipes in one cycle form a batch.
      - ``s >= e + 13``
 
 The batch order starts at pipe ``(s - s0) mod 4`` and goes up, where ``s0`` is
-the first cycle in which a descriptor is accepted after the last core reset.
+the first accepted cycle after the last core reset (the fourth after its last
+low cycle), whether or not a descriptor arrives in it.
 The egress and pool checks of a batch take its requests in this order, each
 seeing the commits of those before it.
 
@@ -489,19 +492,27 @@ ignore writes.
 
 The alpha code ``k`` (0 to 7) gives alpha = 2^k / 16, from 1/16 to 8.
 
+In a build with ``EGRESS_CLASSES`` (in ``adm_pkg``) below 4, ``EGR_LIMIT[c]``
+of a missing class reads as 0 and ignores writes, and descriptors and
+departures must use a class below ``EGRESS_CLASSES``.
+
 A transfer with ``ahb_hsize`` other than word, to an address outside the map,
 or a write to a read-only register, gets a two-cycle ERROR response and has no
 effect. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY.
 
 Every other transfer goes to the core domain, with ``ahb_hreadyout`` low in its
-data phase until the core has answered. A write has taken effect in every
-partition before its data phase ends. A read of a statistics counter waits for
-a cycle in which the bank has no update, at most about 70 core cycles.
+data phase until the core has answered. Outside resets, the data phase lasts
+at most 12 ``core_clk`` plus 8 ``ahb_clk`` cycles. A write has taken effect in
+every partition before its data phase ends. A read of a statistics counter
+waits at most 64 core cycles for a cycle in which its bank has no update, and
+its data phase can be longer by as much.
 
 Configuration landing window
    A descriptor that enters after a write's data phase has ended uses the new
    value. One that enters during the data phase, or in the 16 core cycles
-   before it starts, may see either value. ``POOL_OCC`` and the statistics
+   before it starts, may see either value. Within the window, each pipe and
+   the pool switch to the new value at one edge and keep it, in the order of
+   the writes. ``POOL_OCC`` and the statistics
    counters return a value that they held at some core cycle during the data
    phase.
 
@@ -552,6 +563,8 @@ Core reset
    The reset clears every account, the ledger, the predictor's valid bits and
    the statistics counters, and returns the configuration registers to their
    reset values. The SRAMs keep their contents but read as zero until written.
+   ``pool_status`` is undefined in cycles ``t + 3`` to ``L + 5``, where ``t``
+   is the first and ``L`` the last cycle in which ``core_rst_n`` is low.
 
    Epoch. For each epoch value ``v`` the block keeps two counts over every
    transfer on its ports since the last power-on, also during a core reset
@@ -560,11 +573,16 @@ Core reset
    the credits with epoch ``v`` less the cells of the departures with epoch
    ``v``. Value ``v`` is free in cycle ``k`` when no such transfer carries it
    in cycle ``k - 1`` and both counts over the cycles before ``k`` are zero,
-   that is, when the buffer holds no cell admitted with it. With ``L`` the
-   last cycle in which ``core_rst_n`` is low:
+   that is, when the buffer holds no cell admitted with it.
 
-   - When an AHB reset is active at any time during the core reset (the
-     power-on case), the epoch is 0 from cycle ``L + 4`` and both counts of
+   A core reset counts as a power-on when ``ahb_rst_n`` is low for at least
+   two ``core_clk`` periods plus one ``ahb_clk`` period, all while
+   ``core_rst_n`` is low. It does not when ``ahb_rst_n`` stays high from one
+   ``ahb_clk`` cycle before ``core_rst_n`` falls until one ``core_clk`` cycle
+   after it rises. In between, either can happen. With ``L`` the last cycle in
+   which ``core_rst_n`` is low:
+
+   - After a power-on, the epoch is 0 from cycle ``L + 4`` and both counts of
      both values are cleared.
    - Otherwise, if the other value is free in cycle ``L + 3``, the epoch
      inverts from cycle ``L + 4``.
@@ -580,17 +598,22 @@ Core reset
    a check after the last core reset: cells admitted before any earlier core
    reset never share it, however many resets come between.
 
-   An AHB access to the core that is waiting when the core reset acts ends with
-   ERROR. Accesses that start while the core is in reset, or within 12
-   ``ahb_clk`` cycles after ``core_rst_n`` rises, may end with ERROR, and have
-   no effect when they do. Later accesses are served.
+   An AHB access to the core that is waiting when ``core_rst_n`` falls may
+   end with ERROR, and one still waiting three ``ahb_clk`` cycles after the
+   reset acts ends with ERROR. Accesses that start while ``core_rst_n`` is
+   low, or within 12 ``ahb_clk`` cycles or 5 ``core_clk`` cycles after it
+   rises, whichever is later, may end with ERROR, and have no effect when
+   they do. This window lasts at least until 9 ``core_clk`` plus 9
+   ``ahb_clk`` cycles after ``core_rst_n`` falls, which matters after a short
+   core reset. Later accesses are served.
 
 AHB reset
    ``ahb_rst_n`` resets the AHB-side registers at the next ``ahb_clk`` edge and
    the core side of the AHB bridge through a synchronizer. A pending counter
    read is abandoned. Configuration registers, accounts and traffic are not
    affected. An access in the first ``ahb_clk`` cycle after ``ahb_rst_n``
-   rises is served normally.
+   rises is served normally, once the bridge has restarted, and its data
+   phase lasts at most 20 ``core_clk`` plus 17 ``ahb_clk`` cycles.
 
 Partition ports
 ---------------
