@@ -57,7 +57,10 @@
       "+test=directed_b",
       "+test=registers",
       "+test=directed_c",
-      "+test=pool_status"
+      "+test=pool_status",
+      "+test=epoch_exact,epoch_rules",
+      "+test=epoch_traffic_quiet,epoch_traffic_busy,epoch_traffic_third",
+      "+test=ahb_after_reset,packet_limit"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_pool"

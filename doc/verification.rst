@@ -101,6 +101,12 @@ or ``BENCH FAIL``. A watchdog stops a run that goes past its cycle limit.
 Runs
 ----
 
+A run names one test or several with commas between them, which run one
+after the other with a power-on (a core reset with an AHB reset inside it)
+before each but the first. Sign-off takes at most twelve runs, so the new
+tests share runs; each test also runs alone, for example
+``+test=epoch_rules``.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,8 +129,10 @@ Runs
    * - ``+test=core_reset``
      - A four-cycle core reset in mid-traffic with cells buffered, releases
        with the old epoch afterwards, a descriptor, credit and departure in
-       the cycle before the first accepted cycle and in it, orphan EOPs of
-       packets from before the reset, then every limit in turn (ingress cells,
+       the cycle before the first accepted cycle and in it (releases of two
+       real packets, so that the epoch counts stay exact), orphan EOPs of
+       packets from before the reset, whose cells the buffer manager still
+       returns, then every limit in turn (ingress cells,
        ingress packets, egress, pool). Then a one-cycle core reset while a
        counter read waits for a busy bank, which must end with ERROR. Last,
        accesses that start during a core reset and just after it, which may
@@ -171,7 +179,56 @@ Runs
        past 32,768 cells), ``reset_drops_adjustments`` (a one-cycle core
        reset while EOP adjustments are in flight) and ``config_after_reset``
        (each configuration register is written just before a core reset, and
-       the read-back and SOPs on every pipe must then show its reset value).
+       the read-back and SOPs on every pipe must then show its reset value;
+       the buffer manager returns every packet before each reset, so that no
+       epoch hold follows). A power-on separates the other cases.
+     -
+   * - ``+test=pool_status``
+     - Each pool walks from empty to no free space and back through 65, 64,
+       63, 1 and 0 free cells with admitted and ended packets, at four pool
+       sizes, and every byte of ``pool_status`` and every ``POOL_OCC`` is
+       checked by hand at each point. Then a core reset with every pool near
+       full, empty pools set to 0, 1, 63, 64 and 65 cells by their size alone,
+       and the walk again after the reset.
+     -
+   * - ``+test=epoch_exact,epoch_rules``
+     - ``epoch_exact``: a packet admitted with epoch 0, two one-cycle core
+       resets 20 cycles apart, then its credit and departure with epoch 0,
+       which must be discarded (``POOL_OCC[0]`` reads 0 and the next SOPs see
+       a clean account). ``epoch_rules``: eight holds, each ended by the other
+       value (epoch inverts), the current value (epoch stays) or both in one
+       cycle, with a probe SOP in every cycle around the end; each pipe gives
+       the last transfer once as a departure and once as a credit, with only
+       the cell count or only the packet count left before it; the releases
+       in the hold must leave the accounts untouched. Then a credit in the
+       cycle before the reset ends and an SOP verdict in the last reset cycle,
+       which keep a value from being free; a value that becomes free while a
+       second core reset acts on a hold; a hold that ends in the cycles
+       between ``core_rst_n`` falling and the reset acting; a power-on during
+       a hold, with transfers in its last two cycles, after which two core
+       resets invert the epoch.
+     -
+   * - ``+test=epoch_traffic_quiet,epoch_traffic_busy,epoch_traffic_third``
+     - Descriptors at 90% of each pipe's rate for 600 cycles, every admitted
+       packet returned 400 to 900 cycles after its SOP verdict, and two-cycle
+       core resets with cells of earlier epochs in the buffer: two resets 50
+       cycles apart after the traffic (the epoch stays after a one-cycle
+       hold); 150 cycles of admissions between the two resets, then SOPs at
+       30% through the hold that follows (it ends when the first value has
+       returned); the same with a third reset during the hold. Once every cell
+       is back, every ``POOL_OCC`` and 32 ingress and 32 egress accounts must
+       hold no cell.
+     -
+   * - ``+test=ahb_after_reset,packet_limit``
+     - ``ahb_after_reset``: both resets low for 12 cycles of each clock with
+       ``ahb_rst_n`` rising 40 core cycles after ``core_rst_n`` (the run's own
+       power-on first), then the same with ``ahb_rst_n`` falling in the fifth
+       cycle of the core reset; after each, one read of ``ING_LIMIT[3]``, write
+       of it or read of ``ID`` in the first to seventh AHB cycle after
+       ``ahb_rst_n`` rises must be served, and the write must take effect.
+       ``packet_limit``: 1, 2, 3 or 5 credits with ``last`` and no cells make
+       an empty account's packet balance negative, then three SOPs with
+       ``ING_PACKETS`` 0 (none admitted), 1 and 2.
      -
 
 Every run adds ``+period_ns=1.176``. ``ahb_clk`` runs at 2.0 ns with its first

@@ -267,13 +267,32 @@ package adm_model;
     // time and reset
     int cycle;
     bit rst_level[RING];
+    bit ahb_level[RING];
     bit reset_seen;
     int first_act;
     bit in_reset;
-    bit in_window;
     bit ahb_in_reset;
+    bit ahb_any_low;
+    int ahb_run;
+    int ahb_run_max;
+    int power_on_samples;
     bit epoch;
     int first_accepted;
+
+    // epoch hold and the counts of each epoch value since the last power-on:
+    // admitted SOP verdicts less last credits, credited less departed cells
+    bit hold;
+    longint epoch_packets[2];
+    longint epoch_cells[2];
+    bit epoch_carried[2];
+    int count_power_on;
+    int count_invert;
+    int count_hold_start;
+    int count_hold_invert;
+    int count_hold_keep;
+    int count_hold_cycles;
+    int count_hold_drop;
+    int count_hold_discard;
 
     // accounts
     int ing_cells[PIPES][ACCOUNTS];
@@ -330,12 +349,31 @@ package adm_model;
       reset_seen = 0;
       first_act = -1;
       in_reset = 1;
-      in_window = 1;
       ahb_in_reset = 0;
+      ahb_any_low = 0;
+      ahb_run = 0;
+      ahb_run_max = 0;
+      power_on_samples = 5;
       epoch = 0;
       first_accepted = 0;
-      for (int c = 0; c < RING; c++)
+      hold = 0;
+      for (int v = 0; v < 2; v++) begin
+        epoch_packets[v] = 0;
+        epoch_cells[v] = 0;
+        epoch_carried[v] = 0;
+      end
+      count_power_on = 0;
+      count_invert = 0;
+      count_hold_start = 0;
+      count_hold_invert = 0;
+      count_hold_keep = 0;
+      count_hold_cycles = 0;
+      count_hold_drop = 0;
+      count_hold_discard = 0;
+      for (int c = 0; c < RING; c++) begin
         rst_level[c] = 0;
+        ahb_level[c] = 0;
+      end
       clear_state();
     endfunction
 
@@ -608,7 +646,7 @@ package adm_model;
 
     // SOP entering in cycle n
 
-    function void enter_sop(packet_record item, int n);
+    function void enter_sop(packet_record item, int n, bit hold_drop);
       int slot_index;
       bit hit_old;
       bit hit_new;
@@ -657,6 +695,13 @@ package adm_model;
       // ingress check and commit
       ingress_check(item, cfg_old[slot_index], guaranteed_old, admit_old);
       ingress_check(item, cfg_new[slot_index], guaranteed_new, admit_new);
+
+      // the epoch hold drops the SOP as the ingress check would, flag as usual
+      if (hold_drop) begin
+        admit_old = 0;
+        admit_new = 0;
+        count_hold_drop++;
+      end
       choice = settle(item, {guaranteed_old, admit_old}, {guaranteed_new, admit_new},
                       {item.hint[12], item.hint[14:13] != 2'd1}, hint_ok, "ingress outcome {guaranteed, admit}");
       item.guaranteed = choice[1];
@@ -914,9 +959,96 @@ package adm_model;
       return word;
     endfunction
 
+    // Epoch value v is free in this cycle when no transfer carried it in the
+    // cycle before and both its counts over the earlier cycles are zero.
+    function bit epoch_free(bit v);
+      return !epoch_carried[v] && epoch_packets[v] == 0 && epoch_cells[v] == 0;
+    endfunction
+
+    // Epoch and hold of cycle n + 1. Cycle n is the last of a core reset
+    // (L + 3) when the pin was low in n - 3 and high in n - 2, and it is in a
+    // core reset when the pin was low in n - 3.
+    function void decide_epoch(int n, output bit next_epoch, output bit next_hold, output bit power_clear);
+      bit reset_end;
+      bit in_core_reset;
+      next_epoch = epoch;
+      next_hold = hold;
+      power_clear = 0;
+      in_core_reset = !level(n - 3);
+      reset_end = n >= 3 && !level(n - 3) && level(n - 2);
+      if (hold)
+        count_hold_cycles++;
+      if (reset_end) begin
+        if (!ahb_in_reset && ahb_any_low)
+          fail("ahb_rst_n was low around the core reset, but not long enough within it to make a power-on");
+        if (ahb_in_reset) begin
+          next_epoch = 0;
+          next_hold = 0;
+          power_clear = 1;
+          count_power_on++;
+        end else if (epoch_free(!epoch)) begin
+          next_epoch = !epoch;
+          next_hold = 0;
+          count_invert++;
+        end else begin
+          if (!hold)
+            count_hold_start++;
+          next_hold = 1;
+        end
+      end else if (hold && !in_core_reset) begin
+        if (epoch_free(!epoch)) begin
+          next_epoch = !epoch;
+          next_hold = 0;
+          count_hold_invert++;
+        end else if (epoch_free(epoch)) begin
+          next_hold = 0;
+          count_hold_keep++;
+        end
+      end
+    endfunction
+
+    // Count the transfers on the ports in the current cycle: SOP verdicts with
+    // admit, credits and departures, also while not accepted and discarded. A
+    // power-on clears the counts at the end of its last reset cycle, together
+    // with what that cycle carries.
+    function void count_transfers(bit power_clear);
+      bit e;
+      for (int v = 0; v < 2; v++)
+        epoch_carried[v] = 0;
+      if (power_clear) begin
+        for (int v = 0; v < 2; v++) begin
+          epoch_packets[v] = 0;
+          epoch_cells[v] = 0;
+        end
+        return;
+      end
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (verdict_valid[pipe] && !verdict_data[pipe][22] && verdict_data[pipe][15]) begin
+          e = verdict_data[pipe][23];
+          epoch_packets[e]++;
+          epoch_carried[e] = 1;
+        end
+        if (in_credit_valid[pipe]) begin
+          e = in_credit_data[pipe][15];
+          if (in_credit_data[pipe][14])
+            epoch_packets[e]--;
+          epoch_cells[e] += in_credit_data[pipe][8:0];
+          epoch_carried[e] = 1;
+        end
+        if (in_depart_valid[pipe]) begin
+          e = in_depart_data[pipe][15];
+          epoch_cells[e] -= in_depart_data[pipe][9:0];
+          epoch_carried[e] = 1;
+        end
+      end
+    endfunction
+
     // Advance over cycle n, with the inputs of that cycle filled in
 
     function void step(int n);
+      bit next_epoch;
+      bit next_hold;
+      bit power_clear;
       bit accepted;
       int slot_index;
       int held[CLASSES];
@@ -929,14 +1061,26 @@ package adm_model;
       rst_level[slot_index] = in_rst_n;
       accepted = level(n - 3);
 
-      // note an AHB reset that overlaps the core reset
-      if (!in_rst_n || !accepted) begin
-        if (!in_window)
-          ahb_in_reset = 0;
-        if (!in_ahb_rst_n)
-          ahb_in_reset = 1;
+      // A core reset is a power-on when ahb_rst_n is low for two core_clk
+      // periods plus one ahb_clk period, all while core_rst_n is low, that is
+      // in power_on_samples successive cycles of the pin's low run. It is not
+      // when ahb_rst_n stays high from one ahb_clk cycle before the pin falls
+      // until one core_clk cycle after it rises: high in every cycle from two
+      // before the first low one to two after the last.
+      if (!in_rst_n) begin
+        if (level(n - 1)) begin
+          ahb_any_low = !ahb_level[(n + RING - 1) % RING] || !ahb_level[(n + RING - 2) % RING];
+          ahb_run = 0;
+          ahb_run_max = 0;
+        end
+        ahb_run = in_ahb_rst_n ? 0 : ahb_run + 1;
+        if (ahb_run > ahb_run_max)
+          ahb_run_max = ahb_run;
       end
-      in_window = !in_rst_n || !accepted;
+      if (!in_rst_n || !level(n - 1) || !level(n - 2))
+        ahb_any_low |= !in_ahb_rst_n;
+      ahb_level[slot_index] = in_ahb_rst_n;
+      ahb_in_reset = ahb_run_max >= power_on_samples;
       if (!accepted)
         in_reset = 1;
 
@@ -952,11 +1096,13 @@ package adm_model;
       // first accepted cycle after a reset
       if (accepted && in_reset) begin
         in_reset = 0;
-        epoch = ahb_in_reset ? 1'b0 : ~epoch;
         first_accepted = n;
       end
 
-      // descriptors
+      // epoch and hold of the next cycle
+      decide_epoch(n, next_epoch, next_hold, power_clear);
+
+      // descriptors; an SOP is dropped when the hold is on in the next cycle
       slot_cycle[slot_index] = n;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         slot[slot_index][pipe] = null;
@@ -985,15 +1131,17 @@ package adm_model;
         if (item.eop)
           enter_eop(item, n);
         else
-          enter_sop(item, n);
+          enter_sop(item, n, next_hold);
         slot[slot_index][pipe] = item;
       end
 
-      // credits and departures
+      // credits and departures of another epoch or during the hold are discarded
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         if (accepted && in_credit_valid[pipe]) begin
           if (in_credit_data[pipe][15] != epoch) begin
             count_stale++;
+          end else if (hold) begin
+            count_hold_discard++;
           end else begin
             schedule_value(n + 2, UPD_ING_CELLS, pipe, int'(in_credit_data[pipe][13:9]),
                            -int'(in_credit_data[pipe][8:0]));
@@ -1005,6 +1153,8 @@ package adm_model;
         if (accepted && in_depart_valid[pipe]) begin
           if (in_depart_data[pipe][15] != epoch) begin
             count_stale++;
+          end else if (hold) begin
+            count_hold_discard++;
           end else begin
             schedule_value(n + 2, UPD_EGRESS, pipe, int'(in_depart_data[pipe][14:10]),
                            -int'(in_depart_data[pipe][9:0]));
@@ -1028,6 +1178,7 @@ package adm_model;
         if (n - LATENCY >= 0 && slot_cycle[(n - LATENCY) % RING] == n - LATENCY) begin
           item = slot[(n - LATENCY) % RING][pipe];
           if (item != null) begin
+            item.epoch = epoch;
             verdict_valid[pipe] = 1;
             verdict_data[pipe] = item.verdict();
             verdict_loose[pipe] = item.loose;
@@ -1035,8 +1186,13 @@ package adm_model;
         end
       end
 
+      // count this cycle's transfers for each epoch value
+      count_transfers(power_clear);
+      epoch = next_epoch;
+      hold = next_hold;
+
       // expected pool status of this cycle
-      judge_status = reset_seen && n > first_act + 1 && level(n - 4) && level(n - 5) && level(n - 6);
+      judge_status = reset_seen && n > first_act + 1 && level(n - 3) && level(n - 4) && level(n - 5);
       if (n >= 4) begin
         for (int p = 0; p < CLASSES; p++)
           held[p] = pool_held[(n - 2) % RING][p];

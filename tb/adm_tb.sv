@@ -133,11 +133,15 @@ module adm_tb;
     bit admitted;
     bit epoch;
     bit released;
+    bit eop_lost;
+    int cells;
     function new();
       verdict_seen = 0;
       admitted = 0;
       epoch = 0;
       released = 0;
+      eop_lost = 0;
+      cells = 0;
     endfunction
   endclass
 
@@ -146,6 +150,7 @@ module adm_tb;
     int cycle;
     bit eop;
     int tag;
+    bit [47:0] data;
     string label;
     bench_packet packet;
   endclass
@@ -252,6 +257,10 @@ module adm_tb;
   int jumbo_percent = 4;
   int flow_sets = 128;
   int generator_tags = 56;
+  int desc_percent = 100;
+  int release_min = 0;
+  int release_max = 12;
+  bit release_sorted = 0;
   bench_packet open_packets[4][$];
   bit tag_busy[4][64];
   int flow_hash[4][64];
@@ -270,6 +279,9 @@ module adm_tb;
   int ahb_reset_cycles = 6;
   int ahb_cycle = 0;
   int ahb_last_rise = 0;
+  bit ahb_reset_hold = 0;
+  int ahb_rise_delay = 0;
+  int ahb_not_before = 0;
   int core_rise_cycle = 0;
 
   // Random numbers
@@ -383,9 +395,13 @@ module adm_tb;
 
   // Flows of the traffic generator
 
+  // The loops are kept rolled: Verilator would copy this body 256 times
+  // into every test that starts traffic.
   function automatic void make_flows();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
       for (int f = 0; f < 64; f++) begin
+        /*verilator unroll_disable*/
         flow_hash[p][f] = (rand_range(0, 127) << 7) | rand_range(0, flow_sets - 1);
         flow_in_port[p][f] = f % 8;
         flow_group[p][f] = (f / 8) % 4;
@@ -394,6 +410,7 @@ module adm_tb;
         flow_cells[p][f] = rand_range(0, 99) < 70 ? rand_range(1, 6) : rand_range(7, 40);
         flow_header[p][f] = rand_range(0, 99) < 30;
       end
+    end
   endfunction
 
   function automatic int packet_length(int pipe, int f);
@@ -508,12 +525,16 @@ module adm_tb;
     sent_descriptor item;
     desc_valid[pipe] = 1'b1;
     desc_data[pipe] = data;
-    if (!accepted(n))
+    if (!accepted(n)) begin
+      if (packet != null && data[47])
+        eop_lost(packet, n);
       return;
+    end
     item = new;
     item.cycle = n;
     item.eop = data[47];
     item.tag = int'(data[46:41]);
+    item.data = data;
     item.label = label;
     item.packet = packet;
     pending[pipe].push_back(item);
@@ -530,7 +551,7 @@ module adm_tb;
     if (packet.released)
       return;
     packet.released = 1;
-    delay = rand_range(0, 12);
+    delay = rand_range(release_min, release_max);
 
     // credits, last one returns the packet
     left = cells;
@@ -541,7 +562,7 @@ module adm_tb;
       item = new;
       item.not_before = n + delay;
       item.data = credit_word(packet.epoch, i == pieces - 1, packet.in_port, packet.group, part);
-      credit_queue[packet.pipe].push_back(item);
+      queue_release(1, packet.pipe, item);
     end
 
     // departures from the egress queue
@@ -551,10 +572,76 @@ module adm_tb;
       part = i == pieces - 1 ? left : rand_range(1, left);
       left -= part;
       item = new;
-      item.not_before = n + rand_range(0, 12);
+      item.not_before = n + rand_range(release_min, release_max);
       item.data = depart_word(packet.epoch, packet.out_port, packet.traffic_class, part);
-      depart_queue[packet.out_port >> 3].push_back(item);
+      queue_release(0, packet.out_port >> 3, item);
     end
+  endfunction
+
+  // Keep a port's releases in order of their earliest cycle when asked to,
+  // so that long random delays do not queue behind each other.
+  function automatic void queue_release(bit credit, int pipe, release_item item);
+    int at;
+    if (credit) begin
+      at = credit_queue[pipe].size();
+      while (release_sorted && at > 0 && credit_queue[pipe][at - 1].not_before > item.not_before)
+        at--;
+      credit_queue[pipe].insert(at, item);
+    end else begin
+      at = depart_queue[pipe].size();
+      while (release_sorted && at > 0 && depart_queue[pipe][at - 1].not_before > item.not_before)
+        at--;
+      depart_queue[pipe].insert(at, item);
+    end
+  endfunction
+
+  // The buffer manager returns every admitted packet once, also when the
+  // block lost or orphaned its EOP in a core reset.
+  function automatic void eop_lost(bench_packet packet, int n);
+    packet.eop_lost = 1;
+    if (packet.verdict_seen && packet.admitted)
+      queue_releases(packet, cells_of(packet.length), n);
+  endfunction
+
+  // Scripted packets that the block admitted, for the buffer manager to
+  // return before a core reset that must find the buffer empty
+  bench_packet scripted_held[$];
+  bench_packet scripted_open[4][64];
+
+  function automatic void track_scripted(int pipe, sent_descriptor item, bit [23:0] word);
+    bench_packet packet;
+    int tag;
+    tag = item.tag;
+    if (!item.eop) begin
+      scripted_open[pipe][tag] = null;
+      if (!word[15])
+        return;
+      packet = new;
+      packet.pipe = pipe;
+      packet.tag = tag;
+      packet.in_port = int'(item.data[40:38]);
+      packet.group = int'(item.data[37:36]);
+      packet.out_port = int'(item.data[35:31]);
+      packet.traffic_class = int'(item.data[30:29]);
+      packet.verdict_seen = 1;
+      packet.admitted = 1;
+      packet.epoch = word[23];
+      packet.cells = int'(word[9:3]);
+      scripted_held.push_back(packet);
+      scripted_open[pipe][tag] = packet;
+    end else begin
+      packet = scripted_open[pipe][tag];
+      if (packet != null && !word[12])
+        packet.cells = int'(word[9:3]);
+      scripted_open[pipe][tag] = null;
+    end
+  endfunction
+
+  function automatic void forget_scripted();
+    scripted_held.delete();
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 64; t++)
+        scripted_open[p][t] = null;
   endfunction
 
   function automatic int releases_waiting();
@@ -610,7 +697,7 @@ module adm_tb;
     // generated traffic
     if (traffic_on || draining)
       for (int p = 0; p < 4; p++)
-        if (!desc_valid[p])
+        if (!desc_valid[p] && (desc_percent >= 100 || rand_range(0, 99) < desc_percent))
           generate_descriptor(p, n);
 
     // releases
@@ -653,8 +740,11 @@ module adm_tb;
     if (n >= 4 && !rst_history[(n - 4) % TRACE]) begin
       last_reset_act = n - 1;
       for (int p = 0; p < 4; p++)
-        while (pending[p].size() > 0 && pending[p][0].cycle <= n - 1)
-          void'(pending[p].pop_front());
+        while (pending[p].size() > 0 && pending[p][0].cycle <= n - 1) begin
+          item = pending[p].pop_front();
+          if (item.packet != null && item.eop)
+            eop_lost(item.packet, n);
+        end
     end
     if (last_reset_act < 0)
       return;
@@ -677,17 +767,19 @@ module adm_tb;
       if (item.label != "") begin
         labeled[item.label] = verdict_data[p];
       end
-      if (item.packet == null)
+      if (item.packet == null) begin
+        track_scripted(p, item, verdict_data[p]);
         continue;
+      end
 
       // buffer manager
       if (!item.eop) begin
         item.packet.verdict_seen = 1;
         item.packet.admitted = verdict_data[p][15];
         item.packet.epoch = verdict_data[p][23];
-        if (item.packet.admitted && rand_range(0, 99) < early_percent)
+        if (item.packet.admitted && (rand_range(0, 99) < early_percent || item.packet.eop_lost))
           queue_releases(item.packet, cells_of(item.packet.length), n);
-      end else if (item.packet.verdict_seen && item.packet.admitted && !verdict_data[p][12]) begin
+      end else if (item.packet.verdict_seen && item.packet.admitted) begin
         queue_releases(item.packet, int'(verdict_data[p][9:3]), n);
       end
     end
@@ -830,15 +922,18 @@ module adm_tb;
       end
 
       #(AHB_PERIOD_NS / 8.0);
-      if (ahb_reset_cycles > 0) begin
+      if (ahb_reset_cycles > 0 || ahb_reset_hold) begin
         ahb_rst_n = 1'b0;
-        ahb_reset_cycles--;
+        if (ahb_reset_cycles > 0)
+          ahb_reset_cycles--;
       end else begin
-        if (!ahb_rst_n)
+        if (!ahb_rst_n) begin
           ahb_last_rise = ahb_cycle;
+          ahb_not_before = ahb_cycle + ahb_rise_delay;
+        end
         ahb_rst_n = 1'b1;
       end
-      if (ahb_address == null && ahb_rst_n && ahb_queue.size() > 0)
+      if (ahb_address == null && ahb_rst_n && ahb_queue.size() > 0 && ahb_cycle >= ahb_not_before)
         ahb_address = ahb_queue.pop_front();
       ahb_hsel = ahb_address != null;
       ahb_htrans = ahb_address != null ? ahb_address.trans : 2'b00;
@@ -941,6 +1036,55 @@ module adm_tb;
     while (ahb_cycle < target)
       @(posedge ahb_clk);
     idle(2);
+  endtask
+
+  // Power-on: a core reset of the given length with an AHB reset in its first
+  // cycles, which sets the epoch to 0 and clears the epoch counts. The AHB
+  // reset ends before the core reset, so the accesses after it wait only for
+  // the core.
+  task automatic power_on_reset(int length = 10);
+    int start;
+    start = cycle + 2;
+    core_reset(start, length);
+    wait_cycle(start);
+    ahb_reset_hold = 1;
+    wait_cycle(start + length - 3);
+    ahb_reset_hold = 0;
+    wait_cycle(start + length);
+    forget_scripted();
+    settle_after_reset();
+  endtask
+
+  // The buffer manager returns every scripted packet that the block admitted:
+  // one credit with last set and one departure of its cells, in its epoch.
+  task automatic return_scripted();
+    int start;
+    int credit_at[4];
+    int depart_at[4];
+    int last;
+    bench_packet packet;
+    start = cycle + 2;
+    last = start;
+    for (int p = 0; p < 4; p++) begin
+      credit_at[p] = start;
+      depart_at[p] = start;
+    end
+    foreach (scripted_held[i]) begin
+      packet = scripted_held[i];
+      post_credit(credit_at[packet.pipe], packet.pipe, packet.epoch, 1, packet.in_port, packet.group, packet.cells);
+      if (credit_at[packet.pipe] > last)
+        last = credit_at[packet.pipe];
+      credit_at[packet.pipe]++;
+      if (packet.cells > 0) begin
+        post_depart(depart_at[packet.out_port >> 3], packet.out_port >> 3, packet.epoch, packet.out_port,
+                    packet.traffic_class, packet.cells);
+        if (depart_at[packet.out_port >> 3] > last)
+          last = depart_at[packet.out_port >> 3];
+        depart_at[packet.out_port >> 3]++;
+      end
+    end
+    forget_scripted();
+    wait_cycle(last + 4);
   endtask
 
   task automatic wait_label(string label, output bit [23:0] word);
@@ -1111,13 +1255,15 @@ module adm_tb;
              releases_waiting());
     rise = start + 4;
 
-    // one descriptor, credit and departure just before and in the first accepted cycle
+    // one descriptor, credit and departure just before and in the first
+    // accepted cycle; the releases return before_reset and first_accepted,
+    // so that the epoch counts stay exact
     post_sop(rise + 2, 0, 61, 0, 0, 0, 0, 1, 256, 1, "before_first");
-    post_credit(rise + 2, 0, ~epoch_old, 1, 0, 0, 1);
-    post_depart(rise + 2, 0, ~epoch_old, 0, 0, 1);
+    post_credit(rise + 2, 0, epoch_old, 1, 1, 1, 1);
+    post_depart(rise + 2, 0, epoch_old, 1, 1, 1);
     post_sop(rise + 3, 1, 61, 0, 0, 0, 0, 1, 2 * 256, 2, "first_accepted");
     post_credit(rise + 3, 1, ~epoch_old, 1, 0, 0, 2);
-    post_depart(rise + 3, 1, ~epoch_old, 0, 0, 2);
+    post_depart(rise + 3, 0, ~epoch_old, 0, 0, 2);
     post_eop(rise + 5, 1, 61, 2 * 256, 2, "first_accepted_eop");
     wait_cycle(rise + 4);
     manager_on = 1;
@@ -1846,8 +1992,14 @@ module adm_tb;
     return 1 + (pipe * 53 + queue * 29 + 17) % 64;
   endfunction
 
-  // Core reset between cases
+  // Clean block between cases: a power-on, which also clears the epoch counts
+  // of the packets that the cases leave in the buffer
   task automatic reset_between_cases();
+    power_on_reset();
+  endtask
+
+  // A core reset alone, for a buffer that the manager has emptied
+  task automatic core_reset_between_cases();
     int start;
     start = cycle + 2;
     core_reset(start, 2);
@@ -2162,12 +2314,15 @@ module adm_tb;
     // Write each register just before a core reset. The partitions keep the
     // last bus values over the reset, so a replayed write would show in the
     // read-back or, for the copies in pipes 1 to 3, in the SOPs that follow.
+    // The buffer manager returns every packet before each reset, so that each
+    // reset finds the other epoch value free and no hold follows.
     case_begin("config_after_reset");
     errors_before = errors;
+    return_scripted();
     for (int i = 0; i < CFG_WORDS; i++)
       if (config_used(i)) begin
         write_config(i, i >= CFG_PORT_DEFAULT ? 5 : 0);
-        reset_between_cases();
+        core_reset_between_cases();
         ahb_expect(config_address(i), config_reset(i));
 
         // probe the group, class or port of the register on every pipe
@@ -2178,6 +2333,7 @@ module adm_tb;
           post_sop(start + 2, p, 2, i & 7, 0, 8 * p + 3, 0, 0, 0, 3, "");
         end
         wait_cycle(start + 20);
+        return_scripted();
       end
     reset_between_cases();
     expect_pools_empty("config_after_reset");
@@ -2453,6 +2609,815 @@ module adm_tb;
     case_end("pool_status_after_reset", errors_before);
   endtask
 
+  // Epoch cases
+
+  function automatic void expect_epoch(string label, bit value);
+    if (!labeled.exists(label))
+      error($sformatf("%s: no verdict", label));
+    else if (labeled[label][23] !== value)
+      error($sformatf("%s: verdict %s, expected epoch %0d", label, decode(labeled[label]), value));
+  endfunction
+
+  // Checks of labelled verdicts that have arrived already. They are
+  // functions, so that Verilator does not copy a waiting loop into every
+  // place that checks a verdict.
+  function automatic void check_verdict(string label, int admit, int reason, int flag, int predicted, int hit,
+                                        int cells);
+    bit [23:0] word;
+    if (!labeled.exists(label)) begin
+      error($sformatf("no verdict for %s", label));
+      return;
+    end
+    word = labeled[label];
+    if ((admit >= 0 && word[15] != admit[0]) || (reason >= 0 && word[14:13] != reason[1:0]) ||
+        (flag >= 0 && word[12] != flag[0]) || (predicted >= 0 && word[11] != predicted[0]) ||
+        (hit >= 0 && word[10] != hit[0]) || (cells >= 0 && word[9:3] != cells[6:0]))
+      error($sformatf("%s: verdict %s, expected admit %0d reason %0d flag %0d predicted %0d hit %0d cells %0d",
+                      label, decode(word), admit, reason, flag, predicted, hit, cells));
+  endfunction
+
+  // Check admit, reason, flag and epoch of a labelled verdict
+  function automatic void check_probe(string label, bit admit, bit flag, bit epoch);
+    check_verdict(label, admit, admit ? 0 : 1, flag, -1, -1, -1);
+    expect_epoch(label, epoch);
+  endfunction
+
+  // Fault 1, exact case: two one-cycle core resets with a packet of epoch 0
+  // in the buffer, then its credit and departure with epoch 0. The second
+  // reset must keep epoch 1, so both releases are discarded.
+  task automatic run_epoch_exact();
+    int start;
+    int errors_before;
+    int first;
+    int at;
+    case_begin("epoch_exact");
+    errors_before = errors;
+    start = cycle + 2;
+    post_sop(start, 1, 7, 2, 0, 20, 0, 1, length_of(10), 77, "exact_packet");
+    post_eop(start + 1, 1, 7, length_of(10), 77, "exact_packet_eop");
+    wait_cycle(start + 17);
+    check_verdict("exact_packet", 1, 0, 1, 0, 0, 10);
+    expect_epoch("exact_packet", 0);
+    first = cycle + 2;
+    core_reset(first, 1);
+    core_reset(first + 20, 1);
+    $display("  packet admitted with epoch 0 in cycle %0d, core resets in cycles %0d and %0d", start, first,
+             first + 20);
+    wait_cycle(first + 21);
+    settle_after_reset();
+    at = cycle + 2;
+    post_credit(at, 1, 0, 1, 2, 0, 10);
+    post_depart(at, 2, 0, 20, 0, 10);
+    $display("  credit and departure with epoch 0 in cycle %0d", at);
+    wait_cycle(at + 4);
+    expect_pool(0, 0, "after the releases of epoch 0");
+    start = cycle + 2;
+    post_sop(start, 1, 8, 2, 0, 20, 0, 1, length_of(16), 78, "exact_first");
+    post_sop(start + 1, 1, 9, 2, 0, 20, 0, 1, length_of(10), 79, "exact_second");
+    wait_cycle(start + 17);
+    check_verdict("exact_first", 1, 0, 1, 0, 0, 16);
+    check_verdict("exact_second", 1, 0, 0, 0, 0, 10);
+    expect_epoch("exact_first", 1);
+    expect_epoch("exact_second", 1);
+    expect_pool(0, 26, "after two SOPs");
+    case_end("epoch_exact", errors_before);
+  endtask
+
+  // Fault 2: a negative packet balance counts as zero in the packet limit
+  task automatic run_packet_limit();
+    int start;
+    int errors_before;
+    int balance;
+    int credits[4];
+    bit admit;
+    string label;
+    credits = '{1, 2, 5, 3};
+    for (int limit = 0; limit < 3; limit++) begin
+      case_begin($sformatf("packet_limit_%0d", limit));
+      errors_before = errors;
+      if (limit > 0)
+        power_on_reset();
+      for (int g = 0; g < 4; g++) begin
+        write_config(CFG_GUARANTEE + g, 16'hffff);
+        write_config(CFG_PACKETS + g, limit);
+      end
+      idle(20);
+
+      // pipe p: n credits with last set and no cells on account {p + 3, p}
+      // in successive cycles, then three SOPs in successive cycles
+      start = cycle + 2;
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < credits[p]; j++)
+          post_credit(start + j, p, 0, 1, p + 3, p, 0);
+        for (int i = 0; i < 3; i++)
+          post_sop(start + 8 + i, p, 10 + i, p + 3, p, 8 * ((p + 1) % 4) + i, i, 1, length_of(1 + 2 * i), 40 + i,
+                   $sformatf("limit_%0d_pipe_%0d_sop_%0d", limit, p, i));
+      end
+      wait_cycle(start + 30);
+      for (int p = 0; p < 4; p++) begin
+        balance = -credits[p];
+        for (int i = 0; i < 3; i++) begin
+          admit = (balance < 0 ? 0 : balance) < limit;
+          label = $sformatf("limit_%0d_pipe_%0d_sop_%0d", limit, p, i);
+          check_verdict(label, admit, admit ? 0 : 1, 1, 0, 0, 1 + 2 * i);
+          if (admit)
+            balance++;
+        end
+        $display("  ING_PACKETS %0d, packet balance -%0d: %0d%0d%0d admitted", limit, credits[p],
+                 labeled[$sformatf("limit_%0d_pipe_%0d_sop_0", limit, p)][15],
+                 labeled[$sformatf("limit_%0d_pipe_%0d_sop_1", limit, p)][15],
+                 labeled[$sformatf("limit_%0d_pipe_%0d_sop_2", limit, p)][15]);
+      end
+      case_end($sformatf("packet_limit_%0d", limit), errors_before);
+    end
+  endtask
+
+  // Fault 3: an access in the k-th AHB cycle after an AHB reset that outlasts
+  // a core reset. kind 0 reads ING_LIMIT[3], 1 writes it, 2 reads ID. The
+  // first sequence is the power-on of the run itself.
+  task automatic ahb_after_reset_sequence(bit late, int offset, int kind, bit at_power_on);
+    int start;
+    int rise;
+    bit [31:0] value;
+    bit [31:0] address;
+    string what;
+    ahb_transfer item;
+    address = kind == 2 ? 32'h0000 : config_address(CFG_LIMIT + 3);
+    value = 300 + 16 * offset + 4 * kind + late;
+    if (kind == 0)
+      what = "read of ING_LIMIT[3]";
+    else if (kind == 1)
+      what = "write of ING_LIMIT[3]";
+    else
+      what = "read of ID";
+    what = $sformatf("case %s, AHB cycle %0d, %s", late ? "B" : "A", offset, what);
+    if (at_power_on) begin
+      rise = 12;
+    end else begin
+      start = cycle + 2;
+      core_reset(start, 12);
+      rise = start + 12;
+      wait_cycle(start + (late ? 4 : 0));
+      ahb_reset_hold = 1;
+    end
+    ahb_rise_delay = offset - 1;
+    item = ahb_post(kind == 1, address, value);
+    wait_cycle(rise + 40);
+    ahb_reset_hold = 0;
+    ahb_wait(item);
+    ahb_rise_delay = 0;
+    if (item.start_ahb != ahb_last_rise + offset)
+      error($sformatf("%s: the access started in AHB cycle %0d after the reset, so the case did not run", what,
+                      item.start_ahb - ahb_last_rise));
+    if (item.error || item.abandoned)
+      error($sformatf("%s: ended with ERROR", what));
+    else if (kind == 0 && item.rdata !== 32'd1024)
+      error($sformatf("%s: returned %08h, expected 1024", what, item.rdata));
+    else if (kind == 2 && item.rdata !== ID_VALUE)
+      error($sformatf("%s: returned %08h", what, item.rdata));
+    if (kind == 1)
+      ahb_expect(address, value);
+    $display("  %s: %s%s", what, item.error ? "ERROR" : "OKAY",
+             kind == 1 ? "" : $sformatf(", %08h", item.rdata));
+    idle(10);
+  endtask
+
+  // SOPs on every pipe after the resets, which the model checks
+  task automatic sops_after_resets(string name);
+    int start;
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++) begin
+      post_sop(start + p, p, 1, p, 3, 8 * p + 1, 3, 1, length_of(5), 50 + p, $sformatf("%s_sop_%0d", name, p));
+      post_eop(start + p + 1, p, 1, length_of(5), 50 + p, "");
+    end
+    wait_cycle(start + 20);
+    for (int p = 0; p < 4; p++)
+      check_probe($sformatf("%s_sop_%0d", name, p), 1, 1, 0);
+  endtask
+
+  task automatic run_ahb_after_reset();
+    int errors_before;
+    case_begin("ahb_after_power_on");
+    errors_before = errors;
+    ahb_after_reset_sequence(0, 1, 0, 1);
+    for (int offset = 1; offset <= 7; offset++)
+      for (int kind = 0; kind < 3; kind++)
+        if (offset > 1 || kind > 0)
+          ahb_after_reset_sequence(0, offset, kind, 0);
+    sops_after_resets("after_power_on");
+    case_end("ahb_after_power_on", errors_before);
+    case_begin("ahb_after_late_reset");
+    errors_before = errors;
+    for (int offset = 1; offset <= 7; offset++)
+      for (int kind = 0; kind < 3; kind++)
+        ahb_after_reset_sequence(1, offset, kind, 0);
+    sops_after_resets("after_late_reset");
+    case_end("ahb_after_late_reset", errors_before);
+  endtask
+
+  // Wait until every open packet has ended and every release has left
+  task automatic wait_returned(int limit_cycles);
+    int limit;
+    limit = cycle + limit_cycles;
+    while ((open_total() > 0 || releases_waiting() > 0) && cycle < limit)
+      @(negedge core_clk);
+    if (cycle >= limit)
+      error($sformatf("%0d packets open and %0d releases waiting after %0d cycles", open_total(),
+                      releases_waiting(), limit_cycles));
+    idle(24);
+  endtask
+
+  task automatic stop_sops();
+    traffic_on = 0;
+    draining = 1;
+    while (open_total() > 0)
+      @(negedge core_clk);
+    draining = 0;
+  endtask
+
+  // Read back the balances after every cell has been returned: every pool,
+  // 8 ingress accounts and 8 egress accounts of each pipe. An ingress
+  // account holds no cell when an SOP of ING_GUARANTEE cells is guaranteed
+  // and one more cell is not; an egress account when an SOP of EGR_LIMIT
+  // cells passes the egress check and one more cell does not. A negative
+  // balance lets the second one pass.
+  task automatic probe_balances(string name);
+    int start;
+    int account;
+    int queue_port;
+    int queue_class;
+    int source;
+    for (int p = 0; p < 4; p++)
+      expect_pool(p, 0, name);
+
+    // ingress accounts {k, (k + p) % 4} of pipe p, queues of class 0
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 8; k++) begin
+        account = 4 * k + (k + p) % 4;
+        post_sop(start + 2 * k, p, 2 * k, k, (k + p) % 4, 8 * ((p + 1) % 4) + k, 0, 1, length_of(16), 3000 + k,
+                 $sformatf("%s_ingress_%0d_%0d_full", name, p, account));
+        post_sop(start + 2 * k + 1, p, 2 * k + 1, k, (k + p) % 4, 8 * ((p + 1) % 4) + k, 0, 1, length_of(1),
+                 3000 + k, $sformatf("%s_ingress_%0d_%0d_over", name, p, account));
+      end
+    wait_cycle(start + 40);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 8; k++) begin
+        account = 4 * k + (k + p) % 4;
+        check_verdict($sformatf("%s_ingress_%0d_%0d_full", name, p, account), 1, 0, 1, 0, 0, 16);
+        check_verdict($sformatf("%s_ingress_%0d_%0d_over", name, p, account), 1, 0, 0, 0, 0, 1);
+      end
+
+    // egress accounts {k, class 1 + k % 3} of each pipe, from ingress
+    // accounts {k, (k + p + 2) % 4} of another pipe
+    for (int g = 0; g < 4; g++)
+      write_config(CFG_GUARANTEE + g, 0);
+    for (int c = 1; c < 4; c++)
+      write_config(CFG_EGR_LIMIT + c, 16);
+    idle(20);
+    start = cycle + 2;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 8; k++) begin
+        source = (p + 1 + k) % 4;
+        queue_port = 8 * p + k;
+        queue_class = 1 + k % 3;
+        post_sop(start + 4 * k, source, 20 + k, k, (k + source + 2) % 4, queue_port, queue_class, 1,
+                 length_of(16), 3100 + k, $sformatf("%s_egress_%0d_%0d_full", name, p, 4 * k + queue_class));
+        post_sop(start + 4 * k + 2, source, 30 + k, k, (k + source + 2) % 4, queue_port, queue_class, 1,
+                 length_of(1), 3100 + k, $sformatf("%s_egress_%0d_%0d_over", name, p, 4 * k + queue_class));
+      end
+    wait_cycle(start + 50);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 8; k++) begin
+        queue_class = 1 + k % 3;
+        check_verdict($sformatf("%s_egress_%0d_%0d_full", name, p, 4 * k + queue_class), 1, 0, 0, 0, 0, 16);
+        check_verdict($sformatf("%s_egress_%0d_%0d_over", name, p, 4 * k + queue_class), 0, 2, 0, 0, 0, 1);
+      end
+    $display("  %s: 4 pools, 32 ingress and 32 egress accounts hold no cell", name);
+  endtask
+
+  // Fault 1 under traffic: descriptors at about 90% of each pipe's rate, every
+  // packet returned 400 to 900 cycles after its SOP verdict, and core resets
+  // while cells of earlier epochs are still in the buffer.
+  //   variant 0: two resets 50 cycles apart after the traffic
+  //   variant 1: packets admitted for 150 cycles between the two resets,
+  //              then SOPs through the hold that follows the second
+  //   variant 2: as 1, with a third reset during that hold
+  task automatic run_epoch_traffic(int variant);
+    int errors_before;
+    int first;
+    int second;
+    int third;
+    string name;
+    name = variant == 0 ? "epoch_traffic_quiet" : variant == 1 ? "epoch_traffic_busy" : "epoch_traffic_third";
+    case_begin(name);
+    errors_before = errors;
+    release_min = 400;
+    release_max = 900;
+    release_sorted = 1;
+    early_percent = 100;
+    desc_percent = 90;
+    for (int n = 0; n < 32; n++)
+      write_config(CFG_PORT_DEFAULT + n, 1 + n % 6);
+    idle(20);
+    traffic_start();
+    idle(600);
+    third = -1;
+    if (variant == 0) begin
+      stop_sops();
+      first = cycle + 2;
+      core_reset(first, 2);
+      second = first + 50;
+      core_reset(second, 2);
+      wait_cycle(second + 2);
+    end else begin
+      first = cycle + 2;
+      core_reset(first, 2);
+      wait_cycle(first + 2 + 150);
+      stop_sops();
+      second = cycle + 50;
+      core_reset(second, 2);
+      wait_cycle(second + 6);
+      desc_percent = 30;
+      traffic_on = 1;
+      if (variant == 2) begin
+        third = second + 100;
+        core_reset(third, 2);
+      end
+      idle(900);
+      stop_sops();
+    end
+    $display("  core resets in cycles %0d, %0d%s", first, second,
+             third >= 0 ? $sformatf(" and %0d", third) : "");
+    wait_returned(2500);
+    $display("  every packet returned by cycle %0d: %0d releases of another epoch and %0d in the hold discarded",
+             cycle, model.count_stale, model.count_hold_discard);
+    settle_after_reset();
+    probe_balances(name);
+    case_end(name, errors_before);
+  endtask
+
+  // Directed epoch rules. The bench keeps every admitted scripted packet
+  // (scripted_held) and returns those of one epoch value at a time, so that
+  // the transfer that frees the value comes from a known port in a known
+  // cycle. Anchors are packets with tag 40 + k on pipe k, whose queue is on
+  // pipe k too, so that their credit and departure use port k.
+  localparam int FINAL_LAST_CREDIT = 0;
+  localparam int FINAL_DEPART = 1;
+  localparam int FINAL_CELL_CREDIT = 2;
+  localparam int FINAL_PACKET_CREDIT = 3;
+  int plan_credit_at[4];
+  int plan_depart_at[4];
+
+  function automatic void plan_start(int start);
+    for (int p = 0; p < 4; p++) begin
+      plan_credit_at[p] = start;
+      plan_depart_at[p] = start;
+    end
+  endfunction
+
+  // Return every held packet of epoch v but the anchor of pipe k (none when
+  // k < 0). Returns the last cycle used.
+  function automatic int plan_others(bit v, int k, int last);
+    bench_packet packet;
+    int port;
+    for (int i = scripted_held.size() - 1; i >= 0; i--) begin
+      packet = scripted_held[i];
+      if (packet.epoch != v || (packet.pipe == k && packet.tag == 40 + k))
+        continue;
+      post_credit(plan_credit_at[packet.pipe], packet.pipe, v, 1, packet.in_port, packet.group, packet.cells);
+      if (plan_credit_at[packet.pipe] > last)
+        last = plan_credit_at[packet.pipe];
+      plan_credit_at[packet.pipe]++;
+      port = packet.out_port >> 3;
+      if (packet.cells > 0) begin
+        post_depart(plan_depart_at[port], port, v, packet.out_port, packet.traffic_class, packet.cells);
+        if (plan_depart_at[port] > last)
+          last = plan_depart_at[port];
+        plan_depart_at[port]++;
+      end
+      scripted_held.delete(i);
+    end
+    return last;
+  endfunction
+
+  function automatic void drop_held(int pipe, int tag, bit v);
+    for (int i = scripted_held.size() - 1; i >= 0; i--)
+      if (scripted_held[i].pipe == pipe && scripted_held[i].tag == tag && scripted_held[i].epoch == v)
+        scripted_held.delete(i);
+  endfunction
+
+  // The anchor of pipe k in epoch v returns last, ending with a transfer of
+  // the given kind in cycle t; before it, the value's packet count is zero
+  // and its cell count not (cell credit), or the other way round (packet
+  // credit), or both are off (last credit, departure).
+  function automatic void plan_final(bit v, int k, int kind, int t);
+    bench_packet anchor;
+    int c;
+    anchor = null;
+    foreach (scripted_held[i])
+      if (scripted_held[i].epoch == v && scripted_held[i].pipe == k && scripted_held[i].tag == 40 + k)
+        anchor = scripted_held[i];
+    if (anchor == null) begin
+      error($sformatf("no anchor of epoch %0d on pipe %0d", v, k));
+      return;
+    end
+    c = anchor.cells;
+    case (kind)
+      FINAL_LAST_CREDIT: begin
+        post_depart(t - 2, k, v, anchor.out_port, anchor.traffic_class, c);
+        post_credit(t, k, v, 1, anchor.in_port, anchor.group, c);
+      end
+      FINAL_DEPART: begin
+        post_credit(t - 2, k, v, 1, anchor.in_port, anchor.group, c);
+        post_depart(t, k, v, anchor.out_port, anchor.traffic_class, c);
+      end
+      FINAL_CELL_CREDIT: begin
+        post_credit(t - 3, k, v, 1, anchor.in_port, anchor.group, 0);
+        post_depart(t - 2, k, v, anchor.out_port, anchor.traffic_class, c);
+        post_credit(t, k, v, 0, anchor.in_port, anchor.group, c);
+      end
+      default: begin
+        post_credit(t - 3, k, v, 0, anchor.in_port, anchor.group, c);
+        post_depart(t - 2, k, v, anchor.out_port, anchor.traffic_class, c);
+        post_credit(t, k, v, 1, anchor.in_port, anchor.group, 0);
+      end
+    endcase
+    drop_held(k, 40 + k, v);
+  endfunction
+
+  // One anchor on each pipe in the current epoch e
+  task automatic admit_anchors(string name, bit e);
+    int start;
+    start = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      post_sop(start, k, 40 + k, k, 2, 8 * k + 5, k, 1, length_of(2 + k), 700 + k, $sformatf("%s_anchor_%0d", name, k));
+      post_eop(start + 1, k, 40 + k, length_of(2 + k), 700 + k, "");
+    end
+    wait_cycle(start + 17);
+    for (int k = 0; k < 4; k++) begin
+      check_verdict($sformatf("%s_anchor_%0d", name, k), 1, 0, -1, 0, 0, 2 + k);
+      expect_epoch($sformatf("%s_anchor_%0d", name, k), e);
+    end
+  endtask
+
+  // A probe of 3 cells (or 20) on account {7, 3} (or {6, 3}), ended in the next cycle
+  function automatic void post_probe(int at, int pipe, int tag, int cells, string label);
+    post_sop(at, pipe, tag, cells > 16 ? 6 : 7, 3, 8 * ((pipe + 2) % 4) + 6, 3, 1, length_of(cells), 800 + tag, label);
+    post_eop(at + 1, pipe, tag, length_of(cells), 800 + tag, "");
+  endfunction
+
+  task automatic read_pools();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++)
+      ahb_read(32'h0300 + 4 * p, data);
+  endtask
+
+  // One hold: anchors in e, a core reset with both values in the buffer, the
+  // return of one value or both, and a probe in every cycle around the end.
+  //   mode 0: the other value returns, the epoch inverts
+  //   mode 1: the current value returns, the epoch stays
+  //   mode 2: both return in the same cycle, the epoch inverts
+  task automatic hold_round(int round, int mode, int kind, int k, inout bit e, inout bit other_free);
+    string name;
+    int r;
+    int last;
+    int t;
+    bit e_new;
+    bit admit;
+    string returned;
+    string transfer;
+    name = $sformatf("round_%0d", round);
+    if (other_free) begin
+      // anchors in e, then a reset that finds the other value free
+      admit_anchors({name, "_setup"}, e);
+      r = cycle + 2;
+      core_reset(r, 2);
+      post_probe(r + 5, (k + 3) % 4, 20, 3, {name, "_setup_probe"});
+      wait_cycle(r + 5 + 17);
+      check_probe({name, "_setup_probe"}, 1, 1, ~e);
+      e = ~e;
+      other_free = 0;
+      idle(8);
+    end
+    admit_anchors(name, e);
+    r = cycle + 2;
+    core_reset(r, 2);
+    post_probe(r + 5, (k + 3) % 4, 20, 3, {name, "_first"});
+    post_probe(r + 7, (k + 1) % 4, 21, 20, {name, "_big"});
+    plan_start(r + 21);
+    last = r + 21;
+    if (mode == 0) begin
+      last = plan_others(~e, k, last);
+      t = last + 4;
+      plan_final(~e, k, kind, t);
+      e_new = ~e;
+    end else if (mode == 1) begin
+      last = plan_others(e, k, last);
+      t = last + 4;
+      plan_final(e, k, kind, t);
+      e_new = e;
+    end else begin
+      last = plan_others(~e, k, last);
+      last = plan_others(e, (k + 2) % 4, last);
+      t = last + 4;
+      plan_final(~e, k, kind, t);
+      plan_final(e, (k + 2) % 4, kind == FINAL_DEPART ? FINAL_PACKET_CREDIT : FINAL_CELL_CREDIT, t);
+      e_new = ~e;
+    end
+    for (int s = t - 2; s <= t + 4; s++)
+      post_probe(s, s % 2 == 0 ? (k + 1) % 4 : (k + 3) % 4, 8 + s - (t - 2), 3, $sformatf("%s_probe_%0d", name, s - t));
+
+    // in the cycle before the value is free, credits and departures of no
+    // cells on every port carry the value that stays in the buffer, which
+    // must not delay the end of the hold
+    if (mode < 2)
+      for (int p = 0; p < 4; p++) begin
+        post_credit(t + 1, p, mode == 0 ? e : ~e, 0, 6, 0, 0);
+        post_depart(t + 1, p, mode == 0 ? e : ~e, 8 * p + 7, 0, 0);
+      end
+    wait_cycle(t + 4 + 2);
+
+    // the anchors' ingress accounts hold no cell: the releases in the hold
+    // were discarded, so 16 cells are guaranteed and one more is not
+    r = cycle + 2;
+    for (int p = 0; p < 4; p++) begin
+      post_sop(r, p, 24, p, 2, 8 * p + 5, p, 1, length_of(16), 710 + p, $sformatf("%s_account_%0d_full", name, p));
+      post_sop(r + 1, p, 25, p, 2, 8 * p + 5, p, 1, length_of(1), 710 + p, $sformatf("%s_account_%0d_over", name, p));
+      post_eop(r + 2, p, 24, length_of(16), 710 + p, "");
+      post_eop(r + 3, p, 25, length_of(1), 710 + p, "");
+    end
+    wait_cycle(r + 1 + 17);
+    for (int p = 0; p < 4; p++) begin
+      check_probe($sformatf("%s_account_%0d_full", name, p), 1, 1, e_new);
+      check_probe($sformatf("%s_account_%0d_over", name, p), 1, 0, e_new);
+    end
+    check_probe({name, "_first"}, 0, 1, e);
+    check_probe({name, "_big"}, 0, 0, e);
+    for (int s = t - 2; s <= t + 4; s++) begin
+      admit = s >= t + 2;
+      check_probe($sformatf("%s_probe_%0d", name, s - t), admit, 1, s + 15 >= t + 3 ? e_new : e);
+    end
+    if (mode == 0)
+      returned = "other value";
+    else if (mode == 1)
+      returned = "current value";
+    else
+      returned = "both values";
+    if (kind == FINAL_LAST_CREDIT)
+      transfer = "last credit";
+    else if (kind == FINAL_DEPART)
+      transfer = "departure";
+    else if (kind == FINAL_CELL_CREDIT)
+      transfer = "credit of the last cells";
+    else
+      transfer = "last credit of no cells";
+    $display("  %s: reset in cycle %0d, epoch %0d, the last transfer of the %s from port %0d in cycle %0d (%s), epoch %0d from cycle %0d",
+             name, r, e, returned, k, t, transfer, e_new, t + 3);
+    e = e_new;
+    other_free = mode == 2;
+    read_pools();
+  endtask
+
+  task automatic run_epoch_rules();
+    int errors_before;
+    int pipe;
+    string name;
+    int modes[8];
+    int kinds[8];
+    int ports[8];
+    bit e;
+    bit other_free;
+    int r;
+    int last;
+    int t;
+    int t0;
+    int first;
+    bit [31:0] data;
+    // each pipe gives the freeing transfer as a departure and as a credit
+    modes = '{0, 1, 0, 1, 2, 0, 1, 2};
+    kinds = '{FINAL_LAST_CREDIT, FINAL_DEPART, FINAL_CELL_CREDIT, FINAL_PACKET_CREDIT, FINAL_DEPART, FINAL_DEPART,
+              FINAL_DEPART, FINAL_LAST_CREDIT};
+    ports = '{0, 1, 2, 3, 0, 3, 2, 1};
+    e = 0;
+    other_free = 1;
+
+    case_begin("epoch_holds");
+    errors_before = errors;
+    for (int round = 0; round < 8; round++)
+      hold_round(round, modes[round], kinds[round], ports[round], e, other_free);
+    case_end("epoch_holds", errors_before);
+
+    // A credit or departure of no cells that carries the other value in the
+    // cycle before the reset ends keeps that value from being free there: the
+    // hold starts, the value is free in the next cycle, and a departure in
+    // the first accepted cycle is discarded. Each pipe carries each value
+    // once with a credit and once with a departure.
+    case_begin("epoch_transfer_carried");
+    errors_before = errors;
+    for (int i = 0; i < 16; i++) begin
+      pipe = (i / 2) % 4;
+      name = $sformatf("carried_%0d", i);
+      plan_start(cycle + 2);
+      last = plan_others(~e, -1, cycle + 2);
+      wait_cycle(last + 4);
+      admit_anchors(name, e);
+
+      // an admitted verdict of the current value in the last reset cycle,
+      // which must not keep the other value from being free after it
+      r = cycle + 14;
+      core_reset(r, 1);
+      post_sop(r - 12, pipe, 30, 3, 1, 8 * pipe + 3, 1, 1, length_of(2), 902, {name, "_verdict"});
+      post_eop(r - 11, pipe, 30, length_of(2), 902, "");
+      if (i < 8)
+        post_credit(r + 2, pipe, ~e, 0, 5, 1, 0);
+      else
+        post_depart(r + 2, pipe, ~e, 8 * pipe + 4, 2, 0);
+      post_depart(r + 4, (pipe + 1) % 4, ~e, 8 * ((pipe + 1) % 4) + 4, 2, 7);
+      post_probe(r + 4, (pipe + 2) % 4, 20, 3, {name, "_probe"});
+      post_credit(r + 30, (pipe + 3) % 4, ~e, 0, 5, 1, 7);
+      wait_cycle(r + 4 + 17);
+      check_probe({name, "_verdict"}, 1, 1, e);
+      check_probe({name, "_probe"}, 1, 1, ~e);
+      e = ~e;
+      wait_cycle(r + 40);
+      if (i < 8)
+        name = $sformatf("credit of no cells on port %0d, departure in the last hold cycle", pipe);
+      else
+        name = $sformatf("departure of no cells on port %0d, departure in the last hold cycle", pipe);
+      expect_pool(2, 0, name);
+    end
+    case_end("epoch_transfer_carried", errors_before);
+
+    // An admitted SOP verdict in the last reset cycle carries the current
+    // value, so the hold lasts one more cycle although the packet's release
+    // came before its verdict.
+    case_begin("epoch_verdict_carried");
+    errors_before = errors;
+    plan_start(cycle + 2);
+    last = plan_others(e, -1, cycle + 2);
+    wait_cycle(last + 4);
+    r = cycle + 20;
+    core_reset(r, 1);
+    post_sop(r - 12, 0, 30, 3, 1, 3, 1, 1, length_of(2), 900, "verdict_in_last_cycle");
+    post_eop(r - 11, 0, 30, length_of(2), 900, "");
+    post_credit(r - 1, 0, e, 1, 3, 1, 2);
+    post_depart(r - 1, 0, e, 3, 1, 2);
+    post_probe(r + 4, 1, 20, 3, "verdict_carried_dropped");
+    post_probe(r + 5, 2, 20, 3, "verdict_carried_admitted");
+    wait_cycle(r + 5 + 17);
+    check_probe("verdict_in_last_cycle", 1, 1, e);
+    drop_held(0, 30, e);
+    check_probe("verdict_carried_dropped", 0, 1, e);
+    check_probe("verdict_carried_admitted", 1, 1, e);
+
+    // The same verdict with no release before it, on each pipe and with each
+    // value: the value is not free in the first accepted cycle, although its
+    // counts were zero until then, and the hold lasts until the packet has
+    // returned.
+    for (int i = 0; i < 4; i++) begin
+      name = $sformatf("verdict_opens_hold_%0d", i);
+      if (i == 2) begin
+        // invert the epoch: return the other value, then a core reset
+        plan_start(cycle + 2);
+        last = plan_others(~e, -1, cycle + 2);
+        wait_cycle(last + 4);
+        r = cycle + 2;
+        core_reset(r, 1);
+        post_probe(r + 4, 1, 20, 3, {name, "_inverted"});
+        wait_cycle(r + 4 + 17);
+        check_probe({name, "_inverted"}, 1, 1, ~e);
+        e = ~e;
+      end
+      plan_start(cycle + 2);
+      last = plan_others(e, -1, cycle + 2);
+      wait_cycle(last + 4);
+      r = cycle + 20;
+      core_reset(r, 1);
+      post_sop(r - 12, i, 31, 2, 1, 8 * i + 2, 2, 1, length_of(3), 901, name);
+      post_eop(r - 11, i, 31, length_of(3), 901, "");
+      post_probe(r + 4, (i + 1) % 4, 20, 3, {name, "_first"});
+      post_probe(r + 6, (i + 2) % 4, 20, 3, {name, "_third"});
+      post_credit(r + 20, i, e, 1, 2, 1, 3);
+      post_depart(r + 20, i, e, 8 * i + 2, 2, 3);
+      post_probe(r + 21, (i + 3) % 4, 21, 3, {name, "_returned"});
+      post_probe(r + 22, (i + 1) % 4, 21, 3, {name, "_free"});
+      wait_cycle(r + 22 + 17);
+      check_probe(name, 1, 1, e);
+      drop_held(i, 31, e);
+      check_probe({name, "_first"}, 0, 1, e);
+      check_probe({name, "_third"}, 0, 1, e);
+      check_probe({name, "_returned"}, 0, 1, e);
+      check_probe({name, "_free"}, 1, 1, e);
+    end
+    case_end("epoch_verdict_carried", errors_before);
+
+    // The other value becomes free while a core reset acts on a hold: the
+    // hold waits for the end of the reset, which then inverts the epoch.
+    case_begin("epoch_reset_in_hold");
+    errors_before = errors;
+    plan_start(cycle + 2);
+    last = plan_others(~e, -1, cycle + 2);
+    wait_cycle(last + 4);
+    admit_anchors("in_reset_setup", e);
+    r = cycle + 2;
+    core_reset(r, 1);
+    post_probe(r + 4, 3, 20, 3, "in_reset_setup_probe");
+    wait_cycle(r + 4 + 17);
+    check_probe("in_reset_setup_probe", 1, 1, ~e);
+    e = ~e;
+    admit_anchors("in_reset", e);
+    r = cycle + 2;
+    core_reset(r, 2);
+    plan_start(r + 21);
+    last = plan_others(~e, 0, r + 21);
+    t = last + 4;
+    plan_final(~e, 0, FINAL_DEPART, t);
+    t0 = t - 3;
+    core_reset(t0, 8);
+    post_probe(t0 + 11, 1, 20, 3, "in_reset_first");
+    post_probe(t0 + 12, 2, 20, 3, "in_reset_second");
+    post_depart(t0 + 11, 2, ~e, 17, 0, 6);
+    post_credit(t0 + 30, 2, ~e, 0, 5, 1, 6);
+    wait_cycle(t0 + 12 + 17);
+    check_probe("in_reset_first", 1, 1, ~e);
+    check_probe("in_reset_second", 1, 1, ~e);
+    wait_cycle(t0 + 34);
+    expect_pool(0, -6, "departure in the first cycle after the hold");
+    $display("  hold from the reset in cycle %0d, the other value free in cycle %0d during the reset of cycles %0d to %0d",
+             r, t + 2, t0, t0 + 7);
+    e = ~e;
+    case_end("epoch_reset_in_hold", errors_before);
+
+    // The other value becomes free in the cycle in which core_rst_n is low,
+    // before the reset acts: the hold ends there, and the reset that follows
+    // finds the value of the anchors in the buffer and holds for a cycle.
+    case_begin("epoch_hold_ends_before_reset_acts");
+    errors_before = errors;
+    admit_anchors("before_acts", e);
+    r = cycle + 2;
+    core_reset(r, 2);
+    plan_start(r + 21);
+    last = plan_others(~e, 1, r + 21);
+    t = last + 4;
+    plan_final(~e, 1, FINAL_LAST_CREDIT, t);
+    t0 = t + 2;
+    core_reset(t0, 1);
+    post_depart(t0 + 4, 1, ~e, 10, 1, 5);
+    post_probe(t0 + 4, 2, 20, 3, "before_acts_probe");
+    post_credit(t0 + 30, 1, ~e, 0, 5, 1, 5);
+    wait_cycle(t0 + 4 + 17);
+    check_probe("before_acts_probe", 1, 1, ~e);
+    e = ~e;
+    wait_cycle(t0 + 40);
+    expect_pool(1, 0, "departure in the one hold cycle");
+    case_end("epoch_hold_ends_before_reset_acts", errors_before);
+
+    // A power-on during a hold sets epoch 0, ends the hold and clears both
+    // counts: the next two core resets invert the epoch. The counts after it
+    // start in its first accepted cycle, so the departure and credit of
+    // value 1 in its last two cycles are not counted.
+    case_begin("epoch_power_on_in_hold");
+    errors_before = errors;
+    admit_anchors("power_on", e);
+    r = cycle + 2;
+    core_reset(r, 2);
+    post_probe(r + 5, 0, 20, 3, "power_on_held");
+    first = r + 30;
+    core_reset(first, 10);
+    post_probe(first + 13, 3, 21, 3, "power_on_first");
+    post_depart(first + 11, 1, 1, 9, 1, 16);
+    post_credit(first + 12, 0, 1, 1, 4, 1, 5);
+    wait_cycle(first);
+    ahb_reset_hold = 1;
+    wait_cycle(first + 7);
+    ahb_reset_hold = 0;
+    wait_cycle(first + 13);
+    forget_scripted();
+    wait_cycle(first + 13 + 17);
+    check_probe("power_on_held", 0, 1, e);
+    check_probe("power_on_first", 1, 1, 0);
+    e = 0;
+    settle_after_reset();
+    for (int k = 0; k < 2; k++) begin
+      admit_anchors($sformatf("after_power_on_%0d", k), e);
+      if (k == 1) begin
+        plan_start(cycle + 2);
+        last = plan_others(~e, -1, cycle + 2);
+        wait_cycle(last + 2);
+      end
+      r = cycle + 2;
+      core_reset(r, 2);
+      post_probe(r + 5, 1, 20, 3, $sformatf("after_power_on_probe_%0d", k));
+      wait_cycle(r + 5 + 17);
+      check_probe($sformatf("after_power_on_probe_%0d", k), 1, 1, ~e);
+      e = ~e;
+    end
+    case_end("epoch_power_on_in_hold", errors_before);
+    settle_after_reset();
+    read_pools();
+  endtask
+
   // Processes
 
   initial begin
@@ -2475,8 +3440,16 @@ module adm_tb;
     end
     for (int i = 0; i < TRACE; i++)
       rst_history[i] = 0;
-    core_reset(0, POWER_ON_CYCLES);
+    if (test_name.substr(0, 14) == "ahb_after_reset") begin
+      // the power-on of the run is the first case: both resets low for 12
+      // cycles of each clock, ahb_rst_n rising 40 core cycles after core_rst_n
+      core_reset(0, 12);
+      ahb_reset_hold = 1;
+    end else begin
+      core_reset(0, POWER_ON_CYCLES);
+    end
     model = new;
+    model.power_on_samples = int'($ceil((2.0 * period_ns + AHB_PERIOD_NS) / period_ns)) + 1;
   end
 
   // core clock
@@ -2535,6 +3508,10 @@ module adm_tb;
              model.count_predicted, model.count_hit, model.count_train);
     $display("checked %0d verdicts (%0d in landing windows), %0d status cycles, %0d register reads",
              checked_verdicts, loose_checked, checked_status, model.watches_checked);
+    $display("model: epoch %0d power-ons, %0d inversions at a reset end, %0d holds (%0d ended by inversion, %0d by keeping), %0d hold cycles, %0d SOPs dropped and %0d releases discarded by the hold, %0d of another epoch",
+             model.count_power_on, model.count_invert, model.count_hold_start, model.count_hold_invert,
+             model.count_hold_keep, model.count_hold_cycles, model.count_hold_drop, model.count_hold_discard,
+             model.count_stale);
     if (max_sop_latency > 0)
       $display("FIGURE sop_latency_cycles %0d", max_sop_latency);
     if (model.errors > 0)
@@ -2546,51 +3523,185 @@ module adm_tb;
     $finish;
   endfunction
 
-  // main sequence
+  // Each test runs in a process of its own, which the main sequence starts
+  // by number. Verilator copies every task that a process calls into that
+  // process's C++ function, and one function that held every test would take
+  // gcc far longer to compile than these pieces.
+  int test_id = -1;
+  int test_variant = 0;
+  bit test_finished = 0;
+
+  function automatic int test_number(string name, output int variant, output int cycles);
+    variant = 0;
+    case (name)
+      "workload": begin cycles = 9000; return 0; end
+      "tight": begin cycles = 9000; variant = 1; return 0; end
+      "core_reset": begin cycles = 9000; return 1; end
+      "ahb_reset": begin cycles = 6000; return 2; end
+      "directed_a": begin cycles = 6000; return 3; end
+      "directed_b": begin cycles = 8000; return 4; end
+      "registers": begin cycles = 60000; return 5; end
+      "directed_c": begin cycles = 90000; return 6; end
+      "pool_status": begin cycles = 15000; return 7; end
+      "epoch_exact": begin cycles = 3000; return 8; end
+      "epoch_traffic_quiet": begin cycles = 12000; return 9; end
+      "epoch_traffic_busy": begin cycles = 12000; variant = 1; return 9; end
+      "epoch_traffic_third": begin cycles = 12000; variant = 2; return 9; end
+      "epoch_rules": begin cycles = 20000; return 10; end
+      "packet_limit": begin cycles = 4000; return 11; end
+      "ahb_after_reset": begin cycles = 20000; return 12; end
+      default: begin cycles = 0; return -1; end
+    endcase
+  endfunction
+
+  // One named test. The watchdog limit grows by the test's own.
+  task automatic run_test(string name);
+    int id;
+    int variant;
+    int cycles;
+    id = test_number(name, variant, cycles);
+    if (id < 0) begin
+      error($sformatf("unknown test %s", name));
+      return;
+    end
+    cycle_limit += cycles;
+    test_variant = variant;
+    test_finished = 0;
+    test_id = id;
+    wait (test_finished);
+    test_id = -1;
+    @(negedge core_clk);
+  endtask
+
+  initial forever begin
+    wait (test_id == 0);
+    run_workload(test_variant);
+    test_finished = 1;
+    wait (test_id != 0);
+  end
+
+  initial forever begin
+    wait (test_id == 1);
+    run_core_reset();
+    test_finished = 1;
+    wait (test_id != 1);
+  end
+
+  initial forever begin
+    wait (test_id == 2);
+    run_ahb_reset();
+    test_finished = 1;
+    wait (test_id != 2);
+  end
+
+  initial forever begin
+    wait (test_id == 3);
+    run_directed_a();
+    test_finished = 1;
+    wait (test_id != 3);
+  end
+
+  initial forever begin
+    wait (test_id == 4);
+    run_directed_b();
+    test_finished = 1;
+    wait (test_id != 4);
+  end
+
+  initial forever begin
+    wait (test_id == 5);
+    run_registers();
+    test_finished = 1;
+    wait (test_id != 5);
+  end
+
+  initial forever begin
+    wait (test_id == 6);
+    run_directed_c();
+    test_finished = 1;
+    wait (test_id != 6);
+  end
+
+  initial forever begin
+    wait (test_id == 7);
+    run_pool_status();
+    test_finished = 1;
+    wait (test_id != 7);
+  end
+
+  initial forever begin
+    wait (test_id == 8);
+    run_epoch_exact();
+    test_finished = 1;
+    wait (test_id != 8);
+  end
+
+  initial forever begin
+    wait (test_id == 9);
+    run_epoch_traffic(test_variant);
+    test_finished = 1;
+    wait (test_id != 9);
+  end
+
+  initial forever begin
+    wait (test_id == 10);
+    run_epoch_rules();
+    test_finished = 1;
+    wait (test_id != 10);
+  end
+
+  initial forever begin
+    wait (test_id == 11);
+    run_packet_limit();
+    test_finished = 1;
+    wait (test_id != 11);
+  end
+
+  initial forever begin
+    wait (test_id == 12);
+    run_ahb_after_reset();
+    test_finished = 1;
+    wait (test_id != 12);
+  end
+
+  // Back to the settings of a fresh run, after a power-on
+  task automatic fresh_block();
+    traffic_on = 0;
+    draining = 0;
+    manager_on = 0;
+    early_percent = 25;
+    jumbo_percent = 4;
+    flow_sets = 128;
+    desc_percent = 100;
+    release_min = 0;
+    release_max = 12;
+    release_sorted = 0;
+    power_on_reset();
+  endtask
+
+  // main sequence: +test names one test or several with commas between them,
+  // which run one after the other with a power-on before each but the first
   initial begin
+    string names[$];
+    int from;
     wait_cycle(POWER_ON_CYCLES + 4);
     settle_after_reset();
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": begin
-        cycle_limit = 9000;
-        run_workload(0);
+    cycle_limit = 0;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
       end
-      "tight": begin
-        cycle_limit = 9000;
-        run_workload(1);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        $display("power-on before test %s", names[i]);
+        cycle_limit += 200;
+        fresh_block();
       end
-      "core_reset": begin
-        cycle_limit = 9000;
-        run_core_reset();
-      end
-      "ahb_reset": begin
-        cycle_limit = 6000;
-        run_ahb_reset();
-      end
-      "directed_a": begin
-        cycle_limit = 6000;
-        run_directed_a();
-      end
-      "directed_b": begin
-        cycle_limit = 8000;
-        run_directed_b();
-      end
-      "registers": begin
-        cycle_limit = 60000;
-        run_registers();
-      end
-      "directed_c": begin
-        cycle_limit = 90000;
-        run_directed_c();
-      end
-      "pool_status": begin
-        cycle_limit = 15000;
-        run_pool_status();
-      end
-      default:
-        error($sformatf("unknown test %s", test_name));
-    endcase
+      run_test(names[i]);
+    end
 
     // let the model catch up
     idle(LAG + LATENCY + 8);
