@@ -582,14 +582,15 @@ Core reset
    after it rises. In between, either can happen. With ``L`` the last cycle in
    which ``core_rst_n`` is low:
 
-   - After a power-on, the epoch is 0 from cycle ``L + 4`` and both counts of
-     both values are cleared.
+   - After a power-on, the epoch is 0 from cycle ``L + 4``, and both counts of
+     both values start again from zero with the transfers of cycle ``L + 4``.
    - Otherwise, if the other value is free in cycle ``L + 3``, the epoch
      inverts from cycle ``L + 4``.
    - Otherwise the epoch hold starts in cycle ``L + 4``. In each cycle ``k``
-     of the hold outside a core reset, if the other value is free in ``k``
-     the epoch inverts, else if the current value is free the epoch stays,
-     and in both cases the hold ends from cycle ``k + 1``.
+     of the hold outside cycles ``t + 3`` to ``L + 3`` of any later core
+     reset, if the other value is free in ``k`` the epoch inverts, else if
+     the current value is free the epoch stays, and in both cases the hold
+     ends from cycle ``k + 1``.
 
    During the hold, every credit and departure on its port is discarded, and
    an SOP on its port in cycle ``s`` is dropped (``reason`` 1, with its

@@ -58,9 +58,10 @@ low.
 A core reset acts at the end of the third cycle after each low cycle of the
 pin. It clears every balance, the ledger, the predictor valid bits, the
 counters and the configuration, and drops every descriptor that has not shown
-its verdict. The epoch inverts at the first accepted cycle, or becomes 0 when
-``ahb_rst_n`` was low at any time between the first low cycle of the pin and
-the reset's last action.
+its verdict. At its end the epoch follows the rule of the interface's "Core
+reset" section (a power-on clears it, and otherwise it inverts, stays or
+holds by the two counts of each epoch value), and the model keeps those
+counts over every transfer on the ports.
 
 How the bench checks
 --------------------
@@ -263,13 +264,12 @@ What is not checked
 -------------------
 
 - Scan. ``scan_en`` and ``scan_mode`` are held at 0.
-- The value of ``pool_status`` from the first core cycle in which a core reset
-  acts until the sixth cycle after the pin rises, which the specification
-  leaves open.
-- Accesses that start while the core is in reset or within 12 ``ahb_clk``
-  cycles after ``core_rst_n`` rises. ``core_reset`` starts four of them and
-  only checks that a refused one has no effect and a served read returns the
-  right value.
+- The value of ``pool_status`` in cycles ``t + 3`` to ``L + 5`` of a core
+  reset, which the specification leaves open.
+- Accesses that start in the window around a core reset in which the
+  specification lets them end with ERROR. ``core_reset`` starts four of them
+  and only checks that a refused one has no effect and a served read returns
+  the right value.
 - The exact cycle of a statistics update. A counter read may return any
   value held during its data phase, which lasts about 15 core cycles, so an
   update a few cycles late goes unseen.
