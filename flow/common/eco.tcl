@@ -68,6 +68,20 @@ remove_fillers
 adm_eco_views_on
 global_route -start_incremental
 
+# Reconnect the pins of the cells that the timing ECO added or resized
+# Its buffers came before the incremental route opened, so their new nets
+# had neither guides nor wires and stayed open. A reconnected pin marks its
+# net for the route.
+foreach inst $::adm_eco_resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
 # Buffer each of those ports beside its pin
 # The port keeps its own net, which has the port's name in the netlist, and
 # the cells on the other side of the buffer move to a new net.
