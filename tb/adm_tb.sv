@@ -2642,7 +2642,7 @@ module adm_tb;
     expect_epoch(label, epoch);
   endfunction
 
-  // Fault 1, exact case: two one-cycle core resets with a packet of epoch 0
+  // Two one-cycle core resets with a packet of epoch 0
   // in the buffer, then its credit and departure with epoch 0. The second
   // reset must keep epoch 1, so both releases are discarded.
   task automatic run_epoch_exact();
@@ -2683,7 +2683,7 @@ module adm_tb;
     case_end("epoch_exact", errors_before);
   endtask
 
-  // Fault 2: a negative packet balance counts as zero in the packet limit
+  // A negative packet balance counts as zero in the packet limit
   task automatic run_packet_limit();
     int start;
     int errors_before;
@@ -2732,7 +2732,7 @@ module adm_tb;
     end
   endtask
 
-  // Fault 3: an access in the k-th AHB cycle after an AHB reset that outlasts
+  // An access in the k-th AHB cycle after an AHB reset that outlasts
   // a core reset. kind 0 reads ING_LIMIT[3], 1 writes it, 2 reads ID. The
   // first sequence is the power-on of the run itself.
   task automatic ahb_after_reset_sequence(bit late, int offset, int kind, bit at_power_on);
@@ -2896,7 +2896,7 @@ module adm_tb;
     $display("  %s: 4 pools, 32 ingress and 32 egress accounts hold no cell", name);
   endtask
 
-  // Fault 1 under traffic: descriptors at about 90% of each pipe's rate, every
+  // Epochs under traffic: descriptors at about 90% of each pipe's rate, every
   // packet returned 400 to 900 cycles after its SOP verdict, and core resets
   // while cells of earlier epochs are still in the buffer.
   //   variant 0: two resets 50 cycles apart after the traffic
@@ -3573,6 +3573,9 @@ module adm_tb;
     @(negedge core_clk);
   endtask
 
+  // Run each test in a process of its own
+  // Called from one task, Verilator would inline every test into one
+  // function, whose C++ takes gcc several minutes to compile.
   initial forever begin
     wait (test_id == 0);
     run_workload(test_variant);
