@@ -688,6 +688,10 @@ ports by name.
      - 1 + 32
      - out
      - read-back
+   * - ``cfg_hold``
+     - 1
+     - in
+     - the epoch hold, from a top register: every SOP is dropped
 
 The adjustment is ``{stat, dropped, egress, pool, delta[7:0], out_port[4:0],
 class[1:0], actual[6:0]}``: ``delta`` is signed, ``egress`` and ``pool`` say
