@@ -59,10 +59,12 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
      - A core reset alone in mid-traffic, followed by late credits and
        departures, left accounts wrong for good.
      - serious
-     - Verdicts carry an epoch that inverts at each core reset, and
-       releases with the old epoch are discarded. Balances stay signed (see
-       S1).
-     - ``core_reset``
+     - Verdicts carry an epoch, and releases of another epoch are
+       discarded. At the end of a core reset the epoch takes a value of
+       which the buffer holds no cell, known from counts of each value's
+       packets and cells, and every SOP is dropped until one value is free.
+       Balances stay signed (see S1).
+     - ``core_reset``, ``epoch_exact``, ``epoch_rules``, ``epoch_traffic_*``
    * - D7
      - An AHB reset alone left the core half of the bridge in mid-transfer,
        and a toggle handshake made a spurious write.
