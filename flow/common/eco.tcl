@@ -5,6 +5,22 @@
 source flow/common/eco_route.tcl
 set block [ord::get_db_block]
 
+# Note the filler masters, since the finish stage has no FILL_CELLS
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fillers [$master getName]] < 0} {
+    lappend fillers [$master getName]
+  }
+}
+
+# Open the routing for incremental changes
+# The timing ECO's buffers come after this, so that the route finds their
+# new nets, which otherwise have neither guides nor wires.
+remove_fillers
+adm_eco_views_on
+global_route -start_incremental
+
 # Swap cells to faster flavours on the extracted wires, where the level asks
 # A level's own hook may have listed cells already, whose nets are routed
 # again here with the rest.
@@ -50,36 +66,10 @@ puts "eco: [llength $ports] ports to buffer"
 set violations [adm_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "eco: [llength $violations] nets with a violation from the detailed route"
 if {[llength $ports] == 0 && [llength $violations] == 0 && [llength $::adm_eco_resized] == 0} {
+  filler_placement $fillers
+  global_connect
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
-}
-
-# Note the filler masters, since the finish stage has no FILL_CELLS
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fillers [$master getName]] < 0} {
-    lappend fillers [$master getName]
-  }
-}
-
-# Open the routing for incremental changes
-remove_fillers
-adm_eco_views_on
-global_route -start_incremental
-
-# Reconnect the pins of the cells that the timing ECO added or resized
-# Its buffers came before the incremental route opened, so their new nets
-# had neither guides nor wires and stayed open. A reconnected pin marks its
-# net for the route.
-foreach inst $::adm_eco_resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
 }
 
 # Buffer each of those ports beside its pin
