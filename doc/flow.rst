@@ -296,7 +296,10 @@ mode is swapped, flops and clock cells excepted. Before that it runs
 ``repair_design`` on the extracted wires at a 5% slew margin
 (``ADM_ECO_SLEW_MARGIN``), since routed wires took 18 pins past the limit
 that the global route's repair had met; on the second closure pass it
-buffered 3 nets. The extraction runs in a session of its own
+buffered 3 nets. The ECO opens its incremental global route before this
+step, so that the nets of the buffers that ``repair_design`` adds are routed
+with the rest; opened after it, they had neither guides nor wires. The
+extraction runs in a session of its own
 (``flow/common/eco_extract.tcl``). The pool's final stage runs the same
 step with the pipe's settings, given in the Makefile
 (``FINAL_HOOK_adm_pool``) so that its earlier stages keep their keys: on the

@@ -14,8 +14,9 @@ At release 1.0 the partitions were signed off and the top was not
 ("README", and ``runs/release_1_0.rst``). In ``make signoff`` of commit
 ``499d134`` every level gave SIGNOFF PASS, with the clock report's layer
 check still open ("README", and ``runs/skew_closure.rst``). Release 1.1
-(``runs/release_1_1.rst``) and release 1.2 (``runs/release_1_2.rst``,
-below) were each signed off the same way from an empty build folder. Each figure
+(``runs/release_1_1.rst``) and release 1.2 (``runs/release_1_2.rst``)
+were each signed off the same way from an empty build folder, and release
+1.3 (``runs/release_1_3.rst``, below) from the working build. Each figure
 below is that of the run it names. The runs quoted are these:
 
 .. list-table::
@@ -47,33 +48,29 @@ only, so the slow and fast views are scaled from its typical figures
 drop figure that includes the 28 memories is therefore an estimate, and the
 tables below say so.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 (commit ``9642eb8``) changes one behaviour of the block: bit 7
-of each byte of ``pool_status`` is set whenever the service pool has fewer
-than 64 free cells, where releases 1.0 and 1.1 set it only at no free
-space ("Bisoke-ADM interface", section "Pool status"). If your egress
-scheduler reads bit 7 as "closed", it now sees a pool with 1 to 63 free
-cells as closed as well. The reset value and every other port are
-unchanged.
+Release 1.3 repairs four faults of release 1.2. Every level was placed and
+routed again from the repaired RTL and constraints with the same flow, so the
+outline, the pins, the supply grid and the floorplan are unchanged, and the
+figures below name the run that made them. What changes for you:
 
-The change is an ECO of the pool's routed layout ("Physical flow", section
-"Functional ECO of the pool"). The outline, the pins, the supply grid, the
-top's netlist, placement, clock tree and wires are release 1.1's, so every
-pin, layer, supply and clock figure in these notes holds for release 1.2.
-``make signoff`` of a clean clone of ``9642eb8`` (the release 1.2 run,
-``runs/release_1_2.rst``) gave SIGNOFF PASS on the released and the ECO'd
-levels; the top over the ECO'd pool has the released top's setup
-(+196.5 ps) and hold (+13.9 ps) on the partitions' views, and the flat
-timing of the ECO'd block equals the released block's at SS (setup
-+8.0 ps, hold +6.2 ps) and at FF (hold +4.7 ps). Take the release 1.2
-views from ``build/handoff_eco/``, which ``make handoff`` writes beside
-the released ones; its ``changes.txt`` lists the files that differ: the
-pool's GDS, netlist, SPEF and Liberty views, the block's GDS and Liberty
-views, and the flat timing, clock and IR reports. The block's netlist,
-SPEF, LEF and constraints are unchanged
-(``runs/handoff.rst``, "Release 1.2").
+- Releases of cells admitted before any earlier core reset are discarded,
+  however many core resets come between. After a core reset that leaves
+  cells of both epoch values in the buffer, the block drops every SOP
+  (``reason`` 1) and discards every release until the buffer holds no cell
+  of one value ("Resets" below). Your buffer manager must return each
+  admitted packet's actual cells once in credits, with ``last`` on the
+  final one, and once in departures, as the balances already assume.
+- ``ING_PACKETS[g]`` of 0 admits no SOP of group ``g``, also while the
+  account's packet balance is negative.
+- An AHB reset that outlasts a core reset no longer ends the first accesses
+  after it with ERROR.
+- ``scan_in[6]`` and ``scan_out[6]`` count from the block's mean
+  ``ahb_clk`` arrival ("Port budgets").
+- Bit 7 of each ``pool_status`` byte keeps release 1.2's rule (set under
+  64 free cells), now built from the RTL instead of an ECO of the layout.
 
 Outline and pins
 ----------------
