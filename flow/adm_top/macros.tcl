@@ -131,9 +131,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^(u_ahb_slave|u_bridge_core|u_reset)\.|^pool_status\\?\[} $name]} {
+  if {[regexp {^(u_ahb_slave|u_bridge_core|u_reset)\.|^(pool_status|pipe_hold)\\?\[} $name]} {
     dict lappend groups west $inst
-  } elseif {[regexp {^u_east\.} $name]} {
+  } elseif {[regexp {^(u_east|u_epoch)\.} $name]} {
     dict lappend groups east $inst
   } elseif {[regexp {^u_crossbar\.(\w+)\\?\[(\d+)} $name -> bus bit]} {
     set slot [expr {$bit / ([dict get $buses $bus] / 4)}]
