@@ -391,10 +391,10 @@ Channels and regions
      - Use
    * - ``u_pipe0`` and ``u_pipe2``
      - 17.256
-     - west region: AHB slave, bridge, reset pipeline and epoch, ``pool_status`` register
+     - west region: AHB slave, bridge, reset pipeline, ``pool_status`` and hold registers
    * - ``u_pipe1`` and ``u_pipe3``
      - 17.256
-     - east region: credit and departure registers
+     - east region: credit and departure registers, epoch and its counts
    * - ``u_pool`` and the north edge
      - 51.840
      - north region: crossbar, merge, return and adjustment registers
