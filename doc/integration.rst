@@ -52,9 +52,11 @@ Release 1.3
 -----------
 
 Release 1.3 repairs four faults of release 1.2. Every level was placed and
-routed again from the repaired RTL and constraints with the same flow, so the
-outline, the pins, the supply grid and the floorplan are unchanged, and the
-figures below name the run that made them. What changes for you:
+routed again from the repaired RTL and constraints with the same flow. The
+die (336.960 by 224.640 um) and its supply grid are unchanged; the
+partitions' outlines follow their new cell areas (pipe 131.328 by 95.040 um,
+pool 58.752 by 120.960 um), and the scripts place the pins from them again.
+The figures below name the run that made them. What changes for you:
 
 - Releases of cells admitted before any earlier core reset are discarded,
   however many core resets come between. After a core reset that leaves

@@ -325,3 +325,24 @@ A fresh-clone CI of commit ``d8be799`` (the release 1.2 record; clean clone,
    ci: pipe_function passed in 1041 s
    ci: all jobs ended after 1041 s
    10 passed, 0 failed
+
+A fresh-clone CI of commit ``a6b08a3`` (release 1.3's sources; the same
+environment, run at ``nice 19`` beside the partitions' final stages and the
+pool's sign-off) passed 10 of 10 in 1001 s. The function jobs ran the twelve
+bench entries of each level, with the new epoch, packet-limit and AHB tests,
+and ``own_faults`` its ten bad inputs:
+
+.. code-block:: text
+
+   ci: own_checks passed in 61 s
+   ci: top_early passed in 289 s
+   ci: pool_early passed in 470 s
+   ci: pool_function passed in 516 s
+   ci: pipe_function passed in 576 s
+   ci: top_function passed in 864 s
+   ci: pipe_flow passed in 911 s
+   ci: pipe_targets passed in 61 s
+   ci: own_faults passed in 79 s
+   ci: pipe_early passed in 89 s
+   ci: all jobs ended after 1001 s
+   10 passed, 0 failed

@@ -1,32 +1,32 @@
 name,figure,value
 adm_pipe,bench_descriptors_per_pipe_cycle,1
 adm_pipe,bench_sop_latency_cycles,15
-adm_pipe,cell_area_um2,6354.33
-adm_pipe,core_area_um2,12501.9
-adm_pipe,die_area_um2,12645.6
+adm_pipe,cell_area_um2,6295.5
+adm_pipe,core_area_um2,12339.6
+adm_pipe,die_area_um2,12481.4
 adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,4
-adm_pipe,hold_slack_ns,0.004298
+adm_pipe,hold_slack_ns,0.013161
 adm_pipe,period_ns,1.176
-adm_pipe,power_mw,29.6718
-adm_pipe,setup_slack_ns,0.008034
-adm_pipe,synth_cells,41538
-adm_pipe,timed_endpoints,24085
-adm_pipe,wire_length_um,288314
+adm_pipe,power_mw,29.4501
+adm_pipe,setup_slack_ns,0.011958
+adm_pipe,synth_cells,40664
+adm_pipe,timed_endpoints,24089
+adm_pipe,wire_length_um,283902
 adm_pool,bench_descriptors_per_pipe_cycle,1
 adm_pool,bench_sop_latency_cycles,15
-adm_pool,cell_area_um2,2921.8
-adm_pool,core_area_um2,6836.04
-adm_pool,die_area_um2,6897.62
+adm_pool,cell_area_um2,2990.2
+adm_pool,core_area_um2,7043.19
+adm_pool,die_area_um2,7106.64
 adm_pool,excepted_endpoints,0
 adm_pool,exceptions,4
-adm_pool,hold_slack_ns,0.016738
+adm_pool,hold_slack_ns,0.015904
 adm_pool,period_ns,1.176
-adm_pool,power_mw,19.0715
-adm_pool,setup_slack_ns,0.014508
-adm_pool,synth_cells,20642
+adm_pool,power_mw,19.1922
+adm_pool,setup_slack_ns,0.017009
+adm_pool,synth_cells,21158
 adm_pool,timed_endpoints,8258
-adm_pool,wire_length_um,118228
+adm_pool,wire_length_um,123324
 adm_pool_eco,bench_descriptors_per_pipe_cycle,1
 adm_pool_eco,bench_sop_latency_cycles,15
 adm_pool_eco,cell_area_um2,2919.16

@@ -1,0 +1,116 @@
+Release 1.3
+===========
+
+Release 1.3 repairs four faults of release 1.2 (``README.md``, release
+note) and lays every level out again from the repaired RTL and
+constraints, with release 1.2's flow and floorplan scripts. The die is
+unchanged (336.960 by 224.640 um); the partitions' outlines follow their
+synthesized area, so the pipe is now 131.328 by 95.040 um (133.056 wide
+before) and the pool 58.752 by 120.960 um (57.024 wide before), and the
+channels beside the pool are 6.912 and 8.640 um wide. The layout is new
+because the repairs change every partition: the pipe's packet check and
+its ``cfg_hold`` input, the pool's status rule (which release 1.2 had
+only as an ECO of the layout), and the top's epoch logic, AHB bridge and
+scan constraints.
+
+How it was run
+--------------
+
+The levels were built in the working build (``make pipe-final
+pipe-abstract``, ``make pool-final pool-abstract``, ``make top-final``),
+8 threads for the pipe and the top and 4 for the pool, on a machine of 15
+cores and 47 GB. Each level was signed off as ``make signoff`` does it, in
+its own folder and with ``--record``::
+
+   signoff run signoff/adm_pool.toml -j 6 --out build/signoff/adm_pool --record
+   signoff run signoff/adm_pipe.toml -j 6 --out build/signoff/adm_pipe --record
+
+``runs/signoff.csv`` holds the rows that these runs wrote. The record is
+not a ``make signoff`` of a clean clone: the builds ran while the sources
+were still being committed, and the three faults below cost two rebuilds
+of the partitions' final stage and one of the top from its floorplan. The
+sign-offs ran on commit ``a6b08a3``; the commits after it change only
+documents and the top's floorplan script.
+
+Faults found on the way
+-----------------------
+
+Open net in the pool. The first sign-off of the rebuilt pool failed on
+routing, LVS and parasitics, all on one net::
+
+   fail opens: 1 of 24829 signal nets open: net5811 (_20633_/B on M1 at 20.645 69.192 um does not reach _20620_/B)
+   fail SS: 1 of 24813 loaded nets have no or partial parasitics (unrouted or open?): net5811
+
+The final stage's slew repair (``flow/common/eco_timing.tcl``) had put a
+buffer (``load_slew5812``) on a net of 45 loads before the ECO opened its
+incremental global route, so the buffer's new net had neither guides nor
+wires and ``6_final.def`` listed it without a ``ROUTED`` section. The
+pipe's final stage had buffered a net the same way. A first repair, which
+reconnected the pins of the ECO's cells once the route was open, left the
+pool byte-identical. ``flow/common/eco.tcl`` now removes the fillers and
+opens the incremental route before the slew repair (commit ``a6b08a3``),
+as the pipe's memory clock pads already did, and the net came out routed.
+Both partitions' final stages ran again.
+
+Top clock branches. The first top build stopped in the tree step::
+
+   cts: 145 core registers on clknet_branch_west
+   cts: 216 core registers on clknet_branch_east
+   Error: cts.tcl, 6 cts: no row under clkbranch_north at 170.345 173.154
+
+The new epoch counts and the pipes' hold register stood in no fence, so the
+placer spread them and they joined the north branch by their position,
+whose middle then fell on the pool's edge, where no row runs. They now
+stand in the east fence (the epoch logic, beside the credit and departure
+registers) and in the west fence (the hold register, beside the bridge
+that drives the other ``cfg_`` ports), ``flow/adm_top/macros.tcl``.
+
+Results
+-------
+
+.. code-block:: text
+
+   SIGNOFF PASS adm_pool: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS adm_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``adm_pipe``
+     - ``adm_pool``
+   * - Setup slack (ps)
+     - +12.0
+     - +17.0
+   * - Hold slack (ps)
+     - +13.2
+     - +15.9
+   * - Power (mW)
+     - 29.45
+     - 19.19
+   * - Static drop, worst rail (%)
+     - 0.664
+     - 0.508
+   * - Mutants caught, all and control
+     - 28 of 30, 17 of 20
+     - 27 of 30, 15 of 20
+   * - Line and branch coverage (%)
+     - 100, 100
+     - 100, 98.8
+   * - Placed cells
+     - 47,953
+     - 24,412
+   * - SLVT share, hold buffers (``make check-cell-mix``)
+     - 14.1%, 7.77%
+     - 15.1%, 6.34%
+   * - Utilization of the free area (``make check-floorplan``)
+     - 53.2%
+     - 53.3%
+
+Against release 1.2 (pipe +8.0 / +4.3 ps, pool +14.5 / +16.7 ps) the pipe
+gained 4 ps of setup and 9 ps of hold and the pool kept its margins. The
+pool's sign-off took 11 minutes at ``-j 6`` and the pipe's 13.
+
+The own checks across the levels (flat timing, clock report, IR sum, scan
+shift, four-state) and the top's sign-off had not run when this record was
+written.

@@ -14,50 +14,49 @@ tree.
 
 ![Assembled block: the four pipe copies in their orientations around the pool, memories hatched; in each pipe the egress (green), ingress (red), predictor (brown), ledger and verdict logic, and the top's own cells (orange) in the channels and bands](runs/adm_block.png)
 
-**Version 1.2** (commit `9642eb8`) is the pool status ECO on release 1.1:
-bit 7 of each `pool_status` byte is set whenever the pool has fewer than
-64 free cells (`doc/interface.rst`). Status: the released levels
-`adm_pipe`, `adm_pool` and `adm_top` and the ECO levels `adm_pool_eco`
-and `adm_top_eco` SIGNOFF PASS, and of the own checks 28 passed, 2 open, 0 failed of 30 (each check on the released and on the ECO'd block), in
-`make signoff` of a clean clone of `9642eb8` that built every level from
-an empty build folder in 404 min 14 s (`runs/release_1_2.rst`). The open
-check is the clock report's layer check, on the released and the ECO'd
-block alike, in `signoff/pending`: `clknet_trunk_registers` runs off
-M6-M7 for 3.5 um (M5 1.1, M2 2.4 um) north of the pool, where the
-crossbar's nets fill every M6 track (`runs/trunk_layers.rst`). No other
-trunk or tap net leaves M6-M7. Every figure below comes from that run
-unless its row names another. `make handoff` of the same build (at
-`6fcb9ec`, whose flow equals the release's) wrote both
-hand-offs (`runs/handoff.rst`). Release 1.1's record is
-`runs/release_1_1.rst`.
+**Version 1.3** repairs four faults of release 1.2 and lays every level out
+again from the repaired RTL and constraints (release note below). Status:
+`adm_pipe` and `adm_pool` of this layout SIGNOFF PASS (`signoff run` with
+`--record` on the working build of commit `a6b08a3`, `runs/release_1_3.rst`).
+The top's layout over them was still being built when this README was
+written, so `adm_top`, the flat timing, the clock report, the IR sum and the
+other own checks of release 1.3 are not yet judged, and the rows of the
+targets table below that depend on them still give release 1.2's figures
+and say so. Release 1.2's record is `runs/release_1_2.rst` (commit
+`9642eb8`), release 1.1's `runs/release_1_1.rst`.
 
-Release note, 1.2 (against 1.1):
-- Function: bit 7 of byte `p` of `pool_status` reads 1 whenever service
-  pool `p` has under 64 free cells, that is whenever bits 6 to 0 read 0;
-  release 1.1 set it only at no free space. The reset value follows the
-  same rule. Bits 6 to 0, the three-cycle visibility and every other
-  output are unchanged.
-- Layout: the change is a scripted ECO on release 1.1's routed pool
-  (`make eco`, `doc/flow.rst`, "Functional ECO of the pool"): the
-  changed registers' new fan-in gates are added and the gates that drive
-  nothing any more removed, without moving or resizing any other cell,
-  and only the touched nets are routed again. The top's database is
-  release 1.1's; its GDS is merged again over the ECO'd pool.
-- Sign-off: `signoff/adm_pool_eco.toml` and `signoff/adm_top_eco.toml`
-  include the same locked limits as the released levels, with `[frozen]`
-  tables that start from release 1.1's databases and goals from the
-  patch. Release 1.1's sources and flow are unchanged, and `make` still
-  rebuilds its databases.
-- Record: in `make signoff` of a clean clone of `9642eb8`, every level,
-  released and ECO'd, gave SIGNOFF PASS; the ECO added 17 cells, removed
-  39, moved and resized none and routed 199 nets again; the ECO'd pool
-  has setup +14.5 ps and hold +16.8 ps, and the top over it the released
-  top's +196.5 and +13.9 ps (`runs/eco_pool_status.rst`).
-- Hand-off: `make handoff` also writes the ECO'd block's views into
-  `build/handoff_eco/` and names the files that changed
-  (`runs/handoff.rst`).
-- Open: the clock report's layer check stays in `signoff/pending`, as in
-  release 1.1; the ECO changes no wire of the top.
+Release note, 1.3 (against 1.2):
+- Epoch: releases of cells admitted before any earlier core reset are
+  discarded, however many core resets come between (release 1.2 took them
+  from the balances again after a second core reset). The block counts, for
+  each epoch value, the admitted packets not yet returned by a last credit
+  and the cells credited less those departed; at the end of a core reset the
+  epoch takes a value of which the buffer holds no cell, and when both
+  values still have cells the block drops every SOP (reason 1) and discards
+  every release until one is free (`doc/interface.rst`, "Resets"). The pipe
+  has a new input, `cfg_hold`.
+- `ING_PACKETS[g]` of 0 admits no SOP, also with a negative packet balance.
+- An AHB reset that outlasts a core reset no longer ends the first accesses
+  after it with ERROR.
+- `scan_in[6]` and `scan_out[6]`, the ports of the `ahb_clk` scan chain,
+  are constrained against `ahb_clk`, so their hold is timed (it was cut with
+  the other `core_clk` to `ahb_clk` paths).
+- The pool status rule of release 1.2 is now in the RTL, and every level is
+  built from it; the ECO's scripts, patches and sign-off configurations
+  (`eco/`, `flow/eco/`) stay in the tree outside the build and CI, and run at
+  commit `368bcfb`.
+- Flow: the final stage's ECO opens its incremental route before its slew
+  repair, so the nets of the buffers that the repair adds are routed; one
+  was left open in the pool of this RTL before.
+- Documents: the interface and the integration notes close the rules that
+  were open (batch-order origin, `pool_status` after a core reset, which AHB
+  resets count as a power-on, access lengths and the ERROR window at any
+  clock ratio, the landing window, stopped clocks, builds with fewer egress
+  classes).
+
+Release note, 1.2 (against 1.1): bit 7 of byte `p` of `pool_status` reads 1
+whenever service pool `p` has under 64 free cells, made as a scripted ECO of
+release 1.1's routed pool (`runs/eco_pool_status.rst`).
 
 Release note, 1.1 (against 1.0, `runs/release_1_0.rst`):
 - Function, ports, registers and reset values are unchanged.
@@ -86,28 +85,33 @@ report, a review or a failing test. The 54% start gives this outline:
 
 ## Targets
 
+Figures of release 1.3 come from `signoff run` of the working build of
+commit `a6b08a3` (`runs/release_1_3.rst`). The rows marked "1.2" were not yet
+measured on release 1.3 and give release 1.2's figures from `make signoff`
+of `9642eb8`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +8.0 ps, hold +4.3 ps; ECO'd pool setup +14.5 ps, hold +16.8 ps (released pool +14.5 and +16.7 ps); top over the ECO'd pool (on the partitions' views) setup +196.5 ps, hold +13.9 ps, as over the released pool | `make signoff` of `9642eb8` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | ECO'd block: func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF (the released block's equal these) | `make check-flat-timing` in `make signoff` of `9642eb8` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `9642eb8` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.93%, pool 6.26% (ECO'd 6.26%), top 8.17% | `make check-cell-mix` in `make signoff` of `9642eb8` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 29 and 19, on the released and on the patched RTL alike | `make signoff` of `9642eb8` |
-| SLVT share | at most 32% of cells | pipe 15.3%, pool 15.4% (ECO'd 15.5%), top 7.6% | `make check-cell-mix` in `make signoff` of `9642eb8` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top not yet judged (1.2: +196.5 and +13.9 ps) | `signoff run` of `a6b08a3` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | 1.2: func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `9642eb8` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | 1.2: pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `9642eb8` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 1.2: 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.77%, pool 6.34%; top 1.2: 8.17% | `make check-cell-mix` on the build of `a6b08a3` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15; top not yet judged (1.2: 29 and 19) | `signoff run` of `a6b08a3` |
+| SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%; top 1.2: 7.6% | `make check-cell-mix` on the build of `a6b08a3` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.9 um beside the pool | `make check-floorplan` in `make signoff` of `9642eb8` |
-| Utilization at the start | 54% in every partition | pipe 52.8%, pool 54.4% of the free area, placed | `make check-floorplan` in `make signoff` of `9642eb8` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.645/0.665%, pool 0.548/0.548%, top 0.844/0.833% (VDD/VSS); sum 1.488% VDD, 1.499% VSS | `make signoff` of `9642eb8`, `make check-ir-sum` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4%, on the released and on the patched RTL alike | `make signoff` of `9642eb8` |
+| Plain channels | under 12 um | 6.912 and 8.640 um beside the pool (top floorplan of the build of `a6b08a3`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
+| Utilization at the start | 54% in every partition | pipe 53.2%, pool 53.3% of the free area, placed | `make check-floorplan` on the build of `a6b08a3` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508% (worst rail); top and sum 1.2: 0.844/0.833% and 1.488/1.499% | `signoff run` of `a6b08a3`; `make check-ir-sum` in `make signoff` of `9642eb8` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%; top not yet judged (1.2: 99.8% and 99.4%) | `signoff run` of `a6b08a3` |
 
-The routed sizes are 48,401 cells for a pipe, 23,851 for the pool
-(23,829 after the ECO) and 4,473 standard cells of the top's own, about
-222,000 cells in all with 28 memories (the flat timing in `make signoff`
-of `9642eb8` linked 221,956 cells, and 221,934 for the ECO'd block). The planned sizes were 24,000,
+The routed sizes are 47,953 cells for a pipe and 24,412 for the pool in
+release 1.3; the top's own were 4,473 standard cells in release 1.2, about
+222,000 cells in all with 28 memories. The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
+
 ## Using the repository
 
 You need the tools of this machine: OpenROAD, OpenSTA, Yosys (with
@@ -126,10 +130,12 @@ judges every level. `make` builds every result from the committed files into
 | `make check-flat-timing`, `make check-clock-report`, `make check-ir-sum` | the own checks across the levels, on every level's sign-off outputs |
 | `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
-| `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already, `SIGNOFF_ECO=0` leaves out the ECO levels) |
-| `make eco` | the pool status ECO on the released pool's routed database, its views, and the top's GDS merged again over it (`flow/eco/eco.mk`) |
-| `signoff run signoff/adm_pool_eco.toml` | sign-off of the ECO'd pool (also `adm_top_eco`) |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff`; then the ECO'd block's in `build/handoff_eco/`, with `changes.txt` naming the files that differ from the released ones (`HANDOFF_ECO=0` leaves it out) |
+| `make signoff` | every level built to its GDS, signed off and held to the own checks, one line each in `build/signoff/summary.txt` (`SIGNOFF_BUILD=0` judges what is built already) |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/`, each read back by the tool that uses it, after `make signoff` |
+
+The pool status ECO of release 1.2 (`eco/`, `flow/eco/`, with its sign-off
+configurations in `eco/signoff/`) is kept outside the build and CI; its
+`make eco` runs at commit `368bcfb`, whose sources it patches.
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
@@ -158,27 +164,26 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-- The clock report's layer check (`signoff/pending`, `clock_report`):
-  `clknet_trunk_registers` runs 3.5 um on M5 and M2 at x 160.3 to
-  162.7 um, y 173.4 to 174.2 um, where every M6 track over the pool's
-  north edge carries a signal. Reserving M6 tracks for the trunk there, or
-  moving its east-west run away from the pool's edge, was not tried.
+- Release 1.3's top: its layout, sign-off and the own checks across the
+  levels had not ended when this README was written (`runs/release_1_3.rst`).
+- The clock report's layer check (`signoff/pending`, `clock_report`), on
+  release 1.2's top: `clknet_trunk_registers` runs 3.5 um on M5 and M2 at
+  x 160.3 to 162.7 um, y 173.4 to 174.2 um, where every M6 track over the
+  pool's north edge carries a signal. Reserving M6 tracks for the trunk
+  there, or moving its east-west run away from the pool's edge, was not
+  tried.
+- Release 1.3's record comes from `signoff run` of each level on the
+  working build, not from `make signoff` of a clean clone; `signoff run
+  --release` was not run.
 - The detailed router's bare check (`drt::check_drc`) lists markers on the
   final top (77 on the top of `runs/trunk_layers.rst`) that sign-off's
   routing check does not count. Every one lies within 0.03 um of an edge of
   the check's 3.99 um tiles (`flow/adm_top/read_markers.tcl`), so none was
   fixed.
 
-The ECO's own items, listed in `runs/eco_pool_status.rst`: the floorplan
-check prints but does not judge the ECO'd pool's utilization (it reads the
-routed database); the upper bound of the `nets_rerouted` goal (199) was
-read from the first ECO trial, which the release run repeated; the ECO's
-route is pinned at 2 threads. `signoff run --release` was not run on
-release 1.2's levels.
-
 `make check-floorplan` judges the 54% start on the free area (the core less
-the memories with their keep-outs), where the placed pool reads 54.4%. Its
-plain ratio of 56.0% is printed beside it and not judged. CI runs that check on
+the memories with their keep-outs), where the placed pool of release 1.3
+reads 53.3%. Its plain ratio of 55.2% is printed beside it and not judged. CI runs that check on
 the pipe only. The memory Liberty views are estimates scaled from the kit's
 typical figures, so timing, power and drop that involve the memories are
 estimates too.
