@@ -572,8 +572,8 @@ Core reset
    ``v`` less the credits with ``last`` 1 and epoch ``v``, and the cells of
    the credits with epoch ``v`` less the cells of the departures with epoch
    ``v``. Value ``v`` is free in cycle ``k`` when no such transfer carries it
-   in cycle ``k - 1`` and both counts over the cycles before ``k`` are zero,
-   that is, when the buffer holds no cell admitted with it.
+   in cycle ``k - 2`` or ``k - 1`` and both counts over the cycles before
+   ``k`` are zero, that is, when the buffer holds no cell admitted with it.
 
    A core reset counts as a power-on when ``ahb_rst_n`` is low for at least
    two ``core_clk`` periods plus one ``ahb_clk`` period, all while

@@ -60,58 +60,69 @@ module adm_epoch
     end
   end
 
-  // Count each epoch value's packets and cells in the buffer
-  // A value is drained when both counts are zero and no transfer of it waits
-  // in the registers above.
-  logic [1:0][COUNT_BITS-1:0] packets;
-  logic [1:0][COUNT_BITS-1:0] cells;
+  // Sum each value's changes of a cycle
   logic [1:0] pending;
-  logic [1:0] drained;
-
-  always_comb begin
-    for (int value = 0; value < 2; value++) begin
-      pending[value] = 1'b0;
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        pending[value] |= admit_seen[pipe] & (admit_epoch == value[0]);
-        pending[value] |= credit_seen[pipe] & (credit_epoch[pipe] == value[0]);
-        pending[value] |= depart_seen[pipe] & (depart_epoch[pipe] == value[0]);
-      end
-      drained[value] = ~pending[value] & (packets[value] == '0) & (cells[value] == '0);
-    end
-  end
-
-  // Sum each value's changes of the cycle before adding them
   logic [1:0][3:0] packet_change;
   logic [1:0][12:0] cell_change;
 
   always_comb begin
     for (int value = 0; value < 2; value++) begin
+      pending[value] = 1'b0;
       packet_change[value] = '0;
       cell_change[value] = '0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         if (admit_seen[pipe] & (admit_epoch == value[0])) begin
+          pending[value] = 1'b1;
           packet_change[value] = packet_change[value] + 4'd1;
         end
         if (credit_seen[pipe] & (credit_epoch[pipe] == value[0])) begin
+          pending[value] = 1'b1;
           packet_change[value] = packet_change[value] - 4'(credit_last[pipe]);
           cell_change[value] = cell_change[value] + 13'(credit_cells[pipe]);
         end
         if (depart_seen[pipe] & (depart_epoch[pipe] == value[0])) begin
+          pending[value] = 1'b1;
           cell_change[value] = cell_change[value] - 13'(depart_cells[pipe]);
         end
       end
     end
   end
 
+  // Register the sums, then add them to the counts
+  // The sums take a cycle of their own, since with the 24-bit addition
+  // behind them they missed the clock by 340 ps at placement.
+  logic [1:0] change_pending;
+  logic [1:0][3:0] packet_change_sum;
+  logic [1:0][12:0] cell_change_sum;
+  logic [1:0][COUNT_BITS-1:0] packets;
+  logic [1:0][COUNT_BITS-1:0] cells;
+
   always_ff @(posedge core_clk) begin
     if (power_on & reset_end) begin
+      change_pending <= '0;
+      packet_change_sum <= '0;
+      cell_change_sum <= '0;
       packets <= '0;
       cells <= '0;
     end else begin
+      change_pending <= pending;
+      packet_change_sum <= packet_change;
+      cell_change_sum <= cell_change;
       for (int value = 0; value < 2; value++) begin
-        packets[value] <= packets[value] + COUNT_BITS'(signed'(packet_change[value]));
-        cells[value] <= cells[value] + COUNT_BITS'(signed'(cell_change[value]));
+        packets[value] <= packets[value] + COUNT_BITS'(signed'(packet_change_sum[value]));
+        cells[value] <= cells[value] + COUNT_BITS'(signed'(cell_change_sum[value]));
       end
+    end
+  end
+
+  // A value is drained when both counts are zero and no transfer of it waits
+  // in the registers above
+  logic [1:0] drained;
+
+  always_comb begin
+    for (int value = 0; value < 2; value++) begin
+      drained[value] = ~pending[value] & ~change_pending[value]
+        & (packets[value] == '0) & (cells[value] == '0);
     end
   end
 
