@@ -38,6 +38,7 @@
       "rtl/adm_east.sv",
       "rtl/adm_pool.sv",
       "rtl/adm_reset.sv",
+      "rtl/adm_epoch.sv",
       "rtl/adm_sync.sv",
       "rtl/adm_pool_check.sv",
       "rtl/adm_pool_config.sv",

@@ -33,6 +33,7 @@
       "rtl/adm_east.sv",
       "rtl/adm_pipe.sv",
       "rtl/adm_reset.sv",
+      "rtl/adm_epoch.sv",
       "rtl/adm_sync.sv",
       "rtl/adm_egress.sv",
       "rtl/adm_ingress.sv",
