@@ -285,6 +285,7 @@ package adm_model;
     longint epoch_packets[2];
     longint epoch_cells[2];
     bit epoch_carried[2];
+    bit epoch_carried_earlier[2];
     int count_power_on;
     int count_invert;
     int count_hold_start;
@@ -361,6 +362,7 @@ package adm_model;
         epoch_packets[v] = 0;
         epoch_cells[v] = 0;
         epoch_carried[v] = 0;
+        epoch_carried_earlier[v] = 0;
       end
       count_power_on = 0;
       count_invert = 0;
@@ -960,9 +962,9 @@ package adm_model;
     endfunction
 
     // Epoch value v is free in this cycle when no transfer carried it in the
-    // cycle before and both its counts over the earlier cycles are zero.
+    // two cycles before and both its counts over the earlier cycles are zero.
     function bit epoch_free(bit v);
-      return !epoch_carried[v] && epoch_packets[v] == 0 && epoch_cells[v] == 0;
+      return !epoch_carried[v] && !epoch_carried_earlier[v] && epoch_packets[v] == 0 && epoch_cells[v] == 0;
     endfunction
 
     // Epoch and hold of cycle n + 1. Cycle n is the last of a core reset
@@ -1010,15 +1012,18 @@ package adm_model;
     // Count the transfers on the ports in the current cycle: SOP verdicts with
     // admit, credits and departures, also while not accepted and discarded. A
     // power-on clears the counts at the end of its last reset cycle, together
-    // with what that cycle carries.
+    // with what that cycle and the one before carry.
     function void count_transfers(bit power_clear);
       bit e;
-      for (int v = 0; v < 2; v++)
+      for (int v = 0; v < 2; v++) begin
+        epoch_carried_earlier[v] = epoch_carried[v];
         epoch_carried[v] = 0;
+      end
       if (power_clear) begin
         for (int v = 0; v < 2; v++) begin
           epoch_packets[v] = 0;
           epoch_cells[v] = 0;
+          epoch_carried_earlier[v] = 0;
         end
         return;
       end

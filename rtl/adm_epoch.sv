@@ -61,30 +61,38 @@ module adm_epoch
   end
 
   // Sum each value's changes of a cycle
+  // The sums are written as balanced trees, since a chain of eight additions
+  // took most of the cycle at the top's placement.
   logic [1:0] pending;
   logic [1:0][3:0] packet_change;
   logic [1:0][12:0] cell_change;
 
   always_comb begin
     for (int value = 0; value < 2; value++) begin
-      pending[value] = 1'b0;
-      packet_change[value] = '0;
-      cell_change[value] = '0;
+      logic [PIPES-1:0] admit_hit;
+      logic [PIPES-1:0] credit_hit;
+      logic [PIPES-1:0] depart_hit;
+      logic [PIPES-1:0][CREDIT_CELLS-1:0] credited;
+      logic [PIPES-1:0][DEPART_CELLS-1:0] departed;
+      logic [2:0] admitted;
+      logic [2:0] returned;
+      logic [10:0] credit_sum;
+      logic [11:0] depart_sum;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        if (admit_seen[pipe] & (admit_epoch == value[0])) begin
-          pending[value] = 1'b1;
-          packet_change[value] = packet_change[value] + 4'd1;
-        end
-        if (credit_seen[pipe] & (credit_epoch[pipe] == value[0])) begin
-          pending[value] = 1'b1;
-          packet_change[value] = packet_change[value] - 4'(credit_last[pipe]);
-          cell_change[value] = cell_change[value] + 13'(credit_cells[pipe]);
-        end
-        if (depart_seen[pipe] & (depart_epoch[pipe] == value[0])) begin
-          pending[value] = 1'b1;
-          cell_change[value] = cell_change[value] - 13'(depart_cells[pipe]);
-        end
+        admit_hit[pipe] = admit_seen[pipe] & (admit_epoch == value[0]);
+        credit_hit[pipe] = credit_seen[pipe] & (credit_epoch[pipe] == value[0]);
+        depart_hit[pipe] = depart_seen[pipe] & (depart_epoch[pipe] == value[0]);
+        credited[pipe] = credit_hit[pipe] ? credit_cells[pipe] : '0;
+        departed[pipe] = depart_hit[pipe] ? depart_cells[pipe] : '0;
       end
+      pending[value] = |{admit_hit, credit_hit, depart_hit};
+      admitted = (3'(admit_hit[0]) + 3'(admit_hit[1])) + (3'(admit_hit[2]) + 3'(admit_hit[3]));
+      returned = (3'(credit_hit[0] & credit_last[0]) + 3'(credit_hit[1] & credit_last[1]))
+        + (3'(credit_hit[2] & credit_last[2]) + 3'(credit_hit[3] & credit_last[3]));
+      credit_sum = (11'(credited[0]) + 11'(credited[1])) + (11'(credited[2]) + 11'(credited[3]));
+      depart_sum = (12'(departed[0]) + 12'(departed[1])) + (12'(departed[2]) + 12'(departed[3]));
+      packet_change[value] = 4'(admitted) - 4'(returned);
+      cell_change[value] = 13'(credit_sum) - 13'(depart_sum);
     end
   end
 

@@ -3128,14 +3128,15 @@ module adm_tb;
     for (int s = t - 2; s <= t + 4; s++)
       post_probe(s, s % 2 == 0 ? (k + 1) % 4 : (k + 3) % 4, 8 + s - (t - 2), 3, $sformatf("%s_probe_%0d", name, s - t));
 
-    // in the cycle before the value is free, credits and departures of no
-    // cells on every port carry the value that stays in the buffer, which
+    // in the two cycles before the value is free, credits and departures of
+    // no cells on every port carry the value that stays in the buffer, which
     // must not delay the end of the hold
     if (mode < 2)
-      for (int p = 0; p < 4; p++) begin
-        post_credit(t + 1, p, mode == 0 ? e : ~e, 0, 6, 0, 0);
-        post_depart(t + 1, p, mode == 0 ? e : ~e, 8 * p + 7, 0, 0);
-      end
+      for (int p = 0; p < 4; p++)
+        for (int s = t + 1; s <= t + 2; s++) begin
+          post_credit(s, p, mode == 0 ? e : ~e, 0, 6, 0, 0);
+          post_depart(s, p, mode == 0 ? e : ~e, 8 * p + 7, 0, 0);
+        end
     wait_cycle(t + 4 + 2);
 
     // the anchors' ingress accounts hold no cell: the releases in the hold
@@ -3155,8 +3156,8 @@ module adm_tb;
     check_probe({name, "_first"}, 0, 1, e);
     check_probe({name, "_big"}, 0, 0, e);
     for (int s = t - 2; s <= t + 4; s++) begin
-      admit = s >= t + 2;
-      check_probe($sformatf("%s_probe_%0d", name, s - t), admit, 1, s + 15 >= t + 3 ? e_new : e);
+      admit = s >= t + 3;
+      check_probe($sformatf("%s_probe_%0d", name, s - t), admit, 1, s + 15 >= t + 4 ? e_new : e);
     end
     if (mode == 0)
       returned = "other value";
@@ -3173,7 +3174,7 @@ module adm_tb;
     else
       transfer = "last credit of no cells";
     $display("  %s: reset in cycle %0d, epoch %0d, the last transfer of the %s from port %0d in cycle %0d (%s), epoch %0d from cycle %0d",
-             name, r, e, returned, k, t, transfer, e_new, t + 3);
+             name, r, e, returned, k, t, transfer, e_new, t + 4);
     e = e_new;
     other_free = mode == 2;
     read_pools();
@@ -3208,14 +3209,15 @@ module adm_tb;
       hold_round(round, modes[round], kinds[round], ports[round], e, other_free);
     case_end("epoch_holds", errors_before);
 
-    // A credit or departure of no cells that carries the other value in the
-    // cycle before the reset ends keeps that value from being free there: the
-    // hold starts, the value is free in the next cycle, and a departure in
-    // the first accepted cycle is discarded. Each pipe carries each value
-    // once with a credit and once with a departure.
+    // A credit or departure of no cells that carries the other value in one
+    // of the two cycles before the reset ends keeps that value from being
+    // free there: the hold starts, the value is free two cycles after the
+    // transfer, and a departure in that last hold cycle is discarded. Each
+    // pipe carries each value in each of the two cycles once with a credit
+    // and once with a departure.
     case_begin("epoch_transfer_carried");
     errors_before = errors;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 32; i++) begin
       pipe = (i / 2) % 4;
       name = $sformatf("carried_%0d", i);
       plan_start(cycle + 2);
@@ -3229,28 +3231,27 @@ module adm_tb;
       core_reset(r, 1);
       post_sop(r - 12, pipe, 30, 3, 1, 8 * pipe + 3, 1, 1, length_of(2), 902, {name, "_verdict"});
       post_eop(r - 11, pipe, 30, length_of(2), 902, "");
-      if (i < 8)
-        post_credit(r + 2, pipe, ~e, 0, 5, 1, 0);
+      t = i < 16 ? r + 2 : r + 1;
+      if (i % 16 < 8)
+        post_credit(t, pipe, ~e, 0, 5, 1, 0);
       else
-        post_depart(r + 2, pipe, ~e, 8 * pipe + 4, 2, 0);
-      post_depart(r + 4, (pipe + 1) % 4, ~e, 8 * ((pipe + 1) % 4) + 4, 2, 7);
-      post_probe(r + 4, (pipe + 2) % 4, 20, 3, {name, "_probe"});
+        post_depart(t, pipe, ~e, 8 * pipe + 4, 2, 0);
+      post_depart(t + 3, (pipe + 1) % 4, ~e, 8 * ((pipe + 1) % 4) + 4, 2, 7);
+      post_probe(t + 3, (pipe + 2) % 4, 20, 3, {name, "_probe"});
       post_credit(r + 30, (pipe + 3) % 4, ~e, 0, 5, 1, 7);
-      wait_cycle(r + 4 + 17);
+      wait_cycle(t + 3 + 17);
       check_probe({name, "_verdict"}, 1, 1, e);
       check_probe({name, "_probe"}, 1, 1, ~e);
       e = ~e;
       wait_cycle(r + 40);
-      if (i < 8)
-        name = $sformatf("credit of no cells on port %0d, departure in the last hold cycle", pipe);
-      else
-        name = $sformatf("departure of no cells on port %0d, departure in the last hold cycle", pipe);
+      name = $sformatf("%s of no cells on port %0d in cycle L + %0d, departure in the last hold cycle",
+                       i % 16 < 8 ? "credit" : "departure", pipe, t - r);
       expect_pool(2, 0, name);
     end
     case_end("epoch_transfer_carried", errors_before);
 
     // An admitted SOP verdict in the last reset cycle carries the current
-    // value, so the hold lasts one more cycle although the packet's release
+    // value, so the hold lasts two more cycles although the packet's release
     // came before its verdict.
     case_begin("epoch_verdict_carried");
     errors_before = errors;
@@ -3263,9 +3264,9 @@ module adm_tb;
     post_eop(r - 11, 0, 30, length_of(2), 900, "");
     post_credit(r - 1, 0, e, 1, 3, 1, 2);
     post_depart(r - 1, 0, e, 3, 1, 2);
-    post_probe(r + 4, 1, 20, 3, "verdict_carried_dropped");
-    post_probe(r + 5, 2, 20, 3, "verdict_carried_admitted");
-    wait_cycle(r + 5 + 17);
+    post_probe(r + 5, 1, 20, 3, "verdict_carried_dropped");
+    post_probe(r + 6, 2, 20, 3, "verdict_carried_admitted");
+    wait_cycle(r + 6 + 17);
     check_probe("verdict_in_last_cycle", 1, 1, e);
     drop_held(0, 30, e);
     check_probe("verdict_carried_dropped", 0, 1, e);
@@ -3300,9 +3301,9 @@ module adm_tb;
       post_probe(r + 6, (i + 2) % 4, 20, 3, {name, "_third"});
       post_credit(r + 20, i, e, 1, 2, 1, 3);
       post_depart(r + 20, i, e, 8 * i + 2, 2, 3);
-      post_probe(r + 21, (i + 3) % 4, 21, 3, {name, "_returned"});
-      post_probe(r + 22, (i + 1) % 4, 21, 3, {name, "_free"});
-      wait_cycle(r + 22 + 17);
+      post_probe(r + 22, (i + 3) % 4, 21, 3, {name, "_returned"});
+      post_probe(r + 23, (i + 1) % 4, 21, 3, {name, "_free"});
+      wait_cycle(r + 23 + 17);
       check_probe(name, 1, 1, e);
       drop_held(i, 31, e);
       check_probe({name, "_first"}, 0, 1, e);
@@ -3345,7 +3346,7 @@ module adm_tb;
     wait_cycle(t0 + 34);
     expect_pool(0, -6, "departure in the first cycle after the hold");
     $display("  hold from the reset in cycle %0d, the other value free in cycle %0d during the reset of cycles %0d to %0d",
-             r, t + 2, t0, t0 + 7);
+             r, t + 3, t0, t0 + 7);
     e = ~e;
     case_end("epoch_reset_in_hold", errors_before);
 
@@ -3361,7 +3362,7 @@ module adm_tb;
     last = plan_others(~e, 1, r + 21);
     t = last + 4;
     plan_final(~e, 1, FINAL_LAST_CREDIT, t);
-    t0 = t + 2;
+    t0 = t + 3;
     core_reset(t0, 1);
     post_depart(t0 + 4, 1, ~e, 10, 1, 5);
     post_probe(t0 + 4, 2, 20, 3, "before_acts_probe");
