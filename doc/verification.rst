@@ -290,8 +290,7 @@ must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn
 in control logic. The draw depends only on the RTL, so a change to the bench
 keeps the same mutants.
 
-The full sign-off runs (the partitions on the flow of commit ``61dfc0a``, the
-top on that of ``b70f1cc``) left the survivors in the table below. None of them
+The sign-off runs of release 1.3 (``runs/release_1_3.rst``) left the survivors in the table below. None of them
 changes a verdict, a configuration or counter read, ``pool_status`` or an AHB
 response in a way that the specification forbids, so no test at the ports can
 catch them. The bench reaches no signal inside ``dut`` and gains no check for
@@ -338,12 +337,19 @@ survivor there, even when the rest of the block ignores it.
      - The clock gate of one egress account is always enabled.
      - The account is clocked in every cycle and adds zero when no request,
        adjustment or departure names it. Only the power changes.
-   * - ``adm_pipe`` 104
+   * - ``adm_pipe`` 105
      - The reset no longer clears ``xbar_adj_valid``.
      - At the first edge of a core reset, an adjustment composed before the
        reset can leave with its valid bit set. The reset still clears its
        data, so it carries no egress, pool or statistics flag, and the egress
        units and the pool ignore it.
+   * - ``adm_top`` 6
+     - The core-reset flag of the bridge falls without the AHB side's
+       acknowledge.
+     - The flag still stays up until the core reset is over and no request
+       waits. A waiting access keeps its request up, so it sees the flag and
+       ends with ERROR. An access that starts later is served or refused, and
+       the specification allows both in the window around a core reset.
    * - ``adm_pool`` 4
      - ``stored_valid`` of statistics bank 0 resets to 1.
      - As for ``adm_pipe`` 25. Every update and every counter read uses the
@@ -384,20 +390,21 @@ survivor there, even when the rest of the block ignores it.
        back by that cycle. The specification gives no exact read latency, and
        a read that meets an update may return the value before or after it.
 
-Each survivor was also simulated once outside sign-off, on the eight runs
-above and on a run with twelve short core resets, AHB resets and counter
-reads under traffic, with every output printed in every core and AHB cycle.
+Each survivor but ``adm_top`` 6 was also simulated once outside sign-off,
+when earlier sign-offs drew it, on the eight runs of that bench and on a run
+with twelve short core resets, AHB resets and counter reads under traffic,
+with every output printed in every core and AHB cycle. ``adm_top`` 6 was
+not, and no bench run uses an ``ahb_clk`` much slower than ``core_clk``,
+where the flag is shortest against the AHB side's sampling.
 The printouts equal those of the design without the mutant for every survivor
 except ``adm_pool`` 5. There, byte 0 of ``pool_status`` shows each new
 ``POOL_SIZE[0]`` one cycle early, and it differs while a core reset acts,
 where the specification leaves ``pool_status`` open.
 
-The figures below come from ``signoff run signoff/adm_LEVEL.toml --only
-bench,coverage,mutants -j 3``, run from the project root on commit
-``5b57628``. Its bench and RTL are those of the RTL freeze, so each level drew
-the same mutants as in its full sign-off run and gave each one the same
-verdict. The eight runs of the bench took 3.3 s together for the pipe and the
-top and 4.3 s for the pool.
+The figures below come from the release 1.3 sign-off runs of ``adm_pipe``
+and ``adm_pool`` and from ``signoff run signoff/adm_top.toml --only
+design,bench,coverage,mutants -j 2`` on commit ``118df0f``. The twelve runs of
+the bench took about 6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -421,14 +428,14 @@ top and 4.3 s for the pool.
      - 100% (291)
      - 98.8% (85 of 86)
    * - ``adm_top``
-     - 29
+     - 28
      - 19
      - 1
-     - 99.8% (1021 of 1023)
-     - 99.4% (336 of 338)
+     - 99.8% (1099 of 1101)
+     - 99.4% (351 of 353)
 
 No run reaches a core reset that comes while the bridge still holds the
-flag of the one before (``rtl/adm_bridge_core.sv``, lines 83 and 84) or the
+flag of the one before (``rtl/adm_bridge_core.sv``, lines 86 and 87) or the
 saturation of a shifted queue value (``rtl/adm_pool_check.sv``, line 113).
 
 Own checks

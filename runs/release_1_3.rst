@@ -27,10 +27,12 @@ its own folder and with ``--record``::
 
 ``runs/signoff.csv`` holds the rows that these runs wrote. The record is
 not a ``make signoff`` of a clean clone: the builds ran while the sources
-were still being committed, and the three faults below cost two rebuilds
-of the partitions' final stage and one of the top from its floorplan. The
-sign-offs ran on commit ``a6b08a3``; the commits after it change only
-documents and the top's floorplan script.
+were still being committed, and the faults below cost two rebuilds of the
+partitions' final stage and three restarts of the top. The partitions were
+first signed off on commit ``a6b08a3`` and again on commit ``118df0f``,
+because their benches elaborate the whole block and the epoch logic and the
+model changed in between; the figures below are the second runs', which
+equal the first runs' to the printed digits.
 
 Faults found on the way
 -----------------------
@@ -64,6 +66,18 @@ whose middle then fell on the pool's edge, where no row runs. They now
 stand in the east fence (the epoch logic, beside the credit and departure
 registers) and in the west fence (the hold register, beside the bridge
 that drives the other ``cfg_`` ports), ``flow/adm_top/macros.tcl``.
+
+Epoch counts too slow. With the top's floor fenced, placement timed the
+epoch counts at -168.9 ps of setup at SS, a path of 35 levels from a
+credit's cell register through the eight-operand sum and the 24-bit
+addition into the count (1441 ps of arrival against 1104 ps required). The
+sums now take a register stage of their own (commit ``41758e7``), which
+moves the freeing of an epoch value one cycle later (interface, "Core
+reset"), and the next placement read -98.8 ps on the sum alone, written as a
+chain of additions (-14.3 ps after the tree's repair). Written as balanced
+trees (commit ``118df0f``), the top placed at +178.7 ps, with no epoch path
+among the worst, and +89.5 ps after the tree. The model and four directed
+epoch cases follow the new freeing cycle.
 
 Results
 -------
@@ -109,8 +123,10 @@ Results
 
 Against release 1.2 (pipe +8.0 / +4.3 ps, pool +14.5 / +16.7 ps) the pipe
 gained 4 ps of setup and 9 ps of hold and the pool kept its margins. The
-pool's sign-off took 11 minutes at ``-j 6`` and the pipe's 13.
+first sign-offs took 11 (pool) and 13 (pipe) minutes at ``-j 6``, the second
+ones 18 and 23 minutes at ``-j 4`` beside the top's build.
 
-The own checks across the levels (flat timing, clock report, IR sum, scan
-shift, four-state) and the top's sign-off had not run when this record was
-written.
+The top's fourth build (on ``118df0f``) was in detailed routing when this
+record was written, so the top's sign-off and the own checks across the
+levels (flat timing, clock report, IR sum, scan shift, four-state) had not
+run.

@@ -17,8 +17,8 @@ tree.
 **Version 1.3** repairs four faults of release 1.2 and lays every level out
 again from the repaired RTL and constraints (release note below). Status:
 `adm_pipe` and `adm_pool` of this layout SIGNOFF PASS (`signoff run` with
-`--record` on the working build of commit `a6b08a3`, `runs/release_1_3.rst`).
-The top's layout over them was still being built when this README was
+`--record` on the working build of commit `118df0f`, `runs/release_1_3.rst`).
+The top's layout over them was still being routed when this README was
 written, so `adm_top`, the flat timing, the clock report, the IR sum and the
 other own checks of release 1.3 are not yet judged, and the rows of the
 targets table below that depend on them still give release 1.2's figures
@@ -34,7 +34,8 @@ Release note, 1.3 (against 1.2):
   epoch takes a value of which the buffer holds no cell, and when both
   values still have cells the block drops every SOP (reason 1) and discards
   every release until one is free (`doc/interface.rst`, "Resets"). The pipe
-  has a new input, `cfg_hold`.
+  has a new input, `cfg_hold`, and the top new registers in its east and
+  west fences.
 - `ING_PACKETS[g]` of 0 admits no SOP, also with a negative packet balance.
 - An AHB reset that outlasts a core reset no longer ends the first accesses
   after it with ERROR.
@@ -86,25 +87,25 @@ report, a review or a failing test. The 54% start gives this outline:
 ## Targets
 
 Figures of release 1.3 come from `signoff run` of the working build of
-commit `a6b08a3` (`runs/release_1_3.rst`). The rows marked "1.2" were not yet
+commit `118df0f` (`runs/release_1_3.rst`). The rows marked "1.2" were not yet
 measured on release 1.3 and give release 1.2's figures from `make signoff`
 of `9642eb8`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top not yet judged (1.2: +196.5 and +13.9 ps) | `signoff run` of `a6b08a3` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top not yet judged (1.2: +196.5 and +13.9 ps) | `signoff run` of `118df0f` |
 | Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | 1.2: func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `9642eb8` |
 | Insertion delay | 595 ps, at most 350 ps inside a partition | 1.2: pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `9642eb8` |
 | Skew, tap arrivals | 100 ps, within 30 ps | 1.2: 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
 | Hold buffers | under 10% of cell area | pipe 7.77%, pool 6.34%; top 1.2: 8.17% | `make check-cell-mix` on the build of `a6b08a3` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15; top not yet judged (1.2: 29 and 19) | `signoff run` of `a6b08a3` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15; top not yet judged (1.2: 29 and 19) | `signoff run` of `118df0f` |
 | SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%; top 1.2: 7.6% | `make check-cell-mix` on the build of `a6b08a3` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.912 and 8.640 um beside the pool (top floorplan of the build of `a6b08a3`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
+| Plain channels | under 12 um | 6.912 and 8.640 um beside the pool (top floorplan of the build of `118df0f`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
 | Utilization at the start | 54% in every partition | pipe 53.2%, pool 53.3% of the free area, placed | `make check-floorplan` on the build of `a6b08a3` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508% (worst rail); top and sum 1.2: 0.844/0.833% and 1.488/1.499% | `signoff run` of `a6b08a3`; `make check-ir-sum` in `make signoff` of `9642eb8` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%; top not yet judged (1.2: 99.8% and 99.4%) | `signoff run` of `a6b08a3` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508% (worst rail); top and sum 1.2: 0.844/0.833% and 1.488/1.499% | `signoff run` of `118df0f`; `make check-ir-sum` in `make signoff` of `9642eb8` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%; top not yet judged (1.2: 99.8% and 99.4%) | `signoff run` of `118df0f` |
 
 The routed sizes are 47,953 cells for a pipe and 24,412 for the pool in
 release 1.3; the top's own were 4,473 standard cells in release 1.2, about
