@@ -419,8 +419,8 @@ the bench took about 6 s together.
      - 28
      - 17
      - 1
-     - 100% (578)
-     - 100% (191)
+     - 100% (580)
+     - 100% (193)
    * - ``adm_pool``
      - 27
      - 15
