@@ -601,8 +601,10 @@ Scan
 Every flop of the block is a scan flop. Each partition copy has its own
 chain, and the top has one chain for each clock domain (``SCAN_CHAINS`` in
 ``flow/adm_top/config.mk``). Chains never cross a partition boundary. The
-table comes from ``make check-scan-shift LEVEL=adm_top`` on the final
-databases of the release run, which passed.
+partitions' rows come from ``make check-scan-shift`` on release 1.3's routed
+pipe and pool, which passed; the top's rows come from the release run's top,
+since release 1.3's top has no final database yet, and its chain 5 will be
+longer by the epoch logic's registers.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +617,8 @@ databases of the release run, which passed.
    * - 0 to 3
      - ``u_pipe0`` to ``u_pipe3``
      - ``core_clk``
-     - 5,638 each
-     - true
+     - 5,639 each
+     - inverted
    * - 4
      - ``u_pool``
      - ``core_clk``

@@ -19,7 +19,7 @@ its own flops.
    * - 0 to 3
      - ``u_pipe0`` to ``u_pipe3``
      - ``core_clk``
-     - 5638 each
+     - 5639 each
    * - 4
      - ``u_pool``
      - ``core_clk``
@@ -52,7 +52,7 @@ the log of the global placement:
 
 .. code-block:: text
 
-   scan: chain scan_in to scan_out on core_clk, 5638 flops, bands of 8 rows, 8748.5 um of wire estimated
+   scan: chain scan_in to scan_out on core_clk, 5639 flops, bands of 10 rows, 9102.0 um of wire estimated
 
 The stitch runs in ``POST_GLOBAL_PLACE_TCL``, on the final global placement.
 The full global placement starts again from the centre of the core, so an
@@ -148,9 +148,9 @@ new value on the same edge.
      - Cycles
      - Run time
    * - ``adm_pipe``
-     - 5638
-     - 5894
-     - about 2 minutes
+     - 5639
+     - 5895
+     - about 80 seconds
    * - ``adm_pool``
      - 1865
      - 2121

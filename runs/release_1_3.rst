@@ -126,7 +126,27 @@ gained 4 ps of setup and 9 ps of hold and the pool kept its margins. The
 first sign-offs took 11 (pool) and 13 (pipe) minutes at ``-j 6``, the second
 ones 18 and 23 minutes at ``-j 4`` beside the top's build.
 
-The top's fourth build (on ``118df0f``) was in detailed routing when this
-record was written, so the top's sign-off and the own checks across the
-levels (flat timing, clock report, IR sum, scan shift, four-state) had not
-run.
+``make check-scan-shift`` passed on the routed pipe (5,639 flops, which
+now shift out inverted, since the chain's length became odd) and pool
+(1,865 flops, inverted), and ``make check-four-state`` passed on the RTL
+(48 descriptors, 48 verdicts, 0 unknowns).
+
+Top final stage
+---------------
+
+The top's fourth build (on ``118df0f``) placed at +178.7 ps and routed, but
+its final stage stopped after 44 minutes: the detailed router crashed in
+the ECO's second route, the one after the hold round (``eco: 496 new or
+resized cells``, ``eco: 990 nets routed again``)::
+
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   Signal 11 received
+    2# drt::FlexDR::guideTilesFlow(drt::FlexDR::SearchRepairArgs const&, drt::FlexDR::IterationProgress&) in /usr/local/bin/openroad.bin
+   Command terminated by signal 11
+
+Before it, the ECO had matched the pool's tap to the pipes' (slow taps:
+pipes 202.5 to 204.0 ps, pool 194.1 ps) and read 8.8 ps of hold on the
+extracted wires. The final stage was started once more, unchanged, and was
+running when this record was written. So release 1.3's top has no final
+database, sign-off or own checks (flat timing, clock report, IR sum, the
+top's scan shift, cell mix and floorplan) yet.

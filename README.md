@@ -18,11 +18,12 @@ tree.
 again from the repaired RTL and constraints (release note below). Status:
 `adm_pipe` and `adm_pool` of this layout SIGNOFF PASS (`signoff run` with
 `--record` on the working build of commit `118df0f`, `runs/release_1_3.rst`).
-The top's layout over them was still being routed when this README was
-written, so `adm_top`, the flat timing, the clock report, the IR sum and the
-other own checks of release 1.3 are not yet judged, and the rows of the
-targets table below that depend on them still give release 1.2's figures
-and say so. Release 1.2's record is `runs/release_1_2.rst` (commit
+The top's layout over them placed and routed, but the detailed router
+crashed (signal 11) in its final stage's ECO route, and the stage was running
+again when this README was written. So `adm_top`, the flat timing, the clock
+report, the IR sum and the other own checks of release 1.3 are not yet
+judged, and the rows of the targets table below that depend on them still
+give release 1.2's figures and say so. Release 1.2's record is `runs/release_1_2.rst` (commit
 `9642eb8`), release 1.1's `runs/release_1_1.rst`.
 
 Release note, 1.3 (against 1.2):
@@ -165,8 +166,14 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-- Release 1.3's top: its layout, sign-off and the own checks across the
-  levels had not ended when this README was written (`runs/release_1_3.rst`).
+- Release 1.3's top: its final stage crashed in the detailed router
+  (`drt::FlexDR::guideTilesFlow`, signal 11) during the ECO's route after
+  the hold round, and was running again when this README was written; its
+  sign-off and the own checks across the levels have not run
+  (`runs/release_1_3.rst`).
+- The pipe's scan chain now has 5,639 flops and shifts its input out
+  inverted (5,638 and true before); the notes' scan table gives the
+  partitions' rows of release 1.3 and the top's of release 1.2.
 - The clock report's layer check (`signoff/pending`, `clock_report`), on
   release 1.2's top: `clknet_trunk_registers` runs 3.5 um on M5 and M2 at
   x 160.3 to 162.7 um, y 173.4 to 174.2 um, where every M6 track over the
