@@ -346,3 +346,7 @@ and ``own_faults`` its ten bad inputs:
    ci: pipe_early passed in 89 s
    ci: all jobs ended after 1001 s
    10 passed, 0 failed
+
+The same CI of commit ``8c52cf2``, with the epoch logic's register stage and
+balanced sums and the model's two-cycle freeing, run at ``nice 19`` beside
+the top's final stage, passed 10 of 10 in 844 s.
