@@ -146,7 +146,11 @@ resized cells``, ``eco: 990 nets routed again``)::
 
 Before it, the ECO had matched the pool's tap to the pipes' (slow taps:
 pipes 202.5 to 204.0 ps, pool 194.1 ps) and read 8.8 ps of hold on the
-extracted wires. The final stage was started once more, unchanged, and was
-running when this record was written. So release 1.3's top has no final
-database, sign-off or own checks (flat timing, clock report, IR sum, the
-top's scan shift, cell mix and floorplan) yet.
+extracted wires. The final stage was started once more, unchanged, and
+crashed at the same point after 47 minutes (the 4th guides tiles iteration
+of the same route, the same stack), so the crash repeats with these inputs
+at 8 threads. Release 1.3's top has no final database, sign-off or own
+checks (flat timing, clock report, IR sum, the top's scan shift, cell mix
+and floorplan) yet. Not tried: a route of that ECO step with a bound on the
+detailed router's iterations, or with another thread count, either of which
+changes the flow and needs a new run of the top's final stage.

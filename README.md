@@ -19,8 +19,7 @@ again from the repaired RTL and constraints (release note below). Status:
 `adm_pipe` and `adm_pool` of this layout SIGNOFF PASS (`signoff run` with
 `--record` on the working build of commit `118df0f`, `runs/release_1_3.rst`).
 The top's layout over them placed and routed, but the detailed router
-crashed (signal 11) in its final stage's ECO route, and the stage was running
-again when this README was written. So `adm_top`, the flat timing, the clock
+crashed (signal 11) in its final stage's ECO route, twice at the same point. So `adm_top`, the flat timing, the clock
 report, the IR sum and the other own checks of release 1.3 are not yet
 judged, and the rows of the targets table below that depend on them still
 give release 1.2's figures and say so. Release 1.2's record is `runs/release_1_2.rst` (commit
@@ -168,9 +167,9 @@ the paths into the partitions unjudged.
 
 - Release 1.3's top: its final stage crashed in the detailed router
   (`drt::FlexDR::guideTilesFlow`, signal 11) during the ECO's route after
-  the hold round, and was running again when this README was written; its
-  sign-off and the own checks across the levels have not run
-  (`runs/release_1_3.rst`).
+  the hold round, and crashed at the same point when run again; the top has
+  no final database, and its sign-off and the own checks across the levels
+  have not run (`runs/release_1_3.rst`).
 - The pipe's scan chain now has 5,639 flops and shifts its input out
   inverted (5,638 and true before); the notes' scan table gives the
   partitions' rows of release 1.3 and the top's of release 1.2.
