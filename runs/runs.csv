@@ -54,6 +54,6 @@ make signoff of 9642eb8 from an empty folder,adm_pool,sign-off (PASS),14.5,0,not
 make signoff of 9642eb8 from an empty folder,adm_top,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,release_1_2.rst
 make signoff of 9642eb8 from an empty folder,adm_pool_eco,sign-off (PASS),14.5,0,not read/16.8,not measured,0,23829,2919.2,eco_pool_status.rst
 make signoff of 9642eb8 from an empty folder,adm_top_eco,sign-off (PASS),196.5,0,not read/13.9,not measured,0,4473,647.75,eco_pool_status.rst
-signoff run of a6b08a3 (release 1.3),adm_pipe,sign-off (PASS),12.0,0,not read/13.2,not measured,0,47953,6295.5,release_1_3.rst
-signoff run of a6b08a3 (release 1.3),adm_pool,sign-off (PASS),17.0,0,not read/15.9,not measured,0,24412,2990.2,release_1_3.rst
+signoff run of 118df0f (release 1.3),adm_pipe,sign-off (PASS),12.0,0,not read/13.2,not measured,0,47953,6295.5,release_1_3.rst
+signoff run of 118df0f (release 1.3),adm_pool,sign-off (PASS),17.0,0,not read/15.9,not measured,0,24412,2990.2,release_1_3.rst
 make top-final of 118df0f (release 1.3),adm_top,route (final stage crashed in the detailed router twice),89.5 after the tree,0,not read/8.8 at the final ECO,not read,not read,not read,not read,release_1_3.rst
