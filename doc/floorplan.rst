@@ -52,25 +52,25 @@ taps and memories over the core, which it does not judge.
      - Placed, free area
      - Placed, plain
    * - ``adm_pipe``
-     - 5771
+     - 5683
      - 1816
-     - 133.056 x 95.040
+     - 131.328 x 95.040
      - 53.3%
-     - 52.9%
-     - 53.3%
+     - 53.2%
+     - 53.6%
    * - ``adm_pool``
-     - 2656
+     - 2722
      - 1923
-     - 57.024 x 120.960
-     - 53.4%
-     - 54.4%
-     - 56.0%
+     - 58.752 x 120.960
+     - 52.5%
+     - 53.3%
+     - 55.2%
 
 The first four figures follow the synthesized netlist, and the floorplan log
 prints them on every run (lines that start with ``floorplan:``). The placed
 figures are those of ``make check-floorplan`` on ``3_place.odb``. All of them
 come from the main build, whose stage keys match the flow of commit
-``ca3489f``.
+``118df0f``.
 
 Memories
 --------
@@ -332,13 +332,15 @@ The band must be at least one y quantum high. With square pipes
 (112.32 um), the lowest ``H`` that leaves such a band is 259.2 um. Then ``W`` is 388.8 um and each channel beside the pool is
 53.568 um, far over the 12 um that a plain channel may have. The pipe is
 therefore made wider than tall. At a height of 95.04 um its area gives a
-width of 133.056 um, and the lowest outline is
+width of 131.328 um, and the lowest outline is
 
     H = 224.64 um, b = 224.64 - 2 x 95.04 - 2 x 8.64 = 17.28 um
 
-    W = 336.96 um, 2c = 336.96 - 2 x 133.056 - 57.024 = 13.824 um
+    W = 336.96 um, 2c = 336.96 - 2 x 131.328 - 58.752 = 15.552 um
 
-so each channel is 6.912 um. The pool (120.96 um high) leaves 51.84 um above
+The channels take whole x quanta (1.728 um), the odd one east: 6.912 um
+west of the pool and 8.640 um east of it, 8.616 um once the east pipes move
+onto the tracks (below). The pool (120.96 um high) leaves 51.84 um above
 and below it for the crossbar registers. The core stands 0.54 um in from the
 north and south edges of the die, as in the partitions.
 ``flow/adm_top/plan.tcl`` repeats this arithmetic on the partition views, and
@@ -366,7 +368,7 @@ the die, the flow asks for the copy one M4 pitch further in.
    * - ``u_pipe1``
      - MY
      - north-east
-     - 203.880, 120.960
+     - 205.608, 120.960
    * - ``u_pipe2``
      - MX
      - south-west
@@ -374,11 +376,11 @@ the die, the flow asks for the copy one M4 pitch further in.
    * - ``u_pipe3``
      - R180
      - south-east
-     - 203.880, 8.664
+     - 205.608, 8.664
    * - ``u_pool``
      - R0
      - middle
-     - 139.968, 51.840
+     - 138.240, 51.840
 
 Channels and regions
 ~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +407,7 @@ Channels and regions
      - 6.912
      - plain channel
    * - ``u_pool``, ``u_pipe1`` and ``u_pipe3``
-     - 6.888
+     - 8.616
      - plain channel
    * - pipes and the north or south edge
      - 8.640 (8.664 south)

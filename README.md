@@ -81,8 +81,8 @@ report, a review or a failing test. The 54% start gives this outline:
 | Level | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | die (`adm_top`) | 336.960 | 224.640 | 75,694.7 |
-| `adm_pipe`, placed four times | 133.056 | 95.040 | 12,645.6 |
-| `adm_pool` | 57.024 | 120.960 | 6,897.6 |
+| `adm_pipe`, placed four times | 131.328 | 95.040 | 12,481.4 |
+| `adm_pool` | 58.752 | 120.960 | 7,106.6 |
 
 ## Targets
 
