@@ -31,7 +31,10 @@ and the pin edges applies first, but it does not bind today.
 
 The pipe is wider than tall because of the top's outline, which is derived
 under "Top level" below. An aspect of 0.7 gives a height of 95.04 um for any
-pipe die between about 10,600 and 14,000 um2.
+pipe die between about 11,760 and 14,100 um2, since the square root of 0.7
+times the area must lie between 90.72 and 99.36 um to round to 11 quanta.
+The memory column sets a minimum height of 86.4 um, which does not bind
+there.
 
 The core then stands 0.54 um (two rows) in from the north and south edges of
 the die. With the core on the die edge, pdngen drops every via of the
@@ -203,9 +206,10 @@ follows the logic. East and west pins use M4 and north and south pins use M5.
 The east edge faces the pool in every orientation. The top stands the pool
 (120.96 um high) centred between the two pipes of a column, which are
 17.28 um apart, so the pool covers the south 51.84 um of the edge, across
-a 6.9 um channel, and the north 43.2 um faces the open area north or south
-of the pool that holds the top's crossbar registers. The crossbar pins take
-that part, less one row pitch of margin. With them on the north two thirds
+a channel of 6.912 um (west pipes) or 8.616 um (east pipes), and the north
+43.2 um faces the open area north or south of the pool that holds the top's
+crossbar registers. The crossbar pins take that part, less a margin of
+1.08 um (four rows). With them on the north two thirds
 of the edge, the first top put some 150 crossbar wires up each channel and
 over the pipes' edges on M7, and its global route overflowed at the mouths
 of the channels (``runs/top_route.rst``). The south end of the edge meets
@@ -233,7 +237,8 @@ at placement.
    * - ``core_clk``
      - north edge, under the top's centre clock buffer
 
-The pool's west and east edges face the 6.9 um channels, and its north and
+The pool's west and east edges face the channels (6.912 um west and
+8.616 um east), and its north and
 south edges the open areas with the crossbar registers and the pipes'
 crossbar pins, so every slot pin lies on the north or south edge, clear of
 the corner banks by 2.16 um. The top's floorplan stops
@@ -273,8 +278,9 @@ The grid is built by ``flow/common/pdn.tcl``:
      - 0.018
      - 0.54
    * - M5
-     - vertical stripes, VDD and VSS 0.072 apart
-     - 0.12
+     - vertical stripes, VDD and VSS 0.072 apart, from 0.54 um in (pipe) or
+       0.3 um in (pool)
+     - 0.12 (pipe), 0.216 (pool)
      - 2.7
    * - M6
      - horizontal straps, VDD and VSS 0.096 apart, the supply pins
@@ -329,8 +335,10 @@ so ``s`` is one y quantum (8.64 um) and ``H`` steps by two y quanta
 quantum.
 
 The band must be at least one y quantum high. With square pipes
-(112.32 um), the lowest ``H`` that leaves such a band is 259.2 um. Then ``W`` is 388.8 um and each channel beside the pool is
-53.568 um, far over the 12 um that a plain channel may have. The pipe is
+(112.32 um), the lowest ``H`` that leaves such a band is 259.2 um. Then
+``W`` is 388.8 um, and the two channels beside the pool take
+388.8 - 2 x 112.32 - 58.752 = 105.408 um, about 52.7 um each, far over the
+12 um that a plain channel may have. The pipe is
 therefore made wider than tall. At a height of 95.04 um its area gives a
 width of 131.328 um, and the lowest outline is
 
@@ -528,9 +536,12 @@ Each rail therefore has a pad every 40 um along a row, and any 40 x 40 um
 window of the die holds one pad of each rail. Every pad lies inside the die.
 
 With the memories' stated power (2 mW for each ``fakeram7_64x28`` and 3 mW
-for each register file, 80 mW for the 28 memories), a pipe draws 29.6 mW,
-the pool 19.1 mW and the top's own cells 2.7 mW, 140 mW in all, which is
-200 mA on each rail at 0.7 V, or 3.9 mA a pad. Of that, 98% goes down to
+for each register file, 80 mW for the 28 memories), a pipe drew 29.6 mW,
+the pool 19.1 mW and the top's own cells 2.7 mW in release 1.0
+(``make signoff`` of ``774ae08``), 140 mW in all, which is
+200 mA on each rail at 0.7 V, or 3.9 mA a pad. In the sign-off of the
+build of ``118df0f`` (release 1.3), a pipe draws 29.45 mW and the pool
+19.19 mW. Of the total, 98% goes down to
 the partitions' M6 straps, so the drop is set by the path from the pads to
 those straps. An M6 strap (0.288 um, 1.3 ohm/um) fed by a V6 array at every
 M7 stripe that crosses it drops about ``r j p^2 / 8`` between two stripes

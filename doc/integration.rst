@@ -15,9 +15,12 @@ At release 1.0 the partitions were signed off and the top was not
 ``499d134`` every level gave SIGNOFF PASS, with the clock report's layer
 check still open ("README", and ``runs/skew_closure.rst``). Release 1.1
 (``runs/release_1_1.rst``) and release 1.2 (``runs/release_1_2.rst``)
-were each signed off the same way from an empty build folder, and release
-1.3 (``runs/release_1_3.rst``, below) from the working build. Each figure
-below is that of the run it names. The runs quoted are these:
+were each signed off the same way from an empty build folder. Of release
+1.3 (``runs/release_1_3.rst``, below), ``adm_pipe`` and ``adm_pool`` are
+signed off from the working build of commit ``118df0f``. The top is placed
+and routed, and its final stage is being run again, so it has no sign-off,
+clock report, power or drop figures yet. Each figure below is that of the
+run it names. The runs quoted are these:
 
 .. list-table::
    :header-rows: 1
@@ -26,21 +29,22 @@ below is that of the run it names. The runs quoted are these:
      - What was run
      - What it judged
    * - release run
-     - ``make signoff`` from a clean clone of commit ``774ae08``: the
-       sign-off of each level and the own checks (flat timing, clock
-       report, IR sum, scan shift, four-state, cell mix, floorplan)
+     - release 1.0, ``make signoff`` from a clean clone of commit
+       ``774ae08``: the sign-off of each level and the own checks (flat
+       timing, clock report, IR sum, scan shift, four-state, cell mix,
+       floorplan)
      - ``adm_pipe`` and ``adm_pool`` of the second closure pass and
        ``adm_top`` of the third, as built by that commit's flow
    * - fifth pass run
-     - ``make signoff`` from a clean clone of commit ``499d134``: the same
-       sign-offs and own checks
+     - ``make signoff`` from a clean clone of commit ``499d134``, between
+       releases 1.0 and 1.1: the same sign-offs and own checks
      - the levels of the fourth and fifth closure passes: the pool with its
        260 ps tree, the pipe with its memory clocks padded, and the top
        rebuilt on them
    * - top run 82495d7
      - ``signoff run signoff/adm_top.toml``, recorded in commit ``82495d7``
-     - an earlier ``adm_top``, built with the flow of commit ``b70f1cc``;
-       quoted below only for the pin table
+     - an earlier ``adm_top``, built with the flow of commit ``b70f1cc``,
+       quoted below for its wire on each layer and its abstract
 
 The kit ships each of the three memory types with a typical Liberty file
 only, so the slow and fast views are scaled from its typical figures
@@ -85,10 +89,10 @@ the cell buffer manager to the east, and the AHB fabric, the pool status
 output and the clock entry to the west. Keep that orientation, since the port
 budgets assume short wires to each neighbour.
 
-The table lists the pin centres of the top run's ``6_final.odb``, read with
-``read_db`` and listed from its block terminals. Every signal pin is a
-0.084 x 0.024 um shape on M4 (east and west) or a 0.024 x 0.084 um shape on
-M5 (north and south), flush with the edge.
+The table lists the pin centres of the placed top of release 1.3, which its
+routed database keeps unchanged. Every signal pin is a 0.084 x 0.024 um
+shape on M4 (east and west) or a 0.024 x 0.084 um shape on M5 (north and
+south), flush with the edge.
 
 .. list-table::
    :header-rows: 1
@@ -100,42 +104,42 @@ M5 (north and south), flush with the edge.
      - Pins
    * - north
      - M5
-     - x 48.204 to 125.196
+     - x 48.204 to 119.628
      - ``desc0_*``, ``verdict0_*``
      - 74
    * - north
      - M5
-     - x 211.788 to 288.684
+     - x 217.356 to 288.684
      - ``desc1_*``, ``verdict1_*``
      - 74
    * - south
      - M5
-     - x 48.204 to 125.196
+     - x 48.204 to 119.628
      - ``desc2_*``, ``verdict2_*``
      - 74
    * - south
      - M5
-     - x 211.788 to 288.684
+     - x 217.356 to 288.684
      - ``desc3_*``, ``verdict3_*``
      - 74
    * - east
      - M4
-     - y 104.748 to 119.820
+     - y 104.844 to 120.300
      - ``credit0_*`` to ``credit3_*``, ``depart0_*`` to ``depart3_*``
      - 136
    * - west
      - M4
      - y 103.788 to 120.876
      - ``ahb_*``, ``pool_status``, ``core_clk`` (y 120.396), ``ahb_clk``
-       (y 118.668), ``core_rst_n``, ``ahb_rst_n``, ``scan_*``
+       (y 118.572), ``core_rst_n``, ``ahb_rst_n``, ``scan_*``
      - 158
 
 The east and west pins stand on the band between the two pipes of each
 column. Each descriptor and verdict group stands over or under the pins of
 its own pipe, except the epoch bit (``verdictN_data[23]``), which the block
-drives from its west band and which therefore takes the end of the group
-next to the channel beside the pool (x 120.972 for pipes 0 and 2, x 211.788
-for pipes 1 and 3).
+drives from its east band and which therefore stands within 4.32 um of the
+end of the group next to the channel beside the pool (x 119.628 for pipes 0
+and 2, x 221.580 for pipes 1 and 3).
 
 ``flow/adm_top/pins.tcl`` fixes only the stretch of edge for each group.
 ``place_pins`` orders the pins within it after a first global placement, so
@@ -202,22 +206,22 @@ switches. ``flow/adm_top/pdn.tcl`` builds its grid.
      - Width (um)
      - Pitch (um)
    * - M9
-     - vertical straps, VDD and VSS 1.6 um apart, the supply pins
+     - vertical straps, VDD and VSS 1.1 um apart, the supply pins
      - 1.6
-     - 10.8
+     - 5.4
    * - M8
-     - horizontal straps, VDD and VSS 1.6 um apart, across the full width
+     - horizontal straps, VDD and VSS 1.1 um apart, across the full width
      - 1.6
-     - 10.8
+     - 5.4
    * - M7
      - vertical stripes, joined to the partitions' M6 straps and to the top's
        cell rails
      - 0.544
-     - 21.6
+     - 14.4
 
-There are 31 straps of each supply on M9, running from y 0.531 to
-y 224.109 um. VDD straps are centred at x = 5.36 + 10.8k um and VSS straps at
-x = 2.16 + 10.8k um, for k = 0 to 30. The V8 cuts between M8 and M9 stand
+There are 62 straps of each supply on M9, running from y 0.531 to
+y 224.109 um. VDD straps are centred at x = 4.86 + 5.4k um and VSS straps at
+x = 2.16 + 5.4k um, for k = 0 to 61. The V8 cuts between M8 and M9 stand
 0.114 um apart and the V6 cuts onto the partitions 0.078 um apart, as the
 kit's rule deck requires.
 
@@ -226,57 +230,35 @@ Bump pattern of the drop analysis
 
 The specification feeds the block with one VDD and one VSS bump in every
 40 x 40 um tile. ``flow/adm_top/bumps.tcl`` (``make top-bumps``) turns that
-into the source points of ``signoff/adm_top.bumps.toml``. The tiles count
-from the lower left corner and are cut at the north and east edges, which
-gives 9 columns and 6 rows, 54 points of each supply. Each point lies at the
-tile's mid height, on the strap of its own supply nearest to a point a
-quarter tile west of the tile's centre (VDD) or a quarter tile east of it
-(VSS).
+into a pad plan and writes its source points into
+``signoff/adm_top.bumps.toml``. The pads are 16 um square and stand on a
+20 um pitch along each row, VDD and VSS in turn, so two neighbours keep 4 um
+between them. The rows are 40 um apart and each starts with the other
+supply, so any 40 x 40 um window of the die holds one pad of each. The array
+is centred on the die and holds 6 rows of 17 pads, 51 pads of each supply.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tile columns (um)
-     - VDD point x (um)
-     - VSS point x (um)
-   * - 0 to 40
-     - 5.36
-     - 34.56
-   * - 40 to 80
-     - 48.56
-     - 66.96
-   * - 80 to 120
-     - 91.76
-     - 110.16
-   * - 120 to 160
-     - 134.96
-     - 153.36
-   * - 160 to 200
-     - 167.36
-     - 185.76
-   * - 200 to 240
-     - 210.56
-     - 228.96
-   * - 240 to 280
-     - 253.76
-     - 272.16
-   * - 280 to 320
-     - 286.16
-     - 315.36
-   * - 320 to 336.96
-     - 329.36
-     - 326.16
+   * - Item
+     - Value
+   * - pad centres, x (um)
+     - 8.48 + 20k, for k = 0 to 16
+   * - pad centres, y (um)
+     - 12.32 + 40j, for j = 0 to 5
+   * - supply of a pad
+     - VDD where j + k is even, VSS where it is odd
+   * - source points
+     - the M9 nodes of the pad's own supply under it, where its M8 straps
+       cross the M9 straps whose centre lines lie under the pad, 6 or 9 for
+       each pad
+   * - source points in all
+     - 426 of VDD, 450 of VSS
 
-Every column has its points at y = 20, 60, 100, 140, 180 and 212.32 um.
-
-The analysis is static, with each point an ideal source. The specification's
-bump is a 16 um pad with its source points on the straps under it, and the
-analysis took one point for each. The resistance of the bump and the
-package, and the chip's own drop up to the bump, are not in the figures. They
-hold for a bump plan at least as dense as this one, with every bump landing
-on the M9 straps of its own supply. Note that in the east column the VDD and
-VSS points are only 3.2 um apart, closer than two 16 um pads can stand, so
-your plan will differ there.
+The analysis is static, with each point an ideal source. The resistance of
+the bump and the package, and the chip's own drop up to the bump, are not in
+the figures. They hold for a bump plan at least as dense as this one, with
+every bump over the M9 straps of its own supply.
 
 Static drop
 ~~~~~~~~~~~
@@ -292,34 +274,49 @@ partition, because the drops of the two levels add.
      - VSS (%)
      - Limit (%)
      - Run
+   * - ``adm_pipe``
+     - 0.643
+     - 0.664
+     - 0.8
+     - release 1.3, sign-off of the build of ``118df0f``
+   * - ``adm_pool``
+     - 0.501
+     - 0.508
+     - 0.8
+     - release 1.3, sign-off of the build of ``118df0f``
    * - ``adm_top``
      - 0.728
      - 0.785
      - 2.2
-     - release run
+     - release 1.0, ``make signoff`` of ``774ae08``
    * - ``adm_pipe``
      - 0.645
      - 0.665
      - 0.8
-     - release run
+     - release 1.0, ``make signoff`` of ``774ae08``
    * - ``adm_pool``
      - 0.548
      - 0.549
      - 0.8
-     - release run
+     - release 1.0, ``make signoff`` of ``774ae08``
    * - top and worst partition (``make check-ir-sum``)
      - 1.373
      - 1.450
      - 3.0
-     - release run
+     - release 1.0, ``make signoff`` of ``774ae08``
 
-The top drew 140.3 mW at TT from the bench's workload, with each pipe at
-the 29.6 mW of its own run and the pool at its 19.1 mW. Each level's
+Release 1.3's top has no drop analysis yet, so the top's row and the sum
+are those of release 1.0.
+
+In release 1.0 (``make signoff`` of ``774ae08``) the top drew 140.3 mW at
+TT from the bench's workload, with each pipe at the 29.6 mW of its own run
+and the pool at its 19.1 mW. In the sign-off of the build of ``118df0f``
+(release 1.3) a pipe draws 29.45 mW and the pool 19.19 mW. Each level's
 memories draw the specification's figures, 2 mW for each single-port
 memory and 3 mW for each 1R1W memory (80 mW for the 28), given in the
-sign-off limits. The worst VDD point of the top lies over ``u_pool`` and
-the worst VSS point over ``u_pipe3``; in the pipe both lie at
-``u_ingress/u_released_a``.
+sign-off limits. In release 1.0 the worst VDD point of the top lay over
+``u_pool`` and the worst VSS point over ``u_pipe3``. In the pipe of release
+1.3 both lie at ``u_ingress/u_released_a``.
 
 Clocks
 ------
@@ -344,10 +341,12 @@ registers at the other end of the port paths are clocked with the block's
 registers. The port budgets count from that mean.
 
 The figures below come from ``make check-clock-report`` on the outputs of the
-fifth pass run. The report takes each arrival midway between early and
-late, which removes the 5% derates, and counts from the ``core_clk`` pin with
-the pin driven by ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among
-the sinks, so these figures are estimates.
+fifth pass run (``make signoff`` of ``499d134``, between releases 1.0 and
+1.1), since release 1.3's top has no clock report yet. The report takes
+each arrival midway between early and late, which removes the 5% derates,
+and counts from the ``core_clk`` pin with the pin driven by
+``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among the sinks, so
+these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +391,7 @@ for the registers.
 
 Sign-off measures the mean arrival at the top's own registers, which is the
 reference of the port budgets, as 481.1 ps at SS, 357.3 ps at TT and
-285.3 ps at FF (fifth pass run).
+285.3 ps at FF (fifth pass run, ``make signoff`` of ``499d134``).
 
 Note that 595 ps is the specification's bound and not the figure to balance
 to. A tree balanced to 595 ps would clock the block's registers about 133 ps
@@ -401,11 +400,12 @@ every input budget, and your registers that capture the block's outputs would
 need as much more hold margin.
 
 ``ahb_clk`` enters on the west edge next to ``core_clk`` and drives a small
-tree of 113 sinks in the west band. The clock report of the same run gives
-99.3 to 102.4 ps from the pin (mean 100.6 ps) at SS and 54.6 to 58.0 ps
-(mean 56.1 ps) at FF. The clock is asynchronous to ``core_clk`` and every
-crossing between the two is inside the block, so balance ``ahb_clk`` only
-against the AHB fabric that drives the block.
+tree of 113 sinks in the west band. The clock report of the fifth pass run
+(``make signoff`` of ``499d134``) gives 99.3 to 102.4 ps from the pin (mean
+100.6 ps) at SS and 54.6 to 58.0 ps (mean 56.1 ps) at FF. The clock is
+asynchronous to ``core_clk`` and every crossing between the two is inside
+the block, so balance ``ahb_clk`` only against the AHB fabric that drives
+the block.
 
 In scan shift both clocks run at 10 ns with the same waveform, so drive them
 in phase from one tester clock. The ``ahb_clk`` chain's ports,
@@ -602,9 +602,9 @@ Every flop of the block is a scan flop. Each partition copy has its own
 chain, and the top has one chain for each clock domain (``SCAN_CHAINS`` in
 ``flow/adm_top/config.mk``). Chains never cross a partition boundary. The
 partitions' rows come from ``make check-scan-shift`` on release 1.3's routed
-pipe and pool, which passed; the top's rows come from the release run's top,
-since release 1.3's top has no final database yet, and its chain 5 will be
-longer by the epoch logic's registers.
+pipe and pool, which passed. The top's rows are the chains stitched in the
+placed top of release 1.3, whose shift is not checked yet, since that top
+has no final database.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +627,8 @@ longer by the epoch logic's registers.
    * - 5
      - top
      - ``core_clk``
-     - 618
-     - true
+     - 773
+     - inverted
    * - 6
      - top
      - ``ahb_clk``
@@ -812,8 +812,8 @@ the kit has a single RC set, so the corners differ only in their cells'
 Liberty. You can time the block in the chip on its Liberty views, or read
 the netlists with each level's SPEF, as ``make check-flat-timing`` does.
 
-The slimmest margin through a memory is the pipe's hold at FF, 4.3 ps at
-``u_ingress/u_reserved/u_macro`` pin ``waddr_in[2]`` (``make signoff`` of
-``499d134``). It rests on the memory views, whose fast figures are scaled
-from the kit's typical ones, so check it against your memory compiler's
-views before you rely on it.
+The slimmest margin through a memory is the pipe's hold at FF, 18.8 ps at
+``u_ingress/u_released_b/u_macro`` pin ``wdata_in[44]`` (release 1.3,
+sign-off of the build of ``118df0f``). It rests on the memory views, whose
+fast figures are scaled from the kit's typical ones, so check it against
+your memory compiler's views before you rely on it.

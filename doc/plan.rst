@@ -139,10 +139,12 @@ own core registers hang on four further branches of the centre, one for each
 region, padded with delay to the partitions' register latency.
 
 Each partition builds its own tree from its clock pin and reaches its
-registers 300 ps after the pin, as a mean at the slow corner. A tree that
-comes in earlier is padded at its root. Every path between partitions, or
-between a partition and the top's registers, then launches and captures on
-different branches with about the same insertion delay.
+registers a set time after the pin, as a mean at the slow corner: 300 ps in
+the pipe and 260 ps in the pool, a target lowered to bring the routed pool's
+registers to the pipes'. A tree that comes in earlier is padded at its root.
+Every path between partitions, or between a partition and the top's
+registers, then launches and captures on different branches with about the
+same insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,7 @@ different branches with about the same insertion delay.
    * - pin to tap
      - 245 ps
    * - tap to sink, inside a partition
-     - 300 ps mean, at most 350 ps
+     - 300 ps mean in the pipe and 260 ps in the pool, at most 350 ps
    * - pin to sink
      - 595 ps
    * - tap spread

@@ -548,9 +548,10 @@ Without ``ODB`` it reads ``3_place.odb`` of the level. The items are:
      - Every signal port on the edge and stretch given for it, on M4 at the
        east and west edges and on M5 at the north and south edges
    * - M6 corridors
-     - Two M6 routing blockages across the full width, together a third of
-       the height within two tracks, symmetric about the horizontal centre
-       line and centred a quarter of the height from the edges
+     - M6 routing blockages across the full width, together a third of the
+       height within two tracks. The pipe has two, centred a quarter of the
+       height from the edges, and the pool one, centred on the middle of the
+       height
    * - Routing layers
      - ``MAX_ROUTING_LAYER`` of the flow and of the database at most M6
    * - Scan
@@ -560,9 +561,11 @@ Without ``ODB`` it reads ``3_place.odb`` of the level. The items are:
 The pin and memory expectations of ``adm_pipe`` follow
 ``doc/floorplan.rst``. Those of ``adm_pool`` follow its flow scripts. Bank
 ``N`` stands in the corner that faces pipe ``N``, against the west or east
-edge, and slot ``N`` of ``xbar_req``, ``xbar_res``, ``xbar_adj`` and
-``depart`` lies on the half of that edge next to the bank. The status,
-configuration, clock, reset and scan pins are on the north edge. To check
+edge. Slots 0 and 1 of ``xbar_req``, ``xbar_res``, ``xbar_adj`` and
+``depart`` lie on the west and east halves of the north edge, and slots 2
+and 3 on those of the south edge. ``xbar_status*``, ``cfg_*``,
+``core_rst_n`` and ``scan_*`` lie on the middle of the west edge (0.42 to
+0.58 of its length), and ``core_clk`` alone on the north edge. To check
 another level, add its entry to the table.
 
 On ``adm_top`` the script checks the outline ratio, the place and

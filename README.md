@@ -102,14 +102,14 @@ of `9642eb8`.
 | SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%; top 1.2: 7.6% | `make check-cell-mix` on the build of `a6b08a3` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.912 and 8.640 um beside the pool (top floorplan of the build of `118df0f`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
+| Plain channels | under 12 um | 6.912 and 8.616 um beside the pool, placed (top floorplan of the build of `118df0f`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
 | Utilization at the start | 54% in every partition | pipe 53.2%, pool 53.3% of the free area, placed | `make check-floorplan` on the build of `a6b08a3` |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508% (worst rail); top and sum 1.2: 0.844/0.833% and 1.488/1.499% | `signoff run` of `118df0f`; `make check-ir-sum` in `make signoff` of `9642eb8` |
 | Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%; top not yet judged (1.2: 99.8% and 99.4%) | `signoff run` of `118df0f` |
 
 The routed sizes are 47,953 cells for a pipe and 24,412 for the pool in
 release 1.3; the top's own were 4,473 standard cells in release 1.2, about
-222,000 cells in all with 28 memories. The planned sizes were 24,000,
+221,000 cells in all with 28 memories. The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 
@@ -127,7 +127,7 @@ judges every level. `make` builds every result from the committed files into
 | `make pipe-place`, `make pool-place`, `make top-place` | each level through placement |
 | `make pipe-final`, `make pool-final`, `make top-final` | each level through routing to its GDS and final netlist, SPEF and SDC |
 | `make pipe-abstract`, `make pool-abstract` | a routed partition's LEF and its Liberty view for each corner |
-| `make checks` | the project's own checks that need no layout |
+| `make checks` | the project's own checks that need no routed layout: signal classes, four-state simulation, the floorplan check on each level's `3_place.odb` and the own checks on their bad inputs |
 | `make check-flat-timing`, `make check-clock-report`, `make check-ir-sum` | the own checks across the levels, on every level's sign-off outputs |
 | `make check-layout-faults` | those checks on their bad inputs |
 | `signoff run signoff/adm_pipe.toml` | sign-off of one level (also `adm_pool`, `adm_top`) |
