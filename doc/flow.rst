@@ -111,8 +111,8 @@ cannot read on a cell, so ``flow/adm_top/synth.tcl`` clears them and writes
 the netlist again. The partition views come in from the floorplan stage on.
 
 The partitions came out well above their planned size, and the top well
-below. The first synthesis of the pool kept its hierarchy, and the current
-netlist is flat.
+below. The current counts are those of the build of ``118df0f``, without
+the memories and the top's five partition instances.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +125,18 @@ netlist is flat.
    * - ``adm_pipe``
      - 24,000
      - 41,778
-     - 41,666
-     - 6320
+     - 40,664
+     - 6220
    * - ``adm_pool``
      - 18,000
-     - 24,120
      - 20,646
-     - 3643
+     - 21,158
+     - 3710
    * - ``adm_top``, without the partitions
      - 10,000
      - 2,532
-     - 2,532
-     - 366
+     - 4,552
+     - 620
 
 Scan
 ----
@@ -212,8 +212,9 @@ registers. The latency is estimated on placement parasitics, and the
 estimate reads the routed trees unevenly: at 300 ps the pool took four pads
 and its routed registers came 294.1 ps after the first cell behind its
 clock pin, against the pipes' 246.6 ps, at SS in the clock report of
-release 1.0. The pool's own ``flow/adm_pool/backend.mk`` therefore sets
-260 ps, which stops the padding after two pads (264.2 ps estimated). The SDC is
+release 1.0 (``make signoff`` of ``bd1eaa6``). The pool's own
+``flow/adm_pool/backend.mk`` therefore sets 260 ps, which stops the padding
+after two pads (264.2 ps estimated). The SDC is
 then read again with ``::clock_tree_built`` set, so that the port budgets
 count from the tree's mean arrival, and only then does the resizer repair
 setup and hold. The stock repair inside the tree step is skipped
@@ -232,7 +233,7 @@ pool). The tree builder is given only the branch nets and ``ahb_clk``.
 its driver until its registers' mean arrival equals the mean tap arrival
 plus the partitions' 300 ps. The routed pipes reach their registers sooner
 than that (246.6 ps after their clock pin on average, against the pool's
-294.1 ps, in the clock report of the second closure pass), so the padding
+294.1 ps, in the clock report of release 1.0), so the padding
 left the top's registers late against the pipes' launch and cost hold
 buffers. ``flow/adm_top/branch_trim.tcl`` therefore takes pads out of each
 branch again, one at a time from the driver's end, while the hold
@@ -275,7 +276,7 @@ Routing and the final stage
 
 Every level routes with the back end's repair margins of
 ``flow/common/backend.mk`` (20 ps of hold, 10 ps of setup, 10% of slew;
-the top keeps 10 ps of hold). ``flow/common/eco.tcl`` runs on the routed
+the top keeps 10 ps of hold and 35% of slew). ``flow/common/eco.tcl`` runs on the routed
 database in the final stage of every level: it buffers every port that
 meets a flop and every scan input, opens again the nets that the detailed
 route left with a violation, legalizes the new cells alone and routes
@@ -347,8 +348,11 @@ along the west edge (264 and 98 um), with 0.537 ns of slew at its sink and
 In the top's final stage ``flow/adm_top/final_eco.tcl`` first extracts the
 routed wires, and the branch trim runs again on them at the final hold
 round's margin. The port ECO routes the trimmed drivers' nets with its own.
-A round then runs on the wires extracted again, in a session of their own.
-It measures each partition's tap arrival: the pool's tap has the shortest
+A round then runs on the wires extracted again, in a session of its own
+(``flow/adm_top/final_hold.tcl``), so that its detailed route is the
+router's first in the session. On the first top of release 1.3, that route
+stopped on signal 11 in ``drt::FlexDR::guideTilesFlow`` twice at the same
+point while it followed the port ECO's route in one session. The round measures each partition's tap arrival: the pool's tap has the shortest
 wire from the centre, and the tree step matches the taps on placement
 estimates, so routed it came about 20 ps ahead of the pipes', and buffers
 go in ahead of the pool's tap driver until it is within 10 ps of the latest
@@ -398,8 +402,8 @@ report, the top's final stage therefore runs
 over the whole top lists the shorts, the signal nets in them are routed
 again on the stand-in views and the partitions' own, and the check runs
 again, for up to three rounds. The Makefile gives the top's final stage
-ORFS's finish steps with that session between them
-(``FINAL_GOALS_adm_top``).
+ORFS's finish steps with the hold round's session and this one between
+them (``FINAL_GOALS_adm_top`` and ``FINAL_THEN_adm_top``).
 
 Long wires of the top
 ---------------------
@@ -482,7 +486,7 @@ the resizer put a ``BUFx2`` (``place2820``) at the branch north of the pool,
 and that buffer drove about 160 um of wire and 53.1 fF down to the two
 pipes, 0.3577 ns of slew at the slow corner against 0.32 ns. The top's
 final stage therefore sizes drivers on the extracted wires as well
-(``flow/adm_top/eco_slew.tcl``, called from ``flow/adm_top/final_eco.tcl``
+(``flow/adm_top/eco_slew.tcl``, called from ``flow/adm_top/final_hold.tcl``
 before the hold round): a buffer or an inverter outside the clock nets
 whose output slew exceeds 272 ps (15% under the limit) takes the smallest
 buffer or inverter of its kind and threshold voltage that brings it to
