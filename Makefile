@@ -84,17 +84,20 @@ CLOCK_EDIT_cts_adm_top = flow/common/clock_edit.tcl
 CLOCK_EDIT_final_adm_top = flow/common/clock_edit.tcl
 CLOCK_EDIT_final_adm_pipe = flow/common/clock_edit.tcl
 
-# The top's final stage runs its database changes in three sessions, each
-# with its own detailed routes: the branch trim and port ECO (ORFS's fill
-# step with flow/adm_top/final_eco.tcl as its hook), the tap match and hold
-# round (flow/adm_top/final_hold.tcl) and the repair of the shorts that the
-# routes leave (flow/adm_top/final_fix.tcl), then ORFS's final report and
-# GDS. ORFS's run goal takes one script a call, so the goals after the hold
-# round go to a second call (FINAL_THEN).
-FINAL_GOALS_adm_top = do-6_1_fill do-6_1_fill.sdc \
-	run RUN_SCRIPT=flow/adm_top/final_hold.tcl RUN_LOG_NAME_STEM=6_1_hold
-FINAL_THEN_adm_top = do-6_final.sdc \
-	run RUN_SCRIPT=flow/adm_top/final_fix.tcl RUN_LOG_NAME_STEM=6_2_fix do-6_report elapsed do-gds
+# The top's final stage runs its database changes in sessions of their own,
+# each with at most one detailed route: the branch trim and port ECO (ORFS's
+# fill step with flow/adm_top/final_eco.tcl as its hook), the tap match and
+# hold round (flow/adm_top/final_hold.tcl), the trunk's layers and up to
+# three rounds on the shorts that the routes leave (flow/adm_top/final_fix.tcl),
+# then ORFS's final report and GDS. ORFS's run goal takes one script a call,
+# so each session is a call of its own.
+TOP_ORFS = $(call BACKEND,adm_top)
+TOP_FIX = run RUN_SCRIPT=flow/adm_top/final_fix.tcl RUN_LOG_NAME_STEM=6_2_fix_$(1) ADM_FIX_STEP=$(1)
+FINAL_COMMAND_adm_top = bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc \
+	&& $(TOP_ORFS) run RUN_SCRIPT=flow/adm_top/final_hold.tcl RUN_LOG_NAME_STEM=6_1_hold \
+	&& $(TOP_ORFS) do-6_final.sdc $(call TOP_FIX,trunk) \
+	&& $(TOP_ORFS) $(call TOP_FIX,1) && $(TOP_ORFS) $(call TOP_FIX,2) && $(TOP_ORFS) $(call TOP_FIX,3) \
+	&& $(TOP_ORFS) do-6_report elapsed do-gds'
 
 # The pool's final stage repairs slew on its extracted wires as the pipe's
 # does (flow/common/eco_timing.tcl, with the pipe's settings of
@@ -115,7 +118,7 @@ FINAL_HOOK_adm_pipe = POST_DENSITY_FILL_TCL=flow/adm_pipe/final_eco.tcl
 	  flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl flow/common/eco_extract.tcl $(wildcard flow/adm_$*/final*.tcl flow/adm_$*/eco*.tcl flow/adm_$*/branch*.tcl) \
 	  $(CLOCK_EDIT_final_adm_$*) \
 	  --outputs $(call RESULTS,adm_$*)/6_final.odb $(call RESULTS,adm_$*)/6_final.gds \
-	  -- $(if $(FINAL_THEN_adm_$*),bash -c '$(call BACKEND,adm_$*) $(FINAL_GOALS_adm_$*) && $(call BACKEND,adm_$*) $(FINAL_THEN_adm_$*)',$(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) $(or $(FINAL_GOALS_adm_$*),do-finish do-gds))
+	  -- $(or $(FINAL_COMMAND_adm_$*),$(call BACKEND,adm_$*) $(FINAL_HOOK_adm_$*) do-finish do-gds)
 
 # Partition views for the top, one session for each corner
 # The views come from the routed partition with its extracted parasitics.

@@ -350,9 +350,7 @@ routed wires, and the branch trim runs again on them at the final hold
 round's margin. The port ECO routes the trimmed drivers' nets with its own.
 A round then runs on the wires extracted again, in a session of its own
 (``flow/adm_top/final_hold.tcl``), so that its detailed route is the
-router's first in the session. On the first top of release 1.3, that route
-stopped on signal 11 in ``drt::FlexDR::guideTilesFlow`` twice at the same
-point while it followed the port ECO's route in one session. The round measures each partition's tap arrival: the pool's tap has the shortest
+router's first in the session (see below). The round measures each partition's tap arrival: the pool's tap has the shortest
 wire from the centre, and the tree step matches the taps on placement
 estimates, so routed it came about 20 ps ahead of the pipes', and buffers
 go in ahead of the pool's tap driver until it is within 10 ps of the latest
@@ -394,16 +392,19 @@ removes the rails' stacks (V2 to V6 and their pads) under the M7 stripes
 within 1.2 um of it, and routes the net again. A rail keeps its stacks
 under every other stripe, so it is still fed from both sides.
 
-The ECO's second route left a short on M6 on every trial of that pass,
-which its own report did not list, and a third route in the same session
-stopped the detailed router on signal 11. Between the ECO and the final
-report, the top's final stage therefore runs
-``flow/adm_top/final_fix.tcl`` in a session of its own: the router's check
-over the whole top lists the shorts, the signal nets in them are routed
-again on the stand-in views and the partitions' own, and the check runs
-again, for up to three rounds. The Makefile gives the top's final stage
-ORFS's finish steps with the hold round's session and this one between
-them (``FINAL_GOALS_adm_top`` and ``FINAL_THEN_adm_top``).
+The ECO's routes leave shorts on M6 that their own reports do not list
+(one on every trial of the third closure pass). Between the ECO and the
+final report, the top's final stage therefore runs
+``flow/adm_top/final_fix.tcl``: a first session clears the trunk's layers
+(above) and runs the router's check over the whole top, and up to three
+more route the signal nets of the last check's shorts again, on the
+stand-in views and then the partitions' own, and check again. Each session
+of the top's final stage has at most one detailed route, because on the
+first top of release 1.3 a second route in one session stopped the router
+on signal 11 in ``drt::FlexDR::guideTilesFlow`` twice in the hold round
+and once in a round on shorts, each time after 21 shorts on M6 at its 3rd
+iteration. The Makefile calls ORFS once for each session
+(``FINAL_COMMAND_adm_top``).
 
 Long wires of the top
 ---------------------

@@ -1,23 +1,26 @@
 # adm_top shorts and trunk layers after the final ECO's route
 
-# The final stage's ECO (flow/adm_top/final_eco.tcl) routes its changes
-# twice in one session. On every trial of the top's third closure pass the
-# second route left a short on M6 that its own report did not list:
-# egr_data[21] ran 0.32 um into u_pipe1's M6 obstruction at the partition's
-# west edge, where sign-off's routing check found it (runs/top_closure.rst).
-# A third route of the nets in a short, in that same session, stopped the
-# detailed router on signal 11 twice.
+# The final stage's ECO routes leave shorts on M6 that their own reports do
+# not list: on every trial of the top's third closure pass, egr_data[21] ran
+# 0.32 um into u_pipe1's M6 obstruction at the partition's west edge, where
+# sign-off's routing check found it (runs/top_closure.rst).
 #
-# This step runs in a session of its own on the ECO's database, between the
-# ECO and the final report. The router's own check over the whole top lists
-# the shorts; the signal nets in them lose their wires and are routed again
-# (incremental global route on the partitions' stand-in views, then the
-# detailed route on their own views, flow/common/eco_route.tcl), and the
-# check runs again, for up to three rounds. Other classes of the check's
-# markers are counted and left as they are. Before those rounds, the rails'
-# via stacks go from under any stretch where a trunk or tap net left M6 and
-# M7, and those nets are routed again (flow/adm_top/final_trunk.tcl). The
-# database goes back to 6_1_fill.odb for the final report.
+# These steps run between the ECO and the final report, each in a session
+# of its own with at most one detailed route. On the first top of the epoch
+# rule, a second route in a session stopped the router on signal 11 in
+# drt::FlexDR::guideTilesFlow, in the hold round and in a round on shorts
+# alike, each after 21 shorts on M6 at its 3rd iteration, where the first
+# route of each session ran through. ADM_FIX_STEP names the step:
+#   trunk  takes the rails' via stacks from under any stretch where a trunk
+#          or tap net left M6 and M7 and routes those nets again
+#          (flow/adm_top/final_trunk.tcl)
+#   N      routes again the signal nets in the shorts of check N (1 to 3)
+# Each step ends with the router's own check over the whole top, which the
+# next step reads; other classes of its markers are counted and left as
+# they are. A route runs on the partitions' stand-in views for the
+# incremental global route and on their own views for the detailed route
+# (flow/common/eco_route.tcl). The database goes back to 6_1_fill.odb for
+# the final report.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/common/eco_route.tcl
@@ -56,24 +59,62 @@ proc adm_fix_shorts {report} {
   return [list $nets $classes]
 }
 
-# Clear the grid where the trunk left M6 and M7, and route those nets again
-source flow/adm_top/final_trunk.tcl
-adm_trunk_crossings $::env(REPORTS_DIR)/6_2_fix_trunk_drc.rpt $log
+# Block M7 beside each short of a signal net with a partition's M6
+# The router reaches a partition's edge pin from an M7 track just inside the
+# partition, and the M6 enclosure of its via to M6 then lies in the
+# partition's M6 obstruction. At u_pipe2's east edge, between the edge and a
+# VSS stripe 0.16 um east of it, the hold round and a round on shorts
+# both routed net2871 so.
+# A small M7 blockage, 0.3 um and 0.45 um around the short, stands for the
+# round's route and goes before the check.
+proc adm_fix_edge_blocks {report} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set blocks {}
+  set pattern {violation type: Short\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    if {$layer ne "M6" || ![regexp {inst:(\S+)} $sources -> inst_name] || ![regexp {net:\S+} $sources]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [list [ord::microns_to_dbu [expr {$x0 - 0.3}]] [ord::microns_to_dbu [expr {$y0 - 0.45}]] \
+      [ord::microns_to_dbu [expr {$x1 + 0.3}]] [ord::microns_to_dbu [expr {$y1 + 0.45}]]]
+    lappend blocks [odb::dbObstruction_create $block $m7 {*}$box]
+    puts [format "fix: M7 blocked at %.3f %.3f to %.3f %.3f beside %s" \
+      {*}[lmap value $box {ord::dbu_to_microns $value}] $sources]
+  }
+  return $blocks
+}
 
-# Route the nets of every short again
-for {set round 1} {1} {incr round} {
-  set report $::env(REPORTS_DIR)/6_2_fix_check_$round.rpt
-  drt::check_drc -output_file $report
-  lassign [adm_fix_shorts $report] nets classes
-  puts "fix: round $round check: [expr {[dict size $classes] ? [join [lmap {class count} $classes {format "%d %s" $count $class}] {, }] : {no markers}}]"
+set step $::env(ADM_FIX_STEP)
+if {$step eq "trunk"} {
+  # Clear the grid where the trunk left M6 and M7, and route those nets again
+  source flow/adm_top/final_trunk.tcl
+  foreach old [glob -nocomplain $::env(REPORTS_DIR)/6_2_fix_check_*.rpt] {
+    file delete $old
+  }
+  adm_trunk_crossings $::env(REPORTS_DIR)/6_2_fix_trunk_drc.rpt $log
+  set next 1
+} elseif {$step in {1 2 3}} {
+  # Route the nets of the last check's shorts again
+  set last $::env(REPORTS_DIR)/6_2_fix_check_$step.rpt
+  if {![file exists $last]} {
+    utl::error FLW 972 "fix: no check report $last"
+  }
+  set next [expr {$step + 1}]
+  lassign [adm_fix_shorts $last] nets classes
   if {[llength $nets] == 0} {
-    break
+    puts "fix: round $step: no signal net in a short"
+    file copy -force $last $::env(REPORTS_DIR)/6_2_fix_check_$next.rpt
+    exit
   }
-  if {$round > 3} {
-    puts "fix: [llength $nets] nets still in a short after three rounds: [join [lmap net $nets {$net getName}] {, }]"
-    break
-  }
-  puts "fix: round $round routes again [join [lmap net $nets {$net getName}] {, }]"
+  puts "fix: round $step routes again [join [lmap net $nets {$net getName}] {, }]"
   adm_eco_views_on
   global_route -start_incremental
   foreach net $nets {
@@ -82,7 +123,22 @@ for {set round 1} {1} {incr round} {
     }
   }
   adm_open_scan_enables
-  adm_eco_route $::env(REPORTS_DIR)/6_2_fix_drc_$round.rpt $log
+  set edge_blocks [adm_fix_edge_blocks $last]
+  adm_eco_route $::env(REPORTS_DIR)/6_2_fix_drc_$step.rpt $log
+  foreach edge_block $edge_blocks {
+    odb::dbObstruction_destroy $edge_block
+  }
+} else {
+  utl::error FLW 973 "fix: ADM_FIX_STEP is '$step', not trunk, 1, 2 or 3"
+}
+
+# Check the whole top and note the shorts for the next step
+set report $::env(REPORTS_DIR)/6_2_fix_check_$next.rpt
+drt::check_drc -output_file $report
+lassign [adm_fix_shorts $report] nets classes
+puts "fix: check $next: [expr {[dict size $classes] ? [join [lmap {class count} $classes {format "%d %s" $count $class}] {, }] : {no markers}}]"
+if {[llength $nets] && $next > 3} {
+  puts "fix: [llength $nets] nets still in a short after three rounds: [join [lmap net $nets {$net getName}] {, }]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
