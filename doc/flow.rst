@@ -496,6 +496,18 @@ no cell, since the repair's new buffers on these wires were legalized away
 from them (see above). On that top's sign-off extraction at the slow corner
 it sized seven drivers from 274 to 358 ps down to 146 to 190 ps.
 
+Sizing by the output pin misses a wire whose far end is slower than its
+driver, and a driver with no stronger size. On the first routed top of
+release 1.3, sign-off read 0.3678 ns of slew at ``_7099_/C``, the north end
+of a 125 um wire from an ``AO222x2`` south of the pool, and four more pins
+at 0.3235 to 0.3485 ns. After the hold round, a session of its own
+(``flow/adm_top/final_slew.tcl``) therefore extracts the wires again and
+takes every signal net whose worst standard cell pin is over 288 ps (10%
+under the limit). A buffer or an inverter is sized as above, and any other
+driver gets a ``BUFx12f`` of its threshold voltage beside it, which then
+drives the net. The session routes the changed nets, and the short fix
+follows it.
+
 Partition views
 ---------------
 

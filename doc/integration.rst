@@ -15,12 +15,12 @@ At release 1.0 the partitions were signed off and the top was not
 ``499d134`` every level gave SIGNOFF PASS, with the clock report's layer
 check still open ("README", and ``runs/skew_closure.rst``). Release 1.1
 (``runs/release_1_1.rst``) and release 1.2 (``runs/release_1_2.rst``)
-were each signed off the same way from an empty build folder. Of release
-1.3 (``runs/release_1_3.rst``, below), ``adm_pipe`` and ``adm_pool`` are
-signed off from the working build of commit ``118df0f``. The top is placed
-and routed, and its final stage is being run again, so it has no sign-off,
-clock report, power or drop figures yet. Each figure below is that of the
-run it names. The runs quoted are these:
+were each signed off the same way from an empty build folder. Every level
+of release 1.3 (``runs/release_1_3.rst``, below) gave SIGNOFF PASS in
+``signoff run`` on the working build, ``adm_pipe`` and ``adm_pool`` of
+commit ``118df0f`` and ``adm_top`` of commit ``368c103``, and the own checks
+ran on those outputs with the clock report's layer check still open. Each
+figure below is that of the run it names. The runs quoted are these:
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,16 @@ partition, because the drops of the two levels add.
      - 0.8
      - release 1.3, sign-off of the build of ``118df0f``
    * - ``adm_top``
+     - 1.256
+     - 1.305
+     - 2.2
+     - release 1.3, sign-off of the build of ``368c103``
+   * - top and worst partition (``make check-ir-sum``)
+     - 1.899
+     - 1.968
+     - 3.0
+     - release 1.3, on those sign-offs
+   * - ``adm_top``
      - 0.728
      - 0.785
      - 2.2
@@ -305,18 +315,17 @@ partition, because the drops of the two levels add.
      - 3.0
      - release 1.0, ``make signoff`` of ``774ae08``
 
-Release 1.3's top has no drop analysis yet, so the top's row and the sum
-are those of release 1.0.
-
 In release 1.0 (``make signoff`` of ``774ae08``) the top drew 140.3 mW at
 TT from the bench's workload, with each pipe at the 29.6 mW of its own run
 and the pool at its 19.1 mW. In the sign-off of the build of ``118df0f``
-(release 1.3) a pipe draws 29.45 mW and the pool 19.19 mW. Each level's
+(release 1.3) a pipe draws 29.45 mW and the pool 19.19 mW, and the top,
+signed off on the build of ``368c103``, 140.26 mW in all. Each level's
 memories draw the specification's figures, 2 mW for each single-port
 memory and 3 mW for each 1R1W memory (80 mW for the 28), given in the
 sign-off limits. In release 1.0 the worst VDD point of the top lay over
 ``u_pool`` and the worst VSS point over ``u_pipe3``. In the pipe of release
-1.3 both lie at ``u_ingress/u_released_a``.
+1.3 both lie at ``u_ingress/u_released_a``, and in its top the worst VDD
+point lies over ``u_pipe0`` and the worst VSS point over ``u_pipe3``.
 
 Clocks
 ------
@@ -340,11 +349,10 @@ as one sink that needs the block's mean insertion delay, so that your
 registers at the other end of the port paths are clocked with the block's
 registers. The port budgets count from that mean.
 
-The figures below come from ``make check-clock-report`` on the outputs of the
-fifth pass run (``make signoff`` of ``499d134``, between releases 1.0 and
-1.1), since release 1.3's top has no clock report yet. The report takes
-each arrival midway between early and late, which removes the 5% derates,
-and counts from the ``core_clk`` pin with the pin driven by
+The figures below come from ``make check-clock-report`` on the sign-off
+outputs of release 1.3 (``runs/release_1_3.rst``). The report takes each
+arrival midway between early and late, which removes the 5% derates, and
+counts from the ``core_clk`` pin with the pin driven by
 ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among the sinks, so
 these figures are estimates.
 
@@ -356,33 +364,36 @@ these figures are estimates.
      - FF
      - Limit
    * - pin to sink, latest
-     - 498.5
-     - 316.8
+     - 518.6
+     - 304.9
      - 595
    * - pin to sink, mean
-     - 461.8
-     - 297.1
+     - 443.6
+     - 282.3
      -
    * - pin to sink, earliest
-     - 425.3
-     - 273.8
+     - 419.2
+     - 267.1
      -
    * - skew across the block
-     - 73.2
-     - 43.0
+     - 99.4
+     - 37.8
      - 100
    * - pin to partition tap
-     - 207.6 to 218.0
-     - 132.8 to 153.7
+     - 211.7 to 216.5
+     - 133.8 to 150.9
      - 245 (budget)
    * - tap spread
-     - 10.4
-     - 20.9
+     - 4.8
+     - 17.2
      - 30
    * - tap to sink inside a partition, latest
-     - 275.8
-     - 163.1
+     - 290.1
+     - 170.1
      - 350
+
+The top's own 781 registers are the latest sinks (455.1 to 518.6 ps at SS),
+so the skew across the block stands 0.6 ps inside its limit.
 
 Each pipe's memory clock pins are padded to its earliest register
 ("Physical flow"), so they no longer stand ahead of the registers as at
@@ -394,15 +405,15 @@ reference of the port budgets, as 481.1 ps at SS, 357.3 ps at TT and
 285.3 ps at FF (fifth pass run, ``make signoff`` of ``499d134``).
 
 Note that 595 ps is the specification's bound and not the figure to balance
-to. A tree balanced to 595 ps would clock the block's registers about 133 ps
-(595 less the mean of 461.8 ps, at SS) ahead of yours. That comes out of
+to. A tree balanced to 595 ps would clock the block's registers about 151 ps
+(595 less the mean of 443.6 ps, at SS) ahead of yours. That comes out of
 every input budget, and your registers that capture the block's outputs would
 need as much more hold margin.
 
 ``ahb_clk`` enters on the west edge next to ``core_clk`` and drives a small
-tree of 113 sinks in the west band. The clock report of the fifth pass run
-(``make signoff`` of ``499d134``) gives 99.3 to 102.4 ps from the pin (mean
-100.6 ps) at SS and 54.6 to 58.0 ps (mean 56.1 ps) at FF. The clock is
+tree of 113 sinks in the west band. The clock report of release 1.3 gives
+102.2 to 106.2 ps from the pin (mean 104.7 ps) at SS and 56.5 to 60.6 ps
+(mean 59.1 ps) at FF. The clock is
 asynchronous to ``core_clk`` and every crossing between the two is inside
 the block, so balance ``ahb_clk`` only against the AHB fabric that drives
 the block.
@@ -601,10 +612,8 @@ Scan
 Every flop of the block is a scan flop. Each partition copy has its own
 chain, and the top has one chain for each clock domain (``SCAN_CHAINS`` in
 ``flow/adm_top/config.mk``). Chains never cross a partition boundary. The
-partitions' rows come from ``make check-scan-shift`` on release 1.3's routed
-pipe and pool, which passed. The top's rows are the chains stitched in the
-placed top of release 1.3, whose shift is not checked yet, since that top
-has no final database.
+rows come from ``make check-scan-shift`` on release 1.3's routed pipe, pool
+and top, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -734,11 +743,8 @@ landing window of a write.
 Known limitations
 -----------------
 
-These are the open items of the fifth pass run, with the trunk's layers
-as the top of ``runs/trunk_layers.rst`` has them. The first is the row of
-``signoff/pending`` with the same figures; the release run's short on M6,
-its skew across the block (153.3 ps) and its top hold buffers (11.53%) are
-closed there (73.2 ps, 8.17%).
+These are the open items of release 1.3 (``runs/release_1_3.rst``). The
+first is the row of ``signoff/pending`` with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -746,10 +752,11 @@ closed there (73.2 ps, 8.17%).
    * - Item
      - Figure
      - Run
-   * - Clock trunk layers
-     - ``clknet_trunk_registers`` off M6-M7 for 3.5 um (M5 1.1, M2 2.4 um)
-       north of the pool, where the crossbar's nets fill every M6 track
-     - top of ``runs/trunk_layers.rst``
+   * - Clock tree layers
+     - ``clknet_tap_east`` on M5 for 9.2 um and ``clknet_tap_west`` on M5 for
+       4.4 um beside the pipes' clock pins, ``clknet_trunk_registers`` on M4
+       for 1.0 um north of the pool
+     - release 1.3
    * - Memory views
      - slow and fast Liberty scaled from the kit's typical figures, so every
        figure through a memory is an estimate
@@ -758,9 +765,8 @@ closed there (73.2 ps, 8.17%).
 Apart from these, the runs left the following unchecked:
 
 * The DRC deck ran on 157 of the top's 782 windows (36 of 140 in the pipe and
-  36 of 78 in the pool). At the top, the 148,058 markers in 19 rules that
-  stock blocks also break were not judged (release run; the fifth pass run
-  also ran the deck on 157 of the top's 782 windows).
+  36 of 78 in the pool). At the top, the 146,917 markers in 19 rules that
+  stock blocks also break were not judged (release 1.3).
 * The kit has no LVS deck and no antenna rules. Sign-off traced the metal and
   vias to the cell pins without extracting devices, and at the top it did not
   look inside the partitions.

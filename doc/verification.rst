@@ -402,9 +402,9 @@ except ``adm_pool`` 5. There, byte 0 of ``pool_status`` shows each new
 where the specification leaves ``pool_status`` open.
 
 The figures below come from the release 1.3 sign-off runs of ``adm_pipe``
-and ``adm_pool`` and from ``signoff run signoff/adm_top.toml --only
-design,bench,coverage,mutants -j 2`` on commit ``118df0f``. The twelve runs of
-the bench took about 6 s together.
+and ``adm_pool`` (the build of commit ``118df0f``) and of ``adm_top`` (the
+build of commit ``368c103``, whose RTL, model and bench equal those of
+``118df0f``). The twelve runs of the bench took about 6 s together.
 
 .. list-table::
    :header-rows: 1

@@ -57,3 +57,5 @@ make signoff of 9642eb8 from an empty folder,adm_top_eco,sign-off (PASS),196.5,0
 signoff run of 118df0f (release 1.3),adm_pipe,sign-off (PASS),12.0,0,not read/13.2,not measured,0,47953,6295.5,release_1_3.rst
 signoff run of 118df0f (release 1.3),adm_pool,sign-off (PASS),17.0,0,not read/15.9,not measured,0,24412,2990.2,release_1_3.rst
 make top-final of 118df0f (release 1.3),adm_top,route (final stage crashed in the detailed router twice),89.5 after the tree,0,not read/8.8 at the final ECO,not read,not read,not read,not read,release_1_3.rst
+make top-final of 6cc3348 (release 1.3; last steps by hand from its databases),adm_top,sign-off (FAIL: slew at 5 pins),95.0,0,14.7/17.2,not measured,0,6684,919.36,release_1_3.rst
+make top-final commands of 368c103 in a copy of the build folder (release 1.3),adm_top,sign-off (PASS),95.0,0,14.7/17.2,not measured,0,6688,921.08,release_1_3.rst

@@ -16,14 +16,13 @@ tree.
 
 **Version 1.3** repairs four faults of release 1.2 and lays every level out
 again from the repaired RTL and constraints (release note below). Status:
-`adm_pipe` and `adm_pool` of this layout SIGNOFF PASS (`signoff run` with
-`--record` on the working build of commit `118df0f`, `runs/release_1_3.rst`).
-The top's layout over them placed and routed, but the detailed router
-crashed (signal 11) in its final stage's ECO route, twice at the same point. So `adm_top`, the flat timing, the clock
-report, the IR sum and the other own checks of release 1.3 are not yet
-judged, and the rows of the targets table below that depend on them still
-give release 1.2's figures and say so. Release 1.2's record is `runs/release_1_2.rst` (commit
-`9642eb8`), release 1.1's `runs/release_1_1.rst`.
+every level of this layout gives SIGNOFF PASS (`signoff run` with `--record`
+on the working build: `adm_pipe` and `adm_pool` of commit `118df0f`,
+`adm_top` of commit `368c103`), and `make signoff SIGNOFF_BUILD=0` on those
+outputs passes every own check but the clock report's layer check, which
+stays open (`signoff/pending`, below). The record is
+`runs/release_1_3.rst`. Release 1.2's record is `runs/release_1_2.rst`
+(commit `9642eb8`), release 1.1's `runs/release_1_1.rst`.
 
 Release note, 1.3 (against 1.2):
 - Epoch: releases of cells admitted before any earlier core reset are
@@ -48,7 +47,11 @@ Release note, 1.3 (against 1.2):
   commit `368bcfb`.
 - Flow: the final stage's ECO opens its incremental route before its slew
   repair, so the nets of the buffers that the repair adds are routed; one
-  was left open in the pool of this RTL before.
+  was left open in the pool of this RTL before. The top's final stage runs
+  each step in a session of its own with at most one detailed route, since
+  a second route in one session crashed the router; a new session after the
+  hold round mends long wires whose far end is over the slew limit, and a
+  round on shorts blocks M7 beside a short into a partition's M6.
 - Documents: the interface and the integration notes close the rules that
   were open (batch-order origin, `pool_status` after a core reset, which AHB
   resets count as a power-on, access lengths and the ERROR window at any
@@ -86,30 +89,30 @@ report, a review or a failing test. The 54% start gives this outline:
 
 ## Targets
 
-Figures of release 1.3 come from `signoff run` of the working build of
-commit `118df0f` (`runs/release_1_3.rst`). The rows marked "1.2" were not yet
-measured on release 1.3 and give release 1.2's figures from `make signoff`
-of `9642eb8`.
+Figures of release 1.3 come from `signoff run` of the working build,
+`adm_pipe` and `adm_pool` of commit `118df0f` and `adm_top` of commit
+`368c103`, and from `make signoff SIGNOFF_BUILD=0` on their outputs
+(`runs/release_1_3.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top not yet judged (1.2: +196.5 and +13.9 ps) | `signoff run` of `118df0f` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | 1.2: func SS setup +8.0 ps, hold +6.2 ps; func FF hold +4.7 ps; scan_shift SS setup +5400.9 ps, hold +4.7 ps at FF | `make check-flat-timing` in `make signoff` of `9642eb8` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | 1.2: pin to sink 497.9 ps at SS; tap to sink at most 273.8 ps (pipes) and 275.8 ps (pool) | `make check-clock-report` in `make signoff` of `9642eb8` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 1.2: 72.6 ps across the block at SS (42.2 at FF); taps within 9.5 ps at SS and 20.2 ps at FF | same |
-| Hold buffers | under 10% of cell area | pipe 7.77%, pool 6.34%; top 1.2: 8.17% | `make check-cell-mix` on the build of `a6b08a3` |
-| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15; top not yet judged (1.2: 29 and 19) | `signoff run` of `118df0f` |
-| SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%; top 1.2: 7.6% | `make check-cell-mix` on the build of `a6b08a3` |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top setup +95.0 ps, hold +14.7 ps | `signoff run` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +12.0 ps, hold +1.4 ps; func FF hold +10.3 ps; scan_shift SS setup +5364.6 ps, hold +1.4 ps at SS and +10.3 ps at FF | `make check-flat-timing` in `make signoff SIGNOFF_BUILD=0` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 518.6 ps at SS; tap to sink at most 257.3 ps (pipes) and 290.1 ps (pool) | `make check-clock-report` in `make signoff SIGNOFF_BUILD=0` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 99.4 ps across the block at SS (37.8 at FF); taps within 4.8 ps at SS and 17.2 ps at FF | same |
+| Hold buffers | under 10% of cell area | pipe 7.77%, pool 6.34%, top 8.71% | `make check-cell-mix` |
+| Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 28 and 19 | `signoff run` |
+| SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%, top 13.6% | `make check-cell-mix` |
 | SOP descriptor to verdict | at most 19 cycles | 15 cycles | bench `workload` |
 | Throughput | one descriptor per pipe per cycle | 1.0 | bench `workload` |
-| Plain channels | under 12 um | 6.912 and 8.616 um beside the pool, placed (top floorplan of the build of `118df0f`; its check not yet run) | `flow/adm_top/floorplan.tcl` log |
-| Utilization at the start | 54% in every partition | pipe 53.2%, pool 53.3% of the free area, placed | `make check-floorplan` on the build of `a6b08a3` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508% (worst rail); top and sum 1.2: 0.844/0.833% and 1.488/1.499% | `signoff run` of `118df0f`; `make check-ir-sum` in `make signoff` of `9642eb8` |
-| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%; top not yet judged (1.2: 99.8% and 99.4%) | `signoff run` of `118df0f` |
+| Plain channels | under 12 um | 6.912 and 8.616 um beside the pool | `make check-floorplan` |
+| Utilization at the start | 54% in every partition | pipe 53.2%, pool 53.3% of the free area, placed | `make check-floorplan` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | with the memories' stated power: pipe 0.664%, pool 0.508%, top 1.305% (worst rail); top and worst partition summed 1.899% (VDD) and 1.968% (VSS) | `signoff run`; `make check-ir-sum` |
+| Coverage | 90% of lines and branches | pipe 100% and 100%, pool 100% and 98.8%, top 99.8% and 99.4% | `signoff run` |
 
-The routed sizes are 47,953 cells for a pipe and 24,412 for the pool in
-release 1.3; the top's own were 4,473 standard cells in release 1.2, about
-221,000 cells in all with 28 memories. The planned sizes were 24,000,
+The routed sizes of release 1.3 are 47,953 cells for a pipe, 24,412 for the
+pool and 6,688 standard cells of the top's own, 222,912 cells in all with
+28 memories. The planned sizes were 24,000,
 18,000 and 10,000, and `runs/sizing.rst` says why the plan was corrected
 instead of the design.
 
@@ -165,28 +168,19 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-- Release 1.3's top: its final stage crashed in the detailed router
-  (`drt::FlexDR::guideTilesFlow`, signal 11) during the ECO's route after
-  the hold round, and crashed at the same point when run again; the top has
-  no final database, and its sign-off and the own checks across the levels
-  have not run (`runs/release_1_3.rst`).
-- The pipe's scan chain now has 5,639 flops and shifts its input out
-  inverted (5,638 and true before); the notes' scan table gives the
-  partitions' rows of release 1.3 and the top's of release 1.2.
-- The clock report's layer check (`signoff/pending`, `clock_report`), on
-  release 1.2's top: `clknet_trunk_registers` runs 3.5 um on M5 and M2 at
-  x 160.3 to 162.7 um, y 173.4 to 174.2 um, where every M6 track over the
-  pool's north edge carries a signal. Reserving M6 tracks for the trunk
-  there, or moving its east-west run away from the pool's edge, was not
-  tried.
+- The clock report's layer check (`signoff/pending`, `clock_report`): on
+  the top of release 1.3, `clknet_tap_east` runs 9.2 um and `clknet_tap_west`
+  4.4 um on M5 in the channels beside the pipes' clock pins, and
+  `clknet_trunk_registers` 1.0 um on M4 north of the pool. The final fix
+  session's reroute lifted none of them, and their cause was not traced.
 - Release 1.3's record comes from `signoff run` of each level on the
   working build, not from `make signoff` of a clean clone; `signoff run
   --release` was not run.
 - The detailed router's bare check (`drt::check_drc`) lists markers on the
-  final top (77 on the top of `runs/trunk_layers.rst`) that sign-off's
-  routing check does not count. Every one lies within 0.03 um of an edge of
-  the check's 3.99 um tiles (`flow/adm_top/read_markers.tcl`), so none was
-  fixed.
+  final top (131 on the top of release 1.3) that sign-off's routing check
+  does not count. Every one lies on an edge of the check's 3.99 um tiles
+  (`flow/adm_top/read_markers.tcl` on the last check of the final stage), so
+  none was fixed.
 
 `make check-floorplan` judges the 54% start on the free area (the core less
 the memories with their keep-outs), where the placed pool of release 1.3
