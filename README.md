@@ -173,6 +173,9 @@ the paths into the partitions unjudged.
   4.4 um on M5 in the channels beside the pipes' clock pins, and
   `clknet_trunk_registers` 1.0 um on M4 north of the pool. The final fix
   session's reroute lifted none of them, and their cause was not traced.
+- The skew across the block passes with 0.6 ps to spare (99.4 ps at SS):
+  the top's own registers are the latest sinks (455 to 519 ps from the
+  pin), and which of them set it was not traced. Flat hold at SS is +1.4 ps.
 - Release 1.3's record comes from `signoff run` of each level on the
   working build, not from `make signoff` of a clean clone; `signoff run
   --release` was not run.
