@@ -350,3 +350,22 @@ and ``own_faults`` its ten bad inputs:
 The same CI of commit ``8c52cf2``, with the epoch logic's register stage and
 balanced sums and the model's two-cycle freeing, run at ``nice 19`` beside
 the top's final stage, passed 10 of 10 in 844 s.
+
+The same CI of commit ``c87d992`` (the top's final stage split into
+sessions, the slew session and the release 1.3 record), on an idle machine,
+passed 10 of 10 in 483 s:
+
+.. code-block:: text
+
+   ci: own_checks passed in 14 s
+   ci: top_early passed in 97 s
+   ci: pool_early passed in 159 s
+   ci: pool_function passed in 177 s
+   ci: pipe_function passed in 200 s
+   ci: top_function passed in 384 s
+   ci: pipe_flow passed in 416 s
+   ci: pipe_targets passed in 41 s
+   ci: own_faults passed in 45 s
+   ci: pipe_early passed in 67 s
+   ci: all jobs ended after 483 s
+   10 passed, 0 failed
