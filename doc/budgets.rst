@@ -159,10 +159,7 @@ Each scan chain's ports count from the clock of its flops (``SCAN_CHAINS``
 in ``flow/adm_top/config.mk``). Chains 0 to 5 run on ``core_clk``. Chain 6
 is the 107 ``ahb_clk`` flops of the AHB slave: ``scan_in[6]`` feeds its
 first flop and ``scan_out[6]`` is its last flop's output, so both count from
-``ahb_clk`` and their paths keep a hold check. Counted from ``core_clk``
-they were crossings, whose hold the false paths below remove, and
-``scan_out[6]`` then changed about 380 ps (SS) and 230 ps (FF), less its
-clock-to-output, before the edge from which its 0 ps minimum counted.
+``ahb_clk`` and their paths keep a hold check.
 
 Paths between ``core_clk`` and ``ahb_clk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock

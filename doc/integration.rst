@@ -574,11 +574,12 @@ epoch then takes that value (interface, "Resets"). A core reset after which
 the buffer still holds cells of both values, as after two core resets with
 cells admitted before each, so costs admission until the buffer manager has
 returned one value's cells. A credit or departure that the buffer manager
-loses, or one it invents, leaves a count off for good, and the hold that
-then follows the next such reset ends only at a power-on. When ``ahb_rst_n``
-is low for at least two ``core_clk`` periods plus one ``ahb_clk`` period, all
-while ``core_rst_n`` is low, the epoch becomes 0 and both values' counts are
-cleared. The epoch, the hold and the counts have no other reset, so they stay
+loses or invents leaves its value's count off for good, so that value is
+never free again. A hold then lasts until the other value's cells have all
+been returned, and until a power-on once both values' counts are off.
+When ``ahb_rst_n`` is low for at least two ``core_clk`` periods plus one
+``ahb_clk`` period, all while ``core_rst_n`` is low, the epoch becomes 0 and
+both values' counts are cleared. The epoch, the hold and the counts have no other reset, so they stay
 unknown until the first core reset that contains such an AHB reset.
 
 At power-on:
