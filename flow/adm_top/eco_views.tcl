@@ -17,11 +17,11 @@
 # incremental global route starts; adm_eco_views off puts the partitions'
 # own views back and takes the blockages out once it has ended, so that the
 # detailed router sees the partitions as they are.
-
-set ::adm_eco_view_masters {}
+# ::adm_eco_view_kind names the views: grt, or tap for the views whose
+# clock pins end no arc, on which the global router keeps the tap nets on
+# the clock layers (flow/adm_top/final_clock.tcl reads their Liberty).
 foreach name {adm_pipe adm_pool} {
-  set view [[ord::get_db] findMaster ${name}_grt]
-  if {$view eq "NULL"} {
+  if {[[ord::get_db] findMaster ${name}_grt] eq "NULL"} {
     utl::error FLW 950 "eco: no master ${name}_grt in the database"
   }
   foreach corner $::env(CORNERS) {
@@ -31,20 +31,24 @@ foreach name {adm_pipe adm_pool} {
     }
     read_liberty -corner $corner $file
   }
-  lappend ::adm_eco_view_masters [[ord::get_db] findMaster $name] $view
 }
+set ::adm_eco_view_kind grt
 set ::adm_eco_view_state off
 set ::adm_eco_view_blocks {}
 
 proc adm_eco_views {state} {
-  global adm_eco_view_masters adm_eco_view_state adm_eco_view_blocks
+  global adm_eco_view_state adm_eco_view_blocks adm_eco_view_kind
   if {$state eq $adm_eco_view_state} {
     return
   }
   set block [ord::get_db_block]
   set m6 [[ord::get_db_tech] findLayer M6]
   set swaps 0
-  foreach {own view} $adm_eco_view_masters {
+  set masters {}
+  foreach name {adm_pipe adm_pool} {
+    lappend masters [[ord::get_db] findMaster $name] [[ord::get_db] findMaster ${name}_$adm_eco_view_kind]
+  }
+  foreach {own view} $masters {
     if {$state eq "on"} {
       set from $own
       set to $view

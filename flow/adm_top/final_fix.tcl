@@ -11,13 +11,14 @@
 # drt::FlexDR::guideTilesFlow, in the hold round and in a round on shorts
 # alike, each after 21 shorts on M6 at its 3rd iteration, where the first
 # route of each session ran through. ADM_FIX_STEP names the step:
-#   trunk  takes the rails' via stacks from under any stretch where a trunk
-#          or tap net left M6 and M7 and routes those nets again
-#          (flow/adm_top/final_trunk.tcl)
+#   clock  routes again each trunk or tap net that left M6 and M7 away from
+#          its pins, with the signal nets of a corridor along each such
+#          stretch held out (flow/adm_top/final_clock.tcl)
+#   held   puts the held signal nets back and routes them
 #   N      routes again the signal nets in the shorts of check N (1 to 3)
-# Each step ends with the router's own check over the whole top, which the
-# next step reads; other classes of its markers are counted and left as
-# they are. A route runs on the partitions' stand-in views for the
+# From the held step on, each step ends with the router's own check over
+# the whole top, which the next step reads; other classes of its markers
+# are counted and left as they are. A route runs on the partitions' stand-in views for the
 # incremental global route and on their own views for the detailed route
 # (flow/common/eco_route.tcl). The database goes back to 6_1_fill.odb for
 # the final report.
@@ -93,13 +94,20 @@ proc adm_fix_edge_blocks {report} {
 }
 
 set step $::env(ADM_FIX_STEP)
-if {$step eq "trunk"} {
-  # Clear the grid where the trunk left M6 and M7, and route those nets again
-  source flow/adm_top/final_trunk.tcl
+if {$step eq "clock"} {
+  # Route the trunk and tap nets that left M6 and M7 with their corridors
+  # clear; the held step checks the top
+  source flow/adm_top/final_clock.tcl
   foreach old [glob -nocomplain $::env(REPORTS_DIR)/6_2_fix_check_*.rpt] {
     file delete $old
   }
-  adm_trunk_crossings $::env(REPORTS_DIR)/6_2_fix_trunk_drc.rpt $log
+  adm_clock_route $::env(REPORTS_DIR)/6_2_fix_clock_drc.rpt $log
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+} elseif {$step eq "held"} {
+  # Route the held signal nets around the clock's new wires
+  source flow/adm_top/final_clock.tcl
+  adm_clock_release $::env(REPORTS_DIR)/6_2_fix_held_drc.rpt $log
   set next 1
 } elseif {$step in {1 2 3}} {
   # Route the nets of the last check's shorts again
@@ -129,7 +137,7 @@ if {$step eq "trunk"} {
     odb::dbObstruction_destroy $edge_block
   }
 } else {
-  utl::error FLW 973 "fix: ADM_FIX_STEP is '$step', not trunk, 1, 2 or 3"
+  utl::error FLW 973 "fix: ADM_FIX_STEP is '$step', not clock, held, 1, 2 or 3"
 }
 
 # Check the whole top and note the shorts for the next step

@@ -1,5 +1,9 @@
 # Clock trunk crossings of the power grid
 
+# Not in the build. This was the trunk step of the top's final stage
+# (flow/adm_top/final_fix.tcl with ADM_FIX_STEP=trunk) and runs so at
+# commit 368c103.
+
 # Under every M7 stripe the rails' via stacks put an M6 pad 0.054 um high on
 # each rail of the stripe's supply, and the kit spaces a wire 0.072 um from
 # a shape that wide. A pair of stripes blocks every M6 track within 0.115 um
