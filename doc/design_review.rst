@@ -211,10 +211,9 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        wide as the wire, which the router does not build, and M6 and the
        taps keep the stock rule, since under the M7 stripes the rails' via
        stacks leave no M6 track at double spacing. The clock report gives
-       each trunk and tap net's layers and wire length. The final fix
-       session removes the rails' via stacks under the stripes wherever a
-       trunk or tap net left M6 and M7, and routes it again. Still open:
-       ``clknet_trunk_registers`` runs 3.5 um on M5 and M2 north of the
-       pool, where the crossbar's nets fill every M6 track
-       (``runs/trunk_layers.rst``); listed in ``signoff/pending``.
+       each trunk and tap net's layers and wire length. Where a trunk or
+       tap net still leaves M6 and M7 after the top's routes, the final
+       stage holds the signal nets of a corridor along it out and routes
+       the clock net alone, then routes the held nets around it
+       (``flow/adm_top/final_clock.tcl``).
      - ``make check-clock-report``

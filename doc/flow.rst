@@ -253,6 +253,9 @@ nets ran on M2 to M5. After the global route, ``flow/adm_top/grt_post.tcl``
 therefore builds each tap net again and routes it on stand-ins of the
 partitions whose clock-to-output arcs are combinational. Nothing is timed on
 those stand-ins, and the views are put back before the database is written.
+On those stand-ins the global route of release 1.3 still gave
+``clknet_tap_east`` M5 down the east channel (its guides in ``5_1_grt.odb``),
+and the final stage's clock step routes it again (below).
 The trunk nets (``clknet_trunk_*``) carry the non-default rule
 ``adm_trunk``, with the minimum width and 0.096 um of spacing on M7, which
 leaves a free track on each side. A wider wire is not used, because the
@@ -381,23 +384,35 @@ Before the round, a port buffer whose net spans more than 50 um takes a ``BUFx12
 since a ``BUFx2`` at scan_in in front of a 268 um wire missed setup by
 60.1 ps.
 
-Under every M7 stripe, the rails' via stacks put an M6 pad 0.054 um high
-on each rail of the stripe's supply, and the kit spaces a wire 0.072 um
-from a shape that wide, so a pair of stripes leaves the trunk a window of
-0.04 um in each 0.27 um. Where the router finds no track in it, the trunk
-leaves M6 and M7. Before its rounds on shorts, the final fix session
-(``flow/adm_top/final_trunk.tcl``) finds every wire of a trunk or tap net
-below M6, longer than 0.2 um and more than 2 um from the net's pins,
-removes the rails' stacks (V2 to V6 and their pads) under the M7 stripes
-within 1.2 um of it, and routes the net again. A rail keeps its stacks
-under every other stripe, so it is still fed from both sides.
+The routes that build the top route the trunk and tap nets with the signal
+nets, and three things take a clock net below M6 there. The global router
+gives the tap nets the signal layers (above). Each pipe's clock pin is on M4 at its edge
+beside the pool's channel, 1.92 um from the corner at the band, and where
+the route comes down the pin's column on M7 and finds no room for a via to
+M6 (in the west channel, between the pipes' M6 obstruction and the VSS
+stripe 0.16 um beyond it), it reaches the pin on M5 from the band. North of
+the pool, the crossbar's M7 wires step down to M6 beside their registers,
+across the trunk's M6 tracks. Before its rounds on shorts, the final stage
+therefore routes the clock first, in two sessions
+(``flow/adm_top/final_clock.tcl``). The clock step finds every wire of a
+trunk or tap net that the clock report counts as off M6 and M7, and takes
+out of the database the signal nets with wires or vias in a corridor along
+each (0.35 um across and 0.5 um past its ends, on M7 beside a vertical wire
+and on M6 beside a horizontal one). It builds those clock nets again and
+routes them alone, on M6 and M7 for the global route, with M7 blocked over
+each partition clock pin that such a wire ends near and along the
+partition's edge to the corner on the driver's side, so that the route
+comes down a column away and reaches the pin on M6. The held step puts the
+signal nets back, each built again with its own terminals, and routes them
+around the clock's new wires.
 
 The ECO's routes leave shorts on M6 that their own reports do not list
 (one on every trial of the third closure pass). Between the ECO and the
 final report, the top's final stage therefore runs
-``flow/adm_top/final_fix.tcl``: a first session clears the trunk's layers
-(above) and runs the router's check over the whole top, and up to three
-more route the signal nets of the last check's shorts again, on the
+``flow/adm_top/final_fix.tcl``: the clock and held steps (above), the
+second of which ends with the router's check over the whole top, and up
+to three more sessions that route the signal nets of the last check's
+shorts again, on the
 stand-in views and then the partitions' own, and check again. Each session
 of the top's final stage has at most one detailed route, because on the
 first top of release 1.3 a second route in one session stopped the router

@@ -17,11 +17,11 @@
 # incremental global route starts; adm_eco_views off puts the partitions'
 # own views back and takes the blockages out once it has ended, so that the
 # detailed router sees the partitions as they are.
-# ::adm_eco_view_kind names the views: grt, or tap for the views whose
-# clock pins end no arc, on which the global router keeps the tap nets on
-# the clock layers (flow/adm_top/final_clock.tcl reads their Liberty).
+
+set ::adm_eco_view_masters {}
 foreach name {adm_pipe adm_pool} {
-  if {[[ord::get_db] findMaster ${name}_grt] eq "NULL"} {
+  set view [[ord::get_db] findMaster ${name}_grt]
+  if {$view eq "NULL"} {
     utl::error FLW 950 "eco: no master ${name}_grt in the database"
   }
   foreach corner $::env(CORNERS) {
@@ -31,24 +31,24 @@ foreach name {adm_pipe adm_pool} {
     }
     read_liberty -corner $corner $file
   }
+  lappend ::adm_eco_view_masters [[ord::get_db] findMaster $name] $view
 }
-set ::adm_eco_view_kind grt
 set ::adm_eco_view_state off
 set ::adm_eco_view_blocks {}
 
+# Blockages that a step makes for its global route alone; they go with the
+# stand-in views, as do its layers (adm_eco_layers below)
+set ::adm_eco_grt_blocks {}
+
 proc adm_eco_views {state} {
-  global adm_eco_view_state adm_eco_view_blocks adm_eco_view_kind
+  global adm_eco_view_masters adm_eco_view_state adm_eco_view_blocks
   if {$state eq $adm_eco_view_state} {
     return
   }
   set block [ord::get_db_block]
   set m6 [[ord::get_db_tech] findLayer M6]
   set swaps 0
-  set masters {}
-  foreach name {adm_pipe adm_pool} {
-    lappend masters [[ord::get_db] findMaster $name] [[ord::get_db] findMaster ${name}_$adm_eco_view_kind]
-  }
-  foreach {own view} $masters {
+  foreach {own view} $adm_eco_view_masters {
     if {$state eq "on"} {
       set from $own
       set to $view
@@ -85,10 +85,12 @@ proc adm_eco_views {state} {
     }
   }
   if {$state eq "off"} {
-    foreach blockage $adm_eco_view_blocks {
+    foreach blockage [concat $adm_eco_view_blocks $::adm_eco_grt_blocks] {
       odb::dbObstruction_destroy $blockage
     }
     set adm_eco_view_blocks {}
+    set ::adm_eco_grt_blocks {}
+    adm_eco_layers
   }
   set adm_eco_view_state $state
   puts "eco: partition views for global routing $state, $swaps copies swapped,\
@@ -97,6 +99,11 @@ proc adm_eco_views {state} {
 
 # Route clock nets on the clock layers, as the main global route does
 # (flow/adm_top/fastroute.tcl); a session reads no such setting from the
-# database.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# database. A step may narrow the layers for its global route alone
+# (flow/adm_top/final_clock.tcl), and the detailed router takes its bottom
+# and top layers from the same setting, so the views' end sets them again.
+proc adm_eco_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+adm_eco_layers

@@ -1,30 +1,27 @@
 # adm_top clock corridors: the trunk and taps routed ahead of the signals
 
-# The trunk and tap nets route on M6 and M7, but the routes that build the
-# top route them in the same pass as the signal nets, which can take the
-# tracks that a clock net needs first. The clock net then runs below M6.
-# Three places do so on the top of the partitions' present outlines:
-# - Each pipe's clock pin is on M4 at the pipe's edge facing the channel
-#   beside the pool, 1.92 um from the corner at the band. The pipes' tap
-#   reaches it down the channel, whose M7 tracks beside the pipes carry the
-#   crossbar's wires between the areas north and south of the pool.
-# - In the west channel only two M7 tracks lie between the pipes' edge and
-#   the VSS stripe next to it.
-# - North of the pool, the crossbar's M7 wires step down to M6 beside their
-#   registers, across the M6 tracks where the trunk runs to the registers'
-#   branches.
+# The trunk and tap nets route on M6 and M7 (flow/adm_top/fastroute.tcl),
+# and the routes that build the top route them with the signal nets. Three
+# things take a clock net below M6 there:
+# - The global router gives a clock net whose sinks are register clocks in
+#   Liberty the signal layers. The pipes' clock pins are such sinks, and
+#   the main global route gave clknet_tap_east M5 down the east channel.
+# - Each pipe's clock pin is on M4 at its edge beside the pool's channel,
+#   1.92 um from the corner at the band. A route that comes down the pin's
+#   column on M7 and finds no room there for a via to M6 reaches the pin on
+#   M5 from the band, as in the west channel (adm_clock_pin_blocks below).
+# - North of the pool the crossbar's M7 wires step down to M6 beside their
+#   registers, across the M6 tracks of the trunk to the registers' branches.
 #
 # Two sessions route the clock first. The "clock" step finds each wire of a
 # trunk or tap net off M6-M7 that the clock report counts (away from the
-# net's pins, longer than a jog and not under a single M7 stripe), and
-# takes out of the database, for one route, the signal nets with wires or
-# vias in a corridor along it, on M7 beside a vertical stretch and on M6
-# beside a horizontal one. It routes the clock net again, the
-# tap nets with their partitions on views whose clock arcs are
-# combinational, as the main global route does (flow/adm_top/grt_post.tcl),
-# so that the global router keeps them on the clock layers. The "held" step
-# puts the signal nets back, each built again with its own terminals, and
-# routes them around the clock's new wires.
+# net's pins, longer than a jog and not under a single M7 stripe). It takes
+# out of the database, for one route, the signal nets with wires or vias in
+# a corridor along each such wire, on M7 beside a vertical one and on M6
+# beside a horizontal one. It then routes those clock nets alone, on M6 and
+# M7, with M7 blocked for the global route beside each partition clock pin
+# that such a wire ends near. The "held" step puts the signal nets back, each built again with
+# its own terminals, and routes them around the clock's new wires.
 
 # The clock report's allowances
 set ::adm_clock_reach [ord::microns_to_dbu 2.0]
@@ -205,21 +202,56 @@ proc adm_clock_corridor {stray} {
     [expr {$x1 + $::adm_clock_across}] [expr {$y1 + $::adm_clock_along}] M7]
 }
 
-# Read the partitions' views with combinational clock arcs, for the clock
-# nets' global route (written by flow/adm_top/fastroute.tcl)
-proc adm_clock_tap_views {} {
-  foreach name {adm_pipe adm_pool} {
-    if {[[ord::get_db] findMaster ${name}_tap] eq "NULL"} {
-      utl::error FLW 980 "clock: no master ${name}_tap in the database"
-    }
-    foreach corner $::env(CORNERS) {
-      set file $::env(RESULTS_DIR)/${name}_tap_$corner.lib
-      if {![file exists $file]} {
-        utl::error FLW 981 "clock: no $file"
-      }
-      read_liberty -corner $corner $file
+# Block M7 beside the partition clock pins that a stray ends near
+# A pipe's clock pin lies on M4 at its edge, 1.92 um from the corner at the
+# band. Where the route came down the pin's column and left M6 and M7 near
+# the pin, it found no way from M7 to the pin there: in the west channel no
+# M7 track between the pipes' M6 obstruction and the VSS stripe 0.16 um
+# beyond it has room for a via down to M6. With M7 blocked over the pin and
+# along the edge to the corner on the driver's side, the global route
+# brings the net down on M7 a column away and reaches the pin on M6. The
+# blockages go with the stand-in views before the detailed route, which
+# follows those guides (flow/adm_top/eco_views.tcl).
+proc adm_clock_pin_blocks {net strays} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set margin [ord::microns_to_dbu 0.6]
+  set near [expr {$::adm_clock_reach + [ord::microns_to_dbu 0.5]}]
+  set driver_y {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x driver_y
     }
   }
+  set blocks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || $driver_y eq {}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set close 0
+    foreach stray $strays {
+      lassign $stray layer x0 y0 x1 y1
+      if {max([$pin xMin] - $x1, $x0 - [$pin xMax], 0) <= $near
+          && max([$pin yMin] - $y1, $y0 - [$pin yMax], 0) <= $near} {
+        set close 1
+      }
+    }
+    if {!$close} {
+      continue
+    }
+    set area [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set corner [expr {$driver_y > $y ? [$area yMax] : [$area yMin]}]
+    set box [list [expr {$x - $margin}] [expr {min($y, $corner) - $margin}] \
+      [expr {$x + $margin}] [expr {max($y, $corner) + $margin}]]
+    lappend blocks [odb::dbObstruction_create $block $m7 {*}$box]
+    puts [format "clock: M7 blocked at %.3f %.3f to %.3f %.3f beside %s/%s" \
+      {*}[lmap value $box {ord::dbu_to_microns $value}] [$inst getName] [[$iterm getMTerm] getName]]
+  }
+  return $blocks
 }
 
 # The clock step: hold the corridors' signal nets out and route the clock
@@ -249,6 +281,9 @@ proc adm_clock_route {report log} {
       lappend held $net
     }
   }
+  dict for {net strays} $found {
+    append text [list adm_clock_net [$net getName]] \n
+  }
   set output [open $::adm_clock_held_file w]
   puts -nonewline $output $text
   close $output
@@ -265,40 +300,165 @@ proc adm_clock_route {report log} {
     }
   }
 
-  # Route the clock nets again, on views whose clock pins end no arc
-  adm_clock_tap_views
-  set ::adm_eco_view_kind tap
+  # Route the clock nets again on M6 and M7, with M7 blocked beside the
+  # partitions' clock pins that a stray ends near, for the global route
+  # The global router gives a clock net whose sinks are register clocks in
+  # Liberty the signal layers, and the partitions' clock pins are such
+  # sinks. Only the clock nets are routed here, so every net gets M6-M7 for
+  # this global route; the views' end sets the layers back for the detailed
+  # route (flow/adm_top/eco_views.tcl).
+  dict for {net strays} $found {
+    lappend ::adm_eco_grt_blocks {*}[adm_clock_pin_blocks $net $strays]
+  }
+  set_routing_layers -signal $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   adm_eco_views_on
   global_route -start_incremental
+  # Each clock net is built again, as the main global route does with the
+  # taps, since the global router routes an existing net again only when
+  # its terminals change.
   dict for {net strays} $found {
-    odb::dbWire_destroy [$net getWire]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    $driver disconnect
-    $driver connect $net
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set rule [$net getNonDefaultRule]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   adm_open_scan_enables
   adm_eco_route $report $log
-  set ::adm_eco_view_kind grt
   set left [adm_clock_find $stripes]
   adm_clock_print $left "still runs"
   puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the clock's route"
 }
 
-# The held step: put the held signal nets back and route them
+# Rectangles of a net's wires and vias on M4 to M7
+# A path runs a half width past its points on every side, as the router
+# writes it.
+proc adm_clock_shapes {net} {
+  set layers {M4 M5 M6 M7}
+  set tech [ord::get_db_tech]
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  set layer {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [[$decoder getLayer] getName]
+      if {$last eq {}} {
+        continue
+      }
+      lassign $last x y
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer ne "NULL" && [$box_layer getName] in $layers} {
+          lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne {} && $layer in $layers} {
+        set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend shapes [list $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set last $point
+    }
+  }
+  return $shapes
+}
+
+# The held step: put the held signal nets back and route them, with the
+# clock's new wires kept clear
+# The router of the held nets' route takes up any wire near a violation,
+# and on the first top routed so it took clknet_tap_east down the east
+# channel on M5 again. So each clock net of the clock step leaves this
+# route: its terminals are recorded and let go, its wire goes, and
+# blockages stand in the place of its wires and vias on M4 to M7, but for
+# those that touch its pins. The
+# rejoin step takes the blockages out and routes the clock nets again,
+# alone, on the guides of the clock step.
+set ::adm_clock_rejoin_file $::env(RESULTS_DIR)/6_2_fix_clock_rejoin.tcl
+
 proc adm_clock_release {report log} {
   set block [ord::get_db_block]
   if {![file exists $::adm_clock_held_file]} {
     utl::error FLW 982 "clock: no $::adm_clock_held_file from the clock step"
   }
   set ::adm_clock_held {}
+  set ::adm_clock_nets {}
   proc adm_clock_hold {name terms} {
     lappend ::adm_clock_held $name $terms
   }
+  proc adm_clock_net {name} {
+    lappend ::adm_clock_nets $name
+  }
   source $::adm_clock_held_file
-  puts "clock: [expr {[llength $::adm_clock_held] / 2}] held signal nets to route again"
+  puts "clock: [expr {[llength $::adm_clock_held] / 2}] held signal nets to route again,\
+    [llength $::adm_clock_nets] clock nets kept clear"
+
+  # Let the clock nets go, with blockages in the place of their wires
+  set text "# Clock nets out of the held step's route (flow/adm_top/final_clock.tcl)\n"
+  set count 0
+  foreach name $::adm_clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 986 "clock: clock net $name is missing or has no wire"
+    }
+    # A blockage over a pin would stand against the pin itself
+    set pins [lmap iterm [$net getITerms] {set box [$iterm getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set shapes {}
+    foreach shape [adm_clock_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      set free 1
+      foreach pin $pins {
+        lassign $pin left bottom right top
+        if {$x1 >= $left && $x0 <= $right && $y1 >= $bottom && $y0 <= $top} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend shapes $shape
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    incr count [llength $shapes]
+    set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    append text [list adm_clock_rejoin $name $terms $shapes] \n
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+  }
+  set output [open $::adm_clock_rejoin_file w]
+  puts -nonewline $output $text
+  close $output
+  puts "clock: $count blockages in the place of the clock nets' wires"
   if {[llength $::adm_clock_held] == 0} {
     return
   }
+
   adm_eco_views_on
   global_route -start_incremental
   foreach {name terms} $::adm_clock_held {
@@ -320,7 +480,52 @@ proc adm_clock_release {report log} {
   }
   adm_open_scan_enables
   adm_eco_route $report $log
+}
+
+# The rejoin step: take the blockages out and route the clock nets again
+# Each net takes its terminals back before the incremental global route
+# opens, so the global router keeps its guides of the clock step.
+proc adm_clock_rejoin_route {report log} {
+  set block [ord::get_db_block]
+  if {![file exists $::adm_clock_rejoin_file]} {
+    utl::error FLW 987 "clock: no $::adm_clock_rejoin_file from the held step"
+  }
+  set ::adm_clock_rejoins {}
+  proc adm_clock_rejoin {name terms shapes} {
+    lappend ::adm_clock_rejoins $name $terms $shapes
+  }
+  source $::adm_clock_rejoin_file
+  puts "clock: [expr {[llength $::adm_clock_rejoins] / 3}] clock nets to route again"
+  if {[llength $::adm_clock_rejoins] == 0} {
+    return
+  }
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict set obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
+  }
+  foreach {name terms shapes} $::adm_clock_rejoins {
+    foreach shape $shapes {
+      if {![dict exists $obstructions $shape]} {
+        utl::error FLW 988 "clock: no blockage $shape of $name"
+      }
+      odb::dbObstruction_destroy [dict get $obstructions $shape]
+      dict unset obstructions $shape
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]]} {
+      utl::error FLW 989 "clock: clock net $name is missing or connected"
+    }
+    foreach term $terms {
+      lassign $term inst_name pin_name
+      [[$block findInst $inst_name] findITerm $pin_name] connect $net
+    }
+  }
+  adm_eco_views_on
+  global_route -start_incremental
+  adm_open_scan_enables
+  adm_eco_route $report $log
   set left [adm_clock_find [adm_clock_stripes]]
   adm_clock_print $left "still runs"
-  puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the held nets' route"
+  puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the clock's second route"
 }
