@@ -88,10 +88,10 @@ CLOCK_EDIT_final_adm_pipe = flow/common/clock_edit.tcl
 # each with at most one detailed route: the branch trim and port ECO (ORFS's
 # fill step with flow/adm_top/final_eco.tcl as its hook), the tap match and
 # hold round (flow/adm_top/final_hold.tcl), the slew repair of long wires
-# (flow/adm_top/final_slew.tcl), the clock's route with its corridors clear,
-# the held signal nets' route with the clock's wires kept clear and the
-# clock's route again, up to three rounds on the shorts that the routes
-# leave (flow/adm_top/final_fix.tcl), then ORFS's final report and GDS. ORFS's run goal takes one script a call,
+# (flow/adm_top/final_slew.tcl), the clock's route with its corridors clear
+# and the held signal nets' route away from it, up to three rounds on the
+# shorts that the routes leave (flow/adm_top/final_fix.tcl), then ORFS's
+# final report and GDS. ORFS's run goal takes one script a call,
 # so each session is a call of its own.
 TOP_ORFS = $(call BACKEND,adm_top)
 TOP_FIX = run RUN_SCRIPT=flow/adm_top/final_fix.tcl RUN_LOG_NAME_STEM=6_2_fix_$(1) ADM_FIX_STEP=$(1)
@@ -99,7 +99,6 @@ FINAL_COMMAND_adm_top = bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc \
 	&& $(TOP_ORFS) run RUN_SCRIPT=flow/adm_top/final_hold.tcl RUN_LOG_NAME_STEM=6_1_hold \
 	&& $(TOP_ORFS) run RUN_SCRIPT=flow/adm_top/final_slew.tcl RUN_LOG_NAME_STEM=6_1_slew \
 	&& $(TOP_ORFS) do-6_final.sdc $(call TOP_FIX,clock) && $(TOP_ORFS) $(call TOP_FIX,held) \
-	&& $(TOP_ORFS) $(call TOP_FIX,rejoin) \
 	&& $(TOP_ORFS) $(call TOP_FIX,1) && $(TOP_ORFS) $(call TOP_FIX,2) && $(TOP_ORFS) $(call TOP_FIX,3) \
 	&& $(TOP_ORFS) do-6_report elapsed do-gds'
 

@@ -20,8 +20,9 @@
 # a corridor along each such wire, on M7 beside a vertical one and on M6
 # beside a horizontal one. It then routes those clock nets alone, on M6 and
 # M7, with M7 blocked for the global route beside each partition clock pin
-# that such a wire ends near. The "held" step puts the signal nets back, each built again with
-# its own terminals, and routes them around the clock's new wires.
+# that such a wire ends near. The "held" step puts the signal nets back,
+# each built again with its own terminals, and routes them with M6 and M7
+# blocked over the clock nets' new guides for their global route.
 
 # The clock report's allowances
 set ::adm_clock_reach [ord::microns_to_dbu 2.0]
@@ -338,66 +339,14 @@ proc adm_clock_route {report log} {
   puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the clock's route"
 }
 
-# Rectangles of a net's wires and vias on M4 to M7
-# A path runs a half width past its points on every side, as the router
-# writes it.
-proc adm_clock_shapes {net} {
-  set layers {M4 M5 M6 M7}
-  set tech [ord::get_db_tech]
-  set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set last {}
-  set layer {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set layer [[$decoder getLayer] getName]
-      set last {}
-    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      set layer [[$decoder getLayer] getName]
-      if {$last eq {}} {
-        continue
-      }
-      lassign $last x y
-      foreach box [$via getBoxes] {
-        set box_layer [$box getTechLayer]
-        if {$box_layer ne "NULL" && [$box_layer getName] in $layers} {
-          lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      if {$last ne {} && $layer in $layers} {
-        set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
-        lassign $last x0 y0
-        lassign $point x1 y1
-        lappend shapes [list $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
-      }
-      set last $point
-    }
-  }
-  return $shapes
-}
-
-# The held step: put the held signal nets back and route them, with the
-# clock's new wires kept clear
-# The router of the held nets' route takes up any wire near a violation,
-# and on the first top routed so it took clknet_tap_east down the east
-# channel on M5 again. So each clock net of the clock step leaves this
-# route: its terminals are recorded and let go, its wire goes, and
-# blockages stand in the place of its wires and vias on M4 to M7, but for
-# those that touch its pins. The
-# rejoin step takes the blockages out and routes the clock nets again,
-# alone, on the guides of the clock step.
-set ::adm_clock_rejoin_file $::env(RESULTS_DIR)/6_2_fix_clock_rejoin.tcl
-
+# The held step: put the held signal nets back and route them away from
+# the clock's new wires
+# On the first top routed with the clock step, the held nets' global route
+# ran them through the clock's new columns, and their detailed route took
+# clknet_tap_east up the east channel on M5 again, beside a short of one of
+# them into u_pipe1's M6 obstruction. So the held nets' global route has M6
+# and M7 blocked over the clock nets' guides from the clock step, and their
+# detailed route stays on the guides that it gives.
 proc adm_clock_release {report log} {
   set block [ord::get_db_block]
   if {![file exists $::adm_clock_held_file]} {
@@ -412,53 +361,25 @@ proc adm_clock_release {report log} {
     lappend ::adm_clock_nets $name
   }
   source $::adm_clock_held_file
-  puts "clock: [expr {[llength $::adm_clock_held] / 2}] held signal nets to route again,\
-    [llength $::adm_clock_nets] clock nets kept clear"
-
-  # Let the clock nets go, with blockages in the place of their wires
-  set text "# Clock nets out of the held step's route (flow/adm_top/final_clock.tcl)\n"
-  set count 0
-  foreach name $::adm_clock_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      utl::error FLW 986 "clock: clock net $name is missing or has no wire"
-    }
-    # A blockage over a pin would stand against the pin itself
-    set pins [lmap iterm [$net getITerms] {set box [$iterm getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    set shapes {}
-    foreach shape [adm_clock_shapes $net] {
-      lassign $shape layer x0 y0 x1 y1
-      set free 1
-      foreach pin $pins {
-        lassign $pin left bottom right top
-        if {$x1 >= $left && $x0 <= $right && $y1 >= $bottom && $y0 <= $top} {
-          set free 0
-        }
-      }
-      if {$free} {
-        lappend shapes $shape
-      }
-    }
-    foreach shape $shapes {
-      lassign $shape layer x0 y0 x1 y1
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-    }
-    incr count [llength $shapes]
-    set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    append text [list adm_clock_rejoin $name $terms $shapes] \n
-    odb::dbWire_destroy [$net getWire]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-  }
-  set output [open $::adm_clock_rejoin_file w]
-  puts -nonewline $output $text
-  close $output
-  puts "clock: $count blockages in the place of the clock nets' wires"
+  puts "clock: [expr {[llength $::adm_clock_held] / 2}] held signal nets to route again"
   if {[llength $::adm_clock_held] == 0} {
     return
   }
-
+  foreach name $::adm_clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 986 "clock: no clock net $name"
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] in {M6 M7}} {
+        set box [$guide getBox]
+        lappend ::adm_eco_grt_blocks [odb::dbObstruction_create $block $layer \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  puts "clock: [llength $::adm_eco_grt_blocks] guides of [llength $::adm_clock_nets] clock nets blocked for the global route"
   adm_eco_views_on
   global_route -start_incremental
   foreach {name terms} $::adm_clock_held {
@@ -480,52 +401,7 @@ proc adm_clock_release {report log} {
   }
   adm_open_scan_enables
   adm_eco_route $report $log
-}
-
-# The rejoin step: take the blockages out and route the clock nets again
-# Each net takes its terminals back before the incremental global route
-# opens, so the global router keeps its guides of the clock step.
-proc adm_clock_rejoin_route {report log} {
-  set block [ord::get_db_block]
-  if {![file exists $::adm_clock_rejoin_file]} {
-    utl::error FLW 987 "clock: no $::adm_clock_rejoin_file from the held step"
-  }
-  set ::adm_clock_rejoins {}
-  proc adm_clock_rejoin {name terms shapes} {
-    lappend ::adm_clock_rejoins $name $terms $shapes
-  }
-  source $::adm_clock_rejoin_file
-  puts "clock: [expr {[llength $::adm_clock_rejoins] / 3}] clock nets to route again"
-  if {[llength $::adm_clock_rejoins] == 0} {
-    return
-  }
-  set obstructions {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    dict set obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
-  }
-  foreach {name terms shapes} $::adm_clock_rejoins {
-    foreach shape $shapes {
-      if {![dict exists $obstructions $shape]} {
-        utl::error FLW 988 "clock: no blockage $shape of $name"
-      }
-      odb::dbObstruction_destroy [dict get $obstructions $shape]
-      dict unset obstructions $shape
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getITerms]]} {
-      utl::error FLW 989 "clock: clock net $name is missing or connected"
-    }
-    foreach term $terms {
-      lassign $term inst_name pin_name
-      [[$block findInst $inst_name] findITerm $pin_name] connect $net
-    }
-  }
-  adm_eco_views_on
-  global_route -start_incremental
-  adm_open_scan_enables
-  adm_eco_route $report $log
   set left [adm_clock_find [adm_clock_stripes]]
   adm_clock_print $left "still runs"
-  puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the clock's second route"
+  puts "clock: [dict size $left] trunk and tap nets off M6-M7 away from their pins after the held nets' route"
 }

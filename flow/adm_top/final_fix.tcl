@@ -14,12 +14,10 @@
 #   clock  routes again each trunk or tap net that left M6 and M7 away from
 #          its pins, with the signal nets of a corridor along each such
 #          stretch held out (flow/adm_top/final_clock.tcl)
-#   held   puts the held signal nets back and routes them, with the clock
-#          nets of the clock step out of the route and blockages in the
-#          place of their wires
-#   rejoin takes those blockages out and routes the clock nets again
+#   held   puts the held signal nets back and routes them away from the
+#          clock nets' new guides
 #   N      routes again the signal nets in the shorts of check N (1 to 3)
-# From the rejoin step on, each step ends with the router's own check over
+# From the held step on, each step ends with the router's own check over
 # the whole top, which the next step reads; other classes of its markers
 # are counted and left as they are. A route runs on the partitions' stand-in views for the
 # incremental global route and on their own views for the detailed route
@@ -108,16 +106,9 @@ if {$step eq "clock"} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 } elseif {$step eq "held"} {
-  # Route the held signal nets around the clock's new wires
+  # Route the held signal nets away from the clock's new wires
   source flow/adm_top/final_clock.tcl
   adm_clock_release $::env(REPORTS_DIR)/6_2_fix_held_drc.rpt $log
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  exit
-} elseif {$step eq "rejoin"} {
-  # Route the clock nets again in the place kept for them; the top's check
-  # follows
-  source flow/adm_top/final_clock.tcl
-  adm_clock_rejoin_route $::env(REPORTS_DIR)/6_2_fix_rejoin_drc.rpt $log
   set next 1
 } elseif {$step in {1 2 3}} {
   # Route the nets of the last check's shorts again
@@ -147,7 +138,7 @@ if {$step eq "clock"} {
     odb::dbObstruction_destroy $edge_block
   }
 } else {
-  utl::error FLW 973 "fix: ADM_FIX_STEP is '$step', not clock, held, rejoin, 1, 2 or 3"
+  utl::error FLW 973 "fix: ADM_FIX_STEP is '$step', not clock, held, 1, 2 or 3"
 }
 
 # Check the whole top and note the shorts for the next step
