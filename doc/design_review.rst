@@ -214,7 +214,6 @@ Test names refer to runs of the top-level testbench (``+test=NAME``, see
        each trunk and tap net's layers and wire length. Where a trunk or
        tap net still leaves M6 and M7 after the top's routes, the final
        stage holds the signal nets of a corridor along it out and routes
-       the clock net alone, then routes the held nets with the clock's
-       wires kept clear, and the clock net again
-       (``flow/adm_top/final_clock.tcl``).
+       the clock net alone, then routes the held nets away from its new
+       guides (``flow/adm_top/final_clock.tcl``).
      - ``make check-clock-report``

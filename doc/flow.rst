@@ -403,18 +403,15 @@ routes them alone, on M6 and M7 for the global route, with M7 blocked over
 each partition clock pin that such a wire ends near and along the
 partition's edge to the corner on the driver's side, so that the route
 comes down a column away and reaches the pin on M6. The held step puts the
-signal nets back, each built again with its own terminals, and routes them;
-the clock nets stay out of that route, with blockages in the place of their
-new wires and vias on M4 to M7, since a held route that took them along
-moved ``clknet_tap_east`` onto M5 again. The rejoin step takes the
-blockages out and routes the clock nets once more, alone, on the clock
-step's guides.
+signal nets back, each built again with its own terminals, and routes them
+with M6 and M7 blocked over the clock nets' new guides for their global
+route, so that they run clear of the clock's new columns.
 
 The ECO's routes leave shorts on M6 that their own reports do not list
 (one on every trial of the third closure pass). Between the ECO and the
 final report, the top's final stage therefore runs
-``flow/adm_top/final_fix.tcl``: the clock, held and rejoin steps (above),
-the last of which ends with the router's check over the whole top, and up
+``flow/adm_top/final_fix.tcl``: the clock and held steps (above), the
+second of which ends with the router's check over the whole top, and up
 to three more sessions that route the signal nets of the last check's
 shorts again, on the
 stand-in views and then the partitions' own, and check again. Each session
