@@ -18,8 +18,8 @@ check still open ("README", and ``runs/skew_closure.rst``). Release 1.1
 were each signed off the same way from an empty build folder. Every level
 of release 1.3 (``runs/release_1_3.rst``, below) gave SIGNOFF PASS in
 ``signoff run`` on the working build, ``adm_pipe`` and ``adm_pool`` of
-commit ``118df0f`` and ``adm_top`` of commit ``368c103``, and the own checks
-ran on those outputs with the clock report's layer check still open. Each
+commit ``118df0f`` and ``adm_top`` of commit ``18073ad``, and every own
+check passed on those outputs (``runs/clock_layers.rst``). Each
 figure below is that of the run it names. The runs quoted are these:
 
 .. list-table::
@@ -288,7 +288,7 @@ partition, because the drops of the two levels add.
      - 1.256
      - 1.305
      - 2.2
-     - release 1.3, sign-off of the build of ``368c103``
+     - release 1.3, sign-off of the build of ``18073ad``
    * - top and worst partition (``make check-ir-sum``)
      - 1.899
      - 1.968
@@ -319,7 +319,7 @@ In release 1.0 (``make signoff`` of ``774ae08``) the top drew 140.3 mW at
 TT from the bench's workload, with each pipe at the 29.6 mW of its own run
 and the pool at its 19.1 mW. In the sign-off of the build of ``118df0f``
 (release 1.3) a pipe draws 29.45 mW and the pool 19.19 mW, and the top,
-signed off on the build of ``368c103``, 140.26 mW in all. Each level's
+signed off on the build of ``18073ad``, 140.25 mW in all. Each level's
 memories draw the specification's figures, 2 mW for each single-port
 memory and 3 mW for each 1R1W memory (80 mW for the 28), given in the
 sign-off limits. In release 1.0 the worst VDD point of the top lay over
@@ -350,7 +350,7 @@ registers at the other end of the port paths are clocked with the block's
 registers. The port budgets count from that mean.
 
 The figures below come from ``make check-clock-report`` on the sign-off
-outputs of release 1.3 (``runs/release_1_3.rst``). The report takes each
+outputs of release 1.3 (``runs/clock_layers.rst``). The report takes each
 arrival midway between early and late, which removes the 5% derates, and
 counts from the ``core_clk`` pin with the pin driven by
 ``BUFx4_ASAP7_75t_R``. The 28 memory clock pins are among the sinks, so
@@ -364,36 +364,36 @@ these figures are estimates.
      - FF
      - Limit
    * - pin to sink, latest
-     - 518.6
-     - 304.9
+     - 518.5
+     - 304.6
      - 595
    * - pin to sink, mean
-     - 443.6
-     - 282.3
+     - 443.5
+     - 282.4
      -
    * - pin to sink, earliest
      - 419.2
-     - 267.1
+     - 266.8
      -
    * - skew across the block
-     - 99.4
+     - 99.3
      - 37.8
      - 100
    * - pin to partition tap
-     - 211.7 to 216.5
-     - 133.8 to 150.9
+     - 211.7 to 215.8
+     - 133.8 to 150.4
      - 245 (budget)
    * - tap spread
-     - 4.8
-     - 17.2
+     - 4.1
+     - 16.6
      - 30
    * - tap to sink inside a partition, latest
      - 290.1
      - 170.1
      - 350
 
-The top's own 781 registers are the latest sinks (455.1 to 518.6 ps at SS),
-so the skew across the block stands 0.6 ps inside its limit.
+The top's own 781 registers are the latest sinks (454.9 to 518.5 ps at SS),
+so the skew across the block stands 0.7 ps inside its limit.
 
 Each pipe's memory clock pins are padded to its earliest register
 ("Physical flow"), so they no longer stand ahead of the registers as at
@@ -744,8 +744,8 @@ landing window of a write.
 Known limitations
 -----------------
 
-These are the open items of release 1.3 (``runs/release_1_3.rst``). The
-first is the row of ``signoff/pending`` with the same figures.
+These are the open items of release 1.3 (``runs/release_1_3.rst``,
+``runs/clock_layers.rst``). ``signoff/pending`` has no row.
 
 .. list-table::
    :header-rows: 1
@@ -753,11 +753,6 @@ first is the row of ``signoff/pending`` with the same figures.
    * - Item
      - Figure
      - Run
-   * - Clock tree layers
-     - ``clknet_tap_east`` on M5 for 9.2 um and ``clknet_tap_west`` on M5 for
-       4.4 um beside the pipes' clock pins, ``clknet_trunk_registers`` on M4
-       for 1.0 um north of the pool
-     - release 1.3
    * - Memory views
      - slow and fast Liberty scaled from the kit's typical figures, so every
        figure through a memory is an estimate
@@ -766,7 +761,7 @@ first is the row of ``signoff/pending`` with the same figures.
 Apart from these, the runs left the following unchecked:
 
 * The DRC deck ran on 157 of the top's 782 windows (36 of 140 in the pipe and
-  36 of 78 in the pool). At the top, the 146,917 markers in 19 rules that
+  36 of 78 in the pool). At the top, the 147,079 markers in 19 rules that
   stock blocks also break were not judged (release 1.3).
 * The kit has no LVS deck and no antenna rules. Sign-off traced the metal and
   vias to the cell pins without extracting devices, and at the top it did not

@@ -403,7 +403,7 @@ where the specification leaves ``pool_status`` open.
 
 The figures below come from the release 1.3 sign-off runs of ``adm_pipe``
 and ``adm_pool`` (the build of commit ``118df0f``) and of ``adm_top`` (the
-build of commit ``368c103``, whose RTL, model and bench equal those of
+build of commit ``18073ad``, whose RTL, model and bench equal those of
 ``118df0f``). The twelve runs of the bench took about 6 s together.
 
 .. list-table::

@@ -207,9 +207,9 @@ short fix, with the M7 blockage, cleared it::
 The check's other markers lie on its tile edges, as on every earlier top
 (README, open items), and sign-off's routing and drc checks do not count
 them. The trunk fix lifted nothing this time: ``clknet_trunk_registers``
-stays on M4 for 1.0 um north of the pool (``signoff/pending``), and the tap
-nets keep M5 stretches next to their partitions' clock pins, which the
-clock report counts as pin access.
+stayed on M4 for 1.0 um north of the pool, and the tap nets kept M5
+stretches next to their partitions' clock pins, which the clock report
+counts as off M6-M7 (``runs/clock_layers.rst``).
 
 Sign-off of the top of ``368c103``::
 
@@ -296,3 +296,6 @@ The clock report's layer check stays open on three nets (``signoff/pending``):
 ``clknet_tap_east`` on M5 for 9.2 um and ``clknet_tap_west`` on M5 for
 4.4 um beside the pipes' clock pins, which the partitions' new outlines
 moved, and ``clknet_trunk_registers`` on M4 for 1.0 um north of the pool.
+The top's final stage of commit ``18073ad`` then laid out those nets again
+and met the check (``runs/clock_layers.rst``), and its figures replace
+those of ``368c103`` in the README.

@@ -59,3 +59,5 @@ signoff run of 118df0f (release 1.3),adm_pool,sign-off (PASS),17.0,0,not read/15
 make top-final of 118df0f (release 1.3),adm_top,route (final stage crashed in the detailed router twice),89.5 after the tree,0,not read/8.8 at the final ECO,not read,not read,not read,not read,release_1_3.rst
 make top-final of 6cc3348 (release 1.3; last steps by hand from its databases),adm_top,sign-off (FAIL: slew at 5 pins),95.0,0,14.7/17.2,not measured,0,6684,919.36,release_1_3.rst
 make top-final commands of 368c103 in a copy of the build folder (release 1.3),adm_top,sign-off (PASS),95.0,0,14.7/17.2,not measured,0,6688,921.08,release_1_3.rst
+make top-final started at 54780ff (clock step as in ded5f88; held step of 54780ff; stopped after the held step),adm_top,final stage (clknet_tap_east back on M5 after the held step),not read,not read,not read,not read,not read,not read,not read,clock_layers.rst
+final stage commands of 18073ad in a copy of the build folder (release 1.3),adm_top,sign-off (PASS),95.0,0,14.2/16.8,not measured,0,6688,921.08,clock_layers.rst

@@ -48,14 +48,14 @@ adm_top,core_area_um2,75330.8
 adm_top,die_area_um2,75694.7
 adm_top,excepted_endpoints,392
 adm_top,exceptions,12
-adm_top,hold_slack_ns,0.01474
+adm_top,hold_slack_ns,0.01416
 adm_top,max_delays_ns,13.176
 adm_top,period_ns,1.176
-adm_top,power_mw,140.256
-adm_top,setup_slack_ns,0.094954
+adm_top,power_mw,140.254
+adm_top,setup_slack_ns,0.094958
 adm_top,synth_cells,4552
 adm_top,timed_endpoints,6504
-adm_top,wire_length_um,222186
+adm_top,wire_length_um,222250
 adm_top_eco,bench_descriptors_per_pipe_cycle,1
 adm_top_eco,bench_sop_latency_cycles,15
 adm_top_eco,cell_area_um2,647.746

@@ -18,11 +18,12 @@ tree.
 again from the repaired RTL and constraints (release note below). Status:
 every level of this layout gives SIGNOFF PASS (`signoff run` with `--record`
 on the working build: `adm_pipe` and `adm_pool` of commit `118df0f`,
-`adm_top` of commit `368c103`), and `make signoff SIGNOFF_BUILD=0` on those
-outputs passes every own check but the clock report's layer check, which
-stays open (`signoff/pending`, below). The record is
-`runs/release_1_3.rst`. Release 1.2's record is `runs/release_1_2.rst`
-(commit `9642eb8`), release 1.1's `runs/release_1_1.rst`.
+`adm_top` of commit `18073ad`), and `make signoff SIGNOFF_BUILD=0` on those
+outputs passes every own check, the clock report's layer check among them
+(16 of 16). The record is `runs/release_1_3.rst`, and for the top's clock
+layers `runs/clock_layers.rst`. Release 1.2's record is
+`runs/release_1_2.rst` (commit `9642eb8`), release 1.1's
+`runs/release_1_1.rst`.
 
 Release note, 1.3 (against 1.2):
 - Epoch: releases of cells admitted before any earlier core reset are
@@ -51,7 +52,11 @@ Release note, 1.3 (against 1.2):
   each step in a session of its own with at most one detailed route, since
   a second route in one session crashed the router; a new session after the
   hold round mends long wires whose far end is over the slew limit, and a
-  round on shorts blocks M7 beside a short into a partition's M6.
+  round on shorts blocks M7 beside a short into a partition's M6. Where a
+  trunk or tap net leaves M6-M7, the final stage holds the signal nets of
+  a corridor along it out, routes the clock net alone on M6-M7, and routes
+  the held nets away from it (`flow/adm_top/final_clock.tcl`), in place of
+  taking the grid's via stacks out from under it.
 - Documents: the interface and the integration notes close the rules that
   were open (batch-order origin, `pool_status` after a core reset, which AHB
   resets count as a power-on, access lengths and the ERROR window at any
@@ -91,15 +96,16 @@ report, a review or a failing test. The 54% start gives this outline:
 
 Figures of release 1.3 come from `signoff run` of the working build,
 `adm_pipe` and `adm_pool` of commit `118df0f` and `adm_top` of commit
-`368c103`, and from `make signoff SIGNOFF_BUILD=0` on their outputs
-(`runs/release_1_3.rst`).
+`18073ad`, and from `make signoff SIGNOFF_BUILD=0` on their outputs
+(`runs/release_1_3.rst`, `runs/clock_layers.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top setup +95.0 ps, hold +14.7 ps | `signoff run` |
-| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +12.0 ps, hold +1.4 ps; func FF hold +10.3 ps; scan_shift SS setup +5364.6 ps, hold +1.4 ps at SS and +10.3 ps at FF | `make check-flat-timing` in `make signoff SIGNOFF_BUILD=0` |
-| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 518.6 ps at SS; tap to sink at most 257.3 ps (pipes) and 290.1 ps (pool) | `make check-clock-report` in `make signoff SIGNOFF_BUILD=0` |
-| Skew, tap arrivals | 100 ps, within 30 ps | 99.4 ps across the block at SS (37.8 at FF); taps within 4.8 ps at SS and 17.2 ps at FF | same |
+| Clock at every level | 1.176 ns at SS, 0.63 V, 100 C | after extraction, both modes, SS, TT and FF: pipe setup +12.0 ps, hold +13.2 ps; pool setup +17.0 ps, hold +15.9 ps; top setup +95.0 ps, hold +14.2 ps | `signoff run` |
+| Setup and hold, both modes, SS and FF, flat, extracted | no negative slack | func SS setup +12.0 ps, hold +0.3 ps; func FF hold +9.7 ps; scan_shift SS setup +5364.6 ps, hold +0.3 ps at SS and +9.7 ps at FF | `make check-flat-timing` in `make signoff SIGNOFF_BUILD=0` |
+| Insertion delay | 595 ps, at most 350 ps inside a partition | pin to sink 518.5 ps at SS; tap to sink at most 257.3 ps (pipes) and 290.1 ps (pool) | `make check-clock-report` in `make signoff SIGNOFF_BUILD=0` |
+| Skew, tap arrivals | 100 ps, within 30 ps | 99.3 ps across the block at SS (37.8 at FF); taps within 4.1 ps at SS and 16.6 ps at FF | same |
+| Top clock layers | scripted H-tree on M7 and the reserved M6 tracks, from the west entry to the taps | the 10 trunk and tap nets (636.4 um) on M6 and M7 away from their pins, but for jogs of at most 0.25 um between tracks (1.0 um in all, three nets) and a dip of 0.7 um of `clknet_trunk_registers` under one M7 stripe, which the check counts as a crossing | `make check-clock-report` in `make signoff SIGNOFF_BUILD=0` |
 | Hold buffers | under 10% of cell area | pipe 7.77%, pool 6.34%, top 8.71% | `make check-cell-mix` |
 | Mutants | 26 of 30, 14 of 20 in control | pipe 28 and 17, pool 27 and 15, top 28 and 19 | `signoff run` |
 | SLVT share | at most 32% of cells | pipe 14.1%, pool 15.1%, top 13.6% | `make check-cell-mix` |
@@ -139,7 +145,11 @@ judges every level. `make` builds every result from the committed files into
 
 The pool status ECO of release 1.2 (`eco/`, `flow/eco/`, with its sign-off
 configurations in `eco/signoff/`) is kept outside the build and CI; its
-`make eco` runs at commit `368bcfb`, whose sources it patches.
+`make eco` runs at commit `368bcfb`, whose sources it patches. The trunk
+step of the top's final stage up to release 1.3's first sign-off, which
+took the rails' via stacks out from under a trunk or tap net that left
+M6-M7 (`flow/retired/final_trunk.tcl`), is outside the build and CI too,
+and runs at commit `368c103`.
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 for each level, the flow of `adm_pipe` through global placement with its
@@ -168,14 +178,10 @@ the paths into the partitions unjudged.
 
 ## Open items
 
-- The clock report's layer check (`signoff/pending`, `clock_report`): on
-  the top of release 1.3, `clknet_tap_east` runs 9.2 um and `clknet_tap_west`
-  4.4 um on M5 in the channels beside the pipes' clock pins, and
-  `clknet_trunk_registers` 1.0 um on M4 north of the pool. The final fix
-  session's reroute lifted none of them, and their cause was not traced.
-- The skew across the block passes with 0.6 ps to spare (99.4 ps at SS):
-  the top's own registers are the latest sinks (455 to 519 ps from the
-  pin), and which of them set it was not traced. Flat hold at SS is +1.4 ps.
+- The skew across the block passes with 0.7 ps to spare (99.3 ps at SS):
+  the top's own registers are the latest sinks (454.9 to 518.5 ps from the
+  pin), and which of them set it was not traced. Flat hold at SS is +0.3 ps
+  (func and scan_shift), and the path was not traced.
 - Release 1.3's record comes from `signoff run` of each level on the
   working build, not from `make signoff` of a clean clone; `signoff run
   --release` was not run.
