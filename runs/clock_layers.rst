@@ -199,8 +199,8 @@ The clock report's layers of the new top:
    clknet_trunk_registers 112.0 um: M6 49.5 um, M7 60.5 um, pin access 0.6 um, jogs 0.6 um, under stripes 0.7 um, rule adm_trunk, PASS
    10 trunk and tap nets, 636.4 um, range M6-M7
 
-The routes moved nothing but wires: the cells, the power and the drop are
-those of the top of ``368c103``. The skew keeps 0.7 ps to its limit and
+The routes moved nothing but wires: the cells and the drop are those of
+the top of ``368c103``, and the power is 0.01 mW lower. The skew keeps 0.7 ps to its limit and
 flat hold at SS fell from +1.4 to +0.3 ps; neither path was traced. The
 router's bare check after the held step listed the same 131 markers by
 class as before, all on the check's tile edges
