@@ -199,6 +199,17 @@ picture-assembled:
 	  openroad -no_init -no_splash -exit flow/common/picture_assembled.tcl | grep "^picture:" && \
 	$(PYTHON_EXE) flow/common/picture.py build/adm_top/assembled_boxes.txt runs/adm_block.png --width 1000
 
+# Pictures of the top's pipe taps from the final database, for the records:
+# the clock's wires by layer, other nets' M7 wires, the M7 stripes and the
+# partitions' clock pins
+picture-clock:
+	@for side in west:126.5,99.5,136.5,125.5 east:200.5,99.5,210.5,125.5; do \
+	  name=$${side%%:*}; window=$$(echo $${side#*:} | tr , ' '); \
+	  PICTURE_ODB=$(call RESULTS,adm_top)/6_final.odb PICTURE_BOXES=build/adm_top/clock_$$name.txt PICTURE_WINDOW="$$window" \
+	    openroad -no_init -no_splash -exit flow/common/picture_clock.tcl | grep "^picture:" && \
+	  $(PYTHON_EXE) flow/common/picture.py build/adm_top/clock_$$name.txt runs/clock_tap_$$name.png --width 400 || exit 1; \
+	done
+
 include tests/checks.mk
 include tests/layout_checks.mk
 include tests/ir_sum.mk

@@ -199,6 +199,13 @@ The clock report's layers of the new top:
    clknet_trunk_registers 112.0 um: M6 49.5 um, M7 60.5 um, pin access 0.6 um, jogs 0.6 um, under stripes 0.7 um, rule adm_trunk, PASS
    10 trunk and tap nets, 636.4 um, range M6-M7
 
+``make picture-clock`` draws the pipes' taps of this top
+(``runs/clock_tap_west.png``, x 126.5 to 136.5 um, and
+``runs/clock_tap_east.png``, x 200.5 to 210.5 um, both y 99.5 to 125.5 um):
+the trunk and tap wires on M7 red, on M6 green and below M6 orange, other
+nets' M7 wires blue, the M7 stripes of the grid and the pipes hatched, and
+the pipes' clock pins red.
+
 The routes moved nothing but wires: the cells and the drop are those of
 the top of ``368c103``, and the power is 0.01 mW lower. The skew keeps 0.7 ps to its limit and
 flat hold at SS fell from +1.4 to +0.3 ps; neither path was traced. The
