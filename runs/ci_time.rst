@@ -369,3 +369,22 @@ passed 10 of 10 in 483 s:
    ci: pipe_early passed in 67 s
    ci: all jobs ended after 483 s
    10 passed, 0 failed
+
+The same CI of commit ``74cec74`` (the top's clock step and its record),
+from a fresh clone with an empty ``HOME``, passed 10 of 10 in 532 s, with
+the last minutes of that session's own work beside it:
+
+.. code-block:: text
+
+   ci: own_checks passed in 14 s
+   ci: top_early passed in 107 s
+   ci: pool_early passed in 182 s
+   ci: pool_function passed in 208 s
+   ci: pipe_function passed in 229 s
+   ci: top_function passed in 408 s
+   ci: pipe_flow passed in 460 s
+   ci: pipe_targets passed in 36 s
+   ci: own_faults passed in 53 s
+   ci: pipe_early passed in 72 s
+   ci: all jobs ended after 532 s
+   10 passed, 0 failed
