@@ -82,8 +82,9 @@ y 112.400 to 122.892 um), beside a held net's short into ``u_pipe2``'s M6
 obstruction. That run was stopped. A trial that took the clock nets out of
 the held nets' route, with blockages in the place of their wires, and
 routed them again after it, ended the same way: the second clock route
-ran M5 for 10.5 um, since a held net (``net3120``) had taken the clock's
-M7 track at x 205.712 um. The held step now blocks M6 and M7 over the
+ran M5 for 10.5 um, and a held net (``net3120``) now ran M7 at
+x 205.712 um, the track on which the first full run's clock step had
+brought the tap to ``u_pipe1``. The held step now blocks M6 and M7 over the
 clock nets' new guides for the held nets' global route, and the clock
 stays routed.
 
@@ -116,9 +117,11 @@ figures exactly. Session times, in minutes: port ECO 26.4, hold round
 Without the trunk step, ``clknet_trunk_registers`` keeps its dip under the
 VSS stripe north of the pool, which the check counts as a crossing under
 one stripe. Each tap now comes down the channel on M7 and reaches its
-pipes' pins on M6, with M5 and M4 only in the last 0.3 um: at the west on
-the M7 tracks at x 132.176 and 132.240 um, east of the VSS stripe, and at
-``u_pipe3`` on the track at x 204.304 um.
+pipes' pins on M6, with M5 and M4 only at the pins (the check's pin
+access, 1.6 um in all on ``clknet_tap_east`` and 1.1 um on
+``clknet_tap_west``): at the west on the M7 tracks at x 132.176 and
+132.240 um, east of the VSS stripe, and at ``u_pipe3`` on the track at
+x 204.304 um.
 
 Sign-off
 --------
